@@ -1,0 +1,740 @@
+Sustenance-VDC interface
+========================
+
+Sustenance-VDC (top module ``vdc``) drains the dirty write cache of a storage
+array controller to flash while the supercapacitor holds the board up. A
+power-fail event starts a dump. The block reads the dirty region in 4 KB blocks
+over the memory read port, compresses each block in one of ``N_ENGINES`` LZ
+engines (6 as built, 3 to 6 accepted), and writes the result to eight flash
+lanes. This document gives everything that is seen at the ports and registers,
+with the exact rules that a testbench and the reference model need.
+
+Words and bytes
+---------------
+
+A block is 4096 bytes, numbered 0 to 4095. A word is 8 bytes and byte ``i`` of
+word ``w`` is block byte ``8w + i``, held in bits ``8i+7:8i`` of the word
+(little-endian). A beat of the read port is 16 bytes: beat ``b`` carries word
+``2b`` in bits 63:0 and word ``2b+1`` in bits 127:64. A block is 512 words or
+256 beats.
+
+All counts of cycles below are in core_clk cycles unless fch_clk is named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.45 GHz (689.6 ps)
+   * - ``fch_clk``
+     - in
+     - 1
+     -
+     - flash PHY clock, 800 MHz, asynchronous to core_clk
+   * - ``mgmt_clk``
+     - in
+     - 1
+     -
+     - management clock, 100 MHz, asynchronous
+   * - ``core_rst_n``, ``fch_rst_n``, ``mgmt_rst_n``
+     - in
+     - 1 each
+     - async
+     - active-low reset of each domain
+   * - ``mc_req_valid``
+     - out
+     - 1
+     - core_clk
+     - read request valid
+   * - ``mc_req_ready``
+     - in
+     - 1
+     - core_clk
+     - read request accepted
+   * - ``mc_req_addr``
+     - out
+     - 28
+     - core_clk
+     - block address (byte address divided by 4096)
+   * - ``mc_rd_valid``
+     - in
+     - 1
+     - core_clk
+     - read data beat valid
+   * - ``mc_rd_ready``
+     - out
+     - 1
+     - core_clk
+     - read data beat accepted
+   * - ``mc_rd_data``
+     - in
+     - 128
+     - core_clk
+     - read data beat
+   * - ``mc_rd_last``
+     - in
+     - 1
+     - core_clk
+     - last beat (255) of a block
+   * - ``fch_dq[16l+15:16l]``
+     - out
+     - 16 per lane
+     - fch_fwd[l]
+     - lane data
+   * - ``fch_ctl[4l+3:4l]``
+     - out
+     - 4 per lane
+     - fch_fwd[l]
+     - lane cycle type
+   * - ``fch_fwd[l]``
+     - out
+     - 1 per lane
+     -
+     - forwarded clock, fch_clk through the lane's clock gate
+   * - ``fch_status[8l+7:8l]``
+     - in
+     - 8 per lane
+     - fch_clk
+     - status of the target last addressed by a status read
+   * - ``reg_req``, ``reg_wr``
+     - in
+     - 1 each
+     - mgmt_clk
+     - register request and write flag
+   * - ``reg_addr``
+     - in
+     - 16
+     - mgmt_clk
+     - register byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - mgmt_clk
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - mgmt_clk
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - mgmt_clk
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``pwr_fail_n``
+     - in
+     - 1
+     - async
+     - power-fail indication, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - scan shift enable and test mode, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     -
+     - scan chains; ``scan_out`` reads 0 until the chains are stitched
+
+Lane ``l`` (0 to 7) is the north-most lane for ``l = 0``.
+
+Memory read port
+----------------
+
+Both channels are valid/ready streams on core_clk, and a transfer takes place
+at a rising edge where valid and ready are both high. A request carries the
+address of one block. The controller returns the block's 256 beats in order,
+with ``mc_rd_last`` on the last, and returns the blocks of successive requests
+in request order. At most two requests are outstanding: a request counts as
+outstanding from its transfer until its last beat transfers.
+
+``mc_req_valid`` stays high once raised until the request transfers, with
+``mc_req_addr`` stable. The block may drop ``mc_rd_ready`` at any time, but
+does so only when its two-entry input buffer is full. A beat that arrives with
+no request outstanding is dropped and sets ``STATE.port_error``, as does a
+``mc_rd_last`` that does not fall on beat 255 or a beat 255 without it. The
+block counts beats itself and never relies on ``mc_rd_last`` to frame a block.
+
+Core reset contract. ``mc_req_valid`` and ``mc_rd_ready`` are forced low from
+the instant ``core_rst_n`` falls, with no clock needed. The memory controller's
+read channel shares ``core_rst_n`` and drops every request that it has not
+completed when it is asserted, so no beat is owed to the block after a core
+reset. This is an integration requirement.
+
+Flash lanes
+-----------
+
+Each lane drives a 16-bit data bus, a 4-bit cycle type and a forwarded clock
+to one flash channel. ``fch_dq`` and ``fch_ctl`` change on the rising edge of
+``fch_fwd[l]`` and the channel samples them on its falling edge. The forwarded
+clock runs while the lane is configured and out of reset, and is held low
+otherwise. ``fch_status`` is sampled on fch_clk.
+
+.. list-table:: Cycle types on ``fch_ctl``
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - ``fch_dq``
+   * - 0000
+     - IDLE
+     - 0
+   * - 0001
+     - CMD
+     - bits 7:0 opcode, bits 11:8 target, bits 15:12 zero
+   * - 0010
+     - ADDR
+     - 16 bits of the page index, low half first
+   * - 0100
+     - DATA
+     - 16 bits of a page word, bits 15:0 of the word first
+
+Other codes are never driven. The opcodes are 0x80 (program setup), 0x10
+(program confirm) and 0x70 (status read).
+
+Program sequence. A page is written to target ``t`` as one CMD 0x80 with
+target ``t``, two ADDR cycles with the 32-bit page index, exactly
+``4 * PAGE_WORDS`` DATA cycles (four per 64-bit word, low half first), and one
+CMD 0x10 with target ``t``. IDLE cycles may stand anywhere between these
+cycles, including within the data. The target programs the page on the
+confirm and is busy for its program time.
+
+Status read. CMD 0x70 with target ``t`` selects that target's status. The
+channel drives ``fch_status[8l+7:8l]`` from the second fch_clk cycle after the
+command until the next command, and the lane samples it in the fourth cycle
+after the command (the command in cycle ``n``, the sample at the rising edge
+that ends cycle ``n+4``). Bit 0 is READY (the target is not programming) and
+bit 1 is FAIL (the target's last program failed). The other bits are not used.
+
+Page order. A lane writes its targets in turn, one page each, starting at
+target 0: round ``k`` writes page ``PAGE_BASE + k`` on targets 0,
+1, ..., ``TARGETS-1`` that are not retired. The page index and the target are
+advanced when the program setup is sent, so a page that is abandoned before
+its confirm (by a reset) is skipped and never written again.
+
+Status before reuse. Before a program setup on a target that has a program
+that has not yet been checked, the lane reads its status. If READY, the FAIL
+bit is taken as the result of that earlier program, and the page is written.
+If not READY, the lane waits ``POLL.interval`` fch_clk cycles (counted from the
+sample) and reads the status again. After ``POLL.limit`` reads without READY
+the target is retired: it is skipped in every later round, its bit is set in
+``LANE_STATUS.retired``, and its unchecked page is reported as failed. A
+reported failure increments ``LANE_STATUS.failures`` and loads
+``LANE_FAIL_PAGE`` with the target and page index.
+
+The lane streams without a gap while ``(TARGETS - 1)`` page transfers cover
+the program time. A page of ``PAGE_WORDS`` words takes ``4 * PAGE_WORDS + 4``
+fch_clk cycles at least. The design assumes a program time of at most 100 us,
+so with 16 KB pages (2048 words, 10.2 us a page) 11 targets keep a lane
+streaming. With fewer targets a lane waits on status reads and slows, but
+loses nothing. The testbench's channel model uses a program time of three page
+transfers with 4 targets.
+
+Page content. A page holds whole chunk records. A record is a tag word
+followed by the tag's count of data words. The lane starts a new page when the
+next record does not fit in the words that are left, and fills the rest of the
+page with zero words. A zero word is never a tag, and once a zero word starts
+the padding, every later word of the page is zero. Records therefore never
+cross a page, and a page can be read without its neighbours.
+
+.. list-table:: Chunk tag
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - block number (the block's index within the dump)
+   * - 39:32
+     - chunk sequence within the stream, from 0
+   * - 44:40
+     - data word count, 0 to 31
+   * - 47:45
+     - zero
+   * - 48
+     - FIRST, the first chunk of a stream
+   * - 49
+     - LAST, the stream ends in this chunk (its trailer is the last word)
+   * - 50
+     - ABANDON, the compressed stream of this block is abandoned
+   * - 51
+     - RAW, the chunk belongs to a raw stream
+   * - 52
+     - FLUSH, the dump's end mark (count 0)
+   * - 55:53
+     - zero
+   * - 59:56
+     - engine number, 15 for a flush
+   * - 63:60
+     - 0xA, the tag mark
+
+Dump end. After every engine has closed its last chunk, each lane receives one
+flush record through its staging buffer, writes it (opening a page if none is
+open), pads and confirms its page, and then reads the status of every target
+that has an unchecked program until each is READY or retired. Only then does
+the lane report that its flush is done, and the dump is done when every lane
+has. The flush never overtakes a data chunk, because it is sent only after the
+engines are idle.
+
+Block streams
+-------------
+
+Each block leaves its engine as a stream of words. The stream is cut into
+chunks of at most 31 data words, and each chunk goes to whichever lane grants
+it a staging slot. The chunks of one stream may thus lie on several lanes, and
+their sequence numbers give the order.
+
+A compressed stream is a header word, the token bytes packed from byte 0 of the
+next word with the last word padded with zero bytes, and a trailer word. A raw
+stream is a header word, the 512 words of the block, and a trailer word.
+
+.. list-table:: Header and trailer words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - header
+     - 7:0
+     - 0x01 compressed, 0x02 raw
+   * - header
+     - 31:8
+     - zero
+   * - header
+     - 63:32
+     - block number
+   * - trailer
+     - 15:0
+     - token byte count ``T`` (4096 for a raw stream)
+   * - trailer
+     - 31:16
+     - zero
+   * - trailer
+     - 63:32
+     - CRC-32 of the 4096 block bytes
+
+The CRC-32 is the common one of IEEE 802.3 (reflected polynomial 0xEDB88320,
+initial value 0xFFFFFFFF, final inversion), over bytes 0 to 4095 in order.
+
+Tokens
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - First byte
+     - Token
+   * - 0x00 to 0x0F
+     - literal run of ``n = byte + 1`` bytes (1 to 16), which follow
+   * - 0x10 to 0xDF
+     - match of two bytes: the first byte's high nibble ``c`` (1 to 13) gives
+       the length ``c + 3`` (4 to 16), its low nibble is distance bits 11:8,
+       and the second byte is distance bits 7:0
+   * - 0xE0 to 0xFF
+     - never produced
+
+A match with distance ``D`` (1 to 4095) and length ``L`` copies bytes one at a
+time from ``D`` bytes back, so a match may overlap its own output.
+
+Compression rules
+~~~~~~~~~~~~~~~~~
+
+The engine's token stream is fixed by the rules below. The reference model
+reproduces every lookup, insert and candidate that they drop, and the stream
+does not depend on stalls or on timing.
+
+Keys. Position ``p`` (0 to 4092) has the key
+``K(p) = b[p] | b[p+1] << 8 | b[p+2] << 16 | b[p+3] << 24``. Positions 4093 to
+4095 have no key and are never looked up or inserted.
+
+Hash. With ``rotl8(x, n)`` the left rotation of a byte,
+``h(K) = b0 ^ rotl8(b1, 3) ^ rotl8(b2, 5) ^ rotl8(b3, 7)``, where ``b0`` to
+``b3`` are the bytes of ``K`` from the lowest. The bank is ``h[7]`` and the
+row is ``h[6:0]``.
+
+Signature. ``sig(K) = (K ^ (K >> 13)) & 0x7FFFF`` (19 bits).
+
+Table. Two banks of 128 rows. A row holds two entries: way 0 (bits 31:0, the
+newer) and way 1 (bits 63:32). An entry is valid in bit 31, position in bits
+30:19 and signature in bits 18:0. Every row of both banks is cleared while a
+block loads.
+
+Groups. Group ``g`` (0 to 1023) is positions ``4g`` to ``4g+3``. Groups are
+taken in order. In group ``g``, for each bank ``B`` the lowest position of the
+group that has a key and whose bank is ``B`` is the bank's lookup position
+``P_B``. A bank with no such position does nothing for the group. The other
+positions of the group are neither looked up nor inserted.
+
+Lookup. Group ``g`` sees every insert of groups 0 to ``g-1`` and none of its
+own. The candidate of bank ``B`` is way 0 of row ``row(P_B)`` if that entry is
+valid with the signature ``sig(K(P_B))``, else way 1 if valid with that
+signature, else there is none.
+
+Insert. After the lookup, the row becomes way 1 = old way 0, way 0 =
+``{1, P_B, sig(K(P_B))}``, whatever the match and the accept decide.
+
+Candidate drop. The candidate of bank 1 is dropped in every group with
+``g mod 4 = 0``, because its history copy serves the cursor refill in that
+group's verify cycle.
+
+Verify. A candidate at position ``Q`` for lookup position ``P`` has the window
+``W = min(16 - (Q mod 8), 4096 - P)`` bytes. Its length ``L`` is the number of
+leading ``i`` in ``0 .. W-1`` with ``b[Q+i] = b[P+i]``, stopping at the first
+difference. The candidate is kept if ``L >= 4``, with distance ``P - Q``. A
+longer repeat is coded as successive matches.
+
+Accept. A cursor ``c`` starts at 0. For each group in order, a kept candidate
+is eligible if ``P >= c``. If none is eligible the group does nothing. Else
+the eligible candidate with the larger ``L`` is taken, the one from bank 0 on
+a tie. The literal bytes ``c`` to ``P-1`` are then emitted, then the match
+``(L, P-Q)``, and ``c`` becomes ``P + L``. After group 1023 the bytes ``c`` to
+4095 are emitted as literals.
+
+Literal runs. The literal bytes between two matches (or before the first, or
+after the last) form a run, which is coded as tokens of 16 bytes from its
+start, and a last token with the remainder.
+
+Raw fallback
+~~~~~~~~~~~~
+
+A compressed stream is kept if ``T <= 4088``, so that it is shorter than the
+raw stream of 514 words. Tokens stream out as they are made, so the engine
+abandons the compressed stream as soon as it can no longer be kept. After the
+accept of group ``g``, let ``x = max(c, 4g + 4)``, let ``E`` be the token bytes
+that the positions below ``x`` take if the stream ended there (with the open
+literal run of ``r`` bytes counted as ``r + ceil(r / 16)``), and let
+``R = 4096 - x``. The stream is abandoned at the first group where
+``E + 2 * ceil(R / 16) > 4088``. At group 1023 this bound equals ``T``.
+
+An abandoned stream is closed by a chunk with ABANDON set, and the engine then
+sends the block as a raw stream from its history. The words of the abandoned
+stream that were already sent stay on the lanes, and recovery ignores every
+chunk of a compressed stream whose block has an ABANDON chunk.
+
+End-of-block bound. At the history read of group 1023 the engine knows the
+result of group 1020. With ``E`` and ``R`` as above for that group, the bound
+``U = E + R + ceil(R / 16)`` is the longest that the final stream can become.
+If ``U <= 4088`` the block cannot be abandoned, and the engine can take the
+next block's load from the next cycle. Otherwise it waits for the accept of
+group 1023. This is what gives a compressed block an occupancy of exactly 1280
+cycles: 256 load cycles and 1024 group cycles.
+
+Raw blocks. A block that the distributor marks raw skips compression. It is
+loaded in 256 cycles and sent as a raw stream at one word a cycle, and takes
+its engine for about 770 cycles. An abandoned block takes its engine for about
+1800 cycles.
+
+Distributor and timing seen at the ports
+----------------------------------------
+
+A dump sends blocks ``0`` to ``DUMP_BLOCKS - 1``, block ``k`` at block address
+``DUMP_BASE + k``, in order. Each request is presented only with an engine
+reserved for it, the lowest-numbered engine that is enabled in ``ENGINES`` and
+free. An engine is free when it is idle, or when its current compressed block
+has passed the end-of-block bound. The request for a block is presented in
+the cycle after its engine became free, unless two requests are already
+outstanding or an earlier request is still waiting for ``mc_req_ready``.
+
+A beat that transfers at the pins in cycle ``t`` is written into engine ``e``'s
+history in cycle ``t + 2 + floor(e / 2)`` (the input bus has a register at each
+engine column). The engine is free again 1280 cycles after its first history
+write when the block compresses and passes the bound, so the request for its
+next block is presented ``1281 + 2 + floor(e / 2)`` cycles after the block's
+first beat at the pins when nothing else waits. The testbench measures the
+figure ``block_cycles`` as that interval less ``1 + 2 + floor(e / 2)``.
+
+Deadline monitor
+----------------
+
+The monitor decides for each block whether it is sent raw, and when the dump
+stops starting blocks.
+
+``C``, the cycles left, equals ``BUDGET`` in the cycle in which the dump's
+first request is presented and falls by one in every later cycle, stopping at
+0. ``N`` is the number of blocks not yet presented. ``S`` is the sum of the
+output bytes of the last eight compression results: a kept block counts
+``T`` rounded up to a multiple of 8, plus 16; an abandoned block counts the
+bytes of its abandoned stream plus 4112. ``S`` starts each dump at 16384 (2:1
+assumed) and takes each result in the cycle in which its engine finishes.
+
+For each request, the values are taken as follows: ``C`` in the cycle in which
+the request is presented, and ``N`` and ``S`` three cycles before it. Then:
+
+- Stop. If ``C <= RESERVE`` the request is not presented, and no later one is.
+  ``STATE.stopped`` is set and the dump goes on to its end once the blocks in
+  flight are out.
+- Ratio. Compression does not pay when ``S > 33751`` (1.03 output bytes for
+  each input byte). While it does not pay, every block whose number is not a
+  multiple of 16 is sent raw, and each multiple of 16 is compressed as a
+  sample, so that ``S`` keeps measuring.
+- Time. With ``A = C - RESERVE``, ``need_c = max(256 N, (N S) >> 6) + 1280``
+  and ``need_r = 528 N + 770``, a block is sent raw when ``need_c > A`` and
+  ``need_r <= A``: the compressed dump would miss the budget and the raw dump
+  would not.
+
+``RESERVE`` must cover the longest block in flight (1800 cycles), the
+staging slots (two slots of 32 words at 4 fch_clk cycles a word, about 470
+core cycles), the flush with a full page of padding, the program time of the
+last pages and their status reads. Its value is the host's, computed from the
+page size and the program time.
+
+Registers
+---------
+
+The register port is a four-phase interlock on mgmt_clk. The host raises
+``reg_req`` with ``reg_addr``, ``reg_wr`` and ``reg_wdata`` stable. The block
+performs the access and raises ``reg_ack``, with ``reg_rdata`` valid from then
+until ``reg_ack`` falls. The host drops ``reg_req``, and the block then drops
+``reg_ack``. The host raises ``reg_req`` again only after ``reg_ack`` is low.
+``reg_ack`` follows ``reg_req`` by at most 4 mgmt_clk cycles, except where it
+is withheld as stated below, and is forced low from the instant
+``mgmt_rst_n`` falls.
+
+Addresses are byte addresses of 32-bit registers. A read of an unmapped
+address returns 0, and a write to it or to a read-only register is
+acknowledged and has no effect. Configuration registers hold the host's values
+in mgmt_clk. They take effect only when ``COMMIT`` is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ID
+     - RO
+     - 0x56444301
+     - identification
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ARM: a power fail starts a dump. Bit 8 START: writing 1 starts a
+       dump as a power fail would (reads 0). Part of the configuration.
+   * - 0x008
+     - COMMIT
+     - WO, RO bits
+     - 0
+     - writing sends the configuration to the core and the lanes. Reads bit 0
+       held (a configuration was committed since the mgmt reset), bit 1 core
+       has it, bit 2 every lane has it.
+   * - 0x010
+     - DUMP_BASE
+     - RW
+     - 0
+     - bits 27:0, block address of block 0
+   * - 0x014
+     - DUMP_BLOCKS
+     - RW
+     - 0
+     - bits 23:0, blocks in the dump
+   * - 0x018
+     - BUDGET
+     - RW
+     - 0
+     - hold-up budget in core_clk cycles
+   * - 0x01C
+     - RESERVE
+     - RW
+     - 0
+     - bits 23:0, stop reserve in core_clk cycles
+   * - 0x020
+     - PAGE_WORDS
+     - RW
+     - 2048
+     - bits 15:0, 64-bit words in a page, 32 or more
+   * - 0x024
+     - TARGETS
+     - RW
+     - 4
+     - bits 3:0, targets on each lane, 1 to 15 (0 counts as 1)
+   * - 0x028
+     - PAGE_BASE
+     - RW
+     - 0
+     - page index of round 0 on every target
+   * - 0x02C
+     - POLL
+     - RW
+     - 0x00100040
+     - bits 15:0 interval in fch_clk cycles, bits 31:16 limit of status reads
+   * - 0x030
+     - ENGINES
+     - RW
+     - 0x3F
+     - bit ``e`` enables engine ``e`` (bits at and above ``N_ENGINES`` read 0)
+   * - 0x040
+     - STATE
+     - RO
+     - 0
+     - bits 2:0 dump state (0 idle, 1 dumping, 2 flushing, 3 done), bit 4
+       raw mode (ratio rule in force), bit 5 stopped, bit 6 port_error, bit 12
+       core in reset, bit 13 lanes in reset, bit 14 power fail seen
+   * - 0x044
+     - BLOCKS_STARTED
+     - RO
+     - 0
+     - requests presented in the dump
+   * - 0x048
+     - BLOCKS_DONE
+     - RO
+     - 0
+     - blocks whose stream ended (raw or compressed, not abandoned)
+   * - 0x04C
+     - BLOCKS_RAW
+     - RO
+     - 0
+     - blocks sent raw, marked or abandoned
+   * - 0x050
+     - BLOCKS_ABANDONED
+     - RO
+     - 0
+     - compressed streams abandoned
+   * - 0x054
+     - CHUNKS_LOST
+     - RO
+     - 0
+     - chunks lost to lane resets
+   * - 0x058
+     - CYCLES_LEFT
+     - RO
+     - 0
+     - ``C``
+   * - 0x060 + 4l
+     - LANE_STATUS[l]
+     - RO
+     - 0
+     - bits 14:0 retired targets, bits 23:16 failures (saturating), bit 24
+       flush done
+   * - 0x080 + 4l
+     - LANE_FAIL_PAGE[l]
+     - RO
+     - 0
+     - bits 31:28 target, bits 27:0 page index of the last failure
+
+Status registers (0x040 to 0x09C) read a snapshot that the core and each lane
+send to mgmt_clk and renew continuously, at most 2 us old.
+
+Configuration
+~~~~~~~~~~~~~
+
+A COMMIT write copies CTRL, DUMP_BASE, DUMP_BLOCKS, BUDGET, RESERVE and
+ENGINES to the core, and PAGE_WORDS, TARGETS, PAGE_BASE and POLL to every
+lane, as held data with a toggle. The first transfer of a commit to the lanes
+also tells them to load their page index from PAGE_BASE and start at target 0.
+The core and the lanes take a configuration only while no dump runs. One that
+arrives during a dump waits until the dump is done or stopped, and then takes
+effect.
+
+A dump starts when the core has a configuration with ARM set and the filtered
+power-fail input is low, or when a START arrives, provided the core has
+received a configuration since its own reset and has not started a dump since
+it received one. A dump is thus run once for each configuration. The
+power-fail input is synchronized and filtered: it counts as low after 8
+consecutive low samples on core_clk, and high again after 8 high ones.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a synchronizer. The table gives the minimum length of each and its
+effect on the other domains. Each minimum covers the domain's own reset
+synchronizer and pipelines. The other domains see a reset through their own
+reset synchronizers, which assert at once, so a reset of any length is seen
+everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Own domain
+     - Other domains
+   * - ``core_rst_n``
+     - 8 core_clk cycles
+     - Read port handshakes low at once. Dump aborted, engines, crossbar,
+       distributor and monitor cleared, configuration lost.
+     - Lanes abandon the pages that they were loading without a confirm and
+       discard their staging slots. The register file withholds ``reg_ack``
+       for START, COMMIT and the core status registers until the core is out
+       of reset, then sends the held configuration again if it has one.
+   * - ``fch_rst_n``
+     - 8 fch_clk cycles
+     - Lanes cleared, open pages abandoned, except each lane's round page
+       index and target, which no reset clears. Configuration lost.
+     - The crossbar cancels the lane's grants and discards its slots. An
+       engine with an open chunk on the lane closes it as lost. Each lost
+       chunk counts in CHUNKS_LOST. No slot is granted on the lane until it
+       has its configuration again, which the register file sends once the
+       lane is out of reset. ``reg_ack`` is withheld for COMMIT and the lane
+       status registers meanwhile.
+   * - ``mgmt_rst_n``
+     - 8 mgmt_clk cycles
+     - ``reg_ack`` low at once. Registers take their reset values, and the
+       held configuration is forgotten.
+     - A running dump goes on with the configuration that it started with.
+       Nothing is sent to the core or the lanes until the host commits a new
+       configuration.
+
+A core reset during a dump leaves the dump to start again from block 0 when
+the configuration is sent again and the power-fail input is still low. The
+lanes go on after the pages that they have written, so the earlier copies of
+the blocks stay readable and recovery takes any complete copy. ``C`` starts
+again from ``BUDGET``, so the host must allow for the time already spent.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A configuration register is written during a dump
+     - Stored in mgmt_clk. It takes effect at the next COMMIT, and a COMMIT
+       during a dump takes effect when the dump ends.
+   * - A register read of the status during a dump
+     - Returns the last snapshot, at most 2 us old.
+   * - START or a power fail while a dump runs
+     - Ignored.
+   * - A power fail during a register access
+     - Both proceed. The access completes as normal.
+   * - A power fail while the core is in reset, or before it has a configuration
+     - No dump starts until the core has its configuration. The dump then
+       starts if the input is still low.
+   * - Two engines ask for a slot in the same cycle
+     - Each lane grants one free slot to one engine at a time, in round robin
+       over the engines. Which lane serves which engine is free.
+   * - A flush meets an open chunk
+     - Cannot happen: the flush is sent after every engine has closed its
+       last chunk.
+   * - A stop point while engines compress
+     - The blocks in flight finish and their chunks are written before the
+       flush.
+   * - All targets of a lane retired
+     - The lane grants no more slots and reports its flush as done at once.
+       Its records are lost and recovery finds the blocks that they held by
+       their missing chunks.
+
+Recovery
+--------
+
+Recovery reads every programmed page, takes the records of each, and groups
+the chunks by block number and stream kind (RAW or not). A stream is complete
+when its chunks run from sequence 0 (FIRST) to a chunk with LAST without a
+gap. A block is recovered from its complete compressed stream when no chunk of
+that stream has ABANDON, else from its complete raw stream, and is checked
+against the CRC-32 in its trailer.
