@@ -1,0 +1,570 @@
+Sustenance-VDC plan
+===================
+
+Sustenance-VDC (block and top module ``vdc``) is the vault-dump compressor of
+a storage array controller. When power fails, the controller's supercapacitor
+holds the board up for a fixed budget. In that window the block reads the
+dirty write cache from DRAM in 4 KB blocks, compresses each block independently,
+and writes the result to eight flash channels. It is one flat ASAP7 block at
+1.45 GHz, with about 80,000 cells and 44 SRAM macros at six engines.
+
+The ports, registers and the exact rules of the function are given in
+*Sustenance-VDC interface*, and the signals between units in *Sustenance-VDC
+units*. Every figure below is an estimate from the plan until a run has
+measured it.
+
+Function
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Count
+     - Macros
+     - Function
+   * - ``u_ingress``
+     - core_clk
+     - 1
+     -
+     - request channel, two-entry skid buffer at the west pins, beat count
+   * - ``u_bus_stage[c]``
+     - core_clk
+     - 3
+     -
+     - input bus register at each engine column
+   * - ``u_dist``
+     - core_clk
+     - 1
+     -
+     - dump sequence, engine reservation, block numbers, raw choice, flush
+   * - ``g_engine[e].u_engine``
+     - core_clk
+     - ``N_ENGINES``
+     - 4 fakeram_256x64, 2 fakeregfile_128x64
+     - load, hash, match, token packing, CRC-32, raw fallback
+   * - ``u_xbar``
+     - core_clk
+     - 1
+     -
+     - chunk switch from the engines to the lanes, staging write side
+   * - ``g_lane[l].u_lane``
+     - fch_clk
+     - 8
+     - 1 fakeregfile_64x64
+     - staging read side, page programs, 16-bit stream, forwarded clock
+   * - ``u_deadline``
+     - core_clk
+     - 1
+     -
+     - hold-up cycle count, output ratio, raw switch, stop point
+   * - ``u_regs``
+     - mgmt_clk
+     - 1
+     -
+     - four-phase register port, register file, status snapshots
+
+A dump starts on the filtered power-fail input or on a START write. The
+distributor reserves a free engine and presents a request for one block. The
+ingress takes the block's 256 beats through its skid buffer onto the input
+bus, which runs east along the spine with a register at each engine column,
+and the reserved engine writes them into both copies of its history. The
+engine then advances four positions a cycle through hash, table lookup,
+verify and accept, and its packer emits a stream of 64-bit words (header,
+tokens, trailer). The crossbar cuts each stream into chunks of at most 31
+words and writes each chunk, with its tag, into a free staging slot of
+whichever lane grants one. Each lane reads its slots on fch_clk, packs the
+records into pages and drives the page-program sequence on its 16-bit
+bus. The deadline monitor compares the cycles left with the work remaining
+and tells the distributor when to send blocks raw and when to stop.
+
+Rates
+-----
+
+A block is 4096 bytes, which the read port delivers as 256 beats. An engine
+loads a block in 256 cycles and compresses it in 1024 cycles at four positions
+a cycle, so a compressed block holds its engine for 1280 cycles and one engine
+takes 4096 / 1280 = 3.2 bytes per cycle. Six engines could take 19.2 bytes
+per cycle against the port's 16, so the port sets the sustained rate. The 20%
+in hand covers abandoned blocks, which hold an engine for about 1800 cycles.
+At one block every 256 cycles the six engines have 1536 engine cycles for each
+block, which allows about half of the blocks to be abandoned before the
+engines rather than the port set the rate.
+
+Each lane carries 16 bits at 800 MHz. The eight lanes together carry
+12.8 GB/s, which is 8.83 bytes per core cycle. Data that compresses 2:1 in
+the token format gives 8.0 bytes per cycle of tokens at the full input rate,
+and the other 0.83 bytes per cycle (9.4%) must carry the rest of the stream,
+the page overheads and the lanes' idle time. A full chunk has one tag in 32
+words. At 2:1 an engine makes about 2 bytes of tokens a cycle, however, so
+most chunks close at the 100-cycle limit with about 25 words, and a block
+takes about eleven tags. The estimate below assumes 16 KB pages.
+
+.. list-table:: Lane budget at 16 bytes per cycle of 2:1 data
+   :header-rows: 1
+
+   * - Item
+     - Bytes per block
+     - Bytes per core cycle
+   * - tokens
+     - 2048
+     - 8.00
+   * - header and trailer
+     - 16
+     - 0.06
+   * - zero bytes in the last token word
+     - 4
+     - 0.02
+   * - chunk tags, about 11
+     - 88
+     - 0.34
+   * - page padding, about 15 words in each 2048-word page
+     - 16
+     - 0.06
+   * - page commands and status reads, about 10 lane cycles a page
+     - 3
+     - 0.01
+   * - total
+     - 2175
+     - 8.50
+   * - left for lane idle time, of 8.83
+     -
+     - 0.33 (3.8%)
+
+The workload run must show that this margin holds.
+
+One lane carries 1.10 bytes per core cycle, while an engine emits about 2
+bytes per cycle of tokens as it compresses. An engine held to one lane for a
+whole block would need about 1870 cycles to send its 2064 bytes, and with its
+load a block would take about 2130 cycles, which limits six engines to about
+11.6 bytes per cycle of input. The crossbar therefore switches chunks, not
+blocks, so that any engine can use any lane.
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um²)
+   * - fakeram_256x64
+     - 16.72 x 42.0
+     - 24
+     - 16,854
+   * - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 12
+     - 3,371
+   * - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 8
+     - 1,873
+   * - total
+     -
+     - 44
+     - 22,097
+
+The standard cells are estimated at about 10,500 um², scan flops included.
+At 62% utilization (cells, taps and macros over the core) the core needs
+(22,100 + 10,500) / 0.62 = 52,600 um². With the height 1.2 times the width,
+the width is sqrt(52,600 / 1.2) = 209 um, which gives a core near 210 by
+252 um. The final outline is fixed at RTL freeze from the synthesized cell
+count, scan flops included, and then joins the specification's limits.
+
+Timing budgets
+--------------
+
+Setup is met at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Basis
+   * - core_clk period
+     - 689.6 ps
+     - 1.45 GHz, 669.6 ps after 20 ps of setup uncertainty
+   * - SRAM clock to output
+     - 240 ps
+     - 218 ps in the kit's Liberty for all three macros, a typical view
+       only (0.7 V, 25 C), derated by 10%
+   * - SRAM setup and hold
+     - 50 ps each
+     - same views, at all corners
+   * - SRAM read to the next flop
+     - about 465 ps
+     - 669.6 - 240 + 35, with the macro clock 35 ps early
+   * - flop to SRAM input
+     - about 585 ps
+     - 669.6 - 50 - 35
+   * - SRAM input hold
+     - about 15 ps
+     - 50 ps less the 35 ps early macro clock
+   * - west port inside
+     - about 220 ps
+     - 689.6 - 450 outside - 20 uncertainty
+   * - lane data and controls
+     - ±32 ps
+     - ±40 ps at the pin less 8 ps of uncertainty each way
+   * - lane status inside
+     - 615 ps
+     - 1250 - 600 outside - 35 uncertainty
+   * - register port inside
+     - about 5.96 ns
+     - 10 ns - 4 ns outside - 35 ps uncertainty
+   * - crossings and ``pwr_fail_n``
+     - 689 ps
+     - maximum delay, one core_clk period
+   * - SLVT share
+     - at most 25% of cells
+     -
+
+The SRAM figures rest on a typical-only model and remain estimates until the
+macros have slow and fast views. Of the ±32 ps lane window, 5% OCV on a lane's matched data and clock
+paths of about 95 ps each takes about 9.5 ps, which leaves about 22 ps for the
+mismatch between the two paths.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - fakeram_256x64
+     - 24
+     - 2.4
+     - 57.6
+   * - fakeregfile_128x64
+     - 12
+     - 1.3
+     - 15.6
+   * - fakeregfile_64x64
+     - 8
+     - 1.1
+     - 8.8
+   * - logic and clock, estimate
+     -
+     -
+     - 60
+   * - total
+     -
+     -
+     - 142
+
+Over the 0.053 mm² core this is about 2.7 W/mm², and about 200 mA at the
+0.7 V typical supply. An engine tile draws about 19 mW over 6,600 um²
+(2.9 W/mm²), a little above the average. The grid is sized from the
+workload's power, not from the macros alone.
+
+The static drop is at most 3% per rail (21 mV). With each rail's bumps 50 um
+apart and 16 um pads fed as pad-wide source points on the straps, the drop on
+ASAP7 is expected near 1.3% at 1.6 W/mm², and about 2.7% if each bump feeds
+a single point. The drop grows with the current density and about with the
+square of the pitch. At 2.7 W/mm² a 50 um pitch would drop about 2.2%, which
+leaves too little for the tiles above the average. A 40 um pitch gives
+2.2% x 0.64 = 1.4%, and about 1.5% over the engine tiles.
+
+.. list-table:: Bump array
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - pitch, each rail
+     - 40 um
+   * - pad
+     - 16 um across
+   * - VDD bumps
+     - at (20 + 40i, 20 + 40j) um from the core origin, 30 over the core
+   * - VSS bumps
+     - the VDD array moved by 20 um in x and y, 30 over the core
+   * - feed
+     - source points across the pad's width on the M9 straps below it
+   * - expected drop
+     - about 1.4% per rail, estimate
+
+The grid has M1 and M2 rails, M5 and M6 straps over the cells and macros, and
+a mesh on M8 and M9 under the bumps. M8 and M9 carry power only. The bump
+positions follow the outline and are fixed with it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Reaches
+   * - ``core_clk``
+     - SoC PLL, port ``core_clk``
+     - 689.6 ps
+     - 20 / 8 ps
+     - ingress, engines, distributor, monitor, crossbar, staging write side
+   * - ``fch_clk``
+     - flash PHY PLL, port ``fch_clk``
+     - 1250 ps
+     - 35 / 8 ps
+     - lanes, staging read side
+   * - ``fch_fwd0`` to ``fch_fwd7``
+     - generated from fch_clk through each lane's clock gate
+     - 1250 ps
+     - 8 / 8 ps
+     - output ports ``fch_fwd[7:0]``
+   * - ``mgmt_clk``
+     - board management controller, port ``mgmt_clk``
+     - 10 ns
+     - 35 / 8 ps
+     - register port and register file
+
+The three source clocks are asynchronous to one another. The jitter of
+fch_clk is common to a lane's launch flops and its forwarded clock, so the
+forwarded clocks carry only 8 ps of uncertainty each way. Each forwarded clock
+is a generated clock on its output port, and its lane's ``fch_dq`` and
+``fch_ctl`` bits are checked against it at the pins on the same rising edge.
+The channel samples on the falling edge.
+
+The modes are ``func`` and ``shift``. In ``shift`` all clocks run at 10 ns from
+their ports, ``scan_en`` and ``test_mode`` are 1, the lane clock gates are
+open, and all ports have 4 ns of input and output delay. The SDC is
+written in picoseconds and femtofarads.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - staging slot pointers, core to fch and back
+     - Gray code, two-flop synchronizer
+   * - configuration, mgmt to core and fch
+     - held data qualified by a synchronized toggle
+   * - status snapshots, core and fch to mgmt
+     - held data qualified by a synchronized toggle
+   * - ``pwr_fail_n`` to core and mgmt
+     - two-flop synchronizer in each, then an 8-sample filter on core_clk
+   * - reset state of each domain, to the other two
+     - reset synchronizer
+   * - each raw reset
+     - reset synchronizer
+
+The staging data itself crosses inside the two-clock register file.
+
+Resets
+------
+
+Each clock domain has a separate active-low reset (``core_rst_n``,
+``fch_rst_n``, ``mgmt_rst_n``), asserted asynchronously and released through
+the domain's reset synchronizer. All other registers take the synchronous
+reset of its domain, because no ASAP7 scan flop has an asynchronous reset. The
+handshake outputs ``mc_req_valid``, ``mc_rd_ready`` and ``reg_ack`` are gated
+by the asynchronously asserted reset, so that no port accepts a transfer
+while the logic behind it is in reset. A reset from another domain clears
+only the handshake flops of a crossing, never held configuration. Each
+reset's minimum length and its effect on the other domains are given in
+*Sustenance-VDC interface*, section *Resets*.
+
+Floorplan
+---------
+
+The data flows west to east along a horizontal spine at mid-height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place and size (estimate)
+     - Contents
+   * - west strip
+     - about 20 um wide, full height
+     - ``u_ingress`` and the west port flops at the spine, ``u_dist`` and
+       ``u_deadline`` beside them, ``u_regs`` and the power-fail
+       synchronizer at the south end
+   * - engine tiles
+     - three columns of two, about 55 by 120 um each
+     - engine ``e`` in column ``floor(e / 2)`` from the west, even engines north of
+       the spine and odd engines south
+   * - spine
+     - about 12 um between the tile rows
+     - ``u_bus_stage[c]`` at each column, crossbar pipeline registers at each
+       column boundary
+   * - east column
+     - about 25 um wide, full height
+     - ``u_xbar``, the eight staging buffers, the eight lane groups
+
+In each north tile, the history copy A stands as a stack of two
+fakeram_256x64 on the tile's west side and copy B as a stack on its east
+side, at the north end of the tile. The macros have their pins on the left
+edge, so the west stack is mirrored to face its pins east, and both pin edges
+face the engine logic in the 21.6 um between the stacks. The two table banks
+stand at the spine end, bank 0 under copy A and bank 1 under copy B, with
+their pin edges facing the same logic. Bank 0 supplies candidate A, which is
+verified from copy A, so each candidate's path stays on one side. The
+south tiles mirror the north tiles about the spine.
+
+The spine's 12 um hold the bus stages and pipeline registers. The input bus
+and the crossbar paths route on M5 to M7 over the tiles, which the macros
+leave free above M4. The far column is about 150 um from the staging buffers,
+and the crossbar path is pipelined at each column boundary for that reason.
+
+The eight staging buffers stand in a column near the east edge, each level
+with its lane's pins, with their pin edges facing the lane logic to the east.
+The crossbar stands west of them. Each lane's launch flops, clock gate and
+forwarded-clock driver form one placed group at its pins.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Order
+   * - west
+     - ``mc_*`` (161), ``core_clk``
+     - centred on the spine, ``core_clk`` at the spine
+   * - east
+     - ``fch_dq``, ``fch_ctl``, ``fch_fwd``, ``fch_status`` (29 a lane),
+       ``fch_clk``
+     - lane by lane from lane 0 in the north, ``fch_clk`` between lanes 3
+       and 4
+   * - south
+     - ``reg_*`` (83), ``pwr_fail_n``, ``mgmt_clk``, the three resets,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - register port and ``mgmt_clk`` nearest ``u_regs`` at the west end
+   * - north
+     - none
+     -
+
+Keep-outs:
+
+- a band in front of each macro's pin edge holds only the cells that connect
+  to that macro (its flops and hold cells), and a partial blockage keeps other
+  logic out of it
+- the lane groups are fenced, and other logic stays outside them
+- no signal routes above M7, and M8 and M9 carry the power mesh
+
+Clock structure
+---------------
+
+The core_clk tree is a trunk along the spine from the west pin, with balanced
+branches into the tiles and a branch to the staging write clocks in the east
+column. It meets 60 ps of skew over the flops and at most 380 ps of insertion
+delay. Sign-off holds the registers on port paths within 5% of the period of
+their mean arrival, so the west port flops must lie within 34 ps of their
+mean.
+
+The macros' clock pins are left off the tree while it is built, and then hung
+on the register tree at points that clock them 30 to 40 ps early. Each macro
+input needs 50 ps of hold at all corners, which would take about 16,800 hold
+buffers on the 3,360 inputs that are not tied if left to repair. The early
+clock takes most of that hold away and gives the read paths the same time.
+The kit's hold delay cells are allowed, and hold buffers count in the cell
+budget.
+
+The fch_clk tree is a spine along the east edge from the pin between lanes 3
+and 4, built by hand down to the eight lane clock gates with equal branches.
+The lanes' flops lie within 50 ps of one another at both corners, against the
+62 ps that sign-off allows port registers at 1250 ps. A spread of 150 ps
+would put lanes 0 and 7 about 75 ps from the mean. The insertion delay to the
+lane flops and the forwarded-clock pins is at most 380 ps, and the forwarded
+clocks spread by much less than the 150 ps allowed. In each lane the
+forwarded-clock path is built from the same cells as the launch flops' clock
+to output path, so that the two track at SS and FF under 5% OCV.
+
+The mgmt_clk tree is a small tree at the south end of the west strip.
+
+Scan
+----
+
+Scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), stitched by
+clock domain, so no chain mixes clocks and no lockup latch is needed. The
+planned split is 13 chains on core_clk, 2 on fch_clk (lanes 0 to 3 and 4 to
+7) and 1 on mgmt_clk, balanced within each domain from the first synthesis's
+flop counts. No chain ends on the first stage of a synchronizer, because that
+flop's captured value depends on another clock. Flops are swapped for SDFH
+cells after the floorplan and stitched by location after the first global
+placement. Until then the scan ports stand in the RTL with the outputs tied
+low.
+
+Sizing
+------
+
+``N_ENGINES`` is the sizing parameter, planned at 6 and accepted from 3 to 6.
+A sign-off run fits the build machine up to about 110,000 placed cells, scan,
+tree and hold cells included. The value is chosen from the first synthesis's cell
+count: the largest value whose count, with the expected scan, tree and hold
+cells, stays within that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_ENGINES``
+     - Engine input (bytes/cycle)
+     - Sustained input (bytes/cycle)
+     - Macros
+     - Macro area (um²)
+   * - 6
+     - 19.2
+     - 16.0
+     - 44
+     - 22,097
+   * - 5
+     - 16.0
+     - 16.0, no margin for abandoned blocks
+     - 38
+     - 18,726
+   * - 4
+     - 12.8
+     - 12.8
+     - 32
+     - 15,356
+   * - 3
+     - 9.6
+     - 9.6
+     - 26
+     - 11,985
+
+Known risks
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Handling
+   * - The west port leaves about 220 ps inside the block under a 25% SLVT
+       cap.
+     - Each west input passes at most one gate before a flop at its pin, and
+       each west output comes from a flop at its pin. ``mc_rd_ready`` comes
+       from a flop through the skid buffer. The port flops form a placed
+       group at the pins, within 34 ps of their mean clock arrival.
+   * - Match accept is a one-cycle loop.
+     - Everything that does not depend on the cursor offset is computed in
+       V2, so the loop holds only a select and a small compare.
+   * - Table read to accept is fixed at no more than six cycles.
+     - Up to two pending table writes are forwarded to a later group's read,
+       and the reference model reproduces each dropped lookup and
+       candidate.
+   * - The crossbar runs from the engines to the east edge past 44 macros.
+     - The crossbar switches chunks, its path is pipelined at each column
+       boundary, and the buses route over the macros on M5 to M7.
+   * - Lane skew must hold under OCV at both corners.
+     - The fch_clk spine is built by hand, each lane is one placed group, and
+       its data and clock paths use the same cells. The per-lane skew table
+       is taken from extracted parasitics at SS and FF.
+   * - Hold on the macro inputs could add some 16,800 buffers.
+     - The macro clocks run 30 to 40 ps early, hold delay cells are allowed,
+       and each run records its placed cell and hold buffer counts.
+   * - The SRAM views are typical only.
+     - They are derated by 10%, and the SRAM path figures are marked as
+       estimates.
+   * - The block draws about 2.7 W/mm².
+     - The grid and the bump array above are sized from the workload's power.
