@@ -1,0 +1,242 @@
+Sustenance-VDC design review
+============================
+
+The plan of Sustenance-VDC was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row gives the failing case, its severity, the fix now in the
+specification, and the testbench run or sign-off check that covers it. A row
+is open until its covering run has been seen to pass.
+
+The testbench runs named below are ``workload``, ``rate``, ``incompressible``,
+``repeats``, ``deadline``, ``mixed``, ``resets``, ``resets_min``, ``reqchan``,
+``lanes`` and ``regs``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 9 30 18 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A block whose tokens end at 4,100 bytes is abandoned at accept, three
+       cycles after its last history read. By then the next load has written
+       words 0 to 5 of copy A, and the raw resend stores 48 bytes of the next
+       block under the first block's CRC.
+     - blocks a requirement
+     - At the last history read the engine bounds the final length. The next
+       load starts at once only if the bound is below the raw size, else it
+       waits for accept. The distributor reserves an engine only after that
+       bound.
+     - ``rate``, with blocks whose tokens end at 4,080 to 4,110 bytes, each
+       stored byte and CRC checked against the model
+     - open until the run passes
+   * - 2
+     - A core reset with 100 of 256 beats in and a second request
+       outstanding. The ingress forgets the 412 owed beats, and every later
+       block is shifted by one request, with a valid CRC over the wrong data.
+     - blocks a requirement
+     - The port handshake outputs are gated by the asynchronously asserted
+       reset. The memory controller's read channel shares ``core_rst_n`` and
+       drops uncompleted requests (an integration requirement), and the
+       testbench's controller model does the same.
+     - ``resets`` and ``resets_min``, a core reset at the first, a middle and
+       the last beat with two requests outstanding, then a clean dump
+     - open until the run passes
+   * - 3
+     - A core reset after the host has configured a dump. Resetting both
+       sides of a crossing either clears the host's settings or leaves reads
+       that the core no longer holds, so the next power fail dumps no block.
+       A register write during the reset is acknowledged and lost, and an fch
+       reset in mid-chunk lets an engine finish a chunk into a moved slot.
+     - blocks a requirement
+     - A reset from another domain clears only a crossing's handshake flops.
+       The configuration is sent again once both sides are out of reset, and
+       no dump starts without it. ``reg_ack`` is withheld for registers behind
+       a domain in reset. An fch reset cancels the lane's grants, and the open
+       chunk is closed as lost and counted.
+     - ``resets``, ``resets_min`` and ``regs``: each reset alone in
+       mid-traffic, an access in the first cycle after each reset, and the
+       resets at minimum length alone and together
+     - open until the run passes
+   * - 4
+     - At dump end each lane holds an open page that is never confirmed. A
+       target that stays busy stalls its lane for good, and a program failure
+       is never reported.
+     - blocks a requirement
+     - A flush record through the slot path pads and confirms the open page,
+       at dump end and at the stop point. The status poll has a limit after
+       which the target is retired, and failures are reported with their
+       page.
+     - ``lanes`` (partial pages, a target held busy, a program failure) and
+       ``deadline`` (a budget that runs out in mid-dump)
+     - open until the run passes
+   * - 5
+     - Near 1:1 data abandoned at block end costs about 1,800 engine cycles
+       and 8,500 lane bytes a block. A raw switch on time left alone moves a
+       dump that would fit with compression to raw, which then does not fit.
+     - costs margin
+     - Raw is chosen when the output ratio exceeds about 1.03, or when the
+       cycles left cover a raw dump but not a compressed one. The block
+       occupancy is measured on compressed blocks, and the cost of an
+       abandoned block is stated.
+     - ``incompressible``, and ``deadline`` one cycle either side of the
+       switch and of the stop point
+     - open until the run passes
+   * - 6
+     - With ``mc_req_ready`` held high and registered at the pin, the
+       request logic sees each transfer one edge late and sends every request
+       twice, which shifts the data by one block.
+     - blocks a requirement
+     - The next state of ``mc_req_valid`` takes ``mc_req_ready`` from the pin
+       through one gate.
+     - ``reqchan``, with ready held high and with ready toggling each cycle
+     - open until the run passes
+   * - 7
+     - A block dense in one half and zero in the other holds a slot open for
+       about 515 cycles while the lane drains its other slot in 232, so 2:1
+       data sustains only about 14.5 bytes per cycle. A slot also holds 31
+       data words, not 32.
+     - blocks a requirement
+     - A chunk closes when full, at block end, or after 100 cycles open. A
+       slot holds a tag and up to 31 words.
+     - ``workload``, mixing dense, padded and zero blocks at 2:1 overall, at
+       16 bytes per cycle
+     - open until the run passes
+   * - 8
+     - A continuation candidate for a match that fills its 9 to 16 byte
+       window cannot be verified before the accept of the group where the
+       window ends.
+     - costs margin
+     - A match ends at its candidate's two-word window, and a longer repeat
+       is coded as successive matches.
+     - ``repeats``, byte for byte against the model, with the ratio recorded
+     - open until the run passes
+   * - 9
+     - Four targets keep a lane streaming only if a page programs within
+       three transfer times, which nothing stated. With a 200 us program time
+       the eight lanes carry 1.7 bytes per cycle.
+     - blocks a requirement
+     - Page size and targets per lane are registers, the lane streams while
+       its other targets' transfers cover the program time, and the
+       specification states the program time that it assumes.
+     - ``workload`` at the stated program time, and ``lanes`` with a slow
+       program that slows the lane without loss
+     - open until the run passes
+   * - 10
+     - With 35 ps of setup uncertainty on the forwarded clocks, the ±40 ps
+       lane window leaves 5 ps, and matched paths of about 95 ps miss it by
+       4.5 ps under 5% OCV.
+     - blocks a requirement
+     - The fch_clk jitter is common to a lane's data and its forwarded clock,
+       so the forwarded clocks carry 8 ps each way and the window is ±32 ps.
+       A lane's data and clock paths are built from the same cells.
+     - sign-off slack on each ``fch_dq`` and ``fch_ctl`` port at SS and FF,
+       and the per-lane skew table from extracted parasitics
+     - open until the run passes
+   * - 11
+     - A forwarded-clock spread of 150 ps puts the lane flops of lanes 0 and
+       7 about 75 ps from their mean, past the 62 ps that sign-off allows
+       port registers at 1250 ps.
+     - costs margin
+     - The fch_clk branches to the lanes are equal, with the lane flops
+       within 50 ps of one another at both corners. The west port flops lie
+       within 34 ps of their mean.
+     - sign-off's clock check, and the project's clock spread and skew
+       scripts
+     - open until the run passes
+   * - 12
+     - Each macro input needs about 50 ps of hold at all corners, which is
+       about 16,800 hold buffers on 3,360 inputs, near the capacity of a
+       sign-off run on the build machine.
+     - costs margin
+     - Write masks are tied, the macro clock pins are clocked 30 to 40 ps
+       early from the register tree, the kit's hold delay cells are allowed,
+       and hold buffers count in the cell budget of about 110,000 placed
+       cells.
+     - the placed cell count and hold buffer count in each run record, and
+       FF hold at sign-off
+     - open until the run passes
+   * - 13
+     - The IR budget counted only the 82 mW of macros. With logic and clock
+       the block draws about 142 mW (2.7 W/mm²), and bumps 50 um apart that
+       each feed one point would drop about 4.6%.
+     - costs margin
+     - The grid is sized from the workload's power, with bumps 40 um apart on
+       each rail and 16 um pads fed as pad-wide source points.
+     - sign-off static IR drop with the stated bump array
+     - open until the run passes
+
+Specification review
+--------------------
+
+A second review worked cases through the rules of the interface
+specification. Each fix below is stated in *Sustenance-VDC interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 9 30 18 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 14
+     - A 2:1 block whose first half does not compress has more output than
+       input at mid-block, so the abandon rule sends it raw.
+     - blocks a requirement
+     - The engine abandons only when the output so far plus the smallest
+       coding of the rest exceeds the raw size.
+     - ``rate`` and ``mixed``
+     - open until the run passes
+   * - 15
+     - A short region that does not compress switches the rest of the dump
+       to raw for good.
+     - blocks a requirement
+     - The ratio is measured over the last eight compression results, one
+       block in 16 is compressed as a sample while raw, and the time rule
+       compares the cycles left with the remaining blocks at the compressed
+       and the raw rate.
+     - ``mixed`` and ``deadline``
+     - open until the run passes
+   * - 16
+     - At dump end the last programs are neither checked nor allowed for in
+       the stop reserve, so a failure there goes unreported or past the
+       budget.
+     - blocks a requirement
+     - The flush polls each target with an unchecked program before it
+       reports done, and ``RESERVE`` covers the program time and the final
+       status reads.
+     - ``lanes``
+     - open until the run passes
+   * - 17
+     - After an fch reset a lane programs pages that were already written.
+     - blocks a requirement
+     - Each lane's round page index and target survive every reset and
+       advance at program setup, so an abandoned page is skipped. No slot is
+       granted until the lane has its configuration again.
+     - ``resets``
+     - open until the run passes
+   * - 18
+     - A mgmt reset during a dump overwrites the running configuration with
+       reset values.
+     - blocks a requirement
+     - After a mgmt reset the register file sends nothing until a new
+       commit, and the core and lanes take no configuration during a dump.
+     - ``resets``
+     - open until the run passes
+   * - 19
+     - The flush record can overtake data still in the engines.
+     - blocks a requirement
+     - The flush is sent only after every engine is idle.
+     - ``lanes`` and ``workload``
+     - open until the run passes
