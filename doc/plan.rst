@@ -225,9 +225,9 @@ Setup is met at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and FF.
      -
 
 The SRAM figures rest on a typical-only model and remain estimates until the
-macros have slow and fast views. Of the ±32 ps lane window, 5% OCV on a lane's matched data and clock
-paths of about 95 ps each takes about 9.5 ps, which leaves about 22 ps for the
-mismatch between the two paths.
+macros have slow and fast views. Of the ±32 ps lane window, 5% OCV on a
+lane's matched data and clock paths of about 95 ps each takes about 9.5 ps,
+which leaves about 22 ps for the mismatch between the two paths.
 
 Power and IR drop
 -----------------
@@ -391,8 +391,8 @@ The data flows west to east along a horizontal spine at mid-height.
        synchronizer at the south end
    * - engine tiles
      - three columns of two, about 55 by 120 um each
-     - engine ``e`` in column ``floor(e / 2)`` from the west, even engines north of
-       the spine and odd engines south
+     - engine ``e`` in column ``floor(e / 2)`` from the west, even engines
+       north of the spine and odd engines south
    * - spine
      - about 12 um between the tile rows
      - ``u_bus_stage[c]`` at each column, crossbar pipeline registers at each
@@ -499,9 +499,9 @@ Sizing
 
 ``N_ENGINES`` is the sizing parameter, planned at 6 and accepted from 3 to 6.
 A sign-off run fits the build machine up to about 110,000 placed cells, scan,
-tree and hold cells included. The value is chosen from the first synthesis's cell
-count: the largest value whose count, with the expected scan, tree and hold
-cells, stays within that figure.
+tree and hold cells included. The value is chosen from the first synthesis's
+cell count as the largest value whose count, with the expected scan, tree and
+hold cells, stays within that figure.
 
 .. list-table::
    :header-rows: 1
