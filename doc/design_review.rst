@@ -19,7 +19,7 @@ Plan review
    :header-rows: 1
    :widths: 3 30 9 30 18 10
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix
@@ -62,7 +62,7 @@ Plan review
        no dump starts without it. ``reg_ack`` is withheld for registers behind
        a domain in reset. An fch reset cancels the lane's grants, and the open
        chunk is closed as lost and counted.
-     - ``resets``, ``resets_min`` and ``regs``: each reset alone in
+     - ``resets``, ``resets_min`` and ``regs``, with each reset alone in
        mid-traffic, an access in the first cycle after each reset, and the
        resets at minimum length alone and together
      - open until the run passes
@@ -184,7 +184,7 @@ specification. Each fix below is stated in *Sustenance-VDC interface*.
    :header-rows: 1
    :widths: 3 30 9 30 18 10
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix
