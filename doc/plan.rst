@@ -4,8 +4,8 @@ Sustenance-VDC plan
 Sustenance-VDC (block and top module ``vdc``) is the vault-dump compressor of
 a storage array controller. When power fails, the controller's supercapacitor
 holds the board up for a fixed budget. In that window the block reads the
-dirty write cache from DRAM in 4 KB blocks, compresses each block independently,
-and writes the result to eight flash channels. It is one flat ASAP7 block at
+dirty write cache from DRAM in 4 KB blocks, compresses each block
+independently, and writes the result to eight flash channels. It is one flat ASAP7 block at
 1.45 GHz, with about 80,000 cells and 44 SRAM macros at six engines.
 
 The ports, registers and the exact rules of the function are given in
@@ -89,8 +89,8 @@ takes 4096 / 1280 = 3.2 bytes per cycle. Six engines could take 19.2 bytes
 per cycle against the port's 16, so the port sets the sustained rate. The 20%
 in hand covers abandoned blocks, which hold an engine for about 1800 cycles.
 At one block every 256 cycles the six engines have 1536 engine cycles for each
-block, which allows about half of the blocks to be abandoned before the
-engines rather than the port set the rate.
+block, so up to about half of the blocks can be abandoned before the engines,
+rather than the port, limit the input rate.
 
 Each lane carries 16 bits at 800 MHz. The eight lanes together carry
 12.8 GB/s, which is 8.83 bytes per core cycle. Data that compresses 2:1 in
