@@ -5,8 +5,9 @@ Sustenance-VDC (block and top module ``vdc``) is the vault-dump compressor of
 a storage array controller. When power fails, the controller's supercapacitor
 holds the board up for a fixed budget. In that window the block reads the
 dirty write cache from DRAM in 4 KB blocks, compresses each block
-independently, and writes the result to eight flash channels. It is one flat ASAP7 block at
-1.45 GHz, with about 80,000 cells and 44 SRAM macros at six engines.
+independently, and writes the result to eight flash channels. It is one flat
+ASAP7 block at 1.45 GHz, with about 80,000 cells and 44 SRAM macros at six
+engines.
 
 The ports, registers and the exact rules of the function are given in
 *Sustenance-VDC interface*, and the signals between units in *Sustenance-VDC
