@@ -1,0 +1,146 @@
+module vdc_ingress (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // memory read port
+  output logic         mc_req_valid,
+  input  logic         mc_req_ready,
+  output logic [27:0]  mc_req_addr,
+  input  logic         mc_rd_valid,
+  output logic         mc_rd_ready,
+  input  logic [127:0] mc_rd_data,
+  input  logic         mc_rd_last,
+
+  // requests from the distributor
+  input  logic         req_load,
+  input  logic [27:0]  req_addr,
+  input  logic [2:0]   req_engine,
+  output logic         req_open,
+  output logic         queue_empty,
+
+  // input bus to the first column stage
+  output logic         bus_valid,
+  output logic [2:0]   bus_engine,
+  output logic [127:0] bus_data,
+
+  input  logic         error_clear,
+  output logic         port_error
+);
+
+  logic         req_valid_q;
+  logic         req_fire_q;
+  logic         rd_ready_q;
+  logic         beat_valid_q;
+  logic         beat_last_q;
+  logic [127:0] beat_data_q;
+
+  // request queue, entry 0 is the oldest
+  logic [1:0]       entry_valid;
+  logic [1:0]       entry_sent;
+  logic [1:0][2:0]  entry_engine;
+  logic [7:0]       beat_count;
+
+  logic head_open;
+  logic beat_take;
+  logic beat_drop;
+  logic block_end;
+  logic last_wrong;
+  logic waiting_head;
+
+  // west pin flops
+  // mc_req_ready reaches req_valid_q through one gate, so a transfer is never seen late and sent twice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid_q  <= 1'b0;
+      req_fire_q   <= 1'b0;
+      rd_ready_q   <= 1'b0;
+      beat_valid_q <= 1'b0;
+    end else begin
+      req_valid_q  <= req_load | (req_valid_q & !mc_req_ready);
+      req_fire_q   <= req_valid_q & mc_req_ready;
+      rd_ready_q   <= 1'b1;
+      beat_valid_q <= mc_rd_valid & rd_ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_load) begin
+      mc_req_addr <= req_addr;
+    end
+    beat_data_q <= mc_rd_data;
+    beat_last_q <= mc_rd_last;
+  end
+
+  // the engines take a beat in every cycle, so the buffer behind the pin flops never fills and
+  // ready falls only in reset
+  assign mc_req_valid = req_valid_q & rst_n;
+  assign mc_rd_ready  = rd_ready_q & rst_n;
+
+  // beat routing
+  // a head entry that is still waiting counts as sent in the cycle after its transfer
+  assign waiting_head = entry_valid[0] & !entry_sent[0];
+  assign head_open    = entry_valid[0] & (entry_sent[0] | req_fire_q);
+  assign beat_take    = beat_valid_q & head_open;
+  assign beat_drop    = beat_valid_q & !head_open;
+  assign block_end    = beat_take & (beat_count == 8'd255);
+  assign last_wrong   = beat_take & (beat_last_q != (beat_count == 8'd255));
+
+  assign bus_valid  = beat_take;
+  assign bus_engine = entry_engine[0];
+  assign bus_data   = beat_data_q;
+
+  // a new request may load when none waits and fewer than two are held after this cycle's block end
+  assign req_open    = !req_valid_q & (!entry_valid[1] | block_end);
+  assign queue_empty = !entry_valid[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_count <= '0;
+    end else if (beat_take) begin
+      beat_count <= beat_count + 8'd1;
+    end
+  end
+
+  // queue push on load, sent on transfer, pop on the block's last beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid  <= '0;
+      entry_sent   <= '0;
+      entry_engine <= '0;
+    end else begin
+      if (block_end) begin
+        entry_valid[0]  <= entry_valid[1] | req_load;
+        entry_sent[0]   <= entry_sent[1] | (entry_valid[1] & req_fire_q);
+        entry_engine[0] <= entry_valid[1] ? entry_engine[1] : req_engine;
+        entry_valid[1]  <= entry_valid[1] & req_load;
+        entry_sent[1]   <= 1'b0;
+        entry_engine[1] <= req_engine;
+      end else begin
+        if (req_fire_q) begin
+          entry_sent[0] <= entry_sent[0] | waiting_head;
+          entry_sent[1] <= entry_sent[1] | (entry_valid[1] & !waiting_head);
+        end
+        if (req_load & !entry_valid[0]) begin
+          entry_valid[0]  <= 1'b1;
+          entry_sent[0]   <= 1'b0;
+          entry_engine[0] <= req_engine;
+        end else if (req_load) begin
+          entry_valid[1]  <= 1'b1;
+          entry_sent[1]   <= 1'b0;
+          entry_engine[1] <= req_engine;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_error <= 1'b0;
+    end else if (beat_drop | last_wrong) begin
+      port_error <= 1'b1;
+    end else if (error_clear) begin
+      port_error <= 1'b0;
+    end
+  end
+
+endmodule
