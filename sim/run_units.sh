@@ -9,7 +9,7 @@ cd "$root"
 
 declare -A sources=(
   [macros]="rtl/vdc_ram_256x64.sv rtl/vdc_rf_128x64.sv rtl/vdc_rf_64x64.sv sim/macros/fakeram_256x64.sv sim/macros/fakeregfile_128x64.sv sim/macros/fakeregfile_64x64.sv"
-  [icg]="rtl/vdc_icg.sv sim/cells/asap7_icg.sv"
+  [icg]="rtl/vdc_icg.sv sim/cells/ICGx1_ASAP7_75t_R.sv"
   [sync]="rtl/vdc_sync.sv rtl/vdc_rst_sync.sv"
 )
 

@@ -10,7 +10,7 @@ module ICGx1_ASAP7_75t_R (
   // transparent while the clock is low, so the enable is frozen before the rising edge
   always_latch begin
     if (!CLK) begin
-      enable_latched <= ENA | SE;
+      enable_latched = ENA | SE;
     end
   end
 
