@@ -77,14 +77,9 @@ set_input_delay {*}$edge(mgmt_clk) -min 0 $reg_inputs
 set_output_delay {*}$edge(mgmt_clk) -max 4000 $reg_outputs
 set_output_delay {*}$edge(mgmt_clk) -min 0 $reg_outputs
 
-# chains are stitched after placement, so each scan port finds its chain's clock by query
+# chains are stitched after placement, so each scan output finds its chain's clock by query
 proc chain_clock {port registers} {
-  if {[get_property $port direction] eq "input"} {
-    set pins [get_fanout -from $port -endpoints_only -flat]
-  } else {
-    set pins [get_fanin -to $port -startpoints_only -flat]
-  }
-  foreach pin $pins {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
     if {[dict exists $registers [get_full_name $pin]]} {
       return [dict get $registers [get_full_name $pin]]
     }
@@ -94,7 +89,7 @@ proc chain_clock {port registers} {
 
 set registers {}
 foreach clock {core_clk fch_clk mgmt_clk} {
-  foreach pin [concat [all_registers -clock $clock -data_pins] [all_registers -clock $clock -clock_pins]] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
     dict set registers [get_full_name $pin] $clock
   }
 }
