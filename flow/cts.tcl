@@ -1,0 +1,283 @@
+source $::env(FLOW_DIR)/corners.tcl
+open_stage $::env(PLACED_DB)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# the platform prices clock wires at 51 ohm/um, the mean of its lower layers, while the
+# tree runs on M4 to M7 at 12 to 20 ohm/um, so estimates on M5 keep the trunk from being overbuilt
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# a clock buffer at x y (dbu) that takes the loads off their net and drives them on a net of its own
+proc clock_buffer {name x y loads} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_TREE_BUFFER)]
+  set parent [[lindex $loads 0] getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  lappend ::hand_buffers $name
+  return [$buffer findITerm A]
+}
+
+proc clock_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  if {$net eq "NULL"} {
+    error "clock port $port drives nothing"
+  }
+  return $net
+}
+
+# macro clock pins leave their nets while the tree is built, or the builder balances the
+# registers against them and puts the macros on a tree of their own
+set macro_clocks {}
+foreach clock {core_clk fch_clk} {
+  foreach iterm [[clock_net $clock] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_clocks [list $iterm $clock]
+      $iterm disconnect
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [plain_name $inst]] -filter "is_clock==1"] {
+      if {[[$inst findITerm [get_property $pin name]] getNet] ne "NULL"} {
+        error "macro clock pin [get_full_name $pin] is not on a clock port's net"
+      }
+    }
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the clock nets"
+
+# floorplan regions from the engine tiles' macros
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp {^g_engine\\?\[(\d+)\\?\]} [$inst getName] -> engine]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![info exists tile($engine)]} {
+    set tile($engine) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $tile($engine) x0 y0 x1 y1
+    set tile($engine) [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set north_floor [$core yMax]
+set south_ceiling [$core yMin]
+set columns {}
+foreach engine [array names tile] {
+  lassign $tile($engine) x0 y0 x1 y1
+  if {($y0 + $y1) / 2 > $core_middle} {
+    set north_floor [expr {min($north_floor, $y0)}]
+  } else {
+    set south_ceiling [expr {max($south_ceiling, $y1)}]
+  }
+  lappend columns [list $x0 $x1]
+}
+set spine_y [expr {($north_floor + $south_ceiling) / 2}]
+
+# engines that share an x span form a column
+set spans {}
+foreach span [lsort -integer -index 0 $columns] {
+  lassign $span x0 x1
+  if {[llength $spans] && $x0 < [lindex $spans end 1]} {
+    lset spans end 1 [expr {max($x1, [lindex $spans end 1])}]
+  } else {
+    lappend spans $span
+  }
+}
+set tiles_x0 [lindex $spans 0 0]
+set tiles_x1 [lindex $spans end 1]
+puts [format "cts: spine at %.2f um, %d engine columns from %.2f to %.2f um" \
+  [um $spine_y] [llength $spans] [um $tiles_x0] [um $tiles_x1]]
+
+# core_clk sinks by region: west strip, each tile, east column
+set core_net [clock_net core_clk]
+set regions [dict create]
+foreach iterm [$core_net getITerms] {
+  lassign [center [$iterm getInst]] x y
+  if {$x < $tiles_x0} {
+    set region west
+  } elseif {$x > $tiles_x1} {
+    set region east
+  } else {
+    set column 0
+    foreach span $spans {
+      if {$x < [lindex $span 1]} {
+        break
+      }
+      incr column
+    }
+    set region [expr {$y > $spine_y ? "c${column}n" : "c${column}s"}]
+  }
+  dict lappend regions $region $iterm
+}
+
+# tap buffers at the centroid of each region's registers
+set taps [dict create]
+dict for {region loads} $regions {
+  lassign [centroid $loads] x y
+  dict set taps $region [clock_buffer core_clk_tap_$region $x $y $loads]
+  puts "cts: core_clk region $region, [llength $loads] sinks"
+}
+
+# a branch on the spine at each column, with the west strip on the first and the east column on the last
+set last [expr {[llength $spans] - 1}]
+set branches {}
+for {set column 0} {$column <= $last} {incr column} {
+  set loads {}
+  foreach side {n s} {
+    if {[dict exists $taps c$column$side]} {
+      lappend loads [dict get $taps c$column$side]
+    }
+  }
+  if {$column == 0 && [dict exists $taps west]} {
+    lappend loads [dict get $taps west]
+  }
+  if {$column == $last && [dict exists $taps east]} {
+    lappend loads [dict get $taps east]
+  }
+  lassign [lindex $spans $column] x0 x1
+  lappend branches [clock_buffer core_clk_branch_$column [expr {($x0 + $x1) / 2}] $spine_y $loads]
+}
+
+# trunk: the centre of the spine, fed from a root buffer at the west pin
+set middle [clock_buffer core_clk_trunk [expr {($tiles_x0 + $tiles_x1) / 2}] $spine_y $branches]
+set pin_box [[[$block findBTerm core_clk] getBPins] getBBox]
+set root_x [expr {max([$pin_box xMax], [$core xMin]) + [dbu 2.0]}]
+clock_buffer core_clk_root $root_x $spine_y [list $middle]
+
+# fch_clk: lane groups by name, anything else to the nearest lane
+set fch_net [clock_net fch_clk]
+set lanes [dict create]
+set strays {}
+foreach iterm [$fch_net getITerms] {
+  if {[regexp {^g_lane\\?\[(\d+)\\?\]} [[$iterm getInst] getName] -> lane]} {
+    dict lappend lanes $lane $iterm
+  } else {
+    lappend strays $iterm
+  }
+}
+set lane_y [dict create]
+dict for {lane loads} $lanes {
+  dict set lane_y $lane [lindex [centroid $loads] 1]
+}
+foreach iterm $strays {
+  set y [lindex [center [$iterm getInst]] 1]
+  set nearest [lindex [lsort -integer -index 1 [lmap {lane ly} $lane_y {list $lane [expr {abs($ly - $y)}]}]] 0 0]
+  dict lappend lanes $nearest $iterm
+}
+
+# the register or gate behind a port, through buffers and inverters
+proc source_of {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {[set driver [driver_of $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "port $port has no driving cell"
+}
+
+# each lane's launch flops and forwarded-clock gate share one buffer, so that the
+# forwarded clock and the data leave through the same kind of cell
+set lane_x [lindex [centroid [$fch_net getITerms]] 0]
+set lane_taps {}
+foreach lane [lsort -integer [dict keys $lanes]] {
+  set launch {}
+  set gate [source_of "fch_fwd\[$lane\]"]
+  lappend launch [$gate findITerm CLK]
+  foreach {name width} {fch_dq 16 fch_ctl 4} {
+    for {set bit [expr {$width * $lane}]} {$bit < $width * ($lane + 1)} {incr bit} {
+      set flop [source_of "$name\[$bit\]"]
+      if {[$flop findITerm CLK] eq "NULL"} {
+        error "$name\[$bit\] does not come from a register"
+      }
+      lappend launch [$flop findITerm CLK]
+    }
+  }
+  set launch [lsort -unique $launch]
+  set inner {}
+  foreach iterm [dict get $lanes $lane] {
+    if {$iterm ni $launch} {
+      lappend inner $iterm
+    }
+  }
+  lassign [centroid $launch] x y
+  set pins [clock_buffer fch_clk_pins_$lane $x $y $launch]
+  lassign [centroid $inner] x y
+  set lane_inner [clock_buffer fch_clk_lane_$lane $x $y $inner]
+  lappend lane_inner_nets fch_clk_lane_$lane
+  lappend lane_taps [list [dict get $lane_y $lane] \
+    [clock_buffer fch_clk_tap_$lane $lane_x [dict get $lane_y $lane] [list $pins $lane_inner]]]
+  puts "cts: lane $lane, [llength $launch] pin sinks, [llength $inner] other sinks"
+}
+
+# spine along the east edge: lanes paired recursively, each pair fed from its midpoint
+proc lane_spine {name taps} {
+  if {[llength $taps] == 1} {
+    return [lindex $taps 0 1]
+  }
+  set half [expr {[llength $taps] / 2}]
+  set upper [lane_spine ${name}0 [lrange $taps 0 $half-1]]
+  set lower [lane_spine ${name}1 [lrange $taps $half end]]
+  set y [expr {([lindex $taps 0 0] + [lindex $taps end 0]) / 2}]
+  return [clock_buffer $name $::lane_x $y [list $upper $lower]]
+}
+set spine [lane_spine fch_clk_spine_ [lsort -integer -decreasing -index 0 $lane_taps]]
+set pin_box [[[$block findBTerm fch_clk] getBPins] getBBox]
+set root_x [expr {min([$pin_box xMin], [$core xMax]) - [dbu 2.0]}]
+clock_buffer fch_clk_root $root_x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] [list $spine]
+
+# leaf trees under the taps, and the small mgmt_clk tree
+set leaf_nets [concat [lmap region [dict keys $taps] {string cat core_clk_tap_ $region}] \
+  $lane_inner_nets [[clock_net mgmt_clk] getName]]
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_TREE_BUFFER) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+save_stage 1_tree

@@ -1,0 +1,141 @@
+# macro placement by data flow: west to east along a spine at mid-height
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+proc find_macros {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp -- $pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# place_macro moves the macro onto the M4 tracks, so stacks continue from where it landed
+proc put_macro {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  return [$inst getBBox]
+}
+
+proc engine_macro {engine unit} {
+  set found [find_macros "^g_engine\\\[$engine\\\]\[./\]u_engine\[./\]${unit}\[./\]u_macro$"]
+  if {[llength $found] != 1} {
+    error "engine $engine: expected one macro $unit, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# tile stacks from the core edge: odd and even history banks, then the table bank at the spine end
+# the west stack of a tile holds copy A, the east stack copy B, pin edges facing each other
+set engines [llength [find_macros {^g_engine\[\d+\][./]u_engine[./]u_table0[./]u_macro$}]]
+if {$engines != $::env(N_ENGINES)} {
+  error "found $engines engine tiles, expected $::env(N_ENGINES)"
+}
+set columns [expr {($engines + 1) / 2}]
+lassign [macro_size [engine_macro 0 u_hist_a_even]] ram_width ram_height
+lassign [macro_size [engine_macro 0 u_table0]] table_width table_height
+set stack_gap 0.1
+set stack_height [expr {$table_height + 2 * $ram_height + 3 * $stack_gap}]
+set spine [expr {$core_y1 - $core_y0 - 2 * $stack_height}]
+if {$spine < $::env(FP_SPINE_MIN)} {
+  error [format "spine of %.2f um is below FP_SPINE_MIN" $spine]
+}
+set spine_y [expr {($core_y0 + $core_y1) / 2.0}]
+
+set lane_macro_width [lindex [macro_size [lindex [find_macros {u_staging[./]u_macro$}] 0]] 0]
+set tiles_x0 [expr {$core_x0 + $::env(FP_INGRESS_WIDTH)}]
+set tiles_x1 [expr {$core_x1 - $::env(FP_LANE_WIDTH) - $lane_macro_width - $::env(FP_XBAR_WIDTH)}]
+set tile_width [expr {($tiles_x1 - $tiles_x0) / $columns}]
+set channel [expr {$tile_width - 2 * $ram_width}]
+puts [format "floorplan: spine %.2f um, tile %.2f um wide, channel %.2f um" $spine $tile_width $channel]
+
+for {set engine 0} {$engine < $engines} {incr engine} {
+  set column [expr {$engine / 2}]
+  set north [expr {$engine % 2 == 0}]
+  set west_x [expr {$tiles_x0 + $column * $tile_width}]
+  set east_x [expr {$west_x + $tile_width - $ram_width}]
+  if {$north} {
+    set west_orient MY
+    set east_orient R0
+  } else {
+    set west_orient R180
+    set east_orient MX
+  }
+  foreach side {west east} copy {a b} table {u_table0 u_table1} {
+    if {$side eq "west"} {
+      set x $west_x
+      set orient $west_orient
+      set table_x [expr {$x + $ram_width - $table_width}]
+    } else {
+      set x $east_x
+      set orient $east_orient
+      set table_x $x
+    }
+    set units [list u_hist_${copy}_odd u_hist_${copy}_even $table]
+    if {$north} {
+      set y $core_y1
+    } else {
+      set y $core_y0
+    }
+    foreach unit $units {
+      set inst [engine_macro $engine $unit]
+      set unit_x [expr {$unit eq $table ? $table_x : $x}]
+      set height [lindex [macro_size $inst] 1]
+      if {$north} {
+        set box [put_macro $inst $unit_x [expr {$y - $height}] $orient]
+        set y [expr {[um [$box yMin]] - $stack_gap}]
+      } else {
+        set box [put_macro $inst $unit_x $y $orient]
+        set y [expr {[um [$box yMax]] + $stack_gap}]
+      }
+    }
+  }
+}
+
+# staging buffers in a column near the east edge, lane 0 at the top, pins facing the lane logic
+set lane_height [expr {($core_y1 - $core_y0 - $spine) / 8.0}]
+set staging_x [expr {$core_x1 - $::env(FP_LANE_WIDTH) - $lane_macro_width}]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set found [find_macros "^g_lane\\\[$lane\\\]\[./\]u_lane\[./\]u_staging\[./\]u_macro$"]
+  if {[llength $found] != 1} {
+    error "lane $lane: expected one staging macro, found [llength $found]"
+  }
+  set inst [lindex $found 0]
+  set height [lindex [macro_size $inst] 1]
+  if {$lane < 4} {
+    set slot_top [expr {$core_y1 - $lane * $lane_height}]
+    set orient MY
+  } else {
+    set slot_top [expr {$spine_y - $spine / 2.0 - ($lane - 4) * $lane_height}]
+    set orient R180
+  }
+  set lane_center($lane) [expr {$slot_top - $lane_height / 2.0}]
+  put_macro $inst $staging_x [expr {$lane_center($lane) - $height / 2.0}] $orient
+}
+
+# keep-outs in front of pin edges, soft so that hold and repair buffers may still go there
+foreach inst [find_macros .] {
+  set box [$inst getBBox]
+  set pins_east [expr {[$inst getOrient] in {MY R180}}]
+  set keepout [dbu $::env(MACRO_PIN_KEEPOUT)]
+  if {$pins_east} {
+    set x0 [$box xMax]
+    set x1 [expr {$x0 + $keepout}]
+  } else {
+    set x1 [$box xMin]
+    set x0 [expr {$x1 - $keepout}]
+  }
+  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $blockage setSoft
+}
