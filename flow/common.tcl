@@ -35,6 +35,10 @@ proc load_stage {db} {
   }
   read_sdc $::env(SDC_FILE)
   source $::platform_dir/setRC.tcl
+
+  # the platform leaves the power-only layers without resistance, which stops grid analysis
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFFHQx4* DFFLQx4*}
   if {[[ord::get_db_block] getRows] ne {}} {
     set_layers

@@ -23,6 +23,7 @@ export PDN_M5_WIDTH = 0.12
 export PDN_M5_PITCH = 5.4
 export PDN_M6_WIDTH = 0.288
 export PDN_M6_PITCH = 5.4
+export PDN_M7_WIDTH = 0.544
 export PDN_MESH_WIDTH = 1.6
 export PDN_MESH_PITCH = 12.0
 

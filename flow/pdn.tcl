@@ -19,8 +19,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the default via arrays break the V6 and V8 spacing rules of the deck
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+# M7 carries only landing straps for the mesh
+# the default via arrays break the deck's V6 and V8 spacing, which the technology LEF understates
+add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -spacing $::env(PDN_M7_WIDTH) \
+  -pitch $::env(PDN_MESH_PITCH) -offset 2.0
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro supply pins are M4 bars, reached from the M5 straps
