@@ -53,6 +53,7 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan
 	@mkdir -p $(@D)
 	$(call run,env STAGE_DIR=$(abspath $(@D)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	  $(PNR) flow/floorplan.tcl,$(@D)/floorplan.log)
+	@cat $(@D)/summary.rpt
 
 # placement: global with scan stitching, repair, detailed
 place: $(PLACED_DB)

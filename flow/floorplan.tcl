@@ -86,3 +86,15 @@ source $::env(FLOW_DIR)/pdn.tcl
 source $::env(FLOW_DIR)/pins.tcl
 
 save_stage vdc
+
+set summary [open $::env(STAGE_DIR)/summary.rpt w]
+puts $summary [format "die_um %.3f %.3f" [um [[$block getDieArea] xMax]] [um [[$block getDieArea] yMax]]]
+puts $summary [format "core_um %.3f %.3f" [expr {$core_x1 - $margin}] [expr {$core_y1 - $margin}]]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "macro_area_um2 %.1f" $macro_area]
+puts $summary [format "tap_area_um2 %.1f" $tap_area]
+puts $summary [format "utilization_pct %.2f" [expr {100 * $utilization}]]
+puts $summary [format "spine_um %.2f" $spine]
+puts $summary [format "tile_width_um %.2f" $tile_width]
+puts $summary [format "channel_um %.2f" $channel]
+close $summary
