@@ -3,7 +3,6 @@ module vdc_dist #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     mgmt_rst_n,
 
   // configuration, start and status crossings to the register file
   input  logic [114:0]             cfg_core,
@@ -51,6 +50,7 @@ module vdc_dist #(
   // crossbar and lanes
   output logic                     flush_req,
   input  logic                     flush_sent,
+  input  logic [7:0]               lane_ready,
   input  logic [7:0]               flush_done
 );
 
@@ -68,13 +68,15 @@ module vdc_dist #(
   logic                 has_config;
   logic                 fresh;
 
-  logic handshake_rst_n;
+  logic armed;
   logic cfg_sync;
   logic cfg_seen;
   logic start_sync;
   logic start_seen;
   logic stat_ack_sync;
   logic [7:0] flush_done_sync;
+  logic [7:0] flush_low_seen;
+  logic [7:0] lane_finished;
   logic fail;
 
   logic quiet;
@@ -107,26 +109,23 @@ module vdc_dist #(
   logic [31:0] chunks_lost;
 
   // crossings
-  // a mgmt reset clears the register file's toggles, so the core's side of each handshake follows it
-  assign handshake_rst_n = rst_n & mgmt_rst_n;
-
   vdc_sync #(.WIDTH(1)) u_cfg_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_n),
     .d     (cfg_core_tgl),
     .q     (cfg_sync)
   );
 
   vdc_sync #(.WIDTH(1)) u_start_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_n),
     .d     (start_tgl),
     .q     (start_sync)
   );
 
   vdc_sync #(.WIDTH(1)) u_stat_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_n),
     .d     (stat_core_ack_tgl),
     .q     (stat_ack_sync)
   );
@@ -146,22 +145,34 @@ module vdc_dist #(
   );
 
   // start and configuration
+  // the register file clears its toggles at its next edge after a core reset, which can come after
+  // this side is out of reset, so both toggles must be seen low once before either counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (!cfg_sync & !start_sync) begin
+      armed <= 1'b1;
+    end
+  end
+
   // a configuration that arrives during a dump waits, unacknowledged, until the dump is done
   assign quiet       = (state == ST_IDLE) | (state == ST_DONE);
-  assign start_event = start_sync != start_seen;
+  assign start_event = armed & (start_sync != start_seen);
   assign dump_start  = quiet & fresh & ((arm & fail) | start_event);
-  assign take_config = quiet & !dump_start & (cfg_sync != cfg_seen);
+  assign take_config = armed & quiet & !dump_start & (cfg_sync != cfg_seen);
   assign error_clear = dump_start;
 
   always_ff @(posedge clk) begin
-    if (!handshake_rst_n) begin
+    if (!rst_n) begin
       cfg_seen   <= 1'b0;
       start_seen <= 1'b0;
     end else begin
       if (take_config) begin
         cfg_seen <= cfg_sync;
       end
-      start_seen <= start_sync;
+      if (armed) begin
+        start_seen <= start_sync;
+      end
     end
   end
 
@@ -289,7 +300,7 @@ module vdc_dist #(
           end
         end
         ST_FLUSHING: begin
-          if (flush_sent & (&flush_done_sync)) begin
+          if (flush_sent & (&lane_finished)) begin
             state <= ST_DONE;
           end
         end
@@ -303,6 +314,18 @@ module vdc_dist #(
   end
 
   assign flush_req = state == ST_FLUSHING;
+
+  // a lane that took no record in this dump still shows the flush_done of the last one, so its
+  // flush counts only once flush_done has been seen low, or when the lane takes no slots at all
+  always_ff @(posedge clk) begin
+    if (!rst_n | !flush_req) begin
+      flush_low_seen <= '0;
+    end else begin
+      flush_low_seen <= flush_low_seen | ~flush_done_sync;
+    end
+  end
+
+  assign lane_finished = flush_done_sync & (flush_low_seen | ~lane_ready);
 
   // dump counters
   always_ff @(posedge clk) begin
@@ -347,7 +370,7 @@ module vdc_dist #(
 
   // status snapshot, renewed whenever the previous one has been acknowledged
   always_ff @(posedge clk) begin
-    if (!handshake_rst_n) begin
+    if (!rst_n) begin
       stat_core_tgl <= 1'b0;
     end else if (stat_ack_sync == stat_core_tgl) begin
       stat_core_tgl <= !stat_core_tgl;

@@ -23,7 +23,8 @@ module vdc_xbar #(
 
   // flush at the end of a dump
   input  logic                            flush_req,
-  output logic                            flush_sent
+  output logic                            flush_sent,
+  output logic [7:0]                      lanes_ready
 );
 
   localparam int N_LANES   = 8;
@@ -79,8 +80,6 @@ module vdc_xbar #(
     logic [DEPTH-1:0]       down_grant;
     logic [DEPTH-1:0]       down_lost;
     logic                   busy;
-    logic                   draining;
-    logic [3:0]             drain;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -108,33 +107,20 @@ module vdc_xbar #(
     assign grant[e]      = down_grant[DEPTH-1];
     assign lost[e]       = down_lost[DEPTH-1];
 
-    // after a lost chunk the engine is held until every word it sent before seeing lost has
-    // arrived and been dropped, so none can fall into its next chunk
+    // words of a lost chunk still in the pipeline find no open lane and are dropped. No lane can
+    // grant again before they have passed, since the lanes come back only after a full fch reset
+    // and a new configuration.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        busy     <= 1'b0;
-        draining <= 1'b0;
-        drain    <= '0;
-      end else if (lost_now[e]) begin
-        busy     <= 1'b0;
-        draining <= 1'b1;
-        drain    <= 4'(2 * DEPTH + 2);
-      end else begin
-        if (drain == 4'd1) begin
-          draining <= 1'b0;
-        end
-        if (grant_now[e]) begin
-          busy <= 1'b1;
-        end else if (closing[e]) begin
-          busy <= 1'b0;
-        end
-        if (drain != '0) begin
-          drain <= drain - 4'd1;
-        end
+        busy <= 1'b0;
+      end else if (grant_now[e]) begin
+        busy <= 1'b1;
+      end else if (closing[e] | lost_now[e]) begin
+        busy <= 1'b0;
       end
     end
 
-    assign eligible[e] = east_req[e] & !busy & !draining;
+    assign eligible[e] = east_req[e] & !busy;
   end
 
   // pointer crossings
@@ -153,6 +139,8 @@ module vdc_xbar #(
     .d     (lane_ready),
     .q     (ready_sync)
   );
+
+  assign lanes_ready = ready_sync;
 
   // slot grants
   // each lane picks in its own round robin, from the engine after the one it granted last, and

@@ -121,6 +121,10 @@ module deadline_tb;
         errors++;
         if (errors < 10) $display("cycle %0d: cycles_left %0d, expected %0d", cycle, cycles_left, cycles_at(cycle));
       end
+      if (checking && dut.out_sum != 17'(model_s[cycle % HISTORY]) && cycle >= start_cycle + LAG) begin
+        errors++;
+        if (errors < 10) $display("cycle %0d: S %0d, expected %0d", cycle, dut.out_sum, model_s[cycle % HISTORY]);
+      end
       if (checking && raw_mode !== (model_s[cycle % HISTORY] > 33751) && cycle >= start_cycle + LAG) begin
         errors++;
         if (errors < 10) $display("cycle %0d: raw_mode %b with S %0d", cycle, raw_mode, model_s[cycle % HISTORY]);
@@ -160,6 +164,24 @@ module deadline_tb;
   task automatic results_end();
     step();
     done_valid = '0;
+  endtask
+
+  // a dump whose budget puts one threshold of the time rule a given number of cycles after the
+  // window has settled, the upper one (need_c) or the lower one (need_r)
+  task automatic dump_with_window(longint r, longint n, int values [8], bit upper, int offset);
+    longint total;
+    longint need_c;
+    longint need_r;
+    total = 0;
+    foreach (values[i]) total += values[i];
+    need_c = ((256 * n) > ((n * total) >>> 6) ? 256 * n : (n * total) >>> 6) + 1280;
+    need_r = 528 * n + 770;
+    begin_dump(r + (upper ? need_c : need_r) + offset + 12, r, n);
+    foreach (values[i]) begin
+      result(i % N_ENGINES, 0, values[i]);
+      results_end();
+    end
+    step(offset + 20);
   endtask
 
   task automatic present_one();
@@ -217,9 +239,10 @@ module deadline_tb;
     results_end();
     step(6);
 
-    // several results in one cycle go in by engine number
+    // several results in one cycle go in by engine number, and single results then evict them in
+    // that order
     for (int e = 0; e < N_ENGINES; e++) begin
-      result(e, e % 2, 1000 * (e + 1));
+      result(e, e % 2, 1000 * (e + 1) + e);
     end
     results_end();
     step(8);
@@ -227,34 +250,65 @@ module deadline_tb;
     result(0, 1, 16383);
     results_end();
     step(8);
+    for (int i = 0; i < 8; i++) begin
+      result(i % N_ENGINES, 0, 3 + 17 * i);
+      results_end();
+      step(4);
+    end
 
-    // time rule as the output ratio nears the limit, over several presentations
-    begin_dump(30000, 2000, 12);
+    // each threshold of the time rule crossed while N and S hold, with the ratio rule out of the
+    // way: need_c from N * S, need_c from 256 N, and need_r at large N
+    sample = 1'b1;
+    dump_with_window(2000, 100, '{4218, 4218, 4218, 4218, 4218, 4218, 4218, 4218}, 1, 300);
+    dump_with_window(2000, 100, '{4218, 4218, 4218, 4218, 4218, 4218, 4218, 4218}, 0, 300);
+    dump_with_window(3000, 40, '{2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048}, 0, 300);
+    dump_with_window(5000, 8000, '{7001, 6999, 7013, 6987, 7100, 6900, 7005, 6995}, 1, 300);
+    dump_with_window(5000, 8000, '{7001, 6999, 7013, 6987, 7100, 6900, 7005, 6995}, 0, 300);
+    dump_with_window(70000, 2_000_000, '{16383, 12000, 9999, 16000, 8191, 4097, 1234, 15000}, 1, 300);
+    dump_with_window(70000, 2_000_000, '{16383, 12000, 9999, 16000, 8191, 4097, 1234, 15000}, 0, 300);
+
+    // presentations move N, so the window is entered and left at presentations, with N taken
+    // three cycles before
+    begin_dump(2000 + 7106 - 600, 2000, 12);
     for (int i = 0; i < 8; i++) begin
       result(i % N_ENGINES, 0, 4218);
       results_end();
     end
-    step(10);
     for (int k = 0; k < 12; k++) begin
+      step(200);
       present_one();
-      step(1500);
     end
-    step(2000);
+    step(100);
+    sample = 1'b0;
 
-    // the widest terms: 2^24 - 1 blocks at the largest S, crossing within a few cycles
+    // the 256 N term decides, and N falls from 2 to 1 at a presentation with A inside the window
+    // of one block
+    begin_dump(1000 + 1420 + 200, 1000, 2);
+    for (int i = 0; i < 8; i++) begin
+      result(i % N_ENGINES, 0, 1000 + i);
+      results_end();
+    end
+    step(192);
+    present_one();
+    step(60);
+    begin_dump(1000 + 1420 + 200, 1000, 1);
+    for (int i = 0; i < 8; i++) begin
+      result(i % N_ENGINES, 0, 1000 + i);
+      results_end();
+    end
+    step(192);
+    present_one();
+    step(60);
+
+    // the widest terms: 2^24 - 1 blocks at the largest S exceed any C, so no block is raw by time
     begin_dump(4_294_967_000, 16_777_215, 16_777_215);
     for (int i = 0; i < 8; i++) begin
       result(i % N_ENGINES, 1, 16383);
       results_end();
     end
+    sample = 1'b1;
     step(40);
-    // 528 N + 770 lands within the count: A = C - R crosses it below
-    begin_dump(528 * 8000 + 770 + 5000 + 600, 5000, 8000);
-    for (int i = 0; i < 8; i++) begin
-      result(i % N_ENGINES, 0, 7000);
-      results_end();
-    end
-    step(800);
+    sample = 1'b0;
     // budget at or below the reserve stops the first request
     begin_dump(100, 100, 4);
     step(20);
