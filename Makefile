@@ -41,7 +41,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 
 # floorplan, macros, scan flops, taps, power grid and pins
 FLOORPLAN_SCRIPTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
-  flow/pdn.tcl flow/pins.tcl
+  flow/pdn.tcl flow/pins.tcl flow/lanes.tcl
 
 floorplan: $(FLOORPLAN_DB)
 

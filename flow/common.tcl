@@ -67,3 +67,12 @@ proc dbu {um} {
 proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
 }
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}

@@ -2,11 +2,14 @@ source $::env(FLOW_DIR)/corners.tcl
 open_stage $::env(PLACED_DB)
 
 set block [ord::get_db_block]
-set db [ord::get_db]
+set hand_buffers {}
 
 # the platform prices clock wires at 51 ohm/um, the mean of its lower layers, while the
 # tree runs on M4 to M7 at 12 to 20 ohm/um, so estimates on M5 keep the trunk from being overbuilt
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# leaves aim at this slew at the slow corner, which leaves the typical corner well under the kit's clock-pin limit
+set_max_transition $::env(CTS_MAX_SLEW) -clock_path [all_clocks]
 
 proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
@@ -154,37 +157,20 @@ foreach iterm [$core_net getITerms] {
   }
   dict lappend regions $region $iterm
 }
-
-# tap buffers at the centroid of each region's registers
-set taps [dict create]
 dict for {region loads} $regions {
-  lassign [centroid $loads] x y
-  dict set taps $region [clock_buffer core_clk_tap_$region $x $y $loads]
   puts "cts: core_clk region $region, [llength $loads] sinks"
 }
 
-# a branch on the spine at each column, with the west strip on the first and the east column on the last
-set last [expr {[llength $spans] - 1}]
-set branches {}
-for {set column 0} {$column <= $last} {incr column} {
-  set loads {}
-  foreach side {n s} {
-    if {[dict exists $taps c$column$side]} {
-      lappend loads [dict get $taps c$column$side]
-    }
-  }
-  if {$column == 0 && [dict exists $taps west]} {
-    lappend loads [dict get $taps west]
-  }
-  if {$column == $last && [dict exists $taps east]} {
-    lappend loads [dict get $taps east]
-  }
-  lassign [lindex $spans $column] x0 x1
-  lappend branches [clock_buffer core_clk_branch_$column [expr {($x0 + $x1) / 2}] $spine_y $loads]
+# a tap at the centroid of each region's registers, each fed from the trunk on the spine
+set taps {}
+dict for {region loads} $regions {
+  lassign [centroid $loads] x y
+  lappend taps [clock_buffer core_clk_tap_$region $x $y $loads]
+  lappend tap_nets core_clk_tap_$region
 }
 
 # trunk: the centre of the spine, fed from a root buffer at the west pin
-set middle [clock_buffer core_clk_trunk [expr {($tiles_x0 + $tiles_x1) / 2}] $spine_y $branches]
+set middle [clock_buffer core_clk_trunk [expr {($tiles_x0 + $tiles_x1) / 2}] $spine_y $taps]
 set pin_box [[[$block findBTerm core_clk] getBPins] getBBox]
 set root_x [expr {max([$pin_box xMax], [$core xMin]) + [dbu 2.0]}]
 clock_buffer core_clk_root $root_x $spine_y [list $middle]
@@ -274,10 +260,168 @@ set root_x [expr {min([$pin_box xMin], [$core xMax]) - [dbu 2.0]}]
 clock_buffer fch_clk_root $root_x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] [list $spine]
 
 # leaf trees under the taps, and the small mgmt_clk tree
-set leaf_nets [concat [lmap region [dict keys $taps] {string cat core_clk_tap_ $region}] \
-  $lane_inner_nets [[clock_net mgmt_clk] getName]]
+set leaf_nets [concat $tap_nets $lane_inner_nets [[clock_net mgmt_clk] getName]]
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_TREE_BUFFER) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+estimate_parasitics -placement
+
+# clock pins below a net, through the tree's buffers
+proc sinks_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc late_arrival {iterm} {
+  return [get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [late_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# sibling subtrees of unequal size come out of the builder at different latencies, so
+# the early ones get a buffer in front of their hand-placed root, one a round
+proc balance {roots} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+    set means [dict create]
+    foreach root $roots {
+      dict set means $root [mean_arrival [sinks_below [$block findNet $root]]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set delayed 0
+    dict for {root mean} $means {
+      if {$latest - $mean > $::env(CTS_BALANCE_TOLERANCE)} {
+        set input [[$block findInst $root] findITerm A]
+        lassign [center [$input getInst]] x y
+        clock_buffer ${root}_delay$round $x $y [list $input]
+        incr delayed
+      }
+    }
+    puts [format "cts: balance round %d, latest %.1f ps, earliest %.1f ps, %d roots delayed" \
+      $round $latest [tcl::mathfunc::min {*}[dict values $means]] $delayed]
+    if {!$delayed} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+#balance $tap_nets
+#balance $lane_inner_nets
+
+# each macro clock pin joins the net of its clock's tree whose arrival lies closest to
+# the mean of the registers around it less the early margin, within reach of the pin
+set early [expr {($::env(CTS_MACRO_EARLY_MIN) + $::env(CTS_MACRO_EARLY_MAX)) / 2.0}]
+set reach [dbu $::env(CTS_MACRO_REACH)]
+foreach clock {core_clk fch_clk} {
+  set candidates($clock) {}
+  set nets [list [clock_net $clock]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      set points {}
+      foreach iterm [$net getITerms] {
+        lappend points [center [$iterm getInst]]
+      }
+      lappend candidates($clock) [list $net [late_arrival $driver] $points]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set nearby($clock) {}
+  foreach iterm [sinks_below [clock_net $clock]] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend nearby($clock) [list {*}[center [$iterm getInst]] [late_arrival $iterm]]
+    }
+  }
+}
+
+proc distance {point points} {
+  lassign $point x y
+  set nearest inf
+  foreach other $points {
+    lassign $other x2 y2
+    set nearest [expr {min($nearest, abs($x - $x2) + abs($y - $y2))}]
+  }
+  return $nearest
+}
+
+set hung {}
+foreach entry $macro_clocks {
+  lassign $entry iterm clock
+  set box [$iterm getBBox]
+  set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set sum 0.0
+  set count 0
+  foreach register $nearby($clock) {
+    lassign $register x y arrival
+    if {[distance $pin [list [list $x $y]]] < 2 * $reach} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no $clock register lies near [plain_name [$iterm getInst]]"
+  }
+  set target [expr {$sum / $count - $early}]
+  set best {}
+  foreach candidate $candidates($clock) {
+    lassign $candidate net arrival points
+    set gap [distance $pin $points]
+    if {$gap < $reach} {
+      lappend best [list [expr {abs($arrival - $target)}] $net]
+    }
+  }
+  if {![llength $best]} {
+    set g inf; foreach c $candidates($clock) { set g [expr {min($g, [distance $pin [lindex $c 2]])}] }
+    puts "DEBUG pin $pin nearest $g candidates [llength $candidates($clock)] box [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    error "no $clock tree net lies within reach of [plain_name [$iterm getInst]]"
+  }
+  set net [lindex [lsort -real -index 0 $best] 0 1]
+  $iterm connect $net
+  lappend hung [list $iterm [expr {$sum / $count}]]
+}
+estimate_parasitics -placement
+
+set outside 0
+foreach entry $hung {
+  lassign $entry iterm reference
+  set lead [expr {$reference - [late_arrival $iterm]}]
+  if {$lead < $::env(CTS_MACRO_EARLY_MIN) || $lead > $::env(CTS_MACRO_EARLY_MAX)} {
+    incr outside
+    puts [format "cts: %s/%s clocked %.1f ps ahead of its registers" \
+      [plain_name [$iterm getInst]] [[$iterm getMTerm] getName] $lead]
+  }
+}
+puts "cts: [llength $hung] macro clock pins hung on the tree, $outside outside the early window"
+
+# the hand-built levels stay as they are through the repairs
+set_dont_touch $hand_buffers
+set_dont_touch [lmap name $hand_buffers {[$block findNet $name] getName}]
 
 save_stage 1_tree

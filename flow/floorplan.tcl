@@ -84,6 +84,7 @@ set_layers
 source $::env(FLOW_DIR)/scan_swap.tcl
 source $::env(FLOW_DIR)/pdn.tcl
 source $::env(FLOW_DIR)/pins.tcl
+source $::env(FLOW_DIR)/lanes.tcl
 
 save_stage vdc
 

@@ -1,15 +1,6 @@
 # scan chains stitched in placement order, one clock to a chain
 set block [ord::get_db_block]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # the port a clock pin is fed from, through buffers, inverters and clock gates
 proc clock_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
