@@ -11,19 +11,23 @@ foreach clock [all_clocks] {
 foreach clock [lsort $clocks] {
   set ends [find_timing_paths -path_group $clock -path_delay max -sort_by_slack \
     -group_path_count 1000000 -endpoint_path_count 1]
-  set wns 0.0
+  set worst {}
   set tns 0.0
+  set failing 0
   foreach end $ends {
     set slack [get_property $end slack]
-    if {$slack < $wns} {
-      set wns $slack
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
     }
     if {$slack < 0} {
       set tns [expr {$tns + $slack}]
+      incr failing
     }
   }
-  puts $summary [format "setup_wns_ps %s %.1f" $clock $wns]
+  puts $summary [format "setup_wns_ps %s %.1f" $clock [expr {$worst eq {} ? 0.0 : min(0.0, $worst)}]]
   puts $summary [format "setup_tns_ps %s %.1f" $clock $tns]
+  puts $summary [format "setup_failing_endpoints %s %d" $clock $failing]
+  puts $summary [format "setup_worst_slack_ps %s %s" $clock [expr {$worst eq {} ? "none" : [format %.1f $worst]}]]
 }
 
 set cells 0
