@@ -68,6 +68,7 @@ module vdc_dist #(
   logic                 has_config;
   logic                 fresh;
 
+  logic [1:0] sync_fill;
   logic armed;
   logic cfg_sync;
   logic cfg_seen;
@@ -146,12 +147,17 @@ module vdc_dist #(
 
   // start and configuration
   // the register file clears its toggles at its next edge after a core reset, which can come after
-  // this side is out of reset, so both toggles must be seen low once before either counts
+  // this side is out of reset, so both toggles must be seen low once, through full synchronizers,
+  // before either counts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed <= 1'b0;
-    end else if (!cfg_sync & !start_sync) begin
-      armed <= 1'b1;
+      sync_fill <= '0;
+      armed     <= 1'b0;
+    end else begin
+      sync_fill <= {sync_fill[0], 1'b1};
+      if (sync_fill[1] & !cfg_sync & !start_sync) begin
+        armed <= 1'b1;
+      end
     end
   end
 
@@ -210,8 +216,9 @@ module vdc_dist #(
   end
 
   // reservation
-  // an engine's free stays high in the cycle of its rsv_valid, so that cycle is masked
-  assign candidate = free & enabled & ~rsv_valid;
+  // an engine's free is still high in the cycle of its rsv_valid, but no request can load in that
+  // cycle, since the one just loaded is waiting at the pins
+  assign candidate = free & enabled;
 
   always_comb begin
     pick = '0;
@@ -295,7 +302,7 @@ module vdc_dist #(
     end else begin
       case (state)
         ST_DUMPING: begin
-          if (all_sent & (settle == '0) & queue_empty & (rsv_valid == '0) & engines_idle) begin
+          if (all_sent & queue_empty & engines_idle) begin
             state <= ST_FLUSHING;
           end
         end
