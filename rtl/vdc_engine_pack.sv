@@ -1,0 +1,387 @@
+module vdc_engine_pack (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            advance,
+  input  logic            rec_valid,
+  input  logic            rec_first,
+  input  logic            rec_last,
+  input  logic            rec_need_free,
+  input  logic [6:0][7:0] rec_tokens,
+  input  logic [2:0]      rec_count,
+  input  logic            rec_pending,
+  input  logic [1:0]      rec_place,
+  input  logic [12:0]     rec_total,
+  input  logic            rec_header,
+  input  logic            rec_carry,
+  input  logic            patch_valid,
+  input  logic [3:0]      patch_value,
+  input  logic [31:0]     block_number,
+  input  logic [31:0]     block_crc,
+  input  logic            raw_ready,
+  output logic            raw_taken,
+  output logic            kill,
+  output logic            keep_free,
+  output logic            hold,
+  output logic            busy,
+  output logic            raw_read,
+  output logic [8:0]      raw_word,
+  input  logic [63:0]     raw_even,
+  input  logic [63:0]     raw_odd,
+  output logic            head_valid,
+  output logic            head_ready,
+  output logic [63:0]     head_data,
+  output logic            head_first,
+  output logic            head_last,
+  output logic            head_void,
+  input  logic            pop,
+  output logic            done_valid,
+  output logic [1:0]      done_kind,
+  output logic [13:0]     done_bytes
+);
+
+  localparam logic [2:0] NORMAL   = 3'd0;
+  localparam logic [2:0] FLUSH    = 3'd1;
+  localparam logic [2:0] CLOSE    = 3'd2;
+  localparam logic [2:0] RAW_HEAD = 3'd3;
+  localparam logic [2:0] RAW_BODY = 3'd4;
+  localparam logic [2:0] RAW_TAIL = 3'd5;
+
+  logic [2:0]       state;
+  logic [2:0]       state_next;
+  logic [6:0][7:0]  acc;
+  logic [2:0]       fill;
+  logic             pend_valid;
+  logic             pend_queued;
+  logic [2:0]       pend_entry;
+  logic [2:0]       pend_byte;
+  logic [8:0]       pend_words;
+  logic             streaming;
+  logic             abandoned;
+  logic [31:0]      stream_crc;
+  logic [8:0]       token_words;
+  logic [8:0]       kept_words;
+  logic [12:0]      length;
+  logic [9:0]       raw_count;
+  logic             raw_inflight;
+  logic             raw_bank;
+
+  logic [7:0][63:0] fifo_data;
+  logic [7:0]       fifo_first;
+  logic [7:0]       fifo_last;
+  logic [7:0]       fifo_void;
+  logic [7:0]       fifo_ready;
+  logic [2:0]       wr_ptr;
+  logic [2:0]       rd_ptr;
+  logic [3:0]       count;
+  logic [3:0]       count_next;
+
+  logic             consume;
+  logic             abandon;
+  logic             proceed;
+  logic             rewind;
+  logic [2:0]       rewind_count;
+  logic             space;
+  logic             patch_acc;
+  logic             patch_fifo;
+  logic [7:0]       patch_byte;
+  logic [6:0][7:0]  acc_patched;
+  logic [6:0][7:0]  tokens_used;
+  logic [14:0][7:0] merged;
+  logic [3:0]       total;
+  logic             spill;
+  logic [3:0]       place;
+  logic             raw_start;
+
+  logic             push;
+  logic [63:0]      push_data;
+  logic             push_first;
+  logic             push_last;
+  logic             push_void;
+  logic             push_ready;
+
+  // abandon test of the record's group, ahead of its tokens: total + header - 2 * carry > 4088
+  assign consume = advance & rec_valid;
+  assign abandon = rec_total > (13'd4088 + {11'd0, rec_carry, 1'b0} - {12'd0, rec_header});
+  assign kill    = consume & abandon;
+  assign proceed = consume & !abandon;
+
+  // an abandoned stream keeps only the words below its open token, which cannot have left
+  // the fifo because the word holding that token's header is not ready
+  assign rewind       = kill & pend_valid & pend_queued;
+  assign rewind_count = wr_ptr - pend_entry;
+
+  assign space     = !count[3];
+  assign raw_start = (state == NORMAL) & !streaming & raw_ready;
+  assign raw_taken = raw_start;
+  assign keep_free = proceed & rec_last & rec_need_free;
+
+  // appending the record to the open word
+  assign patch_byte = {4'h0, patch_value};
+
+  // a placeholder header is a zero byte, so a patch writes its low half alone
+  assign patch_acc  = proceed & patch_valid & !pend_queued;
+  assign patch_fifo = proceed & patch_valid & pend_queued;
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      acc_patched[i] = (patch_acc & (pend_byte == 3'(i))) ? patch_byte : acc[i];
+      tokens_used[i] = (3'(i) < rec_count) ? rec_tokens[i] : 8'h00;
+    end
+  end
+
+  // bytes past the fill are held at zero, which also pads the flushed word
+  assign merged = {64'd0, acc_patched} | ({64'd0, tokens_used} << {fill, 3'b000});
+  assign total  = {1'b0, fill} + {1'b0, rec_count};
+  assign spill  = total >= 4'd8;
+  assign place  = {1'b0, fill} + {2'b00, rec_place};
+
+  // fifo pushes
+  always_comb begin
+    push       = 1'b0;
+    push_data  = merged[7:0];
+    push_first = 1'b0;
+    push_last  = 1'b0;
+    push_void  = 1'b0;
+    push_ready = 1'b1;
+    case (state)
+      NORMAL: begin
+        if (proceed & rec_first) begin
+          push       = 1'b1;
+          push_data  = {block_number, 24'h000000, 8'h01};
+          push_first = 1'b1;
+        end else if (proceed & spill) begin
+          push       = 1'b1;
+          push_ready = !(pend_valid & !pend_queued & !patch_valid) & !(rec_pending & (place < 4'd8));
+        end
+      end
+      FLUSH: begin
+        push      = space & (fill != 3'd0);
+        push_data = {8'h00, acc};
+      end
+      CLOSE: begin
+        push      = space;
+        push_data = abandoned ? 64'd0 : {stream_crc, 19'd0, length};
+        push_last = !abandoned;
+        push_void = abandoned;
+      end
+      // no block is reserved while a raw stream is due, so the block number still holds
+      RAW_HEAD: begin
+        push       = space;
+        push_data  = {block_number, 24'h000000, 8'h02};
+        push_first = 1'b1;
+      end
+      RAW_BODY: begin
+        push      = raw_inflight;
+        push_data = raw_bank ? raw_odd : raw_even;
+      end
+      default: begin
+        push      = space;
+        push_data = {stream_crc, 16'd0, 16'd4096};
+        push_last = 1'b1;
+      end
+    endcase
+  end
+
+  // raw stream from copy A, one word a cycle while the fifo has room for it
+  assign raw_read = (state == RAW_BODY) & !raw_count[9] & ({1'b0, count} + {4'd0, raw_inflight} < 5'd8);
+  assign raw_word = raw_count[8:0];
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      NORMAL: begin
+        if (kill) begin
+          state_next = CLOSE;
+        end else if (proceed & rec_last) begin
+          state_next = FLUSH;
+        end else if (raw_start) begin
+          state_next = RAW_HEAD;
+        end
+      end
+      FLUSH: begin
+        if (space) begin
+          state_next = CLOSE;
+        end
+      end
+      CLOSE: begin
+        if (space) begin
+          state_next = abandoned ? RAW_HEAD : NORMAL;
+        end
+      end
+      RAW_HEAD: begin
+        if (space) begin
+          state_next = RAW_BODY;
+        end
+      end
+      RAW_BODY: begin
+        if (raw_count[9] & !raw_inflight) begin
+          state_next = RAW_TAIL;
+        end
+      end
+      default: begin
+        if (space) begin
+          state_next = NORMAL;
+        end
+      end
+    endcase
+  end
+
+  assign count_next = count + {3'd0, push} - {3'd0, pop} - (rewind ? {1'b0, rewind_count} : 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= NORMAL;
+      hold  <= 1'b0;
+    end else begin
+      state <= state_next;
+      hold  <= (state_next != NORMAL) | (count_next >= 4'd7);
+    end
+  end
+
+  // open word and the pending header
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc        <= '0;
+      fill       <= '0;
+      pend_valid <= 1'b0;
+    end else if (kill | ((state == FLUSH) & space)) begin
+      acc        <= '0;
+      fill       <= '0;
+      pend_valid <= 1'b0;
+    end else if (proceed) begin
+      acc  <= spill ? merged[14:8] : merged[6:0];
+      fill <= 3'(spill ? total - 4'd8 : total);
+      if (rec_pending) begin
+        pend_valid <= 1'b1;
+      end else if (patch_valid) begin
+        pend_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (proceed) begin
+      if (rec_pending) begin
+        pend_queued <= spill & (place < 4'd8);
+        pend_entry  <= wr_ptr;
+        pend_byte   <= 3'(place);
+        pend_words  <= token_words;
+      end else if (pend_valid & !pend_queued & spill) begin
+        pend_queued <= 1'b1;
+        pend_entry  <= wr_ptr;
+        pend_words  <= token_words;
+      end
+    end
+  end
+
+  // stream context and counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      streaming <= 1'b0;
+      abandoned <= 1'b0;
+    end else begin
+      if ((proceed & rec_first) | raw_start) begin
+        streaming <= 1'b1;
+      end else if (((state == CLOSE) & !abandoned & space) | ((state == RAW_TAIL) & space)) begin
+        streaming <= 1'b0;
+      end
+      if (kill) begin
+        abandoned <= 1'b1;
+      end else if ((state == RAW_TAIL) & space) begin
+        abandoned <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((proceed & rec_first) | raw_start) begin
+      stream_crc <= block_crc;
+    end
+    if (proceed & rec_first) begin
+      token_words <= '0;
+    end else if ((proceed & spill) | ((state == FLUSH) & push)) begin
+      token_words <= token_words + 9'd1;
+    end
+    if (kill) begin
+      kept_words <= rewind ? pend_words : token_words;
+    end
+    if (proceed & rec_last) begin
+      length <= rec_total + {12'd0, rec_header};
+    end
+  end
+
+  // raw reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_count    <= '0;
+      raw_inflight <= 1'b0;
+    end else begin
+      raw_inflight <= raw_read;
+      if ((state == RAW_HEAD) & space) begin
+        raw_count <= '0;
+      end else if (raw_read) begin
+        raw_count <= raw_count + 10'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    raw_bank <= raw_word[0];
+  end
+
+  // word fifo
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ptr <= '0;
+      rd_ptr <= '0;
+      count  <= '0;
+    end else begin
+      wr_ptr <= rewind ? pend_entry : wr_ptr + {2'd0, push};
+      rd_ptr <= rd_ptr + {2'd0, pop};
+      count  <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_data[wr_ptr]  <= push_data;
+      fifo_first[wr_ptr] <= push_first;
+      fifo_last[wr_ptr]  <= push_last;
+      fifo_void[wr_ptr]  <= push_void;
+      fifo_ready[wr_ptr] <= push_ready;
+    end
+    if (patch_fifo) begin
+      fifo_data[pend_entry][8*pend_byte +: 4] <= patch_value;
+      fifo_ready[pend_entry]                  <= 1'b1;
+    end
+  end
+
+  assign head_valid = count != 4'd0;
+  assign head_ready = fifo_ready[rd_ptr];
+  assign head_data  = fifo_data[rd_ptr];
+  assign head_first = fifo_first[rd_ptr];
+  assign head_last  = fifo_last[rd_ptr];
+  assign head_void  = fifo_void[rd_ptr];
+
+  // result of each block
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= ((state == CLOSE) & !abandoned & space) | ((state == RAW_TAIL) & space);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == CLOSE) begin
+      done_kind  <= 2'd0;
+      done_bytes <= {1'b0, {1'b0, token_words} + 10'd2, 3'b000};
+    end else begin
+      done_kind  <= abandoned ? 2'd1 : 2'd2;
+      done_bytes <= abandoned ? 14'({kept_words + 10'd1, 3'b000} + 14'd4112) : 14'd4112;
+    end
+  end
+
+  assign busy = streaming | (state != NORMAL) | head_valid;
+
+endmodule
