@@ -17,6 +17,7 @@ export TAP_DISTANCE = 25
 export PIN_PITCH = 0.192
 export LANE_PIN_PITCH = 0.384
 export LANE_GROUP_WIDTH = 3.0
+export REGION_DENSITY = 0.5
 
 # power grid
 export PDN_RAIL_WIDTH = 0.018

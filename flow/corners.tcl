@@ -28,6 +28,8 @@ proc open_stage {db} {
   read_db $db
   read_sdc $::env(SDC_FILE)
   source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
   unset_dont_use {HB*xp67_ASAP7_75t_L}
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -45,4 +47,17 @@ proc um {dbu} {
 
 proc dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
 }

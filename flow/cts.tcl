@@ -11,10 +11,6 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # leaves aim at this slew at the slow corner, which leaves the typical corner well under the kit's clock-pin limit
 set_max_transition $::env(CTS_MAX_SLEW) -clock_path [all_clocks]
 
-proc plain_name {object} {
-  return [string map {\\ {}} [$object getName]]
-}
-
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -30,15 +26,6 @@ proc centroid {iterms} {
   }
   set count [llength $iterms]
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 # a clock buffer at x y (dbu) that takes the loads off their net and drives them on a net of its own
@@ -137,25 +124,26 @@ puts [format "cts: spine at %.2f um, %d engine columns from %.2f to %.2f um" \
   [um $spine_y] [llength $spans] [um $tiles_x0] [um $tiles_x1]]
 
 # core_clk sinks by region: west strip, each tile, east column
+proc region_of {x y} {
+  if {$x < $::tiles_x0} {
+    return west
+  } elseif {$x > $::tiles_x1} {
+    return east
+  }
+  set column 0
+  foreach span $::spans {
+    if {$x < [lindex $span 1]} {
+      break
+    }
+    incr column
+  }
+  return [expr {$y > $::spine_y ? "c${column}n" : "c${column}s"}]
+}
+
 set core_net [clock_net core_clk]
 set regions [dict create]
 foreach iterm [$core_net getITerms] {
-  lassign [center [$iterm getInst]] x y
-  if {$x < $tiles_x0} {
-    set region west
-  } elseif {$x > $tiles_x1} {
-    set region east
-  } else {
-    set column 0
-    foreach span $spans {
-      if {$x < [lindex $span 1]} {
-        break
-      }
-      incr column
-    }
-    set region [expr {$y > $spine_y ? "c${column}n" : "c${column}s"}]
-  }
-  dict lappend regions $region $iterm
+  dict lappend regions [region_of {*}[center [$iterm getInst]]] $iterm
 }
 dict for {region loads} $regions {
   puts "cts: core_clk region $region, [llength $loads] sinks"
@@ -235,6 +223,10 @@ foreach lane [lsort -integer [dict keys $lanes]] {
   }
   lassign [centroid $launch] x y
   set pins [clock_buffer fch_clk_pins_$lane $x $y $launch]
+  lappend lane_pin_nets fch_clk_pins_$lane
+  if {[set group [$gate getGroup]] ne "NULL"} {
+    $group addInst [$pins getInst]
+  }
   lassign [centroid $inner] x y
   set lane_inner [clock_buffer fch_clk_lane_$lane $x $y $inner]
   lappend lane_inner_nets fch_clk_lane_$lane
@@ -326,102 +318,210 @@ proc balance {roots} {
     estimate_parasitics -placement
   }
 }
-#balance $tap_nets
-#balance $lane_inner_nets
+balance $tap_nets
+balance [concat $lane_inner_nets $lane_pin_nets]
 
-# each macro clock pin joins the net of its clock's tree whose arrival lies closest to
-# the mean of the registers around it less the early margin, within reach of the pin
-set early [expr {($::env(CTS_MACRO_EARLY_MIN) + $::env(CTS_MACRO_EARLY_MAX)) / 2.0}]
+# each macro's clock pins get a buffer of their own at the pins, because a pin loads a net
+# like fifty flops; the buffers of a region hang on the net behind the region's tap, through
+# one buffer of their own, so that the registers see one more load on that net at most
 set reach [dbu $::env(CTS_MACRO_REACH)]
 foreach clock {core_clk fch_clk} {
-  set candidates($clock) {}
-  set nets [list [clock_net $clock]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    set driver [driver_of $net]
-    if {$driver ne "NULL"} {
-      set points {}
-      foreach iterm [$net getITerms] {
-        lappend points [center [$iterm getInst]]
-      }
-      lappend candidates($clock) [list $net [late_arrival $driver] $points]
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  set nearby($clock) {}
+  set clocked($clock) {}
   foreach iterm [sinks_below [clock_net $clock]] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend nearby($clock) [list {*}[center [$iterm getInst]] [late_arrival $iterm]]
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend clocked($clock) $iterm
     }
   }
 }
 
-proc distance {point points} {
-  lassign $point x y
-  set nearest inf
-  foreach other $points {
-    lassign $other x2 y2
-    set nearest [expr {min($nearest, abs($x - $x2) + abs($y - $y2))}]
-  }
-  return $nearest
-}
-
-set hung {}
+set groups [dict create]
 foreach entry $macro_clocks {
   lassign $entry iterm clock
-  set box [$iterm getBBox]
-  set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set sum 0.0
-  set count 0
-  foreach register $nearby($clock) {
-    lassign $register x y arrival
-    if {[distance $pin [list [list $x $y]]] < 2 * $reach} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  if {!$count} {
-    error "no $clock register lies near [plain_name [$iterm getInst]]"
-  }
-  set target [expr {$sum / $count - $early}]
-  set best {}
-  foreach candidate $candidates($clock) {
-    lassign $candidate net arrival points
-    set gap [distance $pin $points]
-    if {$gap < $reach} {
-      lappend best [list [expr {abs($arrival - $target)}] $net]
-    }
-  }
-  if {![llength $best]} {
-    set g inf; foreach c $candidates($clock) { set g [expr {min($g, [distance $pin [lindex $c 2]])}] }
-    puts "DEBUG pin $pin nearest $g candidates [llength $candidates($clock)] box [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-    error "no $clock tree net lies within reach of [plain_name [$iterm getInst]]"
-  }
-  set net [lindex [lsort -real -index 0 $best] 0 1]
-  $iterm connect $net
-  lappend hung [list $iterm [expr {$sum / $count}]]
+  dict lappend groups [list [$iterm getInst] $clock] $iterm
 }
-estimate_parasitics -placement
+set macro_buffers {}
+set branches [dict create]
+set index 0
+dict for {key pins} $groups {
+  lassign $key inst clock
+  set box [[lindex $pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro_box [$inst getBBox]
+  set x [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $x - [dbu 1.0] : $x + [dbu 1.0]}]
 
-set outside 0
-foreach entry $hung {
-  lassign $entry iterm reference
-  set lead [expr {$reference - [late_arrival $iterm]}]
-  if {$lead < $::env(CTS_MACRO_EARLY_MIN) || $lead > $::env(CTS_MACRO_EARLY_MAX)} {
-    incr outside
-    puts [format "cts: %s/%s clocked %.1f ps ahead of its registers" \
-      [plain_name [$iterm getInst]] [[$iterm getMTerm] getName] $lead]
+  set near {}
+  foreach iterm $clocked($clock) {
+    lassign [center [$iterm getInst]] register_x register_y
+    if {abs($register_x - $x) + abs($register_y - $y) < $reach} {
+      lappend near $iterm
+    }
+  }
+  if {![llength $near]} {
+    error "no $clock register lies near [plain_name $inst]"
+  }
+
+  if {$clock eq "core_clk"} {
+    set tap core_clk_tap_[region_of $x $y]
+  } elseif {[regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+    set tap fch_clk_tap_$lane
+  } else {
+    error "[plain_name $inst] is clocked by $clock outside a lane"
+  }
+  set parent [[[$block findInst $tap] findITerm Y] getNet]
+  foreach pin $pins {
+    $pin connect $parent
+  }
+  set name ${clock}_macro_$index
+  incr index
+  set input [clock_buffer $name $x $y $pins]
+  dict lappend branches $tap $input
+  dict lappend members ${tap}_macros $name
+  lappend macro_buffers [list $name $pins $near]
+}
+dict for {tap inputs} $branches {
+  clock_buffer ${tap}_macros {*}[centroid $inputs] $inputs
+}
+
+# pin buffers are sized by their lead at the strongest and the weakest size, then stepped
+# one size at a time; one that crosses the window keeps the nearer of its last two sizes,
+# and one still early at the weakest size gets another buffer in front
+set sizes $::env(CTS_MACRO_BUFFERS)
+
+proc size_buffers {steps} {
+  dict for {name size} $steps {
+    set buffer [[ord::get_db_block] findInst $name]
+    set master [[ord::get_db] findMaster [lindex $::sizes $size]]
+    if {[$buffer getMaster] ne $master} {
+      $buffer swapMaster $master
+    }
+  }
+  estimate_parasitics -placement
+}
+
+proc macro_leads {} {
+  set leads [dict create]
+  foreach entry $::macro_buffers {
+    lassign $entry name pins near
+    dict set leads $name [expr {[mean_arrival $near] - [mean_arrival $pins]}]
+  }
+  return $leads
+}
+
+proc fit_macros {names} {
+  set weakest [expr {[llength $::sizes] - 1}]
+  set middle [expr {($::env(CTS_MACRO_EARLY_MIN) + $::env(CTS_MACRO_EARLY_MAX)) / 2.0}]
+  set pending $names
+  set step [dict create]
+  for {set round 1} {$round <= $::env(CTS_MACRO_ROUNDS)} {incr round} {
+    if {[llength $pending]} {
+      size_buffers [dict create {*}[concat {*}[lmap name $pending {list $name 0}]]]
+      set fast [macro_leads]
+      size_buffers [dict create {*}[concat {*}[lmap name $pending {list $name $weakest}]]]
+      set slow [macro_leads]
+      foreach name $pending {
+        set lead_fast [dict get $fast $name]
+        set lead_slow [dict get $slow $name]
+        if {$lead_slow > $::env(CTS_MACRO_EARLY_MAX)} {
+          set input [[[ord::get_db_block] findInst $name] findITerm A]
+          clock_buffer ${name}_delay$round {*}[center [$input getInst]] [list $input]
+          continue
+        }
+        set share [expr {$lead_fast == $lead_slow ? 0 : ($lead_fast - $middle) / ($lead_fast - $lead_slow)}]
+        dict set step $name [expr {max(0, min($weakest, round($share * $weakest)))}]
+        dict set tried $name {}
+      }
+    }
+    set pending [lmap name $names {expr {[dict exists $step $name] ? [continue] : $name}}]
+    size_buffers $step
+
+    set moving [llength $pending]
+    set leads [macro_leads]
+    dict for {name size} $step {
+      if {[dict exists $tried $name done]} {
+        continue
+      }
+      set lead [dict get $leads $name]
+      dict set tried $name $size $lead
+      if {$lead > $::env(CTS_MACRO_EARLY_MAX)} {
+        set next [expr {$size + 1}]
+      } elseif {$lead < $::env(CTS_MACRO_EARLY_MIN)} {
+        set next [expr {$size - 1}]
+      } else {
+        dict set tried $name done 1
+        continue
+      }
+      if {$next < 0 || $next > $weakest} {
+        dict set tried $name done 1
+      } elseif {[dict exists $tried $name $next]} {
+        if {abs([dict get $tried $name $next] - $middle) < abs($lead - $middle)} {
+          dict set step $name $next
+        }
+        dict set tried $name done 1
+      } else {
+        dict set step $name $next
+        incr moving
+      }
+    }
+    set outside [llength [lmap name $names {
+      set lead [dict get $leads $name]
+      expr {$lead < $::env(CTS_MACRO_EARLY_MIN) || $lead > $::env(CTS_MACRO_EARLY_MAX) ? 1 : [continue]}
+    }]]
+    puts [format "cts: macro round %d, %d of %d macros outside the window" $round $outside [llength $names]]
+    if {!$moving} {
+      break
+    }
+  }
+  size_buffers $step
+  return $step
+}
+set steps [fit_macros [lmap entry $macro_buffers {lindex $entry 0}]]
+
+# a region whose macros are late at the strongest size hangs its branch one level up
+set late [dict create]
+dict for {name lead} [macro_leads] {
+  if {$lead < $::env(CTS_MACRO_EARLY_MIN) && [dict get $steps $name] == 0} {
+    set branch [[driver_of [[[$block findInst $name] findITerm A] getNet]] getInst]
+    while {![string match *_macros [$branch getName]]} {
+      set branch [[driver_of [[$branch findITerm A] getNet]] getInst]
+    }
+    dict set late [$branch getName] 1
   }
 }
-puts "cts: [llength $hung] macro clock pins hung on the tree, $outside outside the early window"
+foreach branch [dict keys $late] {
+  set input [[$block findInst $branch] findITerm A]
+  set tap [[driver_of [$input getNet]] getInst]
+  $input disconnect
+  $input connect [[$tap findITerm A] getNet]
+  puts "cts: $branch hung ahead of [$tap getName]"
+}
+if {[dict size $late]} {
+  fit_macros [concat {*}[lmap branch [dict keys $late] {dict get $members $branch}]]
+}
+
+dict for {name lead} [macro_leads] {
+  if {$lead < $::env(CTS_MACRO_EARLY_MIN) || $lead > $::env(CTS_MACRO_EARLY_MAX)} {
+    set pins [lindex [lsearch -inline -index 0 $macro_buffers $name] 1]
+    puts [format "cts: %s clocked %.1f ps ahead of its registers" [plain_name [[lindex $pins 0] getInst]] $lead]
+  }
+}
 
 # the hand-built levels stay as they are through the repairs
 set_dont_touch $hand_buffers
 set_dont_touch [lmap name $hand_buffers {[$block findNet $name] getName}]
 
-save_stage 1_tree
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# synthesis chose the threshold mix under the SLVT cap, and the tree's own SLVT buffers
+# take the rest of the margin, so repair sizes and buffers but swaps no threshold
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_vt_swap
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+
+detailed_placement
+check_placement -verbose
+
+save_stage vdc
+source $::env(FLOW_DIR)/report_stage.tcl

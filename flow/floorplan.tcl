@@ -84,7 +84,7 @@ set_layers
 source $::env(FLOW_DIR)/scan_swap.tcl
 source $::env(FLOW_DIR)/pdn.tcl
 source $::env(FLOW_DIR)/pins.tcl
-source $::env(FLOW_DIR)/lanes.tcl
+source $::env(FLOW_DIR)/regions.tcl
 
 save_stage vdc
 

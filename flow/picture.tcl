@@ -9,7 +9,7 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
 read_def $::env(PICTURE_DEF)
 
 # cells and macros only, since the grid would hide them
-save_image -width 1400 \
+save_image -width 1000 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

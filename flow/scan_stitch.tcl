@@ -116,33 +116,24 @@ foreach inst [$block getInsts] {
   }
 }
 set domains [lsort [dict keys $flops]]
-set total 0
-foreach domain $domains {
-  incr total [llength [dict get $flops $domain]]
-}
 
-# chains shared out in proportion to the flops, at least one to a domain
-set chain_count $::env(SCAN_CHAINS)
-set shares {}
-set given 0
+# chains shared out in proportion to the flops, at least one to a domain: each further chain
+# goes to the domain whose chains are longest, so that the longest chain is as short as it can be
+set chains_of [dict create]
 foreach domain $domains {
-  set exact [expr {double($chain_count) * [llength [dict get $flops $domain]] / $total}]
-  set count [expr {max(1, int($exact))}]
-  dict set chains_of $domain $count
-  lappend shares [list $domain [expr {$exact - int($exact)}]]
-  incr given $count
+  dict set chains_of $domain 1
 }
-foreach share [lsort -real -decreasing -index 1 $shares] {
-  if {$given >= $chain_count} {
-    break
+for {set given [llength $domains]} {$given < $::env(SCAN_CHAINS)} {incr given} {
+  set longest {}
+  set length 0
+  foreach domain $domains {
+    set per_chain [expr {double([llength [dict get $flops $domain]]) / [dict get $chains_of $domain]}]
+    if {$per_chain > $length} {
+      set longest $domain
+      set length $per_chain
+    }
   }
-  dict incr chains_of [lindex $share 0]
-  incr given
-}
-while {$given > $chain_count} {
-  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 $chains_of] 0]
-  dict incr chains_of $largest -1
-  incr given -1
+  dict incr chains_of $longest
 }
 
 # placement order: a snake over horizontal stripes, cut into chains of equal length

@@ -415,7 +415,8 @@ def check_chains(design, direction, chains, config):
           (f" (broken: {', '.join(broken[:4])})" if broken else ""))
     check(not mixed, "no chain mixes clocks" + (f" (mixed: {mixed})" if mixed else ""))
     check(chain_domains == set(domains.values()), f"every clock domain has a chain ({', '.join(sorted(chain_domains))})")
-    check(not ends, "no chain ends on a synchronizer's first stage" + (f" ({ends})" if ends else ""))
+    firsts = sum(1 for name in flops if first_stage(name))
+    check(not ends, f"no chain ends on a synchronizer's first stage ({firsts} first stages on the chains)")
     check(enable is not None and not direct, f"scan_en reaches the scan flops through buffers ({len(direct)} direct)")
 
 
