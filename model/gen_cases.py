@@ -1,0 +1,387 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import sys
+import textwrap
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import vdc_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+RATIO_RANGE = (0.47, 0.50)
+
+
+class Prng:
+    """SplitMix64, so that the cases do not depend on the library's generator."""
+
+    def __init__(self, seed):
+        self.state = seed & model.MASK64
+
+    def next(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & model.MASK64
+        value = self.state
+        value = ((value ^ (value >> 30)) * 0xBF58476D1CE4E5B9) & model.MASK64
+        value = ((value ^ (value >> 27)) * 0x94D049BB133111EB) & model.MASK64
+        return value ^ (value >> 31)
+
+    def below(self, limit):
+        return self.next() % limit
+
+    def octets(self, count):
+        return bytes(self.below(256) for _ in range(count))
+
+    def shuffle(self, items):
+        for index in range(len(items) - 1, 0, -1):
+            other = self.below(index + 1)
+            items[index], items[other] = items[other], items[index]
+
+
+# data kinds
+
+SYLLABLES = ["ka", "to", "ri", "an", "el", "or", "mi", "su", "ve", "lo",
+             "da", "ne", "pa", "il", "us", "ro", "te", "ma", "in", "co"]
+HOSTS = ["alpha", "bravo", "delta", "omega", "sigma"]
+OPERATIONS = ["read", "write", "trim", "flush"]
+
+
+def vocabulary(prng, count):
+    return ["".join(SYLLABLES[prng.below(len(SYLLABLES))] for _ in range(1 + prng.below(4)))
+            for _ in range(count)]
+
+
+def prose(prng, words, size):
+    parts = []
+    length = 0
+    while length < size:
+        # two draws and the smaller, so that short ranks are common
+        word = words[min(prng.below(len(words)), prng.below(len(words)))]
+        if prng.below(12) == 0:
+            word = word.capitalize()
+        pick = prng.below(20)
+        separator = [". ", ", ", "\n"][pick] if pick < 3 else " "
+        parts.append(word + separator)
+        length += len(word) + len(separator)
+    return "".join(parts).encode()[:size]
+
+
+def log_records(prng, size):
+    lines = []
+    length = 0
+    sequence = prng.below(100000)
+    while length < size:
+        sequence += 1 + prng.below(3)
+        line = (f"seq={sequence:06d} host={HOSTS[prng.below(len(HOSTS))]} "
+                f"op={OPERATIONS[prng.below(len(OPERATIONS))]} lba=0x{prng.below(1 << 32):08x} "
+                f"len={512 << prng.below(4)} st=ok\n")
+        lines.append(line)
+        length += len(line)
+    return "".join(lines).encode()[:size]
+
+
+def padded(prng, words, fill):
+    return prose(prng, words, fill) + bytes(model.BLOCK_BYTES - fill)
+
+
+def random_block(prng):
+    return prng.octets(model.BLOCK_BYTES)
+
+
+def periodic(pattern):
+    repeats = -(-model.BLOCK_BYTES // len(pattern))
+    return (bytes(pattern) * repeats)[:model.BLOCK_BYTES]
+
+
+# the 2:1 mix of dense, padded and zero blocks
+
+MIX = ["prose", "padded", "records", "zero", "prose", "padded",
+       "zero", "records", "padded", "zero", "prose", "padded"]
+
+
+def mixed_block(prng, words, kind):
+    size = model.BLOCK_BYTES
+    if kind == "prose":
+        return prose(prng, words, size)
+    if kind == "records":
+        return log_records(prng, size)
+    if kind == "padded":
+        fill = 4 * (256 + prng.below(512))
+        return padded(prng, words, fill)
+    return bytes(size)
+
+
+def two_to_one(prng, count):
+    words = vocabulary(prng, 300)
+    kinds = []
+    while len(kinds) < count:
+        batch = list(MIX)
+        prng.shuffle(batch)
+        kinds += batch
+    return [mixed_block(prng, words, kind) for kind in kinds[:count]]
+
+
+# blocks near the keep limit
+
+def near_limit(seed, target, layout):
+    """Search for a block whose full token stream is exactly target bytes long.
+
+    The block holds n random bytes and zeros elsewhere, with the random bytes
+    first or last. T grows by about 15/16 of a byte for each random byte, and
+    a short shift of the random bytes reaches the values that n alone skips.
+    """
+    noise = Prng(seed).octets(model.BLOCK_BYTES)
+    for shift in range(16):
+        def build(count):
+            if layout == "random-first":
+                head = shift
+            else:
+                head = model.BLOCK_BYTES - count - shift
+            return bytes(head) + noise[:count] + bytes(model.BLOCK_BYTES - head - count)
+
+        low, high = 0, model.BLOCK_BYTES - shift
+        while low < high:
+            middle = (low + high) // 2
+            if model.compress_block(build(middle)).length < target:
+                low = middle + 1
+            else:
+                high = middle
+        for count in range(max(0, low - 4), min(model.BLOCK_BYTES - shift, low + 4) + 1):
+            data = build(count)
+            if model.compress_block(data).length == target:
+                return data
+    raise RuntimeError(f"no block found with T = {target}")
+
+
+RATE_TARGETS = [(4080, "random-first"), (4088, "random-last"), (4089, "random-last"),
+                (4094, "random-last"), (4100, "random-last"), (4110, "random-first")]
+
+
+# cases
+
+def workload_case():
+    return two_to_one(Prng(0x5EED0001), 48)
+
+
+def rate_case():
+    prng = Prng(0x5EED0002)
+    fillers = two_to_one(prng, len(RATE_TARGETS))
+    blocks = []
+    for index, (target, layout) in enumerate(RATE_TARGETS):
+        blocks.append(fillers[index])
+        blocks.append(near_limit(0x7A7E0000 + 0x100 * index, target, layout))
+    return blocks
+
+
+def incompressible_case():
+    prng = Prng(0x5EED0003)
+    return [random_block(prng) for _ in range(8)]
+
+
+def repeats_case():
+    prng = Prng(0x5EED0004)
+    blocks = [periodic(b"\x5A"), periodic(b"ab"), periodic(b"xyz"),
+              periodic(prng.octets(7)), periodic(prng.octets(13))]
+
+    phrase = bytearray(periodic(prng.octets(37)))
+    for _ in range(24):
+        phrase[prng.below(model.BLOCK_BYTES)] = prng.below(256)
+    blocks.append(bytes(phrase))
+
+    runs = bytearray()
+    while len(runs) < model.BLOCK_BYTES:
+        runs += bytes([prng.below(256)]) * (1 + prng.below(40))
+    blocks.append(bytes(runs[:model.BLOCK_BYTES]))
+
+    half = prng.octets(model.BLOCK_BYTES // 2)
+    blocks.append(half + half)
+    return blocks
+
+
+def deadline_case():
+    return two_to_one(Prng(0x5EED0005), 24)
+
+
+def mixed_case():
+    prng = Prng(0x5EED0006)
+    return [random_block(prng) for _ in range(4)] + two_to_one(prng, 12)
+
+
+CASES = [("workload", workload_case), ("rate", rate_case),
+         ("incompressible", incompressible_case), ("repeats", repeats_case),
+         ("deadline", deadline_case), ("mixed", mixed_case)]
+
+
+# files
+
+def expect_word(result):
+    kind = 0x01 if result.abandoned else 0x00
+    return kind << 56 | result.sent_bytes << 32 | result.crc
+
+
+def write_case(directory, blocks):
+    os.makedirs(directory, exist_ok=True)
+    results = []
+    with open(os.path.join(directory, "blocks.hex"), "w") as blocks_file, \
+            open(os.path.join(directory, "expect.hex"), "w") as expect_file, \
+            open(os.path.join(directory, "tokens.hex"), "w") as tokens_file:
+        for block, data in enumerate(blocks):
+            result = model.compress_block(data)
+            if model.decode_tokens(result.stream) != data:
+                raise RuntimeError(f"block {block} does not decode")
+            results.append(result)
+
+            for word in model.pack_bytes(data):
+                blocks_file.write(f"{word:016x}\n")
+            expect_file.write(f"{expect_word(result):016x}\n")
+            words = model.token_words(result)
+            words += [0] * (model.BLOCK_WORDS - len(words))
+            for word in words:
+                tokens_file.write(f"{word:016x}\n")
+    return results
+
+
+def output_ratio(results):
+    return sum(model.result_bytes(result) for result in results) / (model.BLOCK_BYTES * len(results))
+
+
+def summary_rows(results):
+    rows = []
+    for block, result in enumerate(results):
+        rows.append([str(block), str(result.length),
+                     "abandoned" if result.abandoned else "kept",
+                     str(result.abandon_group) if result.abandoned else "",
+                     str(result.sent_bytes), str(result.bound),
+                     "yes" if result.early else "no", f"{model.result_bytes(result)}"])
+    return rows
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        for index, cell in enumerate(row):
+            lead = "   * -" if index == 0 else "     -"
+            if not cell:
+                lines.append(lead)
+                continue
+            lines += textwrap.wrap(cell, 79, initial_indent=lead + " ",
+                                   subsequent_indent=" " * (len(lead) + 1))
+    return "\n".join(lines)
+
+
+def paragraph(text):
+    return textwrap.fill(text, 79) + "\n\n"
+
+
+README_HEAD = """\
+Test cases
+==========
+
+These files are written by ``model/gen_cases.py`` from the reference model and
+fixed seeds. Remake them from the repository root with::
+
+    python3 model/gen_cases.py
+
+and commit them together with any change to the generator or the model.
+
+Every case is a folder with three files that ``$readmemh`` reads directly, one
+64-bit word a line as 16 hex digits. Blocks are numbered from 0 in dump order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Content
+   * - ``blocks.hex``
+     - 512 a block
+     - the block's words, byte ``i`` of a word in bits ``8i+7:8i``
+   * - ``expect.hex``
+     - 1 a block
+     - bits 63:56 kind (0x00 kept, 0x01 abandoned), bits 55:48 zero, bits 47:32
+       token bytes, bits 31:0 CRC-32 of the block
+   * - ``tokens.hex``
+     - 512 a block
+     - the token words that the compressed stream carries between its header
+       and trailer, zero-padded to 512 lines
+
+For a kept block the token bytes are ``T`` and the block has ``ceil(T / 8)``
+token words. For an abandoned block they are the token bytes made by the groups
+before the abandoning group, and the abandoned stream holds the header and
+``floor(bytes / 8)`` token words, with no trailer. A partial last word is never
+sent. Full 16-byte literal tokens of an open run count as made at the accept
+of the group that completes them.
+
+Cases
+-----
+
+"""
+
+README_CASES = {
+    "workload": "Dense prose and log records, padded blocks (prose then zeros) and zero "
+                "blocks in a shuffled mix that compresses about 2:1 overall.",
+    "rate": "Blocks of the 2:1 mix alternating with blocks whose full token stream ends "
+            "at 4080 to 4110 bytes, so that some are just kept and some just abandoned.",
+    "incompressible": "Random blocks, every one abandoned.",
+    "repeats": "Runs of one byte, short periods (2, 3, 7 and 13 bytes), a mutated "
+               "37-byte phrase, byte runs of random length and a block whose halves are equal.",
+    "deadline": "Blocks of the 2:1 mix.",
+    "mixed": "Four random blocks followed by twelve blocks of the 2:1 mix.",
+}
+
+
+def write_readme(path, figures, rate_results):
+    rows = []
+    for name, results in figures:
+        abandoned = sum(result.abandoned for result in results)
+        rows.append([f"``{name}``", str(len(results)), str(len(results) - abandoned),
+                     str(abandoned), f"{output_ratio(results):.4f}", README_CASES[name]])
+    text = README_HEAD
+    text += paragraph("The ratio is the output bytes of the streams (header, token words and "
+                      "trailer of a kept block, the abandoned stream and the raw stream of an "
+                      "abandoned block) over the input bytes.")
+    text += table(["Case", "Blocks", "Kept", "Abandoned", "Ratio", "Content"], rows)
+    text += "\n\nRate blocks\n-----------\n\n"
+    text += paragraph("The table lists every block of ``rate`` with its full token count "
+                      "``T``, the abandoning group, the token bytes in ``expect.hex``, the "
+                      "end-of-block bound ``U`` after group 1020, whether the engine can take "
+                      "the next load early, and the block's figure in the output window ``S``.")
+    text += table(["Block", "T", "Result", "Group", "Bytes", "U", "Early", "S figure"],
+                  summary_rows(rate_results))
+    text += "\n"
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    args = parser.parse_args(argv)
+
+    figures = []
+    for name, build in CASES:
+        results = write_case(os.path.join(args.out, name), build())
+        figures.append((name, results))
+        abandoned = sum(result.abandoned for result in results)
+        print(f"{name:15s} {len(results):3d} blocks  {abandoned:2d} abandoned  "
+              f"ratio {output_ratio(results):.4f}")
+
+    workload = dict(figures)["workload"]
+    ratio = output_ratio(workload)
+    if not RATIO_RANGE[0] <= ratio <= RATIO_RANGE[1] or any(r.abandoned for r in workload):
+        raise RuntimeError(f"workload ratio {ratio:.4f} is outside {RATIO_RANGE}")
+
+    rate = dict(figures)["rate"]
+    for block in range(1, len(rate), 2):
+        if not 4080 <= rate[block].length <= 4110:
+            raise RuntimeError(f"rate block {block} has T = {rate[block].length}")
+        print(f"rate block {block:2d}  T {rate[block].length}  "
+              f"{'abandoned at group ' + str(rate[block].abandon_group) if rate[block].abandoned else 'kept'}"
+              f"  U {rate[block].bound}")
+
+    write_readme(os.path.join(args.out, "README.rst"), figures, rate)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
