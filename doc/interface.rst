@@ -270,7 +270,7 @@ cross a page, and a page can be read without its neighbours.
    * - 51
      - RAW, the chunk belongs to a raw stream
    * - 52
-     - FLUSH, the dump's end mark (count 0)
+     - FLUSH, the dump's end mark (count 0, block number 0, sequence 0)
    * - 55:53
      - zero
    * - 59:56
@@ -402,7 +402,9 @@ a tie. The literal bytes ``c`` to ``P-1`` are then emitted, then the match
 
 Literal runs. The literal bytes between two matches (or before the first, or
 after the last) form a run, which is coded as tokens of 16 bytes from its
-start, and a last token with the remainder.
+start, and a last token with the remainder. Each full 16-byte literal token is
+sent at the accept of the group that completes it, and a shorter one at the
+accept that ends its run.
 
 Raw fallback
 ~~~~~~~~~~~~
@@ -416,10 +418,13 @@ literal run of ``r`` bytes counted as ``r + ceil(r / 16)``), and let
 ``R = 4096 - x``. The stream is abandoned at the first group where
 ``E + 2 * ceil(R / 16) > 4088``. At group 1023 this bound equals ``T``.
 
-An abandoned stream is closed by a chunk with ABANDON set, and the engine then
-sends the block as a raw stream from its history. The words of the abandoned
-stream that were already sent stay on the lanes, and recovery ignores every
-chunk of a compressed stream whose block has an ABANDON chunk.
+An abandoned stream holds the header and the whole words of the token bytes
+sent at the accepts before the abandoning group. A partial last word is not
+sent, and the stream has no trailer. It is closed by a chunk with ABANDON set
+(count 0 if the words sent fill the chunks before it) and never has LAST. The
+engine then sends the block as a raw stream from its history. The words of the
+abandoned stream stay on the lanes, and recovery ignores every chunk of a
+compressed stream whose block has an ABANDON chunk.
 
 End-of-block bound. At the history read of group 1023 the engine knows the
 result of group 1020. With ``E`` and ``R`` as above for that group, the bound
@@ -464,7 +469,7 @@ first request is presented and falls by one in every later cycle, stopping at
 0. ``N`` is the number of blocks not yet presented. ``S`` is the sum of the
 output bytes of the last eight compression results: a kept block counts
 ``T`` rounded up to a multiple of 8, plus 16; an abandoned block counts the
-bytes of its abandoned stream plus 4112. ``S`` starts each dump at 16384 (2:1
+8 times the words of its abandoned stream (header included) plus 4112. ``S`` starts each dump at 16384 (2:1
 assumed) and takes each result in the cycle in which its engine finishes.
 
 For each request, the values are taken as follows: ``C`` in the cycle in which
@@ -476,7 +481,8 @@ the request is presented, and ``N`` and ``S`` three cycles before it. Then:
 - Ratio. Compression does not pay when ``S > 33751`` (1.03 output bytes for
   each input byte). While it does not pay, every block whose number is not a
   multiple of 16 is sent raw, and each multiple of 16 is compressed as a
-  sample, so that ``S`` keeps measuring.
+  sample, so that ``S`` keeps measuring. The time rule below still applies to
+  a sample.
 - Time. With ``A = C - RESERVE``, ``need_c = max(256 N, (N S) >> 6) + 1280``
   and ``need_r = 528 N + 770``, a block is sent raw when ``need_c > A`` and
   ``need_r <= A``: the compressed dump would miss the budget and the raw dump
