@@ -321,10 +321,77 @@ proc balance {roots} {
 balance $tap_nets
 balance [concat $lane_inner_nets $lane_pin_nets]
 
+# a gate passes the clock sooner than a flop passes its data, so each lane's gate gets a
+# buffer of its own on the pin net, sized and stacked until the lane's data sit in the
+# middle of the window around its forwarded clock at the slow corner
+proc lane_offset {lane} {
+  set setup inf
+  set hold inf
+  foreach {name width} {fch_dq 16 fch_ctl 4} {
+    for {set bit [expr {$width * $lane}]} {$bit < $width * ($lane + 1)} {incr bit} {
+      set port [get_ports "$name\[$bit\]"]
+      set setup [expr {min($setup, [[find_timing_paths -to $port -path_delay max -corner slow] slack])}]
+      set hold [expr {min($hold, [[find_timing_paths -to $port -path_delay min -corner slow] slack])}]
+    }
+  }
+  return [expr {($setup - $hold) / 2 * 1e12}]
+}
+
+set trims $::env(CTS_TRIM_BUFFERS)
+set trim [dict create]
+foreach lane [lsort -integer [dict keys $lanes]] {
+  set gate [[source_of "fch_fwd\[$lane\]"] findITerm CLK]
+  clock_buffer fch_clk_gate_$lane {*}[center [$gate getInst]] [list $gate]
+  dict set trim $lane [list fch_clk_gate_$lane 0 {}]
+}
+for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  set moving 0
+  set offsets {}
+  dict for {lane state} $trim {
+    lassign $state name size last
+    set offset [lane_offset $lane]
+    lappend offsets [format %.1f $offset]
+    if {$last eq "done" || abs($offset) <= $::env(CTS_TRIM_TOLERANCE)} {
+      continue
+    }
+    if {$last ne "" && ($last < 0) != ($offset < 0)} {
+      if {abs($last) < abs($offset)} {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $trims $previous($lane)]]
+        incr moving
+      }
+      dict set trim $lane [list $name $size done]
+      continue
+    }
+    set previous($lane) $size
+    set buffer [$block findInst $name]
+    if {$offset < 0 && $size == [llength $trims] - 1} {
+      set input [$buffer findITerm A]
+      set name fch_clk_gate_${lane}_$round
+      set buffer [[clock_buffer $name {*}[center $buffer] [list $input]] getInst]
+      set size 0
+    } elseif {$offset < 0} {
+      incr size
+    } elseif {$size > 0} {
+      incr size -1
+    } else {
+      dict set trim $lane [list $name $size done]
+      continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $trims $size]]
+    dict set trim $lane [list $name $size $offset]
+    incr moving
+  }
+  puts "cts: gate round $round, data ahead of the forwarded clock by $offsets ps"
+  if {!$moving} {
+    break
+  }
+}
+
 # each macro's clock pins get a buffer of their own at the pins, because a pin loads a net
 # like fifty flops; the buffers of a region hang on the net behind the region's tap, through
-# one buffer of their own, so that the registers see one more load on that net at most
-set reach [dbu $::env(CTS_MACRO_REACH)]
+# one buffer of their own, so that the registers see one more load on that net at most;
+# a macro's reference is the mean arrival of the registers nearest to it
 foreach clock {core_clk fch_clk} {
   set clocked($clock) {}
   foreach iterm [sinks_below [clock_net $clock]] {
@@ -350,16 +417,10 @@ dict for {key pins} $groups {
   set macro_box [$inst getBBox]
   set x [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $x - [dbu 1.0] : $x + [dbu 1.0]}]
 
-  set near {}
-  foreach iterm $clocked($clock) {
+  set near [lmap entry [lrange [lsort -integer -index 0 [lmap iterm $clocked($clock) {
     lassign [center [$iterm getInst]] register_x register_y
-    if {abs($register_x - $x) + abs($register_y - $y) < $reach} {
-      lappend near $iterm
-    }
-  }
-  if {![llength $near]} {
-    error "no $clock register lies near [plain_name $inst]"
-  }
+    list [expr {abs($register_x - $x) + abs($register_y - $y)}] $iterm
+  }]] 0 $::env(CTS_MACRO_NEIGHBOURS)-1] {lindex $entry 1}]
 
   if {$clock eq "core_clk"} {
     set tap core_clk_tap_[region_of $x $y]
@@ -477,26 +538,36 @@ proc fit_macros {names} {
 }
 set steps [fit_macros [lmap entry $macro_buffers {lindex $entry 0}]]
 
-# a region whose macros are late at the strongest size hangs its branch one level up
-set late [dict create]
-dict for {name lead} [macro_leads] {
-  if {$lead < $::env(CTS_MACRO_EARLY_MIN) && [dict get $steps $name] == 0} {
-    set branch [[driver_of [[[$block findInst $name] findITerm A] getNet]] getInst]
-    while {![string match *_macros [$branch getName]]} {
-      set branch [[driver_of [[$branch findITerm A] getNet]] getInst]
+# a branch whose macros are late at the strongest size moves one level up the tree, as
+# often as it needs and the tree has levels
+for {set climb 1} {$climb <= $::env(CTS_MACRO_CLIMBS)} {incr climb} {
+  set late [dict create]
+  dict for {name lead} [macro_leads] {
+    if {$lead < $::env(CTS_MACRO_EARLY_MIN) && [dict get $steps $name] == 0} {
+      set branch [[driver_of [[[$block findInst $name] findITerm A] getNet]] getInst]
+      while {![string match *_macros [$branch getName]]} {
+        set branch [[driver_of [[$branch findITerm A] getNet]] getInst]
+      }
+      dict set late [$branch getName] 1
     }
-    dict set late [$branch getName] 1
   }
-}
-foreach branch [dict keys $late] {
-  set input [[$block findInst $branch] findITerm A]
-  set tap [[driver_of [$input getNet]] getInst]
-  $input disconnect
-  $input connect [[$tap findITerm A] getNet]
-  puts "cts: $branch hung ahead of [$tap getName]"
-}
-if {[dict size $late]} {
-  fit_macros [concat {*}[lmap branch [dict keys $late] {dict get $members $branch}]]
+  set moved {}
+  foreach branch [dict keys $late] {
+    set input [[$block findInst $branch] findITerm A]
+    set driver [driver_of [$input getNet]]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    lappend moved $branch
+    puts "cts: $branch hung ahead of [[$driver getInst] getName]"
+  }
+  if {![llength $moved]} {
+    break
+  }
+  set steps [dict merge $steps [fit_macros [concat {*}[lmap branch $moved {dict get $members $branch}]]]]
 }
 
 dict for {name lead} [macro_leads] {

@@ -1,0 +1,146 @@
+# clock tree
+export CTS_WIRE_LAYER = M5
+export CTS_MAX_SLEW = 50
+export CTS_TREE_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 32
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_BALANCE_ROUNDS = 8
+export CTS_BALANCE_TOLERANCE = 15
+export CTS_TRIM_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL \
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export CTS_TRIM_ROUNDS = 16
+export CTS_TRIM_TOLERANCE = 4
+export CTS_MACRO_EARLY_MIN = 30
+export CTS_MACRO_EARLY_MAX = 40
+export CTS_MACRO_NEIGHBOURS = 64
+export CTS_MACRO_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+  BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
+  BUFx3_ASAP7_75t_SL
+export CTS_MACRO_ROUNDS = 24
+export CTS_MACRO_CLIMBS = 4
+export CTS_SETUP_MARGIN = 0
+export CTS_HOLD_MARGIN = 5
+
+# routing
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export ROUTE_CONGESTION_ITERATIONS = 50
+export ROUTE_ANTENNA_MARGIN = 10
+export ROUTE_DETAIL_ITERATIONS = 64
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# engineering change
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 2
+export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_L
+export ECO_ROUTE_ROUNDS = 3
+
+# targets that sign-off does not measure, in ps and percent
+CORE_SKEW_MAX = 60
+INSERTION_MAX = 380
+WEST_PORT_SPREAD_MAX = 34
+LANE_SPREAD_MAX = 50
+FORWARDED_SPREAD_MAX = 150
+LANE_WINDOW = 40
+SLVT_SHARE_MAX = 25
+
+CTS_DB := $(BUILD)/cts/vdc.odb
+ROUTED_DB := $(BUILD)/route/vdc.odb
+ECO_DB := $(BUILD)/eco/vdc.odb
+FINAL_DEF := $(BUILD)/final/vdc.def
+FINAL_GDS := $(BUILD)/final/vdc.gds
+FINAL_SPEF := $(BUILD)/final/vdc.spef
+CHECKS := $(BUILD)/checks
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+TIMER = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
+
+backend_stamp = $(PYTHON) scripts/stamp.py $@ --config flow/backend.mk
+BACKEND_COMMON := flow/corners.tcl flow/report_stage.tcl
+
+.PHONY: cts route eco final backend-checks check-clocks check-lanes check-slvt check-clock-slew
+
+# clock trees, then timing and hold repair at both corners
+cts: $(CTS_DB)
+
+$(STAMPS)/cts: $(PLACED_DB) FORCE
+	@$(backend_stamp) --sections "clock tree" --files $(BACKEND_COMMON) flow/cts.tcl $(PLACED_DB) $(SDC_FILE) \
+	  --values "tool=$(PNR_VERSION)"
+
+$(CTS_DB): $(STAMPS)/cts
+	@mkdir -p $(@D)
+	$(call run,env STAGE_DIR=$(abspath $(@D)) PLACED_DB=$(abspath $(PLACED_DB)) $(PNR) flow/cts.tcl,$(@D)/cts.log)
+	@cat $(@D)/summary.rpt
+
+# global and detailed routing, fill
+route: $(ROUTED_DB)
+
+$(STAMPS)/route: $(CTS_DB) FORCE
+	@$(backend_stamp) --sections routing --files $(BACKEND_COMMON) flow/route.tcl $(CTS_DB) $(SDC_FILE) \
+	  --values "tool=$(PNR_VERSION)"
+
+$(ROUTED_DB): $(STAMPS)/route
+	@mkdir -p $(@D)
+	$(call run,env STAGE_DIR=$(abspath $(@D)) CTS_DB=$(abspath $(CTS_DB)) $(PNR) flow/route.tcl,$(@D)/route.log)
+	@grep "^route:" $(@D)/route.log
+
+# repair of the last violations on the routed database
+eco: $(ECO_DB)
+
+$(STAMPS)/eco: $(ROUTED_DB) FORCE
+	@$(backend_stamp) --sections "engineering change" routing \
+	  --files $(BACKEND_COMMON) flow/eco.tcl $(ROUTED_DB) $(SDC_FILE) --values "tool=$(PNR_VERSION)"
+
+$(ECO_DB): $(STAMPS)/eco
+	@mkdir -p $(@D)
+	$(call run,env STAGE_DIR=$(abspath $(@D)) ROUTED_DB=$(abspath $(ROUTED_DB)) \
+	  ROUTED_SPEF=$(abspath $(BUILD)/route/vdc.spef) $(PNR) flow/eco.tcl,$(@D)/eco.log)
+	@grep "^eco:" $(@D)/eco.log
+
+# final database, netlist, parasitics and GDS
+final: $(FINAL_GDS)
+
+$(FINAL_DEF): $(ECO_DB) flow/final.tcl flow/corners.tcl
+	@mkdir -p $(@D)
+	$(call run,env STAGE_DIR=$(abspath $(@D)) ROUTED_DB=$(abspath $(ECO_DB)) $(PNR) flow/final.tcl,$(@D)/final.log)
+
+$(FINAL_SPEF): $(FINAL_DEF) ;
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
+	$(call run,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $< --top $(DESIGN_NAME) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --gds $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty 'fake.*' --out $@,$(@D)/gds.log)
+	@tail -n 1 $(@D)/gds.log
+
+# clock figures of the final layout, one corner and mode a session
+$(CHECKS)/clocks_%.json: $(FINAL_DEF) $(FINAL_SPEF) scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	$(call run,env CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
+	  CHECK_SDC=constraints/vdc_$(word 2,$(subst _, ,$*)).sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	  CHECK_OUT=$@ $(TIMER) scripts/clock_report.tcl,$(@D)/clocks_$*.log)
+
+FUNC_REPORTS := $(CHECKS)/clocks_slow_func.json $(CHECKS)/clocks_fast_func.json
+ALL_REPORTS := $(FUNC_REPORTS) $(CHECKS)/clocks_slow_shift.json $(CHECKS)/clocks_fast_shift.json
+
+check-clocks: $(FUNC_REPORTS)
+	$(PYTHON) scripts/check_clocks.py --report $^ --core-skew $(CORE_SKEW_MAX) --insertion $(INSERTION_MAX) \
+	  --west-spread $(WEST_PORT_SPREAD_MAX) --lane-spread $(LANE_SPREAD_MAX) \
+	  --forwarded-spread $(FORWARDED_SPREAD_MAX)
+
+check-lanes: $(FUNC_REPORTS)
+	$(PYTHON) scripts/lane_skew.py --report $^ --window $(LANE_WINDOW) \
+	  --csv $(BUILD)/final/lane_skew.csv --rst $(BUILD)/final/lane_skew.rst
+
+check-slvt: $(FINAL_DEF)
+	$(PYTHON) scripts/check_slvt.py --def $< --max-share $(SLVT_SHARE_MAX)
+
+check-clock-slew: $(ALL_REPORTS)
+	$(PYTHON) scripts/check_clock_slew.py --sdc constraints/vdc_func.sdc constraints/vdc_shift.sdc --report $^
+
+backend-checks: check-clocks check-lanes check-slvt check-clock-slew
