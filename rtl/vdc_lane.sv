@@ -61,12 +61,6 @@ module vdc_lane #(
     S_FINAL
   } state_t;
 
-  typedef enum logic [1:0] {
-    AFTER_IDLE,
-    AFTER_TAG,
-    AFTER_FINAL
-  } after_t;
-
   // configuration bundle fields
   logic [15:0] bundle_page_words;
   logic [3:0]  bundle_targets;
@@ -95,7 +89,6 @@ module vdc_lane #(
 
   // lane state
   state_t      state;
-  after_t      after_confirm;
   logic        stat_for_final;
   logic        in_dump;
   logic        page_open;
@@ -203,7 +196,6 @@ module vdc_lane #(
 
   // sequencer
   state_t      state_next;
-  after_t      after_next;
   logic [3:0]  out_ctl;
   logic [15:0] out_dq;
   logic        apply_cfg;
@@ -226,11 +218,9 @@ module vdc_lane #(
   logic        start_final;
   logic        next_final;
   logic        finish_flush;
-  logic        set_after;
 
   always_comb begin
     state_next    = state;
-    after_next    = after_confirm;
     out_ctl       = CTL_IDLE;
     out_dq        = '0;
     stage_re      = 1'b0;
@@ -255,7 +245,6 @@ module vdc_lane #(
     start_final   = 1'b0;
     next_final    = 1'b0;
     finish_flush  = 1'b0;
-    set_after     = 1'b0;
 
     case (state)
       S_IDLE: begin
@@ -271,13 +260,11 @@ module vdc_lane #(
         end
       end
 
-      // the tag stays on the read port until the next read, so this state can be entered again
+      // the tag stays on the read port until the next read, so a page can be opened first
       S_TAG: begin
         if (!page_open) begin
           state_next = S_SELECT;
         end else if (!tag_fits) begin
-          set_after  = 1'b1;
-          after_next = AFTER_TAG;
           state_next = S_PAD;
         end else begin
           take_tag   = 1'b1;
@@ -297,12 +284,9 @@ module vdc_lane #(
             stage_re  = 1'b1;
           end else begin
             record_done = 1'b1;
-            set_after   = 1'b1;
             if (page_left == 16'd1) begin
-              after_next = rec_flush ? AFTER_FINAL : AFTER_IDLE;
               state_next = S_CONFIRM;
             end else if (rec_flush) begin
-              after_next = AFTER_FINAL;
               state_next = S_PAD;
             end else if (avail_next) begin
               stage_re     = 1'b1;
@@ -326,22 +310,17 @@ module vdc_lane #(
         end
       end
 
+      // a record that did not fit is still in its slot, and the idle state reads its tag again
       S_CONFIRM: begin
         emit_confirm = 1'b1;
         out_ctl      = CTL_CMD;
         out_dq       = {4'd0, page_target, OP_CONFIRM};
-        case (after_confirm)
-          AFTER_TAG: begin
-            state_next = S_TAG;
-          end
-          AFTER_FINAL: begin
-            start_final = 1'b1;
-            state_next  = S_FINAL;
-          end
-          default: begin
-            state_next = S_IDLE;
-          end
-        endcase
+        if (rec_flush) begin
+          start_final = 1'b1;
+          state_next  = S_FINAL;
+        end else begin
+          state_next = S_IDLE;
+        end
       end
 
       S_SELECT: begin
@@ -455,7 +434,6 @@ module vdc_lane #(
       start_final  = 1'b0;
       next_final   = 1'b0;
       finish_flush = 1'b0;
-      set_after    = 1'b0;
     end
   end
 
@@ -463,17 +441,12 @@ module vdc_lane #(
   always_ff @(posedge fch_clk) begin
     if (!rst_n) begin
       state          <= S_IDLE;
-      after_confirm  <= AFTER_IDLE;
       stat_for_final <= 1'b0;
       check_target   <= '0;
       wait_count     <= '0;
       polls_left     <= '0;
     end else begin
       state <= state_next;
-
-      if (set_after) begin
-        after_confirm <= after_next;
-      end
 
       if (start_check) begin
         stat_for_final <= state == S_FINAL;

@@ -12,9 +12,9 @@ module lane_tb;
   localparam logic [3:0] CTL_ADDR = 4'b0010;
   localparam logic [3:0] CTL_DATA = 4'b0100;
 
-  int checks;
-  bit debug;
-  int errors;
+  int checks = 0;
+  bit debug = 0;
+  int errors = 0;
   string test_name;
 
   task automatic fail(string what);
@@ -39,8 +39,15 @@ module lane_tb;
   always #FCH_HALF fch_clk = ~fch_clk;
   always #MGMT_HALF mgmt_clk = ~mgmt_clk;
 
-  logic core_rst_raw_n = 1'b0;
-  logic fch_rst_raw_n  = 1'b0;
+  // the resets fall just after time 0, so that the reset synchronizers clear from any start state
+  logic core_rst_raw_n = 1'b1;
+  logic fch_rst_raw_n  = 1'b1;
+
+  initial begin
+    #10;
+    core_rst_raw_n = 1'b0;
+    fch_rst_raw_n  = 1'b0;
+  end
   logic fch_rst_n;
   logic core_rst_fch_n;
   logic core_rst_n;
@@ -128,9 +135,9 @@ module lane_tb;
   logic [63:0] rec_data [MAX_REC][32];
   int          rec_words [MAX_REC];
   bit          rec_found [MAX_REC];
-  int          next_serial;
-  int          must_arrive_from;
-  int          last_found;
+  int          next_serial = 0;
+  int          must_arrive_from = 0;
+  int          last_found = 0;
 
   function automatic logic [63:0] make_tag(int serial, int count, bit flush);
     logic [63:0] tag;
@@ -162,7 +169,6 @@ module lane_tb;
     send_q.push_back(serial);
   endtask
 
-  int flush_serial;
 
   task automatic queue_flush();
     int serial;
@@ -170,7 +176,6 @@ module lane_tb;
     next_serial++;
     rec_tag[serial]   = make_tag(serial, 0, 1'b1);
     rec_words[serial] = 0;
-    flush_serial      = serial;
     send_q.push_back(serial);
   endtask
 
@@ -181,11 +186,11 @@ module lane_tb;
   logic [1:0] rd_sync2;
   logic       ready_sync1;
   logic       ready_sync2;
-  int         wr_serial;
-  int         wr_row;
-  bit         wr_bump;
-  bit         writer_hold;
-  bit         ignore_ready;
+  int         wr_serial = 0;
+  int         wr_row = 0;
+  bit         wr_bump = 0;
+  bit         writer_hold = 0;
+  bit         ignore_ready = 0;
 
   function automatic logic [1:0] to_gray(logic [1:0] b);
     return b ^ (b >> 1);
@@ -250,14 +255,14 @@ module lane_tb;
   // configuration sender, as the register file does it
 
   logic [83:0] held_cfg;
-  bit          cfg_held;
-  bit          cfg_dirty;
-  bit          cfg_sent;
-  bit          cfg_loaded;
+  bit          cfg_held = 0;
+  bit          cfg_dirty = 0;
+  bit          cfg_sent = 0;
+  bit          cfg_loaded = 0;
   logic        cfg_ack_sync1;
   logic        cfg_ack_sync2;
-  int          cfg_transfers;
-  int          cfg_load_transfers;
+  int          cfg_transfers = 0;
+  int          cfg_load_transfers = 0;
 
   initial begin
     cfg_lane     = '0;
@@ -290,11 +295,7 @@ module lane_tb;
     end
   end
 
-  int          cfg_page_words;
-  int          cfg_targets;
   logic [31:0] cfg_page_base;
-  int          cfg_interval;
-  int          cfg_limit;
 
   task automatic commit(int page_words, int targets, logic [31:0] page_base, int interval, int limit);
     @(posedge mgmt_clk);
@@ -324,7 +325,7 @@ module lane_tb;
   logic        stat_sync1;
   logic        stat_sync2;
   logic        stat_ack;
-  int          snapshots;
+  int          snapshots = 0;
 
   initial begin
     stat_lane_ack_tgl = 1'b0;
@@ -352,8 +353,8 @@ module lane_tb;
 
   localparam int T_MAX = 16;
 
-  int          cyc;
-  int          prog_time;
+  int          cyc = 0;
+  int          prog_time = 0;
   int          busy_until [T_MAX];
   bit          held_busy [T_MAX];
   bit          busy_after_program [T_MAX];
@@ -364,24 +365,23 @@ module lane_tb;
   bit          programmed [T_MAX];
   logic [31:0] last_page [T_MAX];
   int          not_ready_reads [T_MAX];
-  int          exp_target;
+  int          exp_target = 0;
   logic [31:0] exp_page;
-  int          model_page_words;
-  int          model_targets;
-  int          model_interval;
-  int          model_limit;
-  int          fail_program_target;
+  int          model_page_words = 0;
+  int          model_targets = 0;
+  int          model_interval = 0;
+  int          model_limit = 0;
+  int          fail_program_target = 0;
   logic [31:0] fail_program_page;
-  int          exp_failures;
-  int          exp_fail_target;
+  int          exp_failures = 0;
+  int          exp_fail_target = 0;
   logic [31:0] exp_fail_page;
-  bit          exp_fail_page_known;
+  bit          exp_fail_page_known = 0;
 
-  int          status_cmd_cycle;
-  int          status_cmd_target;
-  int          poll_due_cycle;
-  int          poll_due_target;
-  int          last_cmd_cycle;
+  int          status_cmd_cycle = 0;
+  int          status_cmd_target = 0;
+  int          poll_due_cycle = 0;
+  int          poll_due_target = 0;
 
   typedef enum int {
     CH_FREE,
@@ -391,22 +391,20 @@ module lane_tb;
   } channel_t;
 
   channel_t    ch_state;
-  int          ch_target;
+  int          ch_target = 0;
   logic [31:0] ch_page;
-  int          ch_beats;
+  int          ch_beats = 0;
   logic [63:0] ch_word;
   logic [63:0] page_buf [$];
-  bit          reset_since_setup;
-  int          pages_confirmed;
-  int          pages_abandoned;
-  int          pages_at_base;
-  int          pad_before;
-  bit          pad_known;
-  int          data_beats;
-  int          status_reads;
-  bit          flush_seen_in_page;
-  bit          flush_page_done;
-  bit          expect_flush_done;
+  bit          reset_since_setup = 0;
+  int          pages_confirmed = 0;
+  int          pages_abandoned = 0;
+  int          pages_at_base = 0;
+  int          pad_before = 0;
+  bit          pad_known = 0;
+  int          data_beats = 0;
+  int          status_reads = 0;
+  bit          flush_page_done = 0;
 
   function automatic bit target_ready(int t, int k);
     return !held_busy[t] && k >= busy_until[t];
@@ -611,7 +609,6 @@ module lane_tb;
         fail($sformatf("unknown opcode %h", opcode));
       end
     endcase
-    last_cmd_cycle = cyc;
   endtask
 
   // the sample at the end of cycle n+4 decides, and the model follows the same value
@@ -639,7 +636,7 @@ module lane_tb;
   endtask
 
   // the channel is judged only once the first reset has acted
-  bit channel_on;
+  bit channel_on = 0;
 
   always @(negedge fwd) begin
     if (channel_on) begin
@@ -724,7 +721,7 @@ module lane_tb;
 
   // resets
 
-  int fwd_edges_in_reset;
+  int fwd_edges_in_reset = 0;
 
   always @(posedge fwd) begin
     if (!fch_rst_n) begin
@@ -875,7 +872,7 @@ module lane_tb;
     check_snapshot(exp_failures, exp_fail_target, exp_fail_page_known, exp_fail_page, bits, 1'b1);
   endtask
 
-  int fwd_edges;
+  int fwd_edges = 0;
 
   always @(posedge fwd) begin
     fwd_edges++;
@@ -889,6 +886,9 @@ module lane_tb;
     if (lane_ready || fwd_edges != 0) begin
       fail("lane ready or clock running without a configuration");
     end
+    wait_fch(40);
+    expect_eq("snapshot has config before a configuration", snap[0], 0);
+    expect_eq("snapshot flush done before a configuration", snap[33], 0);
   endtask
 
   task automatic release_resets();
@@ -1005,10 +1005,12 @@ module lane_tb;
     expect_eq("failed target", exp_fail_target, 1);
   endtask
 
-  task automatic wait_mid_page();
+  task automatic wait_mid_page(int pages);
     int guard;
-    guard = 0;
-    while (!(ch_state == CH_DATA && ch_beats > 40) && guard < 200000) begin
+    int target_pages;
+    guard        = 0;
+    target_pages = pages_confirmed + pages;
+    while (!(ch_state == CH_DATA && ch_beats > 40 && pages_confirmed >= target_pages) && guard < 200000) begin
       @(posedge fch_clk);
       guard++;
     end
@@ -1018,19 +1020,23 @@ module lane_tb;
     int abandoned;
     prog_time = 3 * (4 * 64 + 4);
     configure(64, 4, 32'h0000_1000, 64, 16);
-    run_dump(100, 31);
-    wait_mid_page();
     abandoned = pages_abandoned;
-    pulse_core_reset(8);
+    // three resets, so that the read pointer stands at a different slot each time
+    for (int r = 0; r < 3; r++) begin
+      run_dump(60 + 7 * r, 31);
+      wait_mid_page(r);
+      wait_fch(r * 37);
+      pulse_core_reset(8);
+      wait_fch(40);
+      pad_known = 1'b0;
+    end
     must_arrive_from = next_serial;
-    wait_fch(40);
-    pad_known = 1'b0;
     run_dump(80, 31);
     wait_sent(400000);
     wait_flush_done(400000);
     check_flush_end();
     check_arrivals();
-    expect_eq("pages abandoned by the core reset", pages_abandoned - abandoned, 1);
+    expect_eq("pages abandoned by the core resets", pages_abandoned - abandoned, 3);
     check_failures();
     expect_eq("failures", exp_failures, 0);
   endtask
@@ -1038,10 +1044,11 @@ module lane_tb;
   task automatic test_fch_reset();
     int          abandoned;
     logic [31:0] page_before;
-    prog_time = 3 * (4 * 32 + 4);
+    // targets stay busy across the reset, so that the lane must read them before reuse
+    prog_time = 4 * (4 * 32 + 4);
     configure(32, 4, 32'h0000_2000, 32, 16);
     run_dump(120, 31);
-    wait_mid_page();
+    wait_mid_page(6);
     abandoned   = pages_abandoned;
     page_before = exp_page;
     pulse_fch_reset(8);
@@ -1130,8 +1137,20 @@ module lane_tb;
     last_found       = -1;
     next_serial      = 0;
     for (int t = 0; t < T_MAX; t++) begin
-      busy_until[t] = 0;
+      busy_until[t]         = 0;
+      held_busy[t]          = 1'b0;
+      busy_after_program[t] = 1'b0;
+      last_failed[t]        = 1'b0;
+      fail_next[t]          = 1'b0;
+      unchecked[t]          = 1'b0;
+      retired[t]            = 1'b0;
+      programmed[t]         = 1'b0;
+      not_ready_reads[t]    = 0;
     end
+    for (int r = 0; r < MAX_REC; r++) begin
+      rec_found[r] = 1'b0;
+    end
+    fail_program_target = -1;
     release_resets();
     start_lane();
     case (test_name)
