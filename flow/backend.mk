@@ -7,16 +7,14 @@ export CTS_CLUSTER_SIZE = 32
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_BALANCE_ROUNDS = 8
 export CTS_BALANCE_TOLERANCE = 15
-export CTS_TRIM_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL \
-  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export CTS_TRIM_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_L
 export CTS_TRIM_ROUNDS = 16
 export CTS_TRIM_TOLERANCE = 4
 export CTS_MACRO_EARLY_MIN = 30
 export CTS_MACRO_EARLY_MAX = 40
 export CTS_MACRO_NEIGHBOURS = 64
 export CTS_MACRO_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
-  BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
-  BUFx3_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL
 export CTS_MACRO_ROUNDS = 24
 export CTS_MACRO_CLIMBS = 4
 export CTS_SETUP_MARGIN = 0
@@ -34,6 +32,7 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 2
 export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_L
+export ECO_HOLD_SETUP_RESERVE = 60
 export ECO_ROUTE_ROUNDS = 3
 
 # targets that sign-off does not measure, in ps and percent
@@ -102,11 +101,12 @@ $(ECO_DB): $(STAMPS)/eco
 # final database, netlist, parasitics and GDS
 final: $(FINAL_GDS)
 
-$(FINAL_DEF): $(ECO_DB) flow/final.tcl flow/corners.tcl
+# the parasitics come last, so that a stage that stops short of them runs again
+$(FINAL_SPEF): $(ECO_DB) flow/final.tcl flow/corners.tcl
 	@mkdir -p $(@D)
 	$(call run,env STAGE_DIR=$(abspath $(@D)) ROUTED_DB=$(abspath $(ECO_DB)) $(PNR) flow/final.tcl,$(@D)/final.log)
 
-$(FINAL_SPEF): $(FINAL_DEF) ;
+$(FINAL_DEF): $(FINAL_SPEF) ;
 
 $(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
 	$(call run,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $< --top $(DESIGN_NAME) \

@@ -3,6 +3,7 @@ open_stage $::env(PLACED_DB)
 
 set block [ord::get_db_block]
 set hand_buffers {}
+set delay_stages 0
 
 # the platform prices clock wires at 51 ohm/um, the mean of its lower layers, while the
 # tree runs on M4 to M7 at 12 to 20 ohm/um, so estimates on M5 keep the trunk from being overbuilt
@@ -28,7 +29,9 @@ proc centroid {iterms} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# a clock buffer at x y (dbu) that takes the loads off their net and drives them on a net of its own
+# a clock buffer at x y (dbu) that takes the loads off their net and drives them on a net of
+# its own; the net's name differs from the buffer's, because a name shared by a net and an
+# instance confuses parasitics readers
 proc clock_buffer {name x y loads} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CTS_TREE_BUFFER)]
@@ -36,7 +39,7 @@ proc clock_buffer {name x y loads} {
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   foreach load $loads {
     $load disconnect
@@ -154,7 +157,7 @@ set taps {}
 dict for {region loads} $regions {
   lassign [centroid $loads] x y
   lappend taps [clock_buffer core_clk_tap_$region $x $y $loads]
-  lappend tap_nets core_clk_tap_$region
+  lappend tap_roots core_clk_tap_$region
 }
 
 # trunk: the centre of the spine, fed from a root buffer at the west pin
@@ -223,13 +226,13 @@ foreach lane [lsort -integer [dict keys $lanes]] {
   }
   lassign [centroid $launch] x y
   set pins [clock_buffer fch_clk_pins_$lane $x $y $launch]
-  lappend lane_pin_nets fch_clk_pins_$lane
+  lappend lane_pin_roots fch_clk_pins_$lane
   if {[set group [$gate getGroup]] ne "NULL"} {
     $group addInst [$pins getInst]
   }
   lassign [centroid $inner] x y
   set lane_inner [clock_buffer fch_clk_lane_$lane $x $y $inner]
-  lappend lane_inner_nets fch_clk_lane_$lane
+  lappend lane_inner_roots fch_clk_lane_$lane
   lappend lane_taps [list [dict get $lane_y $lane] \
     [clock_buffer fch_clk_tap_$lane $lane_x [dict get $lane_y $lane] [list $pins $lane_inner]]]
   puts "cts: lane $lane, [llength $launch] pin sinks, [llength $inner] other sinks"
@@ -252,7 +255,8 @@ set root_x [expr {min([$pin_box xMin], [$core xMax]) - [dbu 2.0]}]
 clock_buffer fch_clk_root $root_x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] [list $spine]
 
 # leaf trees under the taps, and the small mgmt_clk tree
-set leaf_nets [concat $tap_nets $lane_inner_nets [[clock_net mgmt_clk] getName]]
+set leaf_nets [concat [lmap root [concat $tap_roots $lane_inner_roots] {string cat $root _clock}] \
+  [[clock_net mgmt_clk] getName]]
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_TREE_BUFFER) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
@@ -298,7 +302,7 @@ proc balance {roots} {
   for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
     set means [dict create]
     foreach root $roots {
-      dict set means $root [mean_arrival [sinks_below [$block findNet $root]]]
+      dict set means $root [mean_arrival [sinks_below [$block findNet ${root}_clock]]]
     }
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     set delayed 0
@@ -306,7 +310,7 @@ proc balance {roots} {
       if {$latest - $mean > $::env(CTS_BALANCE_TOLERANCE)} {
         set input [[$block findInst $root] findITerm A]
         lassign [center [$input getInst]] x y
-        clock_buffer ${root}_delay$round $x $y [list $input]
+        clock_buffer ${root}_delay[incr ::delay_stages] $x $y [list $input]
         incr delayed
       }
     }
@@ -318,8 +322,8 @@ proc balance {roots} {
     estimate_parasitics -placement
   }
 }
-balance $tap_nets
-balance [concat $lane_inner_nets $lane_pin_nets]
+balance $tap_roots
+balance [concat $lane_inner_roots $lane_pin_roots]
 
 # a gate passes the clock sooner than a flop passes its data, so each lane's gate gets a
 # buffer of its own on the pin net, sized and stacked until the lane's data sit in the
@@ -485,7 +489,7 @@ proc fit_macros {names} {
         set lead_slow [dict get $slow $name]
         if {$lead_slow > $::env(CTS_MACRO_EARLY_MAX)} {
           set input [[[ord::get_db_block] findInst $name] findITerm A]
-          clock_buffer ${name}_delay$round {*}[center [$input getInst]] [list $input]
+          clock_buffer ${name}_delay[incr ::delay_stages] {*}[center [$input getInst]] [list $input]
           continue
         }
         set share [expr {$lead_fast == $lead_slow ? 0 : ($lead_fast - $middle) / ($lead_fast - $lead_slow)}]
@@ -579,7 +583,7 @@ dict for {name lead} [macro_leads] {
 
 # the hand-built levels stay as they are through the repairs
 set_dont_touch $hand_buffers
-set_dont_touch [lmap name $hand_buffers {[$block findNet $name] getName}]
+set_dont_touch [lmap name $hand_buffers {string cat $name _clock}]
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
