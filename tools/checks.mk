@@ -1,0 +1,47 @@
+# gate-level simulations of the layout netlist: scan shift and four-state reset
+SIM_TOOL := poppy
+SIM_THREADS ?= 3
+SIM_TIMEOUT ?= 900
+SIM = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+CHECK_DIR ?= build/checks
+LAYOUT_NETLIST ?= $(CHECK_DIR)/netlist/placed.v
+SCAN_CHAIN_LIST ?= $(BUILD)/place/scan_chains.json
+CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
+MACRO_MODELS := sim/macros/fakeram_256x64.sv sim/macros/fakeregfile_128x64.sv sim/macros/fakeregfile_64x64.sv
+
+# placed netlist with scan, the netlist under test until the routed one exists
+$(CHECK_DIR)/netlist/placed.v: $(PLACED_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call run,env NETLIST_DB=$(abspath $(PLACED_DB)) NETLIST_OUT=$(abspath $@) \
+	  $(PNR) scripts/write_netlist.tcl,$(@D)/placed.log)
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell -o $@
+
+# $(call simulate,name,top,sources): passes on exit 0 and the testbench's own PASS line
+define simulate
+	@start=$$(date +%s); \
+	  $(SIM) --top $(2) $(3) > $(CHECK_DIR)/$(1)/sim.log 2>&1; status=$$?; \
+	  grep -E "^($(1):|[A-Z]+ (PASS|FAIL)|ERROR)" $(CHECK_DIR)/$(1)/sim.log; \
+	  echo "$(1) of $(LAYOUT_NETLIST): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq 0 && grep -Eq "^[A-Z]+ PASS" $(CHECK_DIR)/$(1)/sim.log || \
+	  { tail -n 20 $(CHECK_DIR)/$(1)/sim.log; exit 1; }
+endef
+
+.PHONY: scan-sim xcheck
+
+# scan_en and test_mode high, every chain shifted on its own clock
+scan-sim: $(LAYOUT_NETLIST) $(CELL_MODELS) $(SCAN_CHAIN_LIST)
+	@rm -rf $(CHECK_DIR)/scan && mkdir -p $(CHECK_DIR)/scan
+	$(PYTHON) tests/scan/scan_chains.py --chains $(SCAN_CHAIN_LIST) \
+	  --patterns $(CHECK_DIR)/scan/scan_chains.svh --flops $(CHECK_DIR)/scan/scan_flops.svh
+	$(call simulate,scan,scan_tb,+incdir+$(CHECK_DIR)/scan tests/scan/scan_tb.sv \
+	  $(LAYOUT_NETLIST) $(CELL_MODELS) $(MACRO_MODELS))
+
+# every register starts unknown, and the control outputs must be known once each reset is released
+xcheck: $(LAYOUT_NETLIST) $(CELL_MODELS)
+	@rm -rf $(CHECK_DIR)/xcheck && mkdir -p $(CHECK_DIR)/xcheck
+	$(call simulate,xcheck,xcheck_tb,tests/xcheck/xcheck_tb.sv \
+	  $(LAYOUT_NETLIST) $(CELL_MODELS) $(MACRO_MODELS))

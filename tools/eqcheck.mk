@@ -1,0 +1,51 @@
+# equivalence of the synthesized and the placed netlist with the RTL
+EQUIV_TOOL := eqcheck
+REFERENCE_TOOL := gatesyn ref
+
+CHECK_DIR ?= build/checks
+LAYOUT_NETLIST ?= $(CHECK_DIR)/netlist/placed.v
+EQUIV_THREADS ?= 3
+EQUIV_WALL ?= 1800
+EQUIV_CLOCKS := core_clk fch_clk mgmt_clk
+
+EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_MACROS := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+EQUIV_LIBERTY := $(foreach vt,LVT SLVT RVT, \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach macro,$(EQUIV_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
+
+# the RTL instantiates the RVT clock gate, and the macros stay boxes compared at their pins
+REFERENCE_LIBERTY := $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(foreach macro,$(EQUIV_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
+
+# $(call prove,netlist,folder,reference options,job options)
+# the folder is resolved first, because the checker refuses paths through the build link
+define prove
+	@rm -rf $(2) && mkdir -p $(2)/in
+	$(call run,$(REFERENCE_TOOL) --top $(DESIGN_NAME) -G N_ENGINES=$(N_ENGINES) \
+	  $(foreach lib,$(REFERENCE_LIBERTY),--lib $(lib)) $(3) -o $(2)/in/reference.v \
+	  --findings $(2)/in/reference.findings $(RTL_FILES),$(2)/reference.log)
+	@$(PYTHON) tools/equiv_job.py --work $$(readlink -f $(2)) --top $(DESIGN_NAME) --netlist $(1) \
+	  --stages $(BUILD)/synth/stages --liberty $(EQUIV_LIBERTY) --clock $(EQUIV_CLOCKS) \
+	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) $(4)
+	@cd -P $(2) || exit 1; start=$$(date +%s); \
+	  $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h "Verdict:" run.log; \
+	  echo "equivalence of $(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq 0 || { tail -n 20 run.log; exit 1; }
+endef
+
+.PHONY: equiv equiv-synth equiv-layout
+equiv: equiv-synth equiv-layout
+
+equiv-synth: $(SYNTH_NETLIST)
+	$(call prove,$(SYNTH_NETLIST),$(CHECK_DIR)/equiv/synth,,)
+
+# scan_en is held low and the scan outputs, which the RTL ties off, are taken out of both sides
+equiv-layout: $(LAYOUT_NETLIST) | equiv-synth
+	$(call prove,$(LAYOUT_NETLIST),$(CHECK_DIR)/equiv/layout,--remove-port scan_out, \
+	  --remove-port scan_out --constant scan_en=0)
