@@ -44,6 +44,7 @@ module vdc #(
 
   // resets
   logic core_rst_sync_n;
+  logic port_rst_n;
   logic fch_rst_sync_n;
   logic mgmt_rst_sync_n;
   logic fch_rst_core_n;
@@ -135,6 +136,13 @@ module vdc #(
     .rst_n_out (core_rst_sync_n)
   );
 
+  // a copy for the west handshakes alone, placed at the pins
+  vdc_rst_sync u_port_rst (
+    .clk       (core_clk),
+    .arst_n    (core_rst_n),
+    .rst_n_out (port_rst_n)
+  );
+
   vdc_rst_sync u_fch_rst (
     .clk       (fch_clk),
     .arst_n    (fch_rst_n),
@@ -175,6 +183,7 @@ module vdc #(
   vdc_ingress u_ingress (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .port_rst_n   (port_rst_n),
     .mc_req_valid (mc_req_valid),
     .mc_req_ready (mc_req_ready),
     .mc_req_addr  (mc_req_addr),

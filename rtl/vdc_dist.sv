@@ -82,6 +82,7 @@ module vdc_dist #(
 
   logic quiet;
   logic start_event;
+  logic start_now;
   logic take_config;
 
   logic [31:0] next_block;
@@ -164,9 +165,18 @@ module vdc_dist #(
   // a configuration that arrives during a dump waits, unacknowledged, until the dump is done
   assign quiet       = (state == ST_IDLE) | (state == ST_DONE);
   assign start_event = armed & (start_sync != start_seen);
-  assign dump_start  = quiet & fresh & ((arm & fail) | start_event);
-  assign take_config = armed & quiet & !dump_start & (cfg_sync != cfg_seen);
+  assign start_now   = quiet & fresh & ((arm & fail) | start_event);
+  assign take_config = armed & quiet & !start_now & !dump_start & (cfg_sync != cfg_seen);
   assign error_clear = dump_start;
+
+  // the start is registered once before it fans out to every counter of the core
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dump_start <= 1'b0;
+    end else begin
+      dump_start <= start_now;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,7 +202,7 @@ module vdc_dist #(
     end else if (take_config) begin
       has_config <= 1'b1;
       fresh      <= 1'b1;
-    end else if (dump_start) begin
+    end else if (start_now) begin
       fresh <= 1'b0;
     end
   end

@@ -1,6 +1,7 @@
 module vdc_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   // memory read port
   output logic         mc_req_valid,
@@ -57,9 +58,9 @@ module vdc_ingress (
       beat_valid_q <= 1'b0;
     end else begin
       req_valid_q  <= req_load | (req_valid_q & !mc_req_ready);
-      req_fire_q   <= req_valid_q & mc_req_ready;
+      req_fire_q   <= mc_req_valid & mc_req_ready;
       rd_ready_q   <= 1'b1;
-      beat_valid_q <= mc_rd_valid & rd_ready_q;
+      beat_valid_q <= mc_rd_valid & mc_rd_ready;
     end
   end
 
@@ -73,8 +74,10 @@ module vdc_ingress (
 
   // the engines take a beat in every cycle, so the buffer behind the pin flops never fills and
   // ready falls only in reset
-  assign mc_req_valid = req_valid_q & rst_n;
-  assign mc_rd_ready  = rd_ready_q & rst_n;
+  // port_rst_n comes from a reset synchronizer of its own beside the pins, because the unit reset
+  // reaches every core register through a deep tree and would arrive too late for the port
+  assign mc_req_valid = req_valid_q & port_rst_n;
+  assign mc_rd_ready  = rd_ready_q & port_rst_n;
 
   // beat routing
   // a head entry that is still waiting counts as sent in the cycle after its transfer

@@ -18,6 +18,14 @@ module dist_tb;
     .rst_n_out (rst_n)
   );
 
+  logic port_rst_n;
+
+  vdc_rst_sync u_port_rst (
+    .clk       (clk),
+    .arst_n    (core_rst_n),
+    .rst_n_out (port_rst_n)
+  );
+
   // memory port
   logic         mc_req_valid;
   logic         mc_req_ready = 1'b0;
@@ -83,6 +91,7 @@ module dist_tb;
   vdc_ingress u_ingress (
     .clk         (clk),
     .rst_n       (rst_n),
+    .port_rst_n  (port_rst_n),
     .mc_req_valid(mc_req_valid),
     .mc_req_ready(mc_req_ready),
     .mc_req_addr (mc_req_addr),

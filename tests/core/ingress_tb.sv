@@ -4,6 +4,7 @@ module ingress_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         port_rst_n;
   logic         mc_req_valid;
   logic         mc_req_ready = 1'b0;
   logic [27:0]  mc_req_addr;
@@ -21,6 +22,8 @@ module ingress_tb;
   logic [127:0] bus_data;
   logic         error_clear = 1'b0;
   logic         port_error;
+
+  assign port_rst_n = rst_n;
 
   vdc_ingress dut (.*);
 
