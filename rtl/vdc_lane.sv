@@ -94,6 +94,7 @@ module vdc_lane #(
   logic        page_open;
   logic [15:0] page_left;
   logic [3:0]  page_target;
+  logic [31:0] page_index;
   logic [3:0]  check_target;
   logic [15:0] wait_count;
   logic [15:0] polls_left;
@@ -165,13 +166,14 @@ module vdc_lane #(
 
   assign cfg_pending = cfg_tgl_sync != cfg_ack;
 
-  // target bookkeeping
+  // target bookkeeping; target 15 reads as neither retired nor unchecked
+  logic [15:0] retired_read;
+  logic [15:0] unchecked_read;
   logic [14:0] target_mask;
   logic        all_retired;
   logic        round_wrap;
   logic        round_skip;
   logic [31:0] round_page_prev;
-  logic [31:0] setup_page;
   logic [31:0] check_page;
   logic [5:0]  tag_need;
   logic        tag_fits;
@@ -182,13 +184,14 @@ module vdc_lane #(
     end
   end
 
+  assign retired_read    = {1'b0, retired};
+  assign unchecked_read  = {1'b0, unchecked};
   assign all_retired     = has_config & (&(retired | ~target_mask));
   assign round_wrap      = {1'b0, round_target} + 5'd1 >= {1'b0, targets};
-  assign round_skip      = round_target >= targets || retired[round_target];
+  assign round_skip      = round_target >= targets || retired_read[round_target];
   assign round_page_prev = round_page - 32'd1;
 
   // a target below the round target was written in this round, any other in the last one
-  assign setup_page = page_target < round_target ? round_page : round_page_prev;
   assign check_page = check_target < round_target ? round_page : round_page_prev;
 
   assign tag_need = {1'b0, stage_rdata[44:40]} + 6'd1;
@@ -328,7 +331,7 @@ module vdc_lane #(
           state_next = S_IDLE;
         end else if (round_skip) begin
           skip_target = 1'b1;
-        end else if (unchecked[round_target]) begin
+        end else if (unchecked_read[round_target]) begin
           start_check   = 1'b1;
           emit_status   = 1'b1;
           status_target = round_target;
@@ -343,13 +346,13 @@ module vdc_lane #(
 
       S_ADDR_LOW: begin
         out_ctl    = CTL_ADDR;
-        out_dq     = setup_page[15:0];
+        out_dq     = page_index[15:0];
         state_next = S_ADDR_HIGH;
       end
 
       S_ADDR_HIGH: begin
         out_ctl    = CTL_ADDR;
-        out_dq     = setup_page[31:16];
+        out_dq     = page_index[31:16];
         state_next = S_TAG;
       end
 
@@ -391,7 +394,7 @@ module vdc_lane #(
         if (check_target >= targets) begin
           finish_flush = 1'b1;
           state_next   = S_IDLE;
-        end else if (unchecked[check_target]) begin
+        end else if (unchecked_read[check_target]) begin
           start_check = 1'b1;
           emit_status = 1'b1;
           state_next  = S_STAT_WAIT;
@@ -483,6 +486,7 @@ module vdc_lane #(
       page_open   <= 1'b0;
       page_left   <= '0;
       page_target <= '0;
+      page_index  <= '0;
       rd_gray     <= '0;
     end else begin
       if (!core_rst_fch_n) begin
@@ -512,6 +516,7 @@ module vdc_lane #(
       if (emit_setup) begin
         page_left   <= page_words;
         page_target <= round_target;
+        page_index  <= round_page;
       end else if (word_done) begin
         page_left <= page_left - 16'd1;
       end
