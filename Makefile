@@ -102,6 +102,10 @@ check-floorplan: $(PLACED_DB)
 
 # clock tree, routing, final and sign-off follow the placed database
 
+# equivalence, scan shift and four-state reset checks on the flow's netlists
+include tools/checks.mk
+include tools/eqcheck.mk
+
 clean-flow:
 	rm -rf $(BUILD)
 
