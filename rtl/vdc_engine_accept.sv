@@ -164,8 +164,8 @@ module vdc_engine_accept (
     end
   end
 
-  // total grows by the group's literals and match, less 2 for each 16 bytes that the group
-  // boundary passes; the header bit is added in B
+  // total grows by the group's literals and match, and falls by 2 for each 16 bytes that the
+  // group boundary passes, while B adds the header bit
   assign step = {10'd0, lit_count} + {11'd0, take != 2'b00, 1'b0} - ((a_phase == 2'd3) ? 13'd2 : 13'd0);
 
   // literal tokens: open counts the bytes of the open run's last token, 0 when it has none or
@@ -230,10 +230,9 @@ module vdc_engine_accept (
     end
   end
 
-  // abandon bound: total holds E + 2 * (256 - floor((4g + 4) / 16)), so that the bound of the
-  // rule is total - 2 * carry, where carry is set when the cursor crosses the next 16 bytes
-  // the header bit is the latest input of the sum, so it is carried into the next group's sum
-  // and total + total_header is the value of the rule
+  // abandon bound: total + total_header holds E + 2 * (256 - floor((4g + 4) / 16)), so that the
+  // bound of the rule is that less 2 * carry, carry being set when the cursor passes the next 16
+  // bytes. the header bit arrives last, so it enters the sum of the next group instead.
   assign delta      = run_count + {b_take, 1'b0};
   assign total_next = total + b_step + {12'd0, total_header};
   assign carry      = {1'b0, b_phase + 2'd1, 2'b00} + {1'b0, b_gap} >= 5'd16;
@@ -249,7 +248,7 @@ module vdc_engine_accept (
 
   assign bound_pass = b_valid & b_bound & advance & !kill & bound_ok;
 
-  // a block starts with no open token and total at 2 * 256
+  // a block starts with no open token, and total at 512 for the 256 tokens that R can still take
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open         <= '0;

@@ -39,7 +39,7 @@ module vdc_engine_chunk #(
   assign slot_req = !open & sendable;
 
   // a chunk closes after the stream's trailer, when full, at the abandon mark, or 100 cycles
-  // after its grant; a full chunk leaves the abandon mark to an empty chunk of its own
+  // after its grant, and a full chunk leaves the abandon mark to an empty chunk of its own
   assign abandon = sendable & head_void & !full;
   assign close   = open & !lost & (ending | full | abandon | (age == 7'd100));
   assign send    = open & !lost & !close & sendable;

@@ -64,6 +64,7 @@ module vdc_engine_pack (
   logic [9:0]       raw_count;
   logic             raw_inflight;
   logic             raw_bank;
+  logic [10:0]      done_words;
 
   logic [7:0][63:0] fifo_data;
   logic [7:0]       fifo_first;
@@ -117,8 +118,6 @@ module vdc_engine_pack (
 
   // appending the record to the open word
   assign patch_byte = {4'h0, patch_value};
-
-  // a placeholder header is a zero byte, so a patch writes its low half alone
   assign patch_acc  = proceed & patch_valid & !pend_queued;
   assign patch_fifo = proceed & patch_valid & pend_queued;
 
@@ -350,6 +349,7 @@ module vdc_engine_pack (
       fifo_void[wr_ptr]  <= push_void;
       fifo_ready[wr_ptr] <= push_ready;
     end
+    // a placeholder header is a zero byte, so a patch writes its low half alone
     if (patch_fifo) begin
       fifo_data[pend_entry][8*pend_byte +: 4] <= patch_value;
       fifo_ready[pend_entry]                  <= 1'b1;
@@ -375,12 +375,15 @@ module vdc_engine_pack (
   always_ff @(posedge clk) begin
     if (state == CLOSE) begin
       done_kind  <= 2'd0;
-      done_bytes <= {1'b0, {1'b0, token_words} + 10'd2, 3'b000};
+      done_words <= {2'b00, token_words} + 11'd2;
     end else begin
       done_kind  <= abandoned ? 2'd1 : 2'd2;
-      done_bytes <= abandoned ? 14'({kept_words + 10'd1, 3'b000} + 14'd4112) : 14'd4112;
+      done_words <= abandoned ? {2'b00, kept_words} + 11'd515 : 11'd514;
     end
   end
+
+  // every figure is whole words: a kept stream, or the abandoned stream and the raw one of 514
+  assign done_bytes = {done_words, 3'b000};
 
   assign busy = streaming | (state != NORMAL) | head_valid;
 

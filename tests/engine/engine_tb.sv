@@ -360,9 +360,13 @@ module engine_tb;
     driver_done = 1'b1;
   end
 
-  // load and free timing
+  // load and free timing, and no control output unknown once reset has acted
   always @(posedge clk) begin
     now <= now + 1;
+    if (rst_n && $isunknown({free, idle, done_valid, slot_req, wr_valid, wr_tag, lost_pulse})) begin
+      $display("ERROR: unknown control output at cycle %0d", now);
+      errors++;
+    end
     if (rst_n & bus_valid & (bus_engine == 3'(ID))) begin
       if (beat_count == 0) begin
         first_beat[loaded] = now;
