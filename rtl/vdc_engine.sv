@@ -95,9 +95,9 @@ module vdc_engine #(
   logic             a_bound;
   logic [1:0]       a_phase;
   logic [31:0]      a_bytes;
-  logic [1:0]       a_cand;
+  logic [1:0]       a_kept;
   logic [1:0][1:0]  a_offset;
-  logic [1:0][18:0] a_run;
+  logic [1:0][15:0] a_match;
   logic [1:0][11:0] a_distance;
 
   // accept to pack
@@ -358,9 +358,9 @@ module vdc_engine #(
     .a_bound      (a_bound),
     .a_phase      (a_phase),
     .a_bytes      (a_bytes),
-    .a_cand       (a_cand),
+    .a_kept       (a_kept),
     .a_offset     (a_offset),
-    .a_run        (a_run),
+    .a_match      (a_match),
     .a_distance   (a_distance)
   );
 
@@ -375,9 +375,9 @@ module vdc_engine #(
     .a_bound       (a_bound),
     .a_phase       (a_phase),
     .a_bytes       (a_bytes),
-    .a_cand        (a_cand),
+    .a_kept        (a_kept),
     .a_offset      (a_offset),
-    .a_run         (a_run),
+    .a_match       (a_match),
     .a_distance    (a_distance),
     .bound_pass    (bound_pass),
     .busy          (accept_busy),

@@ -9,9 +9,9 @@ module vdc_engine_accept (
   input  logic             a_bound,
   input  logic [1:0]       a_phase,
   input  logic [31:0]      a_bytes,
-  input  logic [1:0]       a_cand,
+  input  logic [1:0]       a_kept,
   input  logic [1:0][1:0]  a_offset,
-  input  logic [1:0][18:0] a_run,
+  input  logic [1:0][15:0] a_match,
   input  logic [1:0][11:0] a_distance,
   output logic             bound_pass,
   output logic             busy,
@@ -33,8 +33,6 @@ module vdc_engine_accept (
   // A
   logic [3:0]       gap;
   logic [3:0]       gap_in;
-  logic [1:0][15:0] match;
-  logic [1:0]       kept;
   logic [1:0][4:0]  length;
   logic [1:0]       eligible;
   logic             longer;
@@ -81,16 +79,14 @@ module vdc_engine_accept (
   logic             bound_low;
   logic             bound_ok;
 
-  // match length: the run of equal bytes from P is a thermometer code
+  // match length from its thermometer code
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      match[c]     = 16'(a_run[c] >> a_offset[c]);
-      kept[c]      = a_cand[c] & match[c][3];
-      length[c][4] = match[c][15];
+      length[c][4] = a_match[c][15];
       for (int k = 0; k < 4; k++) begin
         length[c][k] = 1'b0;
         for (int m = 0; m < 16 >> (k + 1); m++) begin
-          length[c][k] = length[c][k] | (match[c][(m << (k + 1)) + (1 << k) - 1] & !match[c][((m + 1) << (k + 1)) - 1]);
+          length[c][k] = length[c][k] | (a_match[c][(m << (k + 1)) + (1 << k) - 1] & !a_match[c][((m + 1) << (k + 1)) - 1]);
         end
       end
     end
@@ -102,12 +98,12 @@ module vdc_engine_accept (
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      eligible[c] = kept[c] & (gap_in <= {2'b00, a_offset[c]});
+      eligible[c] = a_kept[c] & (gap_in <= {2'b00, a_offset[c]});
       jump[c]     = {2'b00, a_offset[c]} + length[c][3:0] - 4'd4;
     end
   end
 
-  assign longer  = (match[1] & ~match[0]) == 16'd0;
+  assign longer  = (a_match[1] & ~a_match[0]) == 16'd0;
   assign take[0] = eligible[0] & (!eligible[1] | longer);
   assign take[1] = eligible[1] & !take[0];
 

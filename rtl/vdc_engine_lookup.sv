@@ -54,6 +54,8 @@ module vdc_engine_lookup (
   logic [1:0][1:0]  t1_offset;
   logic [1:0][6:0]  t1_row;
   logic [1:0][18:0] t1_sig;
+  logic [1:0][31:0] written_old;
+  logic [1:0][18:0] written_sig;
   logic [1:0][63:0] written;
 
   logic [1:0][63:0] old_row;
@@ -183,12 +185,17 @@ module vdc_engine_lookup (
       t1_offset  <= t0_offset;
       t1_row     <= t0_row;
       t1_sig     <= t0_sig;
-      written    <= table_wdata;
+      for (int b = 0; b < 2; b++) begin
+        written_old[b] <= old_row[b][31:0];
+        written_sig[b] <= t1_sig[b];
+      end
     end
   end
 
+  // the forwarded row is the previous group's, whose entry is rebuilt from its position in V0
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      written[b]     = {written_old[b], 1'b1, v0_group, v0_offset[b], written_sig[b]};
       old_row[b]     = t1_forward[b] ? written[b] : table_rdata[b];
       hit_new[b]     = old_row[b][31] & (old_row[b][18:0] == t1_sig[b]);
       hit_old[b]     = old_row[b][63] & (old_row[b][50:32] == t1_sig[b]);

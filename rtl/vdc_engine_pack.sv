@@ -39,6 +39,9 @@ module vdc_engine_pack (
   output logic [13:0]     done_bytes
 );
 
+  // the fifo rides out a gap of about 12 cycles between chunks at the densest token rate
+  localparam int         DEPTH    = 12;
+
   localparam logic [2:0] NORMAL   = 3'd0;
   localparam logic [2:0] FLUSH    = 3'd1;
   localparam logic [2:0] CLOSE    = 3'd2;
@@ -52,7 +55,7 @@ module vdc_engine_pack (
   logic [2:0]       fill;
   logic             pend_valid;
   logic             pend_queued;
-  logic [2:0]       pend_entry;
+  logic [3:0]       pend_entry;
   logic [2:0]       pend_byte;
   logic [8:0]       pend_words;
   logic             streaming;
@@ -66,13 +69,13 @@ module vdc_engine_pack (
   logic             raw_bank;
   logic [10:0]      done_words;
 
-  logic [7:0][63:0] fifo_data;
-  logic [7:0]       fifo_first;
-  logic [7:0]       fifo_last;
-  logic [7:0]       fifo_void;
-  logic [7:0]       fifo_ready;
-  logic [2:0]       wr_ptr;
-  logic [2:0]       rd_ptr;
+  logic [DEPTH-1:0][63:0] fifo_data;
+  logic [DEPTH-1:0] fifo_first;
+  logic [DEPTH-1:0] fifo_last;
+  logic [DEPTH-1:0] fifo_void;
+  logic [DEPTH-1:0] fifo_ready;
+  logic [3:0]       wr_ptr;
+  logic [3:0]       rd_ptr;
   logic [3:0]       count;
   logic [3:0]       count_next;
 
@@ -80,7 +83,7 @@ module vdc_engine_pack (
   logic             abandon;
   logic             proceed;
   logic             rewind;
-  logic [2:0]       rewind_count;
+  logic [3:0]       rewind_count;
   logic             space;
   logic             patch_acc;
   logic             patch_fifo;
@@ -109,9 +112,9 @@ module vdc_engine_pack (
   // an abandoned stream keeps only the words below its open token, which cannot have left
   // the fifo because the word holding that token's header is not ready
   assign rewind       = kill & pend_valid & pend_queued;
-  assign rewind_count = wr_ptr - pend_entry;
+  assign rewind_count = (wr_ptr >= pend_entry) ? wr_ptr - pend_entry : wr_ptr + 4'(DEPTH) - pend_entry;
 
-  assign space     = !count[3];
+  assign space     = count != 4'(DEPTH);
   assign raw_start = (state == NORMAL) & !streaming & raw_ready;
   assign raw_taken = raw_start;
   assign keep_free = proceed & rec_last & rec_need_free;
@@ -131,7 +134,7 @@ module vdc_engine_pack (
   // bytes past the fill are held at zero, which also pads the flushed word
   assign merged = {64'd0, acc_patched} | ({64'd0, tokens_used} << {fill, 3'b000});
   assign total  = {1'b0, fill} + {1'b0, rec_count};
-  assign spill  = total >= 4'd8;
+  assign spill  = rec_count > ~fill;
   assign place  = {1'b0, fill} + {2'b00, rec_place};
 
   // fifo pushes
@@ -182,7 +185,7 @@ module vdc_engine_pack (
   end
 
   // raw stream from copy A, one word a cycle while the fifo has room for it
-  assign raw_read = (state == RAW_BODY) & !raw_count[9] & ({1'b0, count} + {4'd0, raw_inflight} < 5'd8);
+  assign raw_read = (state == RAW_BODY) & !raw_count[9] & (count + {3'd0, raw_inflight} < 4'(DEPTH));
   assign raw_word = raw_count[8:0];
 
   always_comb begin
@@ -225,7 +228,7 @@ module vdc_engine_pack (
     endcase
   end
 
-  assign count_next = count + {3'd0, push} - {3'd0, pop} - (rewind ? {1'b0, rewind_count} : 4'd0);
+  assign count_next = count + {3'd0, push} - {3'd0, pop} - (rewind ? rewind_count : 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,7 +236,7 @@ module vdc_engine_pack (
       hold  <= 1'b0;
     end else begin
       state <= state_next;
-      hold  <= (state_next != NORMAL) | (count_next >= 4'd7);
+      hold  <= (state_next != NORMAL) | (count_next == 4'(DEPTH));
     end
   end
 
@@ -335,8 +338,14 @@ module vdc_engine_pack (
       rd_ptr <= '0;
       count  <= '0;
     end else begin
-      wr_ptr <= rewind ? pend_entry : wr_ptr + {2'd0, push};
-      rd_ptr <= rd_ptr + {2'd0, pop};
+      if (rewind) begin
+        wr_ptr <= pend_entry;
+      end else if (push) begin
+        wr_ptr <= (wr_ptr == 4'(DEPTH - 1)) ? 4'd0 : wr_ptr + 4'd1;
+      end
+      if (pop) begin
+        rd_ptr <= (rd_ptr == 4'(DEPTH - 1)) ? 4'd0 : rd_ptr + 4'd1;
+      end
       count  <= count_next;
     end
   end

@@ -23,9 +23,9 @@ module vdc_engine_verify (
   output logic             a_bound,
   output logic [1:0]       a_phase,
   output logic [31:0]      a_bytes,
-  output logic [1:0]       a_cand,
+  output logic [1:0]       a_kept,
   output logic [1:0][1:0]  a_offset,
-  output logic [1:0][18:0] a_run,
+  output logic [1:0][15:0] a_match,
   output logic [1:0][11:0] a_distance
 );
 
@@ -66,6 +66,7 @@ module vdc_engine_verify (
   logic [159:0]      window;
   logic [1:0][18:0]  equal;
   logic [1:0][18:0]  run;
+  logic [1:0][15:0]  match;
 
   // V0, distance, and the compare window of the group's bytes 0 to 18: bytes below the offset j
   // of P count as equal and bytes from j + W on as unequal, where W = min(16 - Q mod 8, 4096 - P)
@@ -146,7 +147,8 @@ module vdc_engine_verify (
     end
   end
 
-  // V2, byte compare against the group's bytes and the run of equal bytes from the start
+  // V2, byte compare against the group's bytes, and the run of equal bytes from P as a
+  // thermometer code of the match length
   // the four groups behind this one in the pipeline hold bytes 4g+4 to 4g+19
   assign window = {t0_bytes, t1_bytes, v0_bytes, v1_bytes, v2_bytes};
 
@@ -160,6 +162,7 @@ module vdc_engine_verify (
       for (int k = 1; k < 19; k++) begin
         run[c][k] = run[c][k-1] & equal[c][k];
       end
+      match[c] = 16'(run[c] >> v2_offset[c]);
     end
   end
 
@@ -180,9 +183,11 @@ module vdc_engine_verify (
       a_bound    <= v2_bound;
       a_phase    <= v2_phase;
       a_bytes    <= v2_bytes;
-      a_cand     <= v2_cand;
       a_offset   <= v2_offset;
-      a_run      <= run;
+      a_match    <= match;
+      for (int c = 0; c < 2; c++) begin
+        a_kept[c] <= v2_cand[c] & match[c][3];
+      end
       a_distance <= v2_distance;
     end
   end

@@ -19,8 +19,8 @@ SOURCES := \
 
 # one run a line: name, then plusargs
 RUNS := \
-	workload:+case=workload \
-	rate:+case=rate \
+	workload:+case=workload,+latency=6 \
+	rate:+case=rate,+latency=4 \
 	incompressible:+case=incompressible \
 	repeats:+case=repeats \
 	marked_raw:+case=mixed,+raw=3 \

@@ -38,6 +38,7 @@ module engine_tb;
   int          lost_rate;
   int          raw_every;
   int          delay;
+  int          latency;
   int          limit;
   int          seed;
   real         period_ns;
@@ -297,6 +298,9 @@ module engine_tb;
     if (!$value$plusargs("delay=%d", delay)) begin
       delay = 0;
     end
+    if (!$value$plusargs("latency=%d", latency)) begin
+      latency = 0;
+    end
     if (!$value$plusargs("blocks=%d", limit)) begin
       limit = MAX_BLOCKS;
     end
@@ -320,8 +324,8 @@ module engine_tb;
       $finish;
     end
     build_expectation();
-    $display("case %s: %0d blocks, %0d streams, gaps %0d%%, stall %0d%%, lost %0d%%, raw every %0d",
-             case_name, blocks, streams, gaps, stall, lost_rate, raw_every);
+    $display("case %s: %0d blocks, %0d streams, gaps %0d%%, stall %0d%%, lost %0d%%, raw every %0d, grant latency %0d",
+             case_name, blocks, streams, gaps, stall, lost_rate, raw_every, latency);
 
     // inputs change at the falling edge, so that the engine samples them at the next rising edge
     repeat (8) @(negedge clk);
@@ -496,7 +500,7 @@ module engine_tb;
             errors++;
           end
           if (slot_req && (stall_left == 0) && (after_tag == 0)) begin
-            wait_left = $urandom_range((stall > 0) ? 12 : 3);
+            wait_left = latency + $urandom_range((stall > 0) ? 12 : 3);
             out_state <= OUT_WAIT;
           end
         end
