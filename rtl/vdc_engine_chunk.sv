@@ -50,11 +50,13 @@ module vdc_engine_chunk #(
   assign wr_data  = close ? {4'hA, 4'(ID), 3'b000, 1'b0, raw, abandon, ending, chunk_seq == 8'd0, 3'b000,
                              count, chunk_seq, block} : head_data;
 
+  // a stream's chunks are numbered from 0, and a lost chunk takes its number even when it held
+  // no word, so that every chunk lost leaves a gap in its stream
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open       <= 1'b0;
       ending     <= 1'b0;
-      chunk_seq   <= '0;
+      chunk_seq  <= '0;
       lost_pulse <= 1'b0;
     end else begin
       lost_pulse <= lost;
@@ -63,16 +65,11 @@ module vdc_engine_chunk #(
           open <= 1'b1;
         end
       end else if (lost | close) begin
-        open     <= 1'b0;
-        ending   <= 1'b0;
-        chunk_seq <= chunk_seq + 8'd1;
-      end else if (send) begin
-        if (head_first) begin
-          chunk_seq <= '0;
-        end
-        if (head_last) begin
-          ending <= 1'b1;
-        end
+        open      <= 1'b0;
+        ending    <= 1'b0;
+        chunk_seq <= (ending | (close & abandon)) ? 8'd0 : chunk_seq + 8'd1;
+      end else if (send & head_last) begin
+        ending <= 1'b1;
       end
     end
   end

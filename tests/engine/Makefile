@@ -27,6 +27,7 @@ RUNS := \
 	gaps:+case=deadline,+gaps=30,+delay=6 \
 	backpressure:+case=workload,+stall=20 \
 	lost:+case=mixed,+lost=20 \
+	lost_at_grant:+case=repeats,+stall=30,+lost=30,+gaps=40,+delay=9,+seed=8 \
 	near_limit_stress:+case=rate,+gaps=10,+stall=10,+lost=10,+raw=4,+delay=6 \
 	random_stress:+case=incompressible,+raw=2,+lost=30,+stall=10
 
