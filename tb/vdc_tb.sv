@@ -1,0 +1,1368 @@
+`timescale 1ns/1ps
+
+module vdc_tb;
+  import vdc_tb_pkg::*;
+
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int FCH_RESET_CYCLES = 8;
+  localparam int MGMT_RESET_CYCLES = 8;
+  localparam int unsigned BUDGET_NONE = 32'hFFFF_FFFF;
+
+  // clocks and resets
+  real core_period = 0.6896;
+  real fch_period = 1.25;
+  real mgmt_period = 10.0;
+  real core_actual = 0.0;
+
+  logic core_clk = 1'b0;
+  logic fch_clk = 1'b0;
+  logic mgmt_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fch_rst_n = 1'b0;
+  logic mgmt_rst_n = 1'b0;
+  logic pwr_fail_n = 1'b1;
+
+  logic          mc_req_valid;
+  logic          mc_req_ready;
+  logic [27:0]   mc_req_addr;
+  logic          mc_rd_valid;
+  logic          mc_rd_ready;
+  logic [127:0]  mc_rd_data;
+  logic          mc_rd_last;
+  logic [127:0]  fch_dq;
+  logic [31:0]   fch_ctl;
+  logic [7:0]    fch_fwd;
+  logic [63:0]   fch_status;
+  logic          reg_req;
+  logic          reg_ack;
+  logic          reg_wr;
+  logic [15:0]   reg_addr;
+  logic [31:0]   reg_wdata;
+  logic [31:0]   reg_rdata;
+  logic [15:0]   scan_out;
+
+  vdc dut (
+    .core_clk     (core_clk),
+    .fch_clk      (fch_clk),
+    .mgmt_clk     (mgmt_clk),
+    .core_rst_n   (core_rst_n),
+    .fch_rst_n    (fch_rst_n),
+    .mgmt_rst_n   (mgmt_rst_n),
+    .mc_req_valid (mc_req_valid),
+    .mc_req_ready (mc_req_ready),
+    .mc_req_addr  (mc_req_addr),
+    .mc_rd_valid  (mc_rd_valid),
+    .mc_rd_ready  (mc_rd_ready),
+    .mc_rd_data   (mc_rd_data),
+    .mc_rd_last   (mc_rd_last),
+    .fch_dq       (fch_dq),
+    .fch_ctl      (fch_ctl),
+    .fch_fwd      (fch_fwd),
+    .fch_status   (fch_status),
+    .reg_req      (reg_req),
+    .reg_ack      (reg_ack),
+    .reg_wr       (reg_wr),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata),
+    .pwr_fail_n   (pwr_fail_n),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (16'd0),
+    .scan_out     (scan_out)
+  );
+
+  vdc_mc_model u_mc (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .req_valid  (mc_req_valid),
+    .req_ready  (mc_req_ready),
+    .req_addr   (mc_req_addr),
+    .rd_valid   (mc_rd_valid),
+    .rd_ready   (mc_rd_ready),
+    .rd_data    (mc_rd_data),
+    .rd_last    (mc_rd_last)
+  );
+
+  for (genvar l = 0; l < LANES; l++) begin : g_channel
+    vdc_flash_model #(.LANE(l)) u_channel (
+      .fch_clk (fch_clk),
+      .fwd     (fch_fwd[l]),
+      .dq      (fch_dq[16*l +: 16]),
+      .ctl     (fch_ctl[4*l +: 4]),
+      .status  (fch_status[8*l +: 8])
+    );
+  end
+
+  vdc_host_model u_host (
+    .mgmt_clk   (mgmt_clk),
+    .mgmt_rst_n (mgmt_rst_n),
+    .reg_req    (reg_req),
+    .reg_ack    (reg_ack),
+    .reg_wr     (reg_wr),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.11;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #(fch_period / 2.0) fch_clk = ~fch_clk;
+  end
+
+  initial begin
+    #2.9;
+    forever #(mgmt_period / 2.0) mgmt_clk = ~mgmt_clk;
+  end
+
+  // reset bookkeeping for the models
+  always @(negedge core_rst_n) begin
+    epoch++;
+    epoch_since = $realtime;
+  end
+
+  always @(negedge fch_rst_n) begin
+    fch_resets++;
+    fch_reset_since = $realtime;
+    for (int l = 0; l < LANES; l++) begin
+      seen_failures[l] = 0;
+      seen_fail_word[l] = 0;
+      seen_retired[l] = '0;
+    end
+  end
+
+  // forwarded clocks stop in lane reset
+  bit lanes_configured = 0;
+
+  always @(posedge fch_clk) begin
+    if (!fch_rst_n && $realtime - fch_reset_since > 4 * fch_period && fch_fwd !== 8'd0)
+      fail($sformatf("fch_fwd is %b with the lanes in reset", fch_fwd));
+    if (!lanes_configured && fch_fwd !== 8'd0 && fch_rst_n)
+      fail($sformatf("fch_fwd is %b before the lanes have a configuration", fch_fwd));
+  end
+
+  // run control
+  string test = "workload";
+  realtime watchdog_ns = 1_000_000;
+
+  task automatic finish_run();
+    $display("test %s: %0d checks, %0d errors, %0d register accesses", test, checks, errors, u_host.accesses);
+    if (errors == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: the run took more than %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+    end
+  end
+
+  // core period as the clock runs, for conversions of time to cycles
+  initial begin
+    realtime first;
+    @(posedge core_clk);
+    first = $realtime;
+    repeat (100) @(posedge core_clk);
+    core_actual = ($realtime - first) / 100.0;
+  end
+
+  function automatic longint cycles_of(realtime span);
+    return longint'(span / (core_actual > 0.0 ? core_actual : core_period));
+  endfunction
+
+  // case files
+  task automatic load_case(string name);
+    string root = "tests/cases";
+    string folder;
+    int handle;
+    void'($value$plusargs("cases=%s", root));
+    folder = {root, "/", name, "/"};
+    foreach (case_expect[i])
+      case_expect[i] = '1;
+    foreach (case_blocks[i])
+      case_blocks[i] = '0;
+    foreach (case_tokens[i])
+      case_tokens[i] = '0;
+    handle = $fopen({folder, "expect.hex"}, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot read %sexpect.hex", folder));
+      finish_run();
+    end
+    $fclose(handle);
+    $readmemh({folder, "blocks.hex"}, case_blocks);
+    $readmemh({folder, "expect.hex"}, case_expect);
+    $readmemh({folder, "tokens.hex"}, case_tokens);
+    case_count = 0;
+    while (case_count < MAX_BLOCKS && case_expect[case_count] !== '1)
+      case_count++;
+    case_name = name;
+    if (case_count == 0) begin
+      fail($sformatf("no blocks in %s", folder));
+      finish_run();
+    end
+    $display("case %s: %0d blocks", name, case_count);
+  endtask
+
+  // register port
+  task automatic reg_write(logic [15:0] address, logic [31:0] data, int ack_limit = 4);
+    logic [31:0] ignored;
+    u_host.access(1'b1, address, data, ignored, ack_limit);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data, input int ack_limit = 4);
+    u_host.access(1'b0, address, 32'd0, data, ack_limit);
+  endtask
+
+  // dump configuration as the host writes it
+  typedef struct {
+    int unsigned base;
+    int unsigned blocks;
+    int unsigned budget;
+    int unsigned reserve;
+    int unsigned engines;
+    int unsigned page_words;
+    int unsigned targets;
+    int unsigned page_base;
+    int unsigned poll;
+    bit arm;
+  } dump_config_t;
+
+  function automatic int unsigned fresh_page_base();
+    return any_page ? highest_page + 1 : 32'h40;
+  endfunction
+
+  function automatic dump_config_t default_config();
+    dump_config_t c;
+    c.base = 28'h010_0000;
+    c.blocks = case_count;
+    c.budget = BUDGET_NONE;
+    c.reserve = 0;
+    c.engines = 32'h3F;
+    c.page_words = 128;
+    c.targets = 4;
+    c.page_base = fresh_page_base();
+    c.poll = 32'h0040_0040;
+    c.arm = 0;
+    return c;
+  endfunction
+
+  // block k of a dump reads case block k, or block_order[k] where a test sets it
+  int block_order [$];
+
+  task automatic map_blocks(int unsigned base, int unsigned blocks);
+    for (int unsigned k = 0; k < blocks; k++)
+      address_map[base + k] = block_order.size() > 0 ? block_order[k % block_order.size()] : k % case_count;
+  endtask
+
+  function automatic int page_transfer_cycles(int words);
+    return 4 * words + 4;
+  endfunction
+
+  task automatic write_config(dump_config_t c);
+    reg_write(REG_DUMP_BASE, c.base);
+    reg_write(REG_DUMP_BLOCKS, c.blocks);
+    reg_write(REG_BUDGET, c.budget);
+    reg_write(REG_RESERVE, c.reserve);
+    reg_write(REG_ENGINES, c.engines);
+    reg_write(REG_PAGE_WORDS, c.page_words);
+    reg_write(REG_TARGETS, c.targets);
+    reg_write(REG_PAGE_BASE, c.page_base);
+    reg_write(REG_POLL, c.poll);
+    reg_write(REG_CTRL, {31'd0, c.arm});
+  endtask
+
+  task automatic expect_lane_config(dump_config_t c);
+    page_words = c.page_words;
+    targets = c.targets;
+    poll_interval = c.poll[15:0];
+    poll_limit = c.poll[31:16];
+    reload_base = c.page_base;
+    foreach (reload_pending[l])
+      reload_pending[l] = 1;
+  endtask
+
+  task automatic wait_commit_bits(logic [31:0] mask, realtime limit = 20_000);
+    logic [31:0] value;
+    realtime give_up = $realtime + limit;
+    checks++;
+    do begin
+      reg_read(REG_COMMIT, value);
+      if ((value & mask) == mask)
+        break;
+      #200;
+    end while ($realtime < give_up);
+    if ((value & mask) != mask)
+      fail($sformatf("COMMIT reads 0x%0h, bits 0x%0h not set after %0.0f ns", value, mask, limit));
+  endtask
+
+  task automatic commit(dump_config_t c, bit wait_taken = 1, int ack_limit = 4);
+    write_config(c);
+    expect_lane_config(c);
+    lanes_configured = 1;
+    reg_write(REG_COMMIT, 32'd1, ack_limit);
+    if (wait_taken)
+      wait_commit_bits(32'h7);
+  endtask
+
+  task automatic start_by_register(bit arm);
+    reg_write(REG_CTRL, {23'd0, 1'b1, 7'd0, arm});
+  endtask
+
+  task automatic power_fail();
+    pwr_fail_n = 1'b0;
+  endtask
+
+  task automatic power_back();
+    pwr_fail_n = 1'b1;
+  endtask
+
+  // poll STATE until the dump is done; a snapshot taken 2 us after the first request is the dump's own
+  task automatic wait_done(int request_mark, realtime limit, output logic [31:0] state);
+    realtime give_up = $realtime + limit;
+    while (requests.size() <= request_mark && $realtime < give_up)
+      #100;
+    if (requests.size() <= request_mark) begin
+      fail("the dump presented no request");
+      state = 0;
+      return;
+    end
+    #2100;
+    do begin
+      reg_read(REG_STATE, state);
+      if (state[2:0] == 3'd3)
+        return;
+      #500;
+    end while ($realtime < give_up);
+    fail($sformatf("the dump was not done after %0.0f ns, STATE 0x%0h", limit, state));
+  endtask
+
+  typedef struct {
+    int dump;
+    int request_mark;
+    int started;
+    int missing_chunks;
+    logic [31:0] state;
+    logic [31:0] lost;
+  } dump_result_t;
+
+  // the requests of one dump, from its mark; each attempt after a core reset starts again from block 0
+  function automatic int check_requests(int request_mark, int unsigned base, int unsigned blocks);
+    int count = 0;
+    int current = -1;
+    for (int i = request_mark; i < requests.size(); i++) begin
+      if (requests[i].epoch != current) begin
+        current = requests[i].epoch;
+        count = 0;
+      end
+      if (requests[i].address != base + count)
+        fail($sformatf("request %0d of the attempt is for block address 0x%0h, expected 0x%0h", count, requests[i].address, base + count));
+      count++;
+    end
+    expect_true(count <= blocks, $sformatf("%0d requests for a dump of %0d blocks", count, blocks));
+    return count;
+  endfunction
+
+  task automatic check_lanes();
+    for (int l = 0; l < LANES; l++) begin
+      logic [31:0] status;
+      logic [31:0] fail_page;
+      reg_read(REG_LANE_STATUS + 16'(4 * l), status);
+      reg_read(REG_LANE_FAIL_PAGE + 16'(4 * l), fail_page);
+      if (verbose)
+        $display("  lane %0d: LANE_STATUS 0x%08h LANE_FAIL_PAGE 0x%08h", l, status, fail_page);
+      expect_eq(status[24], 1, $sformatf("LANE_STATUS[%0d].flush_done", l));
+      expect_eq(status[14:0], seen_retired[l], $sformatf("LANE_STATUS[%0d].retired", l));
+      expect_eq(status[23:16], seen_failures[l] > 255 ? 255 : seen_failures[l], $sformatf("LANE_STATUS[%0d].failures", l));
+      expect_eq(fail_page, seen_fail_word[l], $sformatf("LANE_FAIL_PAGE[%0d]", l));
+      expect_eq(unchecked_programs[l], 0, $sformatf("lane %0d programs left unpolled at flush done", l));
+    end
+  endtask
+
+  // counters, lanes and recovery of a finished dump
+  task automatic check_dump(input dump_config_t c, input int dump, input int request_mark, input bit allow_missing,
+                            input bit stopped, ref Outcome outcomes [$], output dump_result_t result);
+    logic [31:0] value;
+    int raw = 0;
+    int abandoned = 0;
+    int missing = 0;
+    #2100;
+    result.dump = dump;
+    result.request_mark = request_mark;
+    result.started = check_requests(request_mark, c.base, c.blocks);
+    if (!stopped)
+      expect_eq(result.started, c.blocks, "blocks requested");
+    reg_read(REG_STATE, result.state);
+    expect_eq(result.state[2:0], 3, "STATE.state at the end of the dump");
+    expect_eq(result.state[5], stopped, "STATE.stopped");
+    expect_eq(result.state[13:12], 0, "STATE reset bits");
+    foreach (lane_dump[l])
+      expect_eq(lane_dump[l], dump + 1, $sformatf("flush records on lane %0d after dump %0d", l, dump));
+    check_lanes();
+    Recovery::recover(dump, c.base, result.started, c.page_words, outcomes, result.missing_chunks);
+    foreach (outcomes[k]) begin
+      if (verbose)
+        $display("  dump %0d block %0d: kind %0d copies %0d damaged %0d", dump, k, outcomes[k].kind, outcomes[k].copies,
+                 outcomes[k].damaged);
+      if (outcomes[k].kind == KIND_MISSING) begin
+        missing++;
+        if (!allow_missing && !outcomes[k].damaged)
+          fail($sformatf("dump %0d block %0d was not recovered", dump, k));
+      end
+      raw += outcomes[k].kind == KIND_ABANDONED || outcomes[k].kind == KIND_MARKED_RAW;
+      abandoned += outcomes[k].kind == KIND_ABANDONED;
+    end
+    reg_read(REG_BLOCKS_STARTED, value);
+    expect_eq(value, result.started, "BLOCKS_STARTED");
+    reg_read(REG_BLOCKS_DONE, value);
+    expect_eq(value, result.started, "BLOCKS_DONE");
+    reg_read(REG_CHUNKS_LOST, result.lost);
+    if (missing == 0) begin
+      reg_read(REG_BLOCKS_RAW, value);
+      expect_eq(value, raw, "BLOCKS_RAW");
+      reg_read(REG_BLOCKS_ABANDONED, value);
+      expect_eq(value, abandoned, "BLOCKS_ABANDONED");
+    end
+    $display("dump %0d: %0d blocks, %0d raw, %0d abandoned, %0d missing, %0d chunks lost, %0d pages so far", dump,
+             result.started, raw, abandoned, missing, result.lost, pages.size());
+  endtask
+
+  task automatic run_dump(input dump_config_t c, input bit by_power, ref Outcome outcomes [$], output dump_result_t result,
+                          input bit stopped = 0);
+    int mark;
+    int dump = lane_dump[0];
+    logic [31:0] state;
+    map_blocks(c.base, c.blocks);
+    c.arm = by_power;
+    commit(c);
+    mark = requests.size();
+    if (by_power)
+      power_fail();
+    else
+      start_by_register(0);
+    wait_done(mark, 2_000_000, state);
+    if (by_power)
+      power_back();
+    check_dump(c, dump, mark, 0, stopped, outcomes, result);
+  endtask
+
+  // power-on: every reset at its minimum length
+  task automatic power_on();
+    foreach (program_cycles[l]) begin
+      program_cycles[l] = 3 * page_transfer_cycles(128);
+      hold_busy_target[l] = -1;
+      fail_target[l] = -1;
+      fail_program[l] = 0;
+      reload_pending[l] = 0;
+      lane_dump[l] = 0;
+      seen_failures[l] = 0;
+      seen_fail_word[l] = 0;
+      seen_retired[l] = '0;
+      unchecked_programs[l] = 0;
+      commands_seen[l] = 0;
+    end
+    core_rst_n = 1'b0;
+    fch_rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        #(core_period / 4.0) core_rst_n = 1'b1;
+      end
+      begin
+        repeat (FCH_RESET_CYCLES) @(posedge fch_clk);
+        #(fch_period / 4.0) fch_rst_n = 1'b1;
+      end
+      begin
+        repeat (MGMT_RESET_CYCLES) @(posedge mgmt_clk);
+        #(mgmt_period / 4.0) mgmt_rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(posedge mgmt_clk);
+  endtask
+
+  // reset pulses at an exact length, released between edges of their own clock
+  task automatic pulse_core_reset(int cycles = CORE_RESET_CYCLES);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(core_period / 4.0) core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_fch_reset(int cycles = FCH_RESET_CYCLES);
+    @(negedge fch_clk);
+    fch_rst_n = 1'b0;
+    repeat (cycles) @(posedge fch_clk);
+    #(fch_period / 4.0) fch_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_mgmt_reset(int cycles = MGMT_RESET_CYCLES);
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b0;
+    repeat (cycles) @(posedge mgmt_clk);
+    #(mgmt_period / 4.0) mgmt_rst_n = 1'b1;
+  endtask
+
+  // background poll of STATE.raw_mode during a dump
+  bit state_poll_on = 0;
+  bit raw_mode_seen = 0;
+  bit raw_mode_left = 0;
+
+  task automatic start_state_poll();
+    raw_mode_seen = 0;
+    raw_mode_left = 0;
+    state_poll_on = 1;
+    fork
+      begin
+        logic [31:0] state;
+        while (state_poll_on) begin
+          reg_read(REG_STATE, state);
+          if (state[2:0] == 3'd1 || state[2:0] == 3'd2) begin
+            if (state[4])
+              raw_mode_seen = 1;
+            else if (raw_mode_seen)
+              raw_mode_left = 1;
+          end
+          #700;
+        end
+      end
+    join_none
+  endtask
+
+  // the ratio rule, checked wherever the known results bound S on one side of the limit
+  function automatic int result_bytes(Outcome outcome);
+    if (outcome.kind == KIND_KEPT)
+      return 8 * Recovery::words_for_tokens(outcome.tokens) + 16;
+    return outcome.abandoned_bytes + 4112;
+  endfunction
+
+  function automatic int window_sum(int values [$], bit largest);
+    int total = 0;
+    if (largest)
+      values.rsort();
+    else
+      values.sort();
+    for (int i = 0; i < 8; i++)
+      total += values[i];
+    return total;
+  endfunction
+
+  task automatic check_ratio_rule(ref Outcome outcomes [$], input int request_mark);
+    int decided = 0;
+    foreach (outcomes[j]) begin
+      realtime decide = requests[request_mark + j].seen_at - 4 * core_actual;
+      int low [$];
+      int high [$];
+      int definite = 0;
+      int s_min;
+      int s_max;
+      foreach (outcomes[i]) begin
+        realtime earliest;
+        if (i == j || (outcomes[i].kind != KIND_KEPT && outcomes[i].kind != KIND_ABANDONED))
+          continue;
+        earliest = requests[request_mark + i].first_beat_at + (outcomes[i].kind == KIND_KEPT ? 1280 : 768) * core_actual;
+        if (earliest > decide)
+          continue;
+        low.push_back(result_bytes(outcomes[i]));
+        high.push_back(result_bytes(outcomes[i]));
+        if (outcomes[i].finished_by < decide)
+          definite++;
+      end
+      for (int i = definite; i < 8; i++) begin
+        low.push_back(2048);
+        high.push_back(2048);
+      end
+      s_min = window_sum(low, 0);
+      s_max = window_sum(high, 1);
+      if (j % 16 == 0) begin
+        if (outcomes[j].kind == KIND_MARKED_RAW)
+          fail($sformatf("block %0d, a multiple of 16, was marked raw", j));
+      end else if (s_min > RATIO_LIMIT) begin
+        decided++;
+        if (outcomes[j].kind != KIND_MARKED_RAW)
+          fail($sformatf("block %0d was compressed with S at least %0d", j, s_min));
+      end else if (s_max <= RATIO_LIMIT) begin
+        decided++;
+        if (outcomes[j].kind == KIND_MARKED_RAW)
+          fail($sformatf("block %0d was marked raw with S at most %0d", j, s_max));
+      end
+      checks++;
+    end
+    $display("ratio rule: %0d of %0d blocks decided by the bounds on S", decided, outcomes.size());
+  endtask
+
+  task automatic check_cycles_left(int unsigned budget, realtime first_presented);
+    logic [31:0] value;
+    longint newest;
+    longint oldest;
+    reg_read(REG_CYCLES_LEFT, value);
+    newest = longint'(budget) - cycles_of(u_host.last_ack_at - first_presented);
+    oldest = longint'(budget) - cycles_of(u_host.last_ack_at - 2000 - first_presented);
+    if (newest < 0)
+      newest = 0;
+    expect_true(longint'(value) >= newest - 4 && longint'(value) <= oldest + 4,
+                $sformatf("CYCLES_LEFT reads %0d, expected %0d to %0d", value, newest, oldest));
+  endtask
+
+  function automatic realtime presented_start(int request);
+    return requests[request].seen_at - core_actual;
+  endfunction
+
+  // sustained dump of 2:1 data
+  task automatic test_workload();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    int first;
+    int last;
+    longint span;
+    watchdog_ns = 300_000;
+    load_case("workload");
+    power_on();
+    mc_latency = 24;
+    c = default_config();
+    c.page_words = 256;
+    void'($value$plusargs("page_words=%d", c.page_words));
+    foreach (program_cycles[l])
+      program_cycles[l] = 3 * page_transfer_cycles(c.page_words);
+    run_dump(c, 0, outcomes, r);
+    check_ratio_rule(outcomes, r.request_mark);
+    first = 8;
+    last = r.started > 40 ? 40 : r.started - 1;
+    if (last <= first) begin
+      fail("too few blocks for the steady-state window");
+      return;
+    end
+    span = requests[r.request_mark + last].first_beat - requests[r.request_mark + first].first_beat;
+    if (verbose)
+      for (int k = 0; k < r.started; k++)
+        $display("  block %0d: presented %0d accepted %0d first beat %0d last beat %0d", k, requests[r.request_mark + k].presented,
+                 requests[r.request_mark + k].accepted, requests[r.request_mark + k].first_beat, requests[r.request_mark + k].last_beat);
+    $display("steady state: blocks %0d to %0d, %0d cycles", first, last, span);
+    $display("FIGURE input_bytes_per_kcycle %0d", longint'(last - first) * 4096 * 1000 / span);
+  endtask
+
+  // occupancy of one engine by a compressed block
+  task automatic test_rate();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    int worst = 0;
+    int measured = 0;
+    int near = 0;
+    watchdog_ns = 300_000;
+    load_case("rate");
+    power_on();
+    mc_latency = 1;
+    c = default_config();
+    c.engines = 32'h01;
+    run_dump(c, 0, outcomes, r);
+    for (int k = 0; k + 1 < r.started; k++) begin
+      int cycles = int'(requests[r.request_mark + k + 1].presented - requests[r.request_mark + k].first_beat) - 3;
+      int bound = end_bound(k % case_count);
+      near += expect_tokens(k % case_count) >= 4000;
+      $display("block %0d: kind %0d T %0d bound %0d, next request %0d cycles after its first beat less 3", k, outcomes[k].kind,
+               expect_tokens(k % case_count), bound, cycles);
+      if (outcomes[k].kind == KIND_KEPT && bound <= 4088) begin
+        measured++;
+        if (cycles > worst)
+          worst = cycles;
+      end
+    end
+    expect_true(measured > 0, "no compressed block to measure");
+    expect_true(near > 0, "the rate case holds no block near the raw limit");
+    $display("FIGURE block_cycles %0d", worst);
+  endtask
+
+  // random data: every block abandoned, or marked raw once the ratio rule is in force, with every 16th a sample
+  task automatic test_incompressible();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    int first_raw = -1;
+    watchdog_ns = 300_000;
+    load_case("incompressible");
+    power_on();
+    mc_latency = 8;
+    c = default_config();
+    c.blocks = 34;
+    start_state_poll();
+    run_dump(c, 0, outcomes, r);
+    state_poll_on = 0;
+    check_ratio_rule(outcomes, r.request_mark);
+    foreach (outcomes[k]) begin
+      if (outcomes[k].kind == KIND_KEPT)
+        fail($sformatf("block %0d of random data was kept compressed", k));
+      if (outcomes[k].kind == KIND_MARKED_RAW && first_raw < 0)
+        first_raw = k;
+      if (first_raw >= 0 && k > first_raw)
+        expect_eq(outcomes[k].kind, k % 16 == 0 ? KIND_ABANDONED : KIND_MARKED_RAW, $sformatf("kind of block %0d in raw mode", k));
+    end
+    expect_true(first_raw >= 3, $sformatf("first block marked raw is %0d, three abandoned results are needed first", first_raw));
+    expect_true(raw_mode_seen, "STATE.raw_mode never read 1 during the dump");
+  endtask
+
+  // long repeats, byte for byte against the model
+  task automatic test_repeats();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    longint tokens = 0;
+    watchdog_ns = 200_000;
+    load_case("repeats");
+    power_on();
+    mc_latency = 8;
+    c = default_config();
+    run_dump(c, 0, outcomes, r);
+    foreach (outcomes[k]) begin
+      expect_true(outcomes[k].kind == KIND_KEPT || expect_kind(k) != 0, $sformatf("block %0d of repeats was not kept", k));
+      tokens += outcomes[k].tokens;
+    end
+    $display("repeats: %0d token bytes for %0d input bytes, ratio %0.2f", tokens, outcomes.size() * 4096,
+             real'(outcomes.size() * 4096) / real'(tokens > 0 ? tokens : 1));
+  endtask
+
+  // ratio rule switches to raw after random blocks, samples every 16th block and returns to compression
+  task automatic test_mixed();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    int last_raw = -1;
+    int marked = 0;
+    int returned = 0;
+    watchdog_ns = 300_000;
+    load_case("mixed");
+    power_on();
+    mc_latency = 8;
+    c = default_config();
+    c.blocks = 32;
+    for (int k = 0; k < 32; k++)
+      block_order.push_back(k < case_count ? k : 4 + (k - 4) % (case_count - 4));
+    start_state_poll();
+    run_dump(c, 0, outcomes, r);
+    state_poll_on = 0;
+    check_ratio_rule(outcomes, r.request_mark);
+    for (int k = 0; k < 4; k++)
+      expect_eq(outcomes[k].kind, KIND_ABANDONED, $sformatf("kind of random block %0d", k));
+    foreach (outcomes[k])
+      if (outcomes[k].kind == KIND_MARKED_RAW) begin
+        marked++;
+        last_raw = k;
+      end
+    foreach (outcomes[k])
+      if (k > last_raw && last_raw >= 0 && k % 16 != 0 && (outcomes[k].kind == KIND_KEPT || outcomes[k].kind == KIND_ABANDONED))
+        returned++;
+    expect_true(marked > 0, "no block was marked raw after the random blocks");
+    expect_true(returned > 0, "compression did not resume after raw mode");
+    expect_true(raw_mode_seen, "STATE.raw_mode never read 1 during the dump");
+    $display("mixed: %0d blocks marked raw, the last is block %0d", marked, last_raw);
+  endtask
+
+  // stop point and the time rule's raw switch, one cycle either side
+  task automatic test_deadline();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    longint delta;
+    longint offsets [$];
+    int edges [4] = '{1297, 1298, 1535, 1536};
+    int stop_at;
+    watchdog_ns = 500_000;
+    load_case("deadline");
+    power_on();
+    mc_latency = 8;
+
+    // time rule on the last of four blocks, while S still holds its starting 16384
+    c = default_config();
+    c.blocks = 4;
+    c.reserve = 2000;
+    run_dump(c, 0, outcomes, r);
+    delta = requests[r.request_mark + 3].presented - requests[r.request_mark].presented;
+    foreach (edges[i]) begin
+      c.budget = c.reserve + int'(delta) + edges[i];
+      c.page_base = fresh_page_base();
+      run_dump(c, 0, outcomes, r);
+      if (requests[r.request_mark + 3].presented - requests[r.request_mark].presented != delta) begin
+        fail("request timing differs from the reference dump, so the time rule cannot be checked");
+        continue;
+      end
+      for (int k = 0; k < 3; k++)
+        expect_true(outcomes[k].kind != KIND_MARKED_RAW, $sformatf("A = %0d: block %0d marked raw", edges[i], k));
+      if (edges[i] >= 1298 && edges[i] < 1536)
+        expect_eq(outcomes[3].kind, KIND_MARKED_RAW, $sformatf("A = %0d: block 3 kind, raw by the time rule", edges[i]));
+      else
+        expect_true(outcomes[3].kind != KIND_MARKED_RAW, $sformatf("A = %0d: block 3 marked raw", edges[i]));
+    end
+
+    // stop point at one request, then one cycle later; two engines keep the lanes from backing up, so that the
+    // request timing repeats from dump to dump
+    c = default_config();
+    c.blocks = case_count > 16 ? 16 : case_count;
+    c.engines = 32'h03;
+    c.reserve = 5000;
+    run_dump(c, 0, outcomes, r);
+    stop_at = c.blocks / 2;
+    for (int k = 0; k <= stop_at; k++)
+      offsets.push_back(requests[r.request_mark + k].presented - requests[r.request_mark].presented);
+    for (int extra = 0; extra < 2; extra++) begin
+      c.budget = c.reserve + int'(offsets[stop_at]) + extra;
+      c.page_base = fresh_page_base();
+      run_dump(c, 0, outcomes, r, 1);
+      expect_eq(r.started, stop_at + extra, $sformatf("blocks started with BUDGET = RESERVE + %0d", offsets[stop_at] + extra));
+      for (int k = 0; k < r.started && k <= stop_at; k++)
+        if (requests[r.request_mark + k].presented - requests[r.request_mark].presented != offsets[k]) begin
+          fail($sformatf("request %0d came %0d cycles after the first, %0d in the reference dump, so the stop point cannot be checked",
+                         k, requests[r.request_mark + k].presented - requests[r.request_mark].presented, offsets[k]));
+          break;
+        end
+    end
+  endtask
+
+  // unsolicited beat, then request channel with ready held high, toggling and random
+  task automatic test_reqchan();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    logic [31:0] state;
+    realtime give_up;
+    watchdog_ns = 300_000;
+    load_case("workload");
+    power_on();
+    c = default_config();
+    c.blocks = 12;
+    commit(c);
+    #2100;
+    reg_read(REG_STATE, state);
+    expect_eq(state[6], 0, "STATE.port_error before any beat");
+    mc_inject = 1;
+    give_up = $realtime + 2000;
+    while (mc_inject && $realtime < give_up)
+      #10;
+    expect_eq(mc_inject, 0, "the unsolicited beat transferred");
+    #2100;
+    reg_read(REG_STATE, state);
+    expect_eq(state[6], 1, "STATE.port_error after a beat with no request outstanding");
+
+    mc_latency = 4;
+    for (int mode = 0; mode < 3; mode++) begin
+      mc_ready_mode = mode;
+      mc_stall_percent = mode == 2 ? 20 : 0;
+      mc_latency = mode == 2 ? 60 : 4;
+      c.page_base = fresh_page_base();
+      c.base = 28'h020_0000 + 28'(mode * 64);
+      run_dump(c, 0, outcomes, r);
+      expect_eq(requests.size() - r.request_mark, c.blocks, $sformatf("requests transferred with ready mode %0d", mode));
+    end
+  endtask
+
+  // a target held busy until retired, a failed program, slow programs and status read timing
+  task automatic test_lanes();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    watchdog_ns = 400_000;
+    load_case("workload");
+    power_on();
+    mc_latency = 8;
+    c = default_config();
+    c.blocks = 16;
+    c.page_words = 64;
+    foreach (program_cycles[l])
+      program_cycles[l] = 6 * page_transfer_cycles(64);
+    hold_busy_target[2] = 1;
+    fail_target[5] = 2;
+    fail_program[5] = 2;
+    run_dump(c, 0, outcomes, r);
+    expect_eq(seen_retired[2], 15'b10, "targets retired on lane 2");
+    expect_eq(seen_failures[2], 1, "failures reported on lane 2");
+    expect_eq(seen_failures[5], 1, "failures reported on lane 5");
+    for (int l = 0; l < LANES; l++)
+      if (l != 2 && l != 5)
+        expect_eq(seen_failures[l] + seen_retired[l], 0, $sformatf("failures on lane %0d", l));
+  endtask
+
+  // register map as the host sees it
+  localparam int RW_COUNT = 10;
+  localparam logic [15:0] RW_ADDRESS [RW_COUNT] = '{REG_CTRL, REG_DUMP_BASE, REG_DUMP_BLOCKS, REG_BUDGET, REG_RESERVE,
+                                                    REG_PAGE_WORDS, REG_TARGETS, REG_PAGE_BASE, REG_POLL, REG_ENGINES};
+  localparam logic [31:0] RW_RESET [RW_COUNT] = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'd2048, 32'd4, 32'h0, 32'h0010_0040, 32'h3F};
+  localparam logic [31:0] RW_MASK [RW_COUNT] = '{32'h0000_0001, 32'h0FFF_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF, 32'h00FF_FFFF,
+                                                 32'h0000_FFFF, 32'h0000_000F, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_003F};
+  localparam int UNMAPPED_COUNT = 10;
+  localparam logic [15:0] UNMAPPED [UNMAPPED_COUNT] = '{16'h00C, 16'h034, 16'h038, 16'h03C, 16'h05C, 16'h0A0, 16'h0FC, 16'h100,
+                                                        16'h400, 16'hFFFC};
+
+  task automatic check_reset_values(string when);
+    logic [31:0] value;
+    reg_read(REG_ID, value);
+    expect_eq(value, 32'h5644_4301, {"ID ", when});
+    reg_read(REG_COMMIT, value);
+    expect_eq(value, 0, {"COMMIT ", when});
+    foreach (RW_ADDRESS[i]) begin
+      reg_read(RW_ADDRESS[i], value);
+      expect_eq(value, RW_RESET[i], $sformatf("register 0x%03h %s", RW_ADDRESS[i], when));
+    end
+  endtask
+
+  task automatic expect_no_request(realtime span, string why);
+    int previous = requests.size();
+    bit raised = 0;
+    realtime give_up = $realtime + span;
+    while ($realtime < give_up) begin
+      @(posedge core_clk);
+      raised |= mc_req_valid === 1'b1;
+    end
+    expect_true(!raised && requests.size() == previous, $sformatf("a request was presented %s", why));
+  endtask
+
+  task automatic test_regs();
+    dump_config_t c;
+    dump_config_t next;
+    Outcome outcomes [$];
+    dump_result_t r;
+    logic [31:0] value;
+    logic [31:0] state;
+    logic [31:0] patterns [3] = '{32'hFFFF_FEFF, 32'hA5A5_A4A5, 32'h5A5A_5A5A};
+    int mark;
+    int dump;
+    int started;
+    realtime flushed = 0;
+    watchdog_ns = 300_000;
+    load_case("workload");
+    power_on();
+
+    // reset values, with status snapshots renewed
+    #2100;
+    check_reset_values("after reset");
+    for (logic [15:0] address = REG_STATE; address <= 16'h09C; address += 4) begin
+      if (address == 16'h05C)
+        continue;
+      reg_read(address, value);
+      expect_eq(value, 0, $sformatf("status register 0x%03h after reset", address));
+    end
+
+    // read-write registers keep their own bits
+    foreach (patterns[p])
+      foreach (RW_ADDRESS[i]) begin
+        reg_write(RW_ADDRESS[i], patterns[p]);
+        reg_read(RW_ADDRESS[i], value);
+        expect_eq(value, patterns[p] & RW_MASK[i], $sformatf("register 0x%03h written with 0x%08h", RW_ADDRESS[i], patterns[p]));
+      end
+    foreach (RW_ADDRESS[i])
+      reg_write(RW_ADDRESS[i], RW_RESET[i]);
+
+    // unmapped addresses and read-only registers ignore writes
+    foreach (UNMAPPED[i]) begin
+      reg_read(UNMAPPED[i], value);
+      expect_eq(value, 0, $sformatf("unmapped address 0x%04h", UNMAPPED[i]));
+      reg_write(UNMAPPED[i], 32'hFFFF_FFFF);
+      reg_read(UNMAPPED[i], value);
+      expect_eq(value, 0, $sformatf("unmapped address 0x%04h after a write", UNMAPPED[i]));
+    end
+    reg_write(REG_ID, 32'h0);
+    for (logic [15:0] address = REG_STATE; address <= 16'h09C; address += 4)
+      reg_write(address, 32'hFFFF_FFFF);
+    #2100;
+    check_reset_values("after writes to unmapped and read-only addresses");
+    for (logic [15:0] address = REG_STATE; address <= 16'h09C; address += 4) begin
+      reg_read(address, value);
+      expect_eq(value, 0, $sformatf("status register 0x%03h after a write", address));
+    end
+
+    // START before any configuration starts nothing
+    start_by_register(0);
+    reg_read(REG_CTRL, value);
+    expect_eq(value, 0, "CTRL after writing START");
+    expect_no_request(3000, "after START with no configuration");
+
+    // power fail during a register access: both proceed
+    c = default_config();
+    c.blocks = 12;
+    c.arm = 1;
+    map_blocks(c.base, c.blocks);
+    commit(c);
+    mark = requests.size();
+    dump = lane_dump[0];
+    fork
+      begin
+        wait (reg_req === 1'b1);
+        #1;
+        power_fail();
+      end
+    join_none
+    reg_read(REG_ID, value);
+    expect_eq(value, 32'h5644_4301, "ID read while the power failed");
+    wait (requests.size() > mark);
+
+    // snapshots during the dump are at most 2 us old
+    wait (requests.size() >= mark + 4);
+    #2500;
+    reg_read(REG_BLOCKS_STARTED, value);
+    begin
+      int newest = 0;
+      int oldest = 0;
+      for (int i = mark; i < requests.size(); i++) begin
+        newest += requests[i].seen_at - core_actual <= u_host.last_ack_at;
+        oldest += requests[i].seen_at <= u_host.last_ack_at - 2000;
+      end
+      expect_true(value >= oldest && value <= newest, $sformatf("BLOCKS_STARTED reads %0d, expected %0d to %0d", value, oldest, newest));
+    end
+    check_cycles_left(c.budget, presented_start(mark));
+    reg_read(REG_STATE, state);
+    expect_true(state[2:0] == 3'd1 || state[2:0] == 3'd2, $sformatf("STATE during the dump is 0x%0h", state));
+    expect_eq(state[14], 1, "STATE.power_fail during the dump");
+
+    // START during the dump is ignored, and a commit during it waits for its end
+    start_by_register(1);
+    next = c;
+    next.base = 28'h030_0000;
+    next.blocks = 6;
+    next.page_base = fresh_page_base() + 1000;
+    map_blocks(next.base, next.blocks);
+    write_config(next);
+    expect_lane_config(next);
+    reg_write(REG_COMMIT, 32'd1);
+    begin
+      realtime give_up = $realtime + 200_000;
+      while (requests.size() < mark + c.blocks + next.blocks && $realtime < give_up)
+        #500;
+    end
+    wait_done(mark + c.blocks, 200_000, state);
+    started = 0;
+    for (int i = mark; i < requests.size(); i++) begin
+      int unsigned wanted = i < mark + c.blocks ? c.base + (i - mark) : next.base + (i - mark - c.blocks);
+      expect_eq(requests[i].address, wanted, $sformatf("address of request %0d around a commit during a dump", i - mark));
+    end
+    expect_eq(requests.size() - mark, c.blocks + next.blocks, "requests of the dump and of the one committed during it");
+    foreach (pages[i])
+      if (pages[i].dump == dump && pages[i].confirmed_at > flushed)
+        flushed = pages[i].confirmed_at;
+    if (requests.size() > mark + c.blocks)
+      expect_true(requests[mark + c.blocks].seen_at > flushed, "the committed dump started before the running one was done");
+    Recovery::recover(dump, c.base, c.blocks, c.page_words, outcomes, started);
+    foreach (outcomes[k])
+      expect_true(outcomes[k].kind != KIND_MISSING, $sformatf("block %0d of the first dump not recovered", k));
+    check_dump(next, dump + 1, mark + c.blocks, 0, 0, outcomes, r);
+
+    // START without a new commit after the dump starts nothing
+    start_by_register(1);
+    expect_no_request(4000, "after START with a configuration that has run");
+    power_back();
+  endtask
+
+  // each reset alone in mid-traffic, with an access in the first cycle after it
+  task automatic wait_beat(int beat);
+    realtime give_up = $realtime + 100_000;
+    do begin
+      @(posedge core_clk);
+      #0.01;
+    end while (!(mc_outstanding == 2 && mc_beat == beat && mc_rd_valid === 1'b1) && $realtime < give_up);
+    if ($realtime >= give_up)
+      fail($sformatf("beat %0d never came with two requests outstanding", beat));
+  endtask
+
+  task automatic test_resets();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    logic [31:0] value;
+    logic [31:0] state;
+    int beats [3] = '{0, 128, 255};
+    int mark;
+    int dump;
+    int previous;
+    watchdog_ns = 600_000;
+    load_case("workload");
+    power_on();
+
+    // core reset at the first, a middle and the last beat of a block with two requests outstanding
+    mc_latency = 300;
+    c = default_config();
+    c.blocks = 24;
+    c.budget = 3_000_000;
+    c.arm = 1;
+    map_blocks(c.base, c.blocks);
+    commit(c);
+    mark = requests.size();
+    dump = lane_dump[0];
+    power_fail();
+    foreach (beats[i]) begin
+      wait_beat(beats[i]);
+      #(core_period * 0.3);
+      previous = requests.size();
+      pulse_core_reset();
+      reg_read(REG_BLOCKS_STARTED, value, 12);
+      begin
+        realtime give_up = $realtime + 50_000;
+        while (requests.size() <= previous && $realtime < give_up)
+          #50;
+      end
+      if (requests.size() > previous)
+        expect_eq(requests[previous].address, c.base, "first request after a core reset");
+      else
+        fail("the dump did not start again after a core reset");
+      while (requests.size() < previous + 4)
+        #100;
+    end
+    #2100;
+    check_cycles_left(c.budget, presented_start(previous));
+    wait_done(previous, 400_000, state);
+    check_dump(c, dump, mark, 0, 0, outcomes, r);
+
+    // fch reset in mid-dump: chunks lost and counted, lanes go on after their pages
+    mc_latency = 20;
+    c = default_config();
+    c.blocks = 24;
+    c.arm = 1;
+    map_blocks(c.base, c.blocks);
+    mark = requests.size();
+    dump = lane_dump[0];
+    commit(c);
+    while (requests.size() < mark + 8)
+      #100;
+    #($urandom_range(1000) / 1000.0 * fch_period);
+    pulse_fch_reset();
+    reg_read(REG_LANE_STATUS + 16'd12, value, 16);
+    wait_done(mark, 400_000, state);
+    check_dump(c, dump, mark, 1, 0, outcomes, r);
+    expect_true(r.lost >= 1, "CHUNKS_LOST is 0 after an fch reset in mid-dump");
+    expect_true(r.lost <= r.missing_chunks, $sformatf("CHUNKS_LOST %0d with %0d chunks missing", r.lost, r.missing_chunks));
+
+    // mgmt reset in mid-dump: reg_ack falls at once, the dump goes on
+    c = default_config();
+    c.blocks = 16;
+    c.arm = 1;
+    map_blocks(c.base, c.blocks);
+    mark = requests.size();
+    dump = lane_dump[0];
+    commit(c);
+    while (requests.size() < mark + 4)
+      #100;
+    fork
+      begin
+        logic [31:0] id;
+        reg_read(REG_ID, id, 64);
+        expect_eq(id, 32'h5644_4301, "ID read across a mgmt reset");
+      end
+    join_none
+    wait (reg_ack === 1'b1);
+    #(mgmt_period * 0.2);
+    pulse_mgmt_reset();
+    wait (u_host.busy == 0);
+    pulse_mgmt_reset();
+    reg_read(REG_ID, value, 6);
+    expect_eq(value, 32'h5644_4301, "ID read in the first cycle after a mgmt reset");
+    check_reset_values("after a mgmt reset in mid-dump");
+    wait_done(mark, 400_000, state);
+    check_dump(c, dump, mark, 0, 0, outcomes, r);
+    expect_no_request(4000, "after a dump whose configuration the mgmt reset forgot");
+
+    // core reset with no configuration held: no dump until the host commits one
+    pulse_core_reset();
+    expect_no_request(4000, "after a core reset with no configuration held");
+    c = default_config();
+    c.blocks = 4;
+    c.arm = 1;
+    map_blocks(c.base, c.blocks);
+    mark = requests.size();
+    dump = lane_dump[0];
+    commit(c);
+    wait_done(mark, 200_000, state);
+    expect_eq(state[14], 1, "STATE.power_fail");
+    check_dump(c, dump, mark, 0, 0, outcomes, r);
+    power_back();
+  endtask
+
+  // minimum-length resets, alone and together, swept over configuration transfers
+  task automatic test_resets_min();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    logic [31:0] state;
+    watchdog_ns = 500_000;
+    load_case("workload");
+    power_on();
+
+    // from a random point of a dump, all three together
+    c = default_config();
+    c.blocks = 8;
+    map_blocks(c.base, c.blocks);
+    commit(c);
+    start_by_register(0);
+    repeat ($urandom_range(3000, 200)) @(posedge core_clk);
+    #(core_period * 0.3);
+    fork
+      pulse_core_reset();
+      pulse_fch_reset();
+      pulse_mgmt_reset();
+    join
+    wait (u_host.busy == 0);
+    c.page_base = fresh_page_base() + 100;
+    commit(c);
+
+    // core reset swept over the cycles of a commit's transfer to the core
+    for (int offset = 0; offset < 80; offset++) begin
+      fork
+        reg_write(REG_COMMIT, 32'd1, 400);
+      join_none
+      wait (reg_req === 1'b1);
+      repeat (offset) @(posedge core_clk);
+      #(core_period * 0.3);
+      pulse_core_reset();
+      wait (u_host.busy == 0);
+      wait_commit_bits(32'h7);
+    end
+
+    // fch reset swept over the cycles of a commit's transfer to the lanes
+    for (int offset = 0; offset < 56; offset++) begin
+      fork
+        reg_write(REG_COMMIT, 32'd1, 400);
+      join_none
+      wait (reg_req === 1'b1);
+      repeat (offset) @(posedge fch_clk);
+      #(fch_period * 0.3);
+      pulse_fch_reset();
+      wait (u_host.busy == 0);
+      wait_commit_bits(32'h7);
+    end
+
+    // mgmt reset swept over the cycles of a commit; the configuration is forgotten
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [31:0] value;
+      realtime reset_at;
+      bit acknowledged;
+      fork
+        reg_write(REG_COMMIT, 32'd1, 400);
+      join_none
+      wait (reg_req === 1'b1);
+      repeat (offset) @(posedge mgmt_clk);
+      #(mgmt_period * 0.3);
+      reset_at = $realtime;
+      pulse_mgmt_reset();
+      wait (u_host.busy == 0);
+      // a commit still waiting for its acknowledge is performed after the reset, on reset values
+      acknowledged = u_host.last_ack_at < reset_at;
+      reg_read(REG_COMMIT, value);
+      if (acknowledged)
+        expect_eq(value[0], 0, "COMMIT.held after a mgmt reset");
+      commit(c);
+    end
+
+    // all three together, at random points of a commit
+    for (int trial = 0; trial < 8; trial++) begin
+      fork
+        reg_write(REG_COMMIT, 32'd1, 400);
+      join_none
+      wait (reg_req === 1'b1);
+      repeat ($urandom_range(80)) @(posedge core_clk);
+      #(core_period * 0.3);
+      fork
+        pulse_core_reset();
+        pulse_fch_reset();
+        pulse_mgmt_reset();
+      join
+      wait (u_host.busy == 0);
+      commit(c);
+    end
+
+    // then a clean dump
+    c.page_base = fresh_page_base() + 100;
+    run_dump(c, 0, outcomes, r);
+  endtask
+
+  // one process for each test keeps every process small enough to compile quickly
+  function automatic string chosen_test();
+    string name = "workload";
+    void'($value$plusargs("test=%s", name));
+    return name;
+  endfunction
+
+  initial begin
+    test = chosen_test();
+    verbose = $test$plusargs("verbose");
+    $display("test %s, core_clk period %0.4f ns", test, core_period);
+    if (!(test inside {"workload", "rate", "incompressible", "repeats", "deadline", "mixed", "resets", "resets_min", "reqchan", "lanes", "regs"})) begin
+      fail($sformatf("no test named %s", test));
+      finish_run();
+    end
+  end
+
+  initial
+    if (chosen_test() == "workload") begin
+      test_workload();
+      finish_run();
+    end
+
+  initial
+    if (chosen_test() == "rate") begin
+      test_rate();
+      finish_run();
+    end
+
+  initial
+    if (chosen_test() == "incompressible") begin
+      test_incompressible();
+      finish_run();
+    end
+
+  initial
+    if (chosen_test() == "repeats") begin
+      test_repeats();
+      finish_run();
+    end
+
+  initial
+    if (chosen_test() == "deadline") begin
+      test_deadline();
+      finish_run();
+    end
+
+  initial
+    if (chosen_test() == "mixed") begin
+      test_mixed();
+      finish_run();
+    end
+
+  initial
+    if (chosen_test() == "resets") begin
+      test_resets();
+      finish_run();
+    end
+
+  initial
+    if (chosen_test() == "resets_min") begin
+      test_resets_min();
+      finish_run();
+    end
+
+  initial
+    if (chosen_test() == "reqchan") begin
+      test_reqchan();
+      finish_run();
+    end
+
+  initial
+    if (chosen_test() == "lanes") begin
+      test_lanes();
+      finish_run();
+    end
+
+  initial
+    if (chosen_test() == "regs") begin
+      test_regs();
+      finish_run();
+    end
+
+endmodule
