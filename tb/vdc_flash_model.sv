@@ -204,9 +204,9 @@ module vdc_flash_model #(
 
   // lane pins, sampled on the falling edge of the forwarded clock
   always @(negedge fwd) begin
-    commands_seen[LANE]++;
     case (ctl)
       CTL_IDLE: begin
+        idle_cycles[LANE]++;
         if (dq !== 16'd0)
           fail($sformatf("lane %0d: IDLE with fch_dq 0x%04h", LANE, dq));
       end
@@ -234,6 +234,7 @@ module vdc_flash_model #(
         end
       end
       CTL_DATA: begin
+        data_cycles[LANE]++;
         if (!loading || address_cycles != 2)
           fail($sformatf("lane %0d: DATA cycle out of sequence", LANE));
         else begin

@@ -17,9 +17,9 @@ module vdc_tb;
   logic core_clk = 1'b0;
   logic fch_clk = 1'b0;
   logic mgmt_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fch_rst_n = 1'b0;
-  logic mgmt_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fch_rst_n = 1'b1;
+  logic mgmt_rst_n = 1'b1;
   logic pwr_fail_n = 1'b1;
 
   logic          mc_req_valid;
@@ -471,8 +471,11 @@ module vdc_tb;
       seen_fail_word[l] = 0;
       seen_retired[l] = '0;
       unchecked_programs[l] = 0;
-      commands_seen[l] = 0;
+      idle_cycles[l] = 0;
+      data_cycles[l] = 0;
     end
+    // the resets fall just after time 0, so that their asynchronous clear acts before any clock edge
+    #0.05;
     core_rst_n = 1'b0;
     fch_rst_n = 1'b0;
     mgmt_rst_n = 1'b0;
@@ -637,6 +640,20 @@ module vdc_tb;
     void'($value$plusargs("page_words=%d", c.page_words));
     foreach (program_cycles[l])
       program_cycles[l] = 3 * page_transfer_cycles(c.page_words);
+    // lane activity over the window, to tell a lane-bound rate from lanes that wait
+    fork
+      begin
+        longint idle [LANES];
+        longint data [LANES];
+        wait (beats_taken >= 8 * 256);
+        idle = idle_cycles;
+        data = data_cycles;
+        wait (beats_taken >= 40 * 256);
+        for (int l = 0; l < LANES; l++)
+          $display("lane %0d over the window: %0d data cycles, %0d idle cycles", l, data_cycles[l] - data[l],
+                   idle_cycles[l] - idle[l]);
+      end
+    join_none
     run_dump(c, 0, outcomes, r);
     check_ratio_rule(outcomes, r.request_mark);
     first = 8;

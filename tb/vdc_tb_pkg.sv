@@ -40,7 +40,7 @@ package vdc_tb_pkg;
 
   function automatic void fail(string what);
     errors++;
-    $display("ERROR %0t ns: %s", $realtime, what);
+    $display("ERROR at %0.1f ns: %s", $realtime, what);
   endfunction
 
   function automatic void expect_eq(longint seen, longint wanted, string what);
@@ -171,7 +171,8 @@ package vdc_tb_pkg;
   int unsigned seen_fail_word [LANES];
   bit [14:0] seen_retired [LANES];
   int unchecked_programs [LANES];
-  int commands_seen [LANES];
+  longint idle_cycles [LANES];
+  longint data_cycles [LANES];
   int unsigned highest_page = 0;
   bit any_page = 0;
 
