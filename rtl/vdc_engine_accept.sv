@@ -39,9 +39,12 @@ module vdc_engine_accept (
   logic [1:0]       take;
   logic [1:0][3:0]  jump;
   logic [3:0]       gap_next;
-  logic [1:0]       take_offset;
-  logic [2:0]       lit_end;
+  logic [2:0]       lit_none;
+  logic [1:0][2:0]  lit_take;
   logic [2:0]       lit_count;
+  logic [3:0]       credit;
+  logic [3:0]       step_none;
+  logic [1:0][3:0]  step_take;
 
   logic             b_valid;
   logic             b_first;
@@ -54,14 +57,14 @@ module vdc_engine_accept (
   logic [3:0]       b_code;
   logic [11:0]      b_distance;
   logic [3:0]       b_gap;
-  logic [12:0]      b_step;
+  logic [3:0]       b_step;
 
   // B
   logic [3:0]       open;
   logic [12:0]      total;
   logic             total_header;
   logic             bound_seen;
-  logic [12:0]      step;
+  logic [3:0]       step;
   logic             over;
   logic             header;
   logic [1:0]       header_at;
@@ -130,9 +133,16 @@ module vdc_engine_accept (
   end
 
   // literals of the group run from the cursor to P, or to the group end
-  assign take_offset = take[0] ? a_offset[0] : a_offset[1];
-  assign lit_end     = (take != 2'b00) ? {1'b0, take_offset} : 3'd4;
-  assign lit_count   = (gap_in >= 4'd4) ? 3'd0 : lit_end - gap_in[2:0];
+  // each outcome's count is formed from flops alone, and the decision picks one
+  assign lit_none = (gap_in >= 4'd4) ? 3'd0 : 3'd4 - gap_in[2:0];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      lit_take[c] = {1'b0, a_offset[c]} - gap_in[2:0];
+    end
+  end
+
+  assign lit_count = take[0] ? lit_take[0] : (take[1] ? lit_take[1] : lit_none);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,7 +172,16 @@ module vdc_engine_accept (
 
   // total grows by the group's literals and match, and falls by 2 for each 16 bytes that the
   // group boundary passes, while B adds the header bit
-  assign step = {10'd0, lit_count} + {11'd0, take != 2'b00, 1'b0} - ((a_phase == 2'd3) ? 13'd2 : 13'd0);
+  assign credit    = (a_phase == 2'd3) ? 4'd2 : 4'd0;
+  assign step_none = {1'b0, lit_none} - credit;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      step_take[c] = {1'b0, lit_take[c]} + 4'd2 - credit;
+    end
+  end
+
+  assign step = take[0] ? step_take[0] : (take[1] ? step_take[1] : step_none);
 
   // literal tokens: open counts the bytes of the open run's last token, 0 when it has none or
   // is full, and a token's header stays pending until it is full or the run closes
@@ -230,7 +249,7 @@ module vdc_engine_accept (
   // bound of the rule is that less 2 * carry, carry being set when the cursor passes the next 16
   // bytes. the header bit arrives last, so it enters the sum of the next group instead.
   assign delta      = run_count + {b_take, 1'b0};
-  assign total_next = total + b_step + {12'd0, total_header};
+  assign total_next = total + {{9{b_step[3]}}, b_step} + {12'd0, total_header};
   assign carry      = {1'b0, b_phase + 2'd1, 2'b00} + {1'b0, b_gap} >= 5'd16;
 
   // end-of-block bound after group 1020: U = E + R + ceil(R / 16) with E = total - 2 and
