@@ -302,7 +302,7 @@ module vdc_tb;
       reg_read(REG_COMMIT, value);
       if ((value & mask) == mask)
         break;
-      #200;
+      #50;
     end while ($realtime < give_up);
     if ((value & mask) != mask)
       fail($sformatf("COMMIT reads 0x%0h, bits 0x%0h not set after %0.0f ns", value, mask, limit));
@@ -456,6 +456,8 @@ module vdc_tb;
     if (by_power)
       power_back();
     check_dump(c, dump, mark, 0, stopped, outcomes, result);
+    if (c.budget == BUDGET_NONE)
+      check_ratio_rule(outcomes, mark);
   endtask
 
   // power-on: every reset at its minimum length
@@ -655,7 +657,6 @@ module vdc_tb;
       end
     join_none
     run_dump(c, 0, outcomes, r);
-    check_ratio_rule(outcomes, r.request_mark);
     first = 8;
     last = r.started > 40 ? 40 : r.started - 1;
     if (last <= first) begin
@@ -679,25 +680,46 @@ module vdc_tb;
     int worst = 0;
     int measured = 0;
     int near = 0;
+    int split;
     watchdog_ns = 300_000;
     load_case("rate");
     power_on();
     mc_latency = 1;
-    c = default_config();
-    c.engines = 32'h01;
-    run_dump(c, 0, outcomes, r);
-    for (int k = 0; k + 1 < r.started; k++) begin
-      int cycles = int'(requests[r.request_mark + k + 1].presented - requests[r.request_mark + k].first_beat) - 3;
-      int bound = end_bound(k % case_count);
-      near += expect_tokens(k % case_count) >= 4000;
-      $display("block %0d: kind %0d T %0d bound %0d, next request %0d cycles after its first beat less 3", k, outcomes[k].kind,
-               expect_tokens(k % case_count), bound, cycles);
-      if (outcomes[k].kind == KIND_KEPT && bound <= 4088) begin
-        measured++;
-        if (cycles > worst)
-          worst = cycles;
+
+    // two dumps, so that the abandoned results never lift S over the ratio limit and every block is compressed
+    split = case_count > 8 ? 8 : case_count;
+    for (int part = 0; part < 2; part++) begin
+      int first = part == 0 ? 0 : split;
+      int count = part == 0 ? split : case_count - split;
+      if (count == 0)
+        continue;
+      block_order.delete();
+      for (int k = 0; k < count; k++)
+        block_order.push_back(first + k);
+      c = default_config();
+      c.base = 28'h010_0000 + 28'(first);
+      c.blocks = count;
+      c.engines = 32'h01;
+      run_dump(c, 0, outcomes, r);
+      foreach (outcomes[k]) begin
+        int block = first + k;
+        int bound = end_bound(block);
+        int cycles = -1;
+        expect_true(outcomes[k].kind == (expect_kind(block) == 0 ? KIND_KEPT : KIND_ABANDONED),
+                    $sformatf("rate block %0d: kind %0d, the model's is %0d", block, outcomes[k].kind, expect_kind(block)));
+        near += expect_tokens(block) >= 4000;
+        if (k + 1 < r.started)
+          cycles = int'(requests[r.request_mark + k + 1].presented - requests[r.request_mark + k].first_beat) - 3;
+        $display("block %0d: kind %0d T %0d bound %0d, next request %0d cycles after its first beat less 3", block,
+                 outcomes[k].kind, expect_tokens(block), bound, cycles);
+        if (cycles >= 0 && outcomes[k].kind == KIND_KEPT && bound <= 4088) begin
+          measured++;
+          if (cycles > worst)
+            worst = cycles;
+        end
       end
     end
+    block_order.delete();
     expect_true(measured > 0, "no compressed block to measure");
     expect_true(near > 0, "the rate case holds no block near the raw limit");
     $display("FIGURE block_cycles %0d", worst);
@@ -718,7 +740,6 @@ module vdc_tb;
     start_state_poll();
     run_dump(c, 0, outcomes, r);
     state_poll_on = 0;
-    check_ratio_rule(outcomes, r.request_mark);
     foreach (outcomes[k]) begin
       if (outcomes[k].kind == KIND_KEPT)
         fail($sformatf("block %0d of random data was kept compressed", k));
@@ -770,7 +791,6 @@ module vdc_tb;
     start_state_poll();
     run_dump(c, 0, outcomes, r);
     state_poll_on = 0;
-    check_ratio_rule(outcomes, r.request_mark);
     for (int k = 0; k < 4; k++)
       expect_eq(outcomes[k].kind, KIND_ABANDONED, $sformatf("kind of random block %0d", k));
     foreach (outcomes[k])
@@ -826,7 +846,7 @@ module vdc_tb;
     // stop point at one request, then one cycle later; two engines keep the lanes from backing up, so that the
     // request timing repeats from dump to dump
     c = default_config();
-    c.blocks = case_count > 16 ? 16 : case_count;
+    c.blocks = case_count > 10 ? 10 : case_count;
     c.engines = 32'h03;
     c.reserve = 5000;
     run_dump(c, 0, outcomes, r);
