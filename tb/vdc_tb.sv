@@ -185,11 +185,8 @@ module vdc_tb;
 
   // case files
   task automatic load_case(string name);
-    string root = "tests/cases";
-    string folder;
+    string folder = {"tests/cases/", name, "/"};
     int handle;
-    void'($value$plusargs("cases=%s", root));
-    folder = {root, "/", name, "/"};
     foreach (case_expect[i])
       case_expect[i] = '1;
     foreach (case_blocks[i])
