@@ -201,8 +201,9 @@ proc source_of {port} {
 }
 
 # each lane's launch flops and forwarded-clock gate share one buffer, so that the
-# forwarded clock and the data leave through the same kind of cell
-set lane_x [lindex [centroid [$fch_net getITerms]] 0]
+# forwarded clock and the data leave through the same kind of cell; the spine runs
+# through the gates, which stand at the pins
+set lane_x [lindex [centroid [lmap lane [dict keys $lanes] {[source_of "fch_fwd\[$lane\]"] findITerm CLK}]] 0]
 set lane_taps {}
 foreach lane [lsort -integer [dict keys $lanes]] {
   set launch {}
