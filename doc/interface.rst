@@ -227,7 +227,8 @@ Status before reuse. Before a program setup on a target that has a program
 that has not yet been checked, the lane reads its status. If READY, the FAIL
 bit is taken as the result of that earlier program, and the page is written.
 If not READY, the lane waits ``POLL.interval`` fch_clk cycles (counted from the
-sample) and reads the status again. After ``POLL.limit`` reads without READY
+sample) and reads the status again, with the next status command at most 8
+cycles after that wait. After ``POLL.limit`` reads without READY
 the target is retired: it is skipped in every later round, its bit is set in
 ``LANE_STATUS.retired``, and its unchecked page is reported as failed. A
 reported failure increments ``LANE_STATUS.failures`` and loads
@@ -456,7 +457,10 @@ engine column). The engine is free again 1280 cycles after its first history
 write when the block compresses and passes the bound, so the request for its
 next block is presented ``1281 + 2 + floor(e / 2)`` cycles after the block's
 first beat at the pins when nothing else waits. The testbench measures the
-figure ``block_cycles`` as that interval less ``1 + 2 + floor(e / 2)``.
+figure ``block_cycles`` as that interval less ``1 + 2 + floor(e / 2)``, over
+the kept blocks whose bound ``U`` is at most 4088. A kept block whose bound is
+above 4088 holds its engine until its last accept, a few cycles longer (1284
+cycles in the rate run), and is reported beside the figure.
 
 Deadline monitor
 ----------------
@@ -502,9 +506,12 @@ The register port is a four-phase interlock on mgmt_clk. The host raises
 performs the access and raises ``reg_ack``, with ``reg_rdata`` valid from then
 until ``reg_ack`` falls. The host drops ``reg_req``, and the block then drops
 ``reg_ack``. The host raises ``reg_req`` again only after ``reg_ack`` is low.
-``reg_ack`` follows ``reg_req`` by at most 4 mgmt_clk cycles, except where it
-is withheld as stated below, and is forced low from the instant
-``mgmt_rst_n`` falls.
+``reg_ack`` follows ``reg_req`` by at most 4 mgmt_clk cycles, and falls at
+most 4 cycles after ``reg_req`` falls, except where it is withheld as stated
+below. It is forced low from the instant ``mgmt_rst_n`` falls, and for an
+access that starts in the first cycles after the mgmt reset ends, the 4 cycles
+count from the second edge after the release, when the reset synchronizer
+lets go.
 
 Addresses are byte addresses of 32-bit registers. A read of an unmapped
 address returns 0, and a write to it or to a read-only register is
@@ -535,8 +542,9 @@ in mgmt_clk. They take effect only when ``COMMIT`` is written.
      - WO, RO bits
      - 0
      - writing sends the configuration to the core and the lanes. Reads bit 0
-       held (a configuration was committed since the mgmt reset), bit 1 core
-       has it, bit 2 every lane has it.
+       held (a configuration was committed since the mgmt reset), bit 1 the
+       core has taken the latest commit, bit 2 every lane has taken it. A
+       commit that waits for a running dump to end reads 0 in bits 1 and 2.
    * - 0x010
      - DUMP_BASE
      - RW
