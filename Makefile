@@ -106,6 +106,9 @@ check-floorplan: $(PLACED_DB)
 include tools/checks.mk
 include tools/eqcheck.mk
 
+# clock trees, routing, change and final stages, and the checks of their targets
+include flow/backend.mk
+
 clean-flow:
 	rm -rf $(BUILD)
 
