@@ -113,3 +113,6 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# checks of every landing
+include ci.mk
