@@ -1,7 +1,7 @@
 # design
 export DESIGN_NAME = vdc
 export PLATFORM = asap7
-export N_ENGINES ?= 6
+export N_ENGINES ?= 4
 
 # floorplan
 export CORE_UTILIZATION = 62

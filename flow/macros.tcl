@@ -46,7 +46,17 @@ set columns [expr {($engines + 1) / 2}]
 lassign [macro_size [engine_macro 0 u_hist_a_even]] ram_width ram_height
 lassign [macro_size [engine_macro 0 u_table0]] table_width table_height
 set stack_gap 0.1
+set keepout $::env(MACRO_PIN_KEEPOUT)
+
+# the table banks close the stacks at the spine end, unless the outline is too short for
+# that, as with fewer engines at the same utilization: they then stand in the channel
+# between the stacks at the spine end, pins facing the channel
 set stack_height [expr {$table_height + 2 * $ram_height + 3 * $stack_gap}]
+set tables_in_channel 0
+if {$core_y1 - $core_y0 - 2 * $stack_height < $::env(FP_SPINE_MIN)} {
+  set tables_in_channel 1
+  set stack_height [expr {2 * $ram_height + 2 * $stack_gap}]
+}
 set spine [expr {$core_y1 - $core_y0 - 2 * $stack_height}]
 if {$spine < $::env(FP_SPINE_MIN)} {
   error [format "spine of %.2f um is below FP_SPINE_MIN" $spine]
@@ -76,13 +86,28 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     if {$side eq "west"} {
       set x $west_x
       set orient $west_orient
-      set table_x [expr {$x + $ram_width - $table_width}]
+      if {$tables_in_channel} {
+        set table_x [expr {$x + $ram_width + $keepout}]
+        set table_orient $west_orient
+      } else {
+        set table_x [expr {$x + $ram_width - $table_width}]
+        set table_orient $orient
+      }
     } else {
       set x $east_x
       set orient $east_orient
-      set table_x $x
+      if {$tables_in_channel} {
+        set table_x [expr {$x - $keepout - $table_width}]
+        set table_orient $east_orient
+      } else {
+        set table_x $x
+        set table_orient $orient
+      }
     }
-    set units [list u_hist_${copy}_odd u_hist_${copy}_even $table]
+    set units [list u_hist_${copy}_odd u_hist_${copy}_even]
+    if {!$tables_in_channel} {
+      lappend units $table
+    }
     if {$north} {
       set y $core_y1
     } else {
@@ -100,11 +125,22 @@ for {set engine 0} {$engine < $engines} {incr engine} {
         set y [expr {[um [$box yMax]] + $stack_gap}]
       }
     }
+    if {$tables_in_channel} {
+      set inst [engine_macro $engine $table]
+      if {$north} {
+        put_macro $inst $table_x [expr {$core_y1 - $stack_height}] $table_orient
+      } else {
+        put_macro $inst $table_x [expr {$core_y0 + $stack_height - $table_height}] $table_orient
+      }
+    }
   }
 }
 
 # staging buffers in a column near the east edge, lane 0 at the top, pins facing the lane logic
-set lane_height [expr {($core_y1 - $core_y0 - $spine) / 8.0}]
+# the lanes keep a gap at the spine for core_clk and fch_clk, no wider than their macros allow
+set staging_height [lindex [macro_size [lindex [find_macros {u_staging[./]u_macro$}] 0]] 1]
+set lane_gap [expr {min($spine, $core_y1 - $core_y0 - 8 * ($staging_height + 1.0))}]
+set lane_height [expr {($core_y1 - $core_y0 - $lane_gap) / 8.0}]
 set staging_x [expr {$core_x1 - $::env(FP_LANE_WIDTH) - $lane_macro_width}]
 for {set lane 0} {$lane < 8} {incr lane} {
   set found [find_macros "^g_lane\\\[$lane\\\]\[./\]u_lane\[./\]u_staging\[./\]u_macro$"]
@@ -117,7 +153,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     set slot_top [expr {$core_y1 - $lane * $lane_height}]
     set orient MY
   } else {
-    set slot_top [expr {$spine_y - $spine / 2.0 - ($lane - 4) * $lane_height}]
+    set slot_top [expr {$spine_y - $lane_gap / 2.0 - ($lane - 4) * $lane_height}]
     set orient R180
   }
   set lane_center($lane) [expr {$slot_top - $lane_height / 2.0}]

@@ -240,11 +240,12 @@ def check_keepouts(design, size, kind, pin_side, config):
                 found = True
         if not found:
             missing.append(name)
-    check(len(macros) == 44, f"{len(macros)} macros placed")
+    expected = 6 * int(config["N_ENGINES"]) + 8
+    check(len(macros) == expected, f"{len(macros)} macros placed, {expected} expected")
     check(not missing, f"soft keep-outs in front of every macro pin edge ({len(missing)} missing)")
 
 
-def check_macros(design, size, kind, pin_side):
+def check_macros(design, size, kind, pin_side, config):
     engines = defaultdict(list)
     staging = {}
     for name, (master, _, _) in design["components"].items():
@@ -277,7 +278,7 @@ def check_macros(design, size, kind, pin_side):
         master, _, orient = design["components"][name]
         if facing(pin_side[master], orient) != "east":
             wrong.append(name)
-    check(len(engines) >= 3 and all(len(n) == 6 for n in engines.values()),
+    check(len(engines) == int(config["N_ENGINES"]) and all(len(n) == 6 for n in engines.values()),
           f"{len(engines)} engine tiles of six macros each")
     check(len(staging) == 8, f"{len(staging)} staging buffers")
     check(not wrong, "history, table and staging pin edges face their logic" +
@@ -441,7 +442,7 @@ def main():
     check_outline(placed, config)
     check_utilization(start, placed, size, kind, config)
     check_keepouts(placed, size, kind, pin_side, config)
-    check_macros(placed, size, kind, pin_side)
+    check_macros(placed, size, kind, pin_side, config)
     check_pins(placed, size, kind)
     check_layers(placed, config)
     check_chains(placed, direction, chains, config)
