@@ -1,5 +1,5 @@
 module vdc #(
-  parameter int N_ENGINES = 6
+  parameter int N_ENGINES = 4
 ) (
   input  logic          core_clk,
   input  logic          fch_clk,
