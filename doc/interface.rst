@@ -5,7 +5,7 @@ Sustenance-VDC (top module ``vdc``) drains the dirty write cache of a storage
 array controller to flash while the supercapacitor holds the board up. A
 power-fail event starts a dump. The block reads the dirty region in 4 KB blocks
 over the memory read port, compresses each block in one of ``N_ENGINES`` LZ
-engines (6 as built, 3 to 6 accepted), and writes the result to eight flash
+engines (4 as built, 3 to 6 accepted), and writes the result to eight flash
 lanes. This document gives everything that is seen at the ports and registers,
 with the exact rules that a testbench and the reference model need.
 
@@ -474,7 +474,8 @@ first request is presented and falls by one in every later cycle, stopping at
 output bytes of the last eight compression results: a kept block counts
 ``T`` rounded up to a multiple of 8, plus 16; an abandoned block counts the
 8 times the words of its abandoned stream (header included) plus 4112. ``S`` starts each dump at 16384 (2:1
-assumed) and takes each result in the cycle in which its engine finishes.
+assumed) and takes each result in the third cycle after its engine reports it,
+results of one cycle in engine order.
 
 For each request, the values are taken as follows: ``C`` in the cycle in which
 the request is presented, and ``N`` and ``S`` three cycles before it. Then:
@@ -588,8 +589,9 @@ in mgmt_clk. They take effect only when ``COMMIT`` is written.
    * - 0x030
      - ENGINES
      - RW
-     - 0x3F
-     - bit ``e`` enables engine ``e`` (bits at and above ``N_ENGINES`` read 0)
+     - all engines
+     - bit ``e`` enables engine ``e``. Bits at and above ``N_ENGINES`` read 0
+       and cannot be set, so the reset value is 0x0F with four engines.
    * - 0x040
      - STATE
      - RO
