@@ -6,8 +6,9 @@ a storage array controller. When power fails, the controller's supercapacitor
 holds the board up for a fixed budget. In that window the block reads the
 dirty write cache from DRAM in 4 KB blocks, compresses each block
 independently, and writes the result to eight flash channels. It is one flat
-ASAP7 block at 1.45 GHz, with about 80,000 cells and 44 SRAM macros at six
-engines.
+ASAP7 block at 1.45 GHz, planned with about 80,000 cells and 44 SRAM macros
+at six engines. It is built with four engines and 32 macros, the engine count
+that the first synthesis gave for that cell count (see Sizing).
 
 The ports, registers and the exact rules of the function are given in
 *Sustenance-VDC interface*, and the signals between units in *Sustenance-VDC
@@ -175,6 +176,13 @@ At 62% utilization (cells, taps and macros over the core) the core needs
 the width is sqrt(52,600 / 1.2) = 209 um, which gives a core near 210 by
 252 um. The final outline is fixed at RTL freeze from the synthesized cell
 count, scan flops included, and then joins the specification's limits.
+
+With four engines (32 macros, 15,356 um²) the placement run at commit f092255
+sized the die at 200.7 by 240.8 um, a core of 196.4 by 236.5 um at 62.0%
+utilization with 13,139 um² of cells (scan flops counted) and 307 um² of taps.
+A core of that height cannot hold two tiles whose history stacks are closed
+by their table banks and still leave the spine, so the table banks stand in
+the tile's channel at the spine end, with their pins facing the channel.
 
 Timing budgets
 --------------
@@ -499,10 +507,38 @@ Sizing
 ------
 
 ``N_ENGINES`` is the sizing parameter, planned at 6 and accepted from 3 to 6.
-A sign-off run fits the build machine up to about 110,000 placed cells, scan,
-tree and hold cells included. The value is chosen from the first synthesis's
-cell count as the largest value whose count, with the expected scan, tree and
-hold cells, stays within that figure.
+A sign-off run fits the build machine up to about 110,000 synthesized cells,
+and the plan counts about 80,000. The value is the one whose synthesized cell
+count comes nearest 80,000. Synthesis of the whole design at commit f33b2c9
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_ENGINES``
+     - Synthesized cells
+     - Registers
+     - Cell area (um²)
+   * - 4
+     - 84,332
+     - 17,714
+     - 11,537
+   * - 5
+     - 100,192
+     - 20,878
+     - 13,661
+   * - 6
+     - 113,456
+     - 23,634
+     - 15,540
+
+Four engines is built. The engines then take at most 12.8 bytes per cycle,
+below the specification's sustained 16 bytes per cycle, which stays an open
+goal. Six engines would meet the input rate on the engine side but would be
+over the machine's sign-off capacity, and five would leave no margin for
+abandoned blocks. An engine costs about 14,500 cells, of which the packer,
+the lookup and the verify stages take most, so a smaller engine is the way to
+six engines.
 
 .. list-table::
    :header-rows: 1
