@@ -1,0 +1,6 @@
+stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
+synthesis,-190.2,,,,,37637,113456,f33b2c9,six engines; over the machine's sign-off capacity (sizing)
+synthesis,-279.6,,,,,32387,100192,f33b2c9,five engines (sizing)
+synthesis,-124.6,,,,,26892,84332,f33b2c9,four engines; chosen (sizing)
+placement,-41.5,-52.0,,,,,126670,a4cdc0e,six engines; engine free path and bus stage paths (first_placement)
+placement,0.0,0.0,,,,,93747,f092255,four engines; tables in the tile channel; fch_clk -8.3 ps (first_placement)
