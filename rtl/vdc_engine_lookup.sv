@@ -94,8 +94,13 @@ module vdc_engine_lookup (
   // bytes ahead of the hash stage, ahead[i] = b[4g + i] for the group g in H
   // the refill of words 2k+4 and 2k+5 lands here in the cycle that group 4k+4 leaves H
   always_ff @(posedge clk) begin
+    // slots are decoded for the reason given at the packer's patch
     if (preload_valid) begin
-      ahead[16*preload_index +: 16] <= preload_data;
+      for (int k = 0; k < 3; k++) begin
+        if (preload_index == 2'(k)) begin
+          ahead[16*k +: 16] <= preload_data;
+        end
+      end
     end else if (advance & issuing) begin
       for (int i = 0; i < 44; i++) begin
         ahead[i] <= ahead[i+4];

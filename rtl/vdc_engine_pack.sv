@@ -359,9 +359,18 @@ module vdc_engine_pack (
       fifo_ready[wr_ptr] <= push_ready;
     end
     // a placeholder header is a zero byte, so a patch writes its low half alone
+    // entry and byte are decoded into fixed part-selects, because yosys writes a variable
+    // part-select on the left back out as a select at a negative offset, which verilator
+    // takes as offset 0
     if (patch_fifo) begin
-      fifo_data[pend_entry][8*pend_byte +: 4] <= patch_value;
-      fifo_ready[pend_entry]                  <= 1'b1;
+      fifo_ready[pend_entry] <= 1'b1;
+      for (int e = 0; e < DEPTH; e++) begin
+        for (int b = 0; b < 8; b++) begin
+          if ((pend_entry == 4'(e)) & (pend_byte == 3'(b))) begin
+            fifo_data[e][8*b +: 4] <= patch_value;
+          end
+        end
+      end
     end
   end
 
