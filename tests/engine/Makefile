@@ -31,18 +31,23 @@ RUNS := \
 	near_limit_stress:+case=rate,+gaps=10,+stall=10,+lost=10,+raw=4,+delay=6 \
 	random_stress:+case=incompressible,+raw=2,+lost=30,+stall=10
 
-.PHONY: all build
-all: build
+# runs every entry of RUNS on the testbench $(1), with logs beside it
+define run_all
 	@fails=0; \
 	for run in $(RUNS); do \
 	  name=$${run%%:*}; args=$$(echo $${run#*:} | tr , ' '); \
-	  (cd $(ROOT) && $(BUILD)/engine_tb $$args +verilator+rand+reset+2 > $(BUILD)/$$name.log 2>&1); \
-	  if [ "$$(grep -v '^- ' $(BUILD)/$$name.log | tail -n 1)" = 'BENCH PASS' ] \
-	     && ! grep -q 'BENCH FAIL' $(BUILD)/$$name.log; then \
-	    echo "pass $$name: $$(grep -m1 'longest occupancy' $(BUILD)/$$name.log)"; \
-	  else echo "FAIL $$name (see $(BUILD)/$$name.log)"; fails=$$((fails + 1)); fi; \
+	  (cd $(ROOT) && $(1) $$args +verilator+rand+reset+2 > $(dir $(1))$$name.log 2>&1); \
+	  if [ "$$(grep -v '^- ' $(dir $(1))$$name.log | tail -n 1)" = 'BENCH PASS' ] \
+	     && ! grep -q 'BENCH FAIL' $(dir $(1))$$name.log; then \
+	    echo "pass $$name: $$(grep -m1 'longest occupancy' $(dir $(1))$$name.log)"; \
+	  else echo "FAIL $$name (see $(dir $(1))$$name.log)"; fails=$$((fails + 1)); fi; \
 	done; \
 	test $$fails -eq 0
+endef
+
+.PHONY: all build yosys
+all: build
+	$(call run_all,$(BUILD)/engine_tb)
 
 build: $(BUILD)/engine_tb
 
@@ -50,3 +55,38 @@ $(BUILD)/engine_tb: $(SOURCES)
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
 	  --top-module engine_tb --Mdir $(BUILD)/obj -o $(BUILD)/engine_tb $(SOURCES)
+
+# the same runs on the engine as yosys reads it, the form that the mutant check simulates
+MACROS     := $(ROOT)/sim/macros/fakeram_256x64.sv $(ROOT)/sim/macros/fakeregfile_128x64.sv
+ENGINE_RTL := $(filter $(ROOT)/rtl/%,$(SOURCES))
+READ_BUILD := $(BUILD)/yosys
+
+define READ_SCRIPT
+read_verilog -sv -lib $(MACROS)
+read_slang --top vdc_engine -G ID=5 --single-unit --compat vcs --ignore-timing --ignore-assertions \
+  --unroll-limit 100000 $(ENGINE_RTL)
+proc
+flatten
+opt_expr -mux_undef -mux_bool
+opt_clean
+opt_reduce -fine
+wreduce
+opt_clean
+pmuxtree
+bwmuxmap
+write_verilog -noattr $(READ_BUILD)/vdc_engine.v
+endef
+export READ_SCRIPT
+
+yosys: $(READ_BUILD)/engine_tb
+	$(call run_all,$(READ_BUILD)/engine_tb)
+
+# the netlist has no parameters left, so the copy of the testbench sets none
+$(READ_BUILD)/engine_tb: $(SOURCES)
+	mkdir -p $(READ_BUILD)
+	echo "$$READ_SCRIPT" > $(READ_BUILD)/read.ys
+	yosys -q -l $(READ_BUILD)/yosys.log -s $(READ_BUILD)/read.ys
+	sed 's/vdc_engine #(.ID(ID)) dut/vdc_engine dut/' $(ROOT)/tests/engine/engine_tb.sv > $(READ_BUILD)/engine_tb.sv
+	verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+	  --top-module engine_tb --Mdir $(READ_BUILD)/obj -o $(READ_BUILD)/engine_tb \
+	  $(READ_BUILD)/engine_tb.sv $(READ_BUILD)/vdc_engine.v $(MACROS)
