@@ -247,7 +247,7 @@ module vdc_tb;
     c.blocks = case_count;
     c.budget = BUDGET_NONE;
     c.reserve = 0;
-    c.engines = 32'h3F;
+    c.engines = engine_mask;
     c.page_words = 128;
     c.targets = 4;
     c.page_base = fresh_page_base();
@@ -388,6 +388,13 @@ module vdc_tb;
     end
   endtask
 
+  function automatic bit failures_injected();
+    foreach (hold_busy_target[l])
+      if (hold_busy_target[l] >= 0 || fail_target[l] >= 0)
+        return 1;
+    return 0;
+  endfunction
+
   // counters, lanes and recovery of a finished dump
   task automatic check_dump(input dump_config_t c, input int dump, input int request_mark, input bit allow_missing,
                             input bit stopped, ref Outcome outcomes [$], output dump_result_t result);
@@ -408,11 +415,13 @@ module vdc_tb;
     foreach (lane_dump[l])
       expect_eq(lane_dump[l], dump + 1, $sformatf("flush records on lane %0d after dump %0d", l, dump));
     check_lanes();
-    Recovery::recover(dump, c.base, result.started, c.page_words, outcomes, result.missing_chunks);
+    Recovery::recover(dump, c.base, result.started, c.page_words, c.engines & engine_mask, outcomes, result.missing_chunks);
     foreach (outcomes[k]) begin
       if (verbose)
         $display("  dump %0d block %0d: kind %0d copies %0d damaged %0d", dump, k, outcomes[k].kind, outcomes[k].copies,
                  outcomes[k].damaged);
+      if (outcomes[k].damaged && !failures_injected())
+        fail($sformatf("dump %0d block %0d lies on a failed page with no failure injected", dump, k));
       if (outcomes[k].kind == KIND_MISSING) begin
         missing++;
         if (!allow_missing && !outcomes[k].damaged)
@@ -493,6 +502,22 @@ module vdc_tb;
       end
     join
     repeat (4) @(posedge mgmt_clk);
+    learn_engines();
+  endtask
+
+  // the engine count is read from the ENGINES reset value, a mask of 3 to 6 engines from engine 0
+  task automatic learn_engines();
+    logic [31:0] value;
+    reg_read(REG_ENGINES, value);
+    engine_count = $countones(value);
+    engine_mask = value;
+    checks++;
+    if (value != (32'd1 << engine_count) - 1 || engine_count < MIN_ENGINES || engine_count > MAX_ENGINES) begin
+      fail($sformatf("ENGINES reads 0x%0h after reset, not a mask of %0d to %0d engines from engine 0", value, MIN_ENGINES,
+                     MAX_ENGINES));
+      engine_mask = value & ((1 << MAX_ENGINES) - 1);
+    end
+    $display("ENGINES reads 0x%02h after reset: %0d engines", value, engine_count);
   endtask
 
   // reset pulses at an exact length, released between edges of their own clock
@@ -639,6 +664,10 @@ module vdc_tb;
     void'($value$plusargs("page_words=%d", c.page_words));
     foreach (program_cycles[l])
       program_cycles[l] = 3 * page_transfer_cycles(c.page_words);
+
+    // status reads must outlast the program time, else the targets retire and their pages count as failed
+    c.poll = {16'd64, 16'(c.page_words / 2)};
+
     // lane activity over the window, to tell a lane-bound rate from lanes that wait
     fork
       begin
@@ -654,6 +683,14 @@ module vdc_tb;
       end
     join_none
     run_dump(c, 0, outcomes, r);
+
+    foreach (outcomes[k])
+      expect_eq(outcomes[k].kind, KIND_KEPT, $sformatf("kind of workload block %0d", k));
+
+    // every engine starts idle, so blocks take the engines in turn, and engine 0 frees first
+    for (int k = 0; k <= engine_count && k < r.started; k++)
+      expect_eq(outcomes[k].engine, k % engine_count, $sformatf("engine of workload block %0d", k));
+
     first = 8;
     last = r.started > 40 ? 40 : r.started - 1;
     if (last <= first) begin
@@ -677,6 +714,7 @@ module vdc_tb;
     int worst = 0;
     int measured = 0;
     int near = 0;
+    string held = "";
     int split;
     watchdog_ns = 300_000;
     load_case("rate");
@@ -714,12 +752,15 @@ module vdc_tb;
           if (cycles > worst)
             worst = cycles;
         end
+        if (cycles >= 0 && outcomes[k].kind == KIND_KEPT && bound > 4088)
+          held = {held, $sformatf(" block %0d (U %0d) %0d,", block, bound, cycles)};
       end
     end
     block_order.delete();
     expect_true(measured > 0, "no compressed block to measure");
     expect_true(near > 0, "the rate case holds no block near the raw limit");
     $display("FIGURE block_cycles %0d", worst);
+    $display("kept blocks held to their last accept:%s", held.len() > 0 ? held.substr(0, held.len() - 2) : " none");
   endtask
 
   // random data: every block abandoned, or marked raw once the ratio rule is in force, with every 16th a sample
@@ -769,39 +810,97 @@ module vdc_tb;
              real'(outcomes.size() * 4096) / real'(tokens > 0 ? tokens : 1));
   endtask
 
-  // ratio rule switches to raw after random blocks, samples every 16th block and returns to compression
+  function automatic string list_of(int values [$]);
+    string text = "";
+    foreach (values[i])
+      text = {text, i > 0 ? " " : "", $sformatf("%0d", values[i])};
+    return text;
+  endfunction
+
+  // a block's share of S as the reference model gives it
+  function automatic int model_figure(int case_block);
+    if (expect_kind(case_block) == 0)
+      return 8 * ((expect_tokens(case_block) + 7) / 8) + 16;
+    return 8 * (1 + expect_tokens(case_block) / 8) + 4112;
+  endfunction
+
+  // ratio rule: three random blocks lift S over the limit, and the sample at block 16 brings it back
   task automatic test_mixed();
     dump_config_t c;
     Outcome outcomes [$];
     dump_result_t r;
-    int last_raw = -1;
+    int randoms [$];
+    int fillers [$];
+    int samples [$];
+    int lowest = RATIO_LIMIT;
+    int abandoned = 0;
+    int filler_high = 2048;
     int marked = 0;
     int returned = 0;
+    realtime sample_in;
     watchdog_ns = 300_000;
     load_case("mixed");
     power_on();
     mc_latency = 8;
+
+    // case blocks by their share of S
+    for (int b = 0; b < case_count; b++)
+      if (expect_kind(b) != 0 && randoms.size() < 3) begin
+        randoms.push_back(b);
+        abandoned += model_figure(b);
+      end else if (expect_kind(b) == 0 && model_figure(b) < lowest)
+        lowest = model_figure(b);
+
+    // fillers keep S over the limit beside the three abandoned results, and under it once a sample joins them
+    for (int b = 0; b < case_count; b++) begin
+      int figure = model_figure(b);
+      if (expect_kind(b) == 0 && abandoned + 5 * (figure < 2048 ? figure : 2048) > RATIO_LIMIT
+          && abandoned + lowest + 4 * (figure > 2048 ? figure : 2048) <= RATIO_LIMIT) begin
+        fillers.push_back(b);
+        filler_high = figure > filler_high ? figure : filler_high;
+      end
+    end
+    for (int b = 0; b < case_count; b++)
+      if (expect_kind(b) == 0 && abandoned + model_figure(b) + 4 * filler_high <= RATIO_LIMIT)
+        samples.push_back(b);
+    if (randoms.size() < 3 || fillers.size() == 0 || samples.size() == 0) begin
+      fail($sformatf("the mixed case has %0d random blocks, %0d fillers and %0d samples", randoms.size(), fillers.size(),
+                     samples.size()));
+      return;
+    end
+    $display("mixed dump: random blocks %s, fillers %s, samples %s", list_of(randoms), list_of(fillers), list_of(samples));
+
     c = default_config();
     c.blocks = 32;
-    for (int k = 0; k < 32; k++)
-      block_order.push_back(k < case_count ? k : 4 + (k - 4) % (case_count - 4));
+    for (int k = 0; k < c.blocks; k++)
+      if (k < 3)
+        block_order.push_back(randoms[k]);
+      else if (k % 16 == 0)
+        block_order.push_back(samples[k / 16 % samples.size()]);
+      else
+        block_order.push_back(fillers[k % fillers.size()]);
     start_state_poll();
     run_dump(c, 0, outcomes, r);
     state_poll_on = 0;
-    for (int k = 0; k < 4; k++)
+
+    for (int k = 0; k < 3; k++)
       expect_eq(outcomes[k].kind, KIND_ABANDONED, $sformatf("kind of random block %0d", k));
+    expect_eq(outcomes[16].kind, KIND_KEPT, "kind of the sample at block 16");
     foreach (outcomes[k])
-      if (outcomes[k].kind == KIND_MARKED_RAW) begin
-        marked++;
-        last_raw = k;
-      end
-    foreach (outcomes[k])
-      if (k > last_raw && last_raw >= 0 && k % 16 != 0 && (outcomes[k].kind == KIND_KEPT || outcomes[k].kind == KIND_ABANDONED))
+      marked += outcomes[k].kind == KIND_MARKED_RAW;
+
+    // once the sample is in S, no later window can exceed the limit
+    sample_in = outcomes[16].finished_by + 3 * core_actual;
+    for (int k = 17; k < r.started; k++)
+      if (k % 16 != 0 && requests[r.request_mark + k].seen_at - 4 * core_actual > sample_in) begin
         returned++;
+        expect_eq(outcomes[k].kind, KIND_KEPT, $sformatf("kind of block %0d, decided after the sample at block 16 reached S", k));
+      end
     expect_true(marked > 0, "no block was marked raw after the random blocks");
     expect_true(returned > 0, "compression did not resume after raw mode");
     expect_true(raw_mode_seen, "STATE.raw_mode never read 1 during the dump");
-    $display("mixed: %0d blocks marked raw, the last is block %0d", marked, last_raw);
+    expect_true(raw_mode_left, "STATE.raw_mode never read 0 again during the dump");
+    $display("mixed: %0d blocks marked raw, %0d blocks decided after the sample at block 16 reached S", marked, returned);
   endtask
 
   // stop point and the time rule's raw switch, one cycle either side
@@ -931,12 +1030,21 @@ module vdc_tb;
   localparam int RW_COUNT = 10;
   localparam logic [15:0] RW_ADDRESS [RW_COUNT] = '{REG_CTRL, REG_DUMP_BASE, REG_DUMP_BLOCKS, REG_BUDGET, REG_RESERVE,
                                                     REG_PAGE_WORDS, REG_TARGETS, REG_PAGE_BASE, REG_POLL, REG_ENGINES};
-  localparam logic [31:0] RW_RESET [RW_COUNT] = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'd2048, 32'd4, 32'h0, 32'h0010_0040, 32'h3F};
-  localparam logic [31:0] RW_MASK [RW_COUNT] = '{32'h0000_0001, 32'h0FFF_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF, 32'h00FF_FFFF,
-                                                 32'h0000_FFFF, 32'h0000_000F, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_003F};
+  localparam logic [31:0] RW_RESET [RW_COUNT - 1] = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'd2048, 32'd4, 32'h0, 32'h0010_0040};
+  localparam logic [31:0] RW_MASK [RW_COUNT - 1] = '{32'h0000_0001, 32'h0FFF_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF, 32'h00FF_FFFF,
+                                                     32'h0000_FFFF, 32'h0000_000F, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
   localparam int UNMAPPED_COUNT = 10;
   localparam logic [15:0] UNMAPPED [UNMAPPED_COUNT] = '{16'h00C, 16'h034, 16'h038, 16'h03C, 16'h05C, 16'h0A0, 16'h0FC, 16'h100,
                                                         16'h400, 16'hFFFC};
+
+  // ENGINES, listed last, resets to and keeps the bits of the engines built
+  function automatic logic [31:0] reset_value(int i);
+    return i == RW_COUNT - 1 ? engine_mask : RW_RESET[i];
+  endfunction
+
+  function automatic logic [31:0] writable_bits(int i);
+    return i == RW_COUNT - 1 ? engine_mask : RW_MASK[i];
+  endfunction
 
   task automatic check_reset_values(string when);
     logic [31:0] value;
@@ -946,7 +1054,7 @@ module vdc_tb;
     expect_eq(value, 0, {"COMMIT ", when});
     foreach (RW_ADDRESS[i]) begin
       reg_read(RW_ADDRESS[i], value);
-      expect_eq(value, RW_RESET[i], $sformatf("register 0x%03h %s", RW_ADDRESS[i], when));
+      expect_eq(value, reset_value(i), $sformatf("register 0x%03h %s", RW_ADDRESS[i], when));
     end
   endtask
 
@@ -992,10 +1100,11 @@ module vdc_tb;
       foreach (RW_ADDRESS[i]) begin
         reg_write(RW_ADDRESS[i], patterns[p]);
         reg_read(RW_ADDRESS[i], value);
-        expect_eq(value, patterns[p] & RW_MASK[i], $sformatf("register 0x%03h written with 0x%08h", RW_ADDRESS[i], patterns[p]));
+        expect_eq(value, patterns[p] & writable_bits(i), $sformatf("register 0x%03h written with 0x%08h", RW_ADDRESS[i],
+                                                                   patterns[p]));
       end
     foreach (RW_ADDRESS[i])
-      reg_write(RW_ADDRESS[i], RW_RESET[i]);
+      reg_write(RW_ADDRESS[i], reset_value(i));
 
     // unmapped addresses and read-only registers ignore writes
     foreach (UNMAPPED[i]) begin
@@ -1085,7 +1194,7 @@ module vdc_tb;
         flushed = pages[i].confirmed_at;
     if (requests.size() > mark + c.blocks)
       expect_true(requests[mark + c.blocks].seen_at > flushed, "the committed dump started before the running one was done");
-    Recovery::recover(dump, c.base, c.blocks, c.page_words, outcomes, started);
+    Recovery::recover(dump, c.base, c.blocks, c.page_words, c.engines & engine_mask, outcomes, started);
     foreach (outcomes[k])
       expect_true(outcomes[k].kind != KIND_MISSING, $sformatf("block %0d of the first dump not recovered", k));
     check_dump(next, dump + 1, mark + c.blocks, 0, 0, outcomes, r);

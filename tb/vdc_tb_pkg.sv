@@ -27,6 +27,8 @@ package vdc_tb_pkg;
   localparam int MAX_BLOCKS = 64;
   localparam int BLOCK_WORDS = 512;
   localparam int RATIO_LIMIT = 33751;
+  localparam int MIN_ENGINES = 3;
+  localparam int MAX_ENGINES = 6;
 
   // block outcomes
   localparam int KIND_KEPT = 0;
@@ -37,6 +39,10 @@ package vdc_tb_pkg;
   int errors = 0;
   bit verbose = 0;
   int checks = 0;
+
+  // engines built, as the ENGINES reset value shows them
+  int engine_count = 0;
+  int unsigned engine_mask = 0;
 
   function automatic void fail(string what);
     errors++;
@@ -229,6 +235,7 @@ package vdc_tb_pkg;
     bit damaged = 0;
     int abandoned_bytes = 0;
     int tokens = 0;
+    int engine = -1;
     realtime finished_by = 0;
   endclass
 
@@ -372,6 +379,9 @@ package vdc_tb_pkg;
           fail($sformatf("%s: ABANDON on chunk %0d before chunk %0d", what, ordered[i].sequence_number, ordered[i+1].sequence_number));
         if (ordered[i].abandon && ordered[i].last)
           fail($sformatf("%s: LAST on the abandon chunk", what));
+        if (ordered[i].engine != ordered[0].engine)
+          fail($sformatf("%s: chunk %0d from engine %0d, chunk %0d from engine %0d", what, ordered[0].sequence_number,
+                         ordered[0].engine, ordered[i].sequence_number, ordered[i].engine));
       end
       foreach (ordered[i]) begin
         if (ordered[i].damaged || ordered[i].sequence_number != next)
@@ -488,7 +498,7 @@ package vdc_tb_pkg;
 
     // recover one dump: every block of it from a complete copy, with every copy checked
     static function void recover(input int dump, input int unsigned base, input int blocks, input int words_per_page,
-                                    ref Outcome outcomes [$], output int missing_chunks);
+                                    input int unsigned engines, ref Outcome outcomes [$], output int missing_chunks);
       Chunk chunks [$];
       Stream streams [longint];
       int flushes [LANES];
@@ -523,6 +533,9 @@ package vdc_tb_pkg;
             fail($sformatf("dump %0d: chunk of block %0d, beyond the %0d blocks of the dump", dump, found[j].block, blocks));
             continue;
           end
+          if (found[j].engine >= MAX_ENGINES || !engines[found[j].engine])
+            fail($sformatf("dump %0d block %0d: chunk from engine %0d, which ENGINES 0x%0h does not enable", dump,
+                           found[j].block, found[j].engine, engines));
           if (found[j].damaged)
             outcomes[found[j].block].damaged = 1;
           key = (longint'(found[j].epoch) << 40) | (longint'(found[j].raw) << 32) | longint'(found[j].block);
@@ -574,6 +587,7 @@ package vdc_tb_pkg;
                 fail($sformatf("%s: compressed stream of an address outside the test data", what));
               kind = KIND_KEPT;
               outcomes[k].tokens = int'(words[words.size() - 1][15:0]);
+              outcomes[k].engine = compressed.chunks[0].engine;
               outcomes[k].finished_by = last_written(compressed);
             end
           end
@@ -587,6 +601,10 @@ package vdc_tb_pkg;
               check_raw(words, k, address, what);
               // a compressed stream that lost its abandon chunk still leaves the raw copy
               kind = compressed != null ? KIND_ABANDONED : KIND_MARKED_RAW;
+              if (compressed != null && compressed.chunks[0].engine != raw.chunks[0].engine)
+                fail($sformatf("%s: abandoned on engine %0d, sent raw from engine %0d", what, compressed.chunks[0].engine,
+                               raw.chunks[0].engine));
+              outcomes[k].engine = raw.chunks[0].engine;
               outcomes[k].finished_by = last_written(raw);
             end
           end
