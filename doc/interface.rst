@@ -475,7 +475,9 @@ output bytes of the last eight compression results: a kept block counts
 ``T`` rounded up to a multiple of 8, plus 16; an abandoned block counts the
 8 times the words of its abandoned stream (header included) plus 4112. ``S`` starts each dump at 16384 (2:1
 assumed) and takes each result in the third cycle after its engine reports it,
-results of one cycle in engine order.
+results of one cycle in engine order. An engine reports a kept block when its
+trailer is packed, and an abandoned block when the trailer of its raw resend
+is packed.
 
 For each request, the values are taken as follows: ``C`` in the cycle in which
 the request is presented, and ``N`` and ``S`` three cycles before it. Then:
