@@ -30,7 +30,10 @@ module vdc_engine #(
   logic [31:0]      block;
   logic             block_raw;
   logic [31:0]      crc;
-  logic [31:0]      crc_next;
+  logic [31:0]      crc_shift;
+  logic [31:0]      crc_beat;
+  logic [31:0]      crc_part;
+  logic             crc_due;
   logic             start_pending;
   logic             raw_wait;
   logic             raw_pending;
@@ -164,17 +167,40 @@ module vdc_engine #(
     if (rsv_valid) begin
       block     <= rsv_block;
       block_raw <= rsv_raw;
-      crc       <= 32'hFFFFFFFF;
-    end else if (beat) begin
-      crc <= crc_next;
     end
   end
 
-  vdc_crc32 u_crc (
-    .crc_in  (crc),
+  // the crc step is linear, so the beat's own part is formed from the bus alone and added a
+  // cycle later, which keeps the xor tree on the bus short. the crc is final two cycles after
+  // the last beat, before the packer takes it.
+  vdc_crc32 u_crc_beat (
+    .crc_in  (32'd0),
     .data    (bus_data),
-    .crc_out (crc_next)
+    .crc_out (crc_beat)
   );
+
+  vdc_crc32 u_crc_shift (
+    .crc_in  (crc),
+    .data    (128'd0),
+    .crc_out (crc_shift)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc_due <= 1'b0;
+    end else begin
+      crc_due <= beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    crc_part <= crc_beat;
+    if (rsv_valid) begin
+      crc <= 32'hFFFFFFFF;
+    end else if (crc_due) begin
+      crc <= crc_shift ^ crc_part;
+    end
+  end
 
   // group 0 enters the hash stage with beat 252, so that group 1023 reads the history
   // 1278 cycles after the first beat and the engine is free two cycles later

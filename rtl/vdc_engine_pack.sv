@@ -74,6 +74,8 @@ module vdc_engine_pack (
   logic [DEPTH-1:0] fifo_last;
   logic [DEPTH-1:0] fifo_void;
   logic [DEPTH-1:0] fifo_ready;
+  logic [DEPTH-1:0][3:0] fifo_patch;
+  logic [DEPTH-1:0][2:0] fifo_patch_at;
   logic [3:0]       wr_ptr;
   logic [3:0]       rd_ptr;
   logic [3:0]       count;
@@ -295,8 +297,10 @@ module vdc_engine_pack (
     end
   end
 
+  // a raw stream takes the crc while its header waits, as raw_start can come before the
+  // crc has taken the last beat
   always_ff @(posedge clk) begin
-    if ((proceed & rec_first) | raw_start) begin
+    if ((proceed & rec_first) | (state == RAW_HEAD)) begin
       stream_crc <= block_crc;
     end
     if (proceed & rec_first) begin
@@ -358,25 +362,29 @@ module vdc_engine_pack (
       fifo_void[wr_ptr]  <= push_void;
       fifo_ready[wr_ptr] <= push_ready;
     end
-    // a placeholder header is a zero byte, so a patch writes its low half alone
-    // entry and byte are decoded into fixed part-selects, because yosys writes a variable
-    // part-select on the left back out as a select at a negative offset, which verilator
-    // takes as offset 0
+    // a placeholder header is a zero byte, so its entry keeps the patch beside the word and
+    // the two are merged as the word leaves
+    if (push) begin
+      fifo_patch[wr_ptr] <= 4'h0;
+    end
     if (patch_fifo) begin
-      fifo_ready[pend_entry] <= 1'b1;
-      for (int e = 0; e < DEPTH; e++) begin
-        for (int b = 0; b < 8; b++) begin
-          if ((pend_entry == 4'(e)) & (pend_byte == 3'(b))) begin
-            fifo_data[e][8*b +: 4] <= patch_value;
-          end
-        end
-      end
+      fifo_ready[pend_entry]    <= 1'b1;
+      fifo_patch[pend_entry]    <= patch_value;
+      fifo_patch_at[pend_entry] <= pend_byte;
+    end
+  end
+
+  // the side store relies on a zero placeholder and on one patch to an entry
+  always_ff @(posedge clk) begin
+    if (rst_n & patch_fifo) begin
+      assert (fifo_patch[pend_entry] == 4'h0);
+      assert (fifo_data[pend_entry][8*pend_byte +: 8] == 8'h00);
     end
   end
 
   assign head_valid = count != 4'd0;
   assign head_ready = fifo_ready[rd_ptr];
-  assign head_data  = fifo_data[rd_ptr];
+  assign head_data  = fifo_data[rd_ptr] | ({60'd0, fifo_patch[rd_ptr]} << {fifo_patch_at[rd_ptr], 3'b000});
   assign head_first = fifo_first[rd_ptr];
   assign head_last  = fifo_last[rd_ptr];
   assign head_void  = fifo_void[rd_ptr];
