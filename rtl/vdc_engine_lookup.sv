@@ -94,7 +94,9 @@ module vdc_engine_lookup (
   // bytes ahead of the hash stage, ahead[i] = b[4g + i] for the group g in H
   // the refill of words 2k+4 and 2k+5 lands here in the cycle that group 4k+4 leaves H
   always_ff @(posedge clk) begin
-    // slots are decoded for the reason given at the packer's patch
+    // the slot is decoded into fixed part-selects, because yosys writes a variable
+    // part-select on the left back out as a select at a negative offset, which verilator
+    // takes as offset 0
     if (preload_valid) begin
       for (int k = 0; k < 3; k++) begin
         if (preload_index == 2'(k)) begin

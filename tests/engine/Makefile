@@ -53,7 +53,7 @@ build: $(BUILD)/engine_tb
 
 $(BUILD)/engine_tb: $(SOURCES)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+	verilator --binary --timing --assert -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
 	  --top-module engine_tb --Mdir $(BUILD)/obj -o $(BUILD)/engine_tb $(SOURCES)
 
 # the same runs on the engine as yosys reads it, the form that the mutant check simulates
