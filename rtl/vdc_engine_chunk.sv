@@ -20,9 +20,14 @@ module vdc_engine_chunk #(
   output logic        busy
 );
 
+  // a chunk that fills slowly is closed 200 cycles after its grant, because its lane drains
+  // its other slot of 32 words in 128 fch_clk cycles (232 core cycles) and must not run dry
+  // while this one waits
+  localparam int TIMEOUT = 200;
+
   logic        open;
   logic [4:0]  count;
-  logic [6:0]  age;
+  logic [7:0]  age;
   logic [7:0]  chunk_seq;
   logic        ending;
   logic [31:0] block;
@@ -38,10 +43,10 @@ module vdc_engine_chunk #(
   assign full     = count == 5'd31;
   assign slot_req = !open & sendable;
 
-  // a chunk closes after the stream's trailer, when full, at the abandon mark, or 100 cycles
-  // after its grant, and a full chunk leaves the abandon mark to an empty chunk of its own
+  // a chunk closes after the stream's trailer, when full, at the abandon mark, or at the
+  // time-out, and a full chunk leaves the abandon mark to an empty chunk of its own
   assign abandon = sendable & head_void & !full;
-  assign close   = open & !lost & (ending | full | abandon | (age == 7'd100));
+  assign close   = open & !lost & (ending | full | abandon | (age == 8'(TIMEOUT)));
   assign send    = open & !lost & !close & sendable;
   assign pop     = send | (close & abandon);
 
@@ -77,9 +82,9 @@ module vdc_engine_chunk #(
   always_ff @(posedge clk) begin
     if (!open) begin
       count <= '0;
-      age   <= 7'd1;
+      age   <= 8'd1;
     end else begin
-      age <= age + 7'd1;
+      age <= age + 8'd1;
       if (send) begin
         count <= count + 5'd1;
       end

@@ -2,11 +2,12 @@
 
 module engine_tb;
 
-  localparam int ID         = 5;
-  localparam int MAX_BLOCKS = 64;
-  localparam int MAX_WORDS  = 2 * MAX_BLOCKS * 514;
-  localparam int BLOCK_BASE = 32'h3C000000;
-  localparam int EARLY      = 1280;
+  localparam int ID            = 5;
+  localparam int MAX_BLOCKS    = 64;
+  localparam int MAX_WORDS     = 2 * MAX_BLOCKS * 514;
+  localparam int BLOCK_BASE    = 32'h3C000000;
+  localparam int EARLY         = 1280;
+  localparam int CHUNK_TIMEOUT = 200;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -78,6 +79,7 @@ module engine_tb;
   int          errors;
   int          dones;
   int          chunks;
+  int          chunk_words;
   int          lost_chunks;
   int          lost_pulses;
   int          lost_sent;
@@ -469,6 +471,7 @@ module engine_tb;
       errors++;
     end
     chunks++;
+    chunk_words += chunk_count;
     chunk_seq++;
     if (ending) begin
       end_stream();
@@ -521,8 +524,8 @@ module engine_tb;
         end
         OUT_OPEN: begin
           age++;
-          if (age > 101) begin
-            $display("ERROR: chunk open for more than 100 cycles");
+          if (age > CHUNK_TIMEOUT + 1) begin
+            $display("ERROR: chunk open for more than %0d cycles", CHUNK_TIMEOUT);
             errors++;
           end
           if (wr_valid & wr_tag) begin
@@ -640,6 +643,10 @@ module engine_tb;
     $display("longest occupancy of a block that passes the bound: %0d cycles", worst);
     $display("streams %0d, chunks %0d, lost %0d, decoded %0d, cycles %0d", streams, chunks, lost_chunks,
              decoded, now);
+    if ((chunks > 0) && (streams > 0)) begin
+      $display("chunk tags: %.2f a stream, %.1f data words a chunk", real'(chunks) / streams,
+               real'(chunk_words) / chunks);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
