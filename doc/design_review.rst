@@ -37,7 +37,7 @@ Plan review
        bound.
      - ``rate``, with blocks whose tokens end at 4,080 to 4,110 bytes, each
        stored byte and CRC checked against the model
-     - open until the run passes
+     - closed: the covering runs pass at e33cfda
    * - 2
      - A core reset with 100 of 256 beats in and a second request
        outstanding. The ingress forgets the 412 owed beats, and every later
@@ -49,7 +49,7 @@ Plan review
        testbench's controller model does the same.
      - ``resets`` and ``resets_min``, a core reset at the first, a middle and
        the last beat with two requests outstanding, then a clean dump
-     - open until the run passes
+     - closed: the covering runs pass at e33cfda
    * - 3
      - A core reset after the host has configured a dump. Resetting both
        sides of a crossing either clears the host's settings or leaves reads
@@ -65,7 +65,7 @@ Plan review
      - ``resets``, ``resets_min`` and ``regs``, with each reset alone in
        mid-traffic, an access in the first cycle after each reset, and the
        resets at minimum length alone and together
-     - open until the run passes
+     - closed: the covering runs pass at e33cfda
    * - 4
      - At dump end each lane holds an open page that is never confirmed. A
        target that stays busy stalls its lane for good, and a program failure
@@ -77,7 +77,7 @@ Plan review
        page.
      - ``lanes`` (partial pages, a target held busy, a program failure) and
        ``deadline`` (a budget that runs out in mid-dump)
-     - open until the run passes
+     - closed: the covering runs pass at e33cfda
    * - 5
      - Near 1:1 data abandoned at block end costs about 1,800 engine cycles
        and 8,500 lane bytes a block. A raw switch on time left alone moves a
@@ -89,7 +89,7 @@ Plan review
        abandoned block is stated.
      - ``incompressible``, and ``deadline`` one cycle either side of the
        switch and of the stop point
-     - open until the run passes
+     - closed: the covering runs pass at e33cfda
    * - 6
      - With ``mc_req_ready`` held high and registered at the pin, the
        request logic sees each transfer one edge late and sends every request
@@ -98,7 +98,7 @@ Plan review
      - The next state of ``mc_req_valid`` takes ``mc_req_ready`` from the pin
        through one gate.
      - ``reqchan``, with ready held high and with ready toggling each cycle
-     - open until the run passes
+     - closed: the covering runs pass at e33cfda
    * - 7
      - A block dense in one half and zero in the other holds a slot open for
        about 515 cycles while the lane drains its other slot in 232, so 2:1
@@ -109,7 +109,7 @@ Plan review
        slot holds a tag and up to 31 words.
      - ``workload``, mixing dense, padded and zero blocks at 2:1 overall, at
        16 bytes per cycle
-     - open until the run passes
+     - open: the workload gives 12,535 at four engines (e33cfda)
    * - 8
      - A continuation candidate for a match that fills its 9 to 16 byte
        window cannot be verified before the accept of the group where the
@@ -118,7 +118,7 @@ Plan review
      - A match ends at its candidate's two-word window, and a longer repeat
        is coded as successive matches.
      - ``repeats``, byte for byte against the model, with the ratio recorded
-     - open until the run passes
+     - closed: the covering runs pass at e33cfda
    * - 9
      - Four targets keep a lane streaming only if a page programs within
        three transfer times, which nothing stated. With a 200 us program time
@@ -129,7 +129,7 @@ Plan review
        specification states the program time that it assumes.
      - ``workload`` at the stated program time, and ``lanes`` with a slow
        program that slows the lane without loss
-     - open until the run passes
+     - closed: the covering runs pass at e33cfda
    * - 10
      - With 35 ps of setup uncertainty on the forwarded clocks, the ±40 ps
        lane window leaves 5 ps, and matched paths of about 95 ps miss it by
@@ -140,7 +140,7 @@ Plan review
        A lane's data and clock paths are built from the same cells.
      - sign-off slack on each ``fch_dq`` and ``fch_ctl`` port at SS and FF,
        and the per-lane skew table from extracted parasitics
-     - open until the run passes
+     - open until the routed layout is signed off
    * - 11
      - A forwarded-clock spread of 150 ps puts the lane flops of lanes 0 and
        7 about 75 ps from their mean, past the 62 ps that sign-off allows
@@ -151,7 +151,7 @@ Plan review
        within 34 ps of their mean.
      - sign-off's clock check, and the project's clock spread and skew
        scripts
-     - open until the run passes
+     - open until the routed layout is signed off
    * - 12
      - Each macro input needs about 50 ps of hold at all corners, which is
        about 16,800 hold buffers on 3,360 inputs, near the capacity of a
@@ -163,7 +163,7 @@ Plan review
        cells.
      - the placed cell count and hold buffer count in each run record, and
        FF hold at sign-off
-     - open until the run passes
+     - open until the routed layout is signed off
    * - 13
      - The IR budget counted only the 82 mW of macros. With logic and clock
        the block draws about 142 mW (2.7 W/mm²), and bumps 50 um apart that
@@ -172,7 +172,7 @@ Plan review
      - The grid is sized from the workload's power, with bumps 40 um apart on
        each rail and 16 um pads fed as pad-wide source points.
      - sign-off static IR drop with the stated bump array
-     - open until the run passes
+     - open until the routed layout is signed off
 
 Specification review
 --------------------
@@ -197,7 +197,7 @@ specification. Each fix below is stated in *Sustenance-VDC interface*.
      - The engine abandons only when the output so far plus the smallest
        coding of the rest exceeds the raw size.
      - ``rate`` and ``mixed``
-     - open until the run passes
+     - closed: the covering runs pass at e33cfda
    * - 15
      - A short region that does not compress switches the rest of the dump
        to raw for good.
@@ -207,7 +207,7 @@ specification. Each fix below is stated in *Sustenance-VDC interface*.
        compares the cycles left with the remaining blocks at the compressed
        and the raw rate.
      - ``mixed`` and ``deadline``
-     - open until the run passes
+     - closed: the covering runs pass at e33cfda
    * - 16
      - At dump end the last programs are neither checked nor allowed for in
        the stop reserve, so a failure there goes unreported or past the
@@ -217,7 +217,7 @@ specification. Each fix below is stated in *Sustenance-VDC interface*.
        reports done, and ``RESERVE`` covers the program time and the final
        status reads.
      - ``lanes``
-     - open until the run passes
+     - closed: the covering runs pass at e33cfda
    * - 17
      - After an fch reset a lane programs pages that were already written.
      - blocks a requirement
@@ -225,7 +225,7 @@ specification. Each fix below is stated in *Sustenance-VDC interface*.
        advance at program setup, so an abandoned page is skipped. No slot is
        granted until the lane has its configuration again.
      - ``resets``
-     - open until the run passes
+     - closed: the covering runs pass at e33cfda
    * - 18
      - A mgmt reset during a dump overwrites the running configuration with
        reset values.
@@ -233,10 +233,10 @@ specification. Each fix below is stated in *Sustenance-VDC interface*.
      - After a mgmt reset the register file sends nothing until a new
        commit, and the core and lanes take no configuration during a dump.
      - ``resets``
-     - open until the run passes
+     - closed: the covering runs pass at e33cfda
    * - 19
      - The flush record can overtake data still in the engines.
      - blocks a requirement
      - The flush is sent only after every engine is idle.
      - ``lanes`` and ``workload``
-     - open until the run passes
+     - closed: the covering runs pass at e33cfda
