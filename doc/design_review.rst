@@ -105,7 +105,7 @@ Plan review
        data sustains only about 14.5 bytes per cycle. A slot also holds 31
        data words, not 32.
      - blocks a requirement
-     - A chunk closes when full, at block end, or after 100 cycles open. A
+     - A chunk closes when full, at block end, or after 200 cycles open (below the 232 cycles in which a lane drains a full slot). A
        slot holds a tag and up to 31 words.
      - ``workload``, mixing dense, padded and zero blocks at 2:1 overall, at
        16 bytes per cycle

@@ -293,7 +293,10 @@ Block streams
 Each block leaves its engine as a stream of words. The stream is cut into
 chunks of at most 31 data words, and each chunk goes to whichever lane grants
 it a staging slot. The chunks of one stream may thus lie on several lanes, and
-their sequence numbers give the order.
+their sequence numbers give the order. A chunk closes when it holds 31 data words, when
+its stream ends or is abandoned, or 200 cycles after its grant. The time-out
+keeps a slowly filling chunk from holding a slot while the lane drains its
+other slot, which takes 232 cycles when full.
 
 A compressed stream is a header word, the token bytes packed from byte 0 of the
 next word with the last word padded with zero bytes, and a trailer word. A raw

@@ -100,8 +100,9 @@ the token format gives 8.0 bytes per cycle of tokens at the full input rate,
 and the other 0.83 bytes per cycle (9.4%) must carry the rest of the stream,
 the page overheads and the lanes' idle time. A full chunk has one tag in 32
 words. At 2:1 an engine makes about 2 bytes of tokens a cycle, however, so
-most chunks close at the 100-cycle limit with about 25 words, and a block
-takes about eleven tags. The estimate below assumes 16 KB pages.
+most chunks would close at a 100-cycle limit with about 21 words. The limit is
+200 cycles, still below the 232 cycles in which a lane drains a full slot, and
+the workload then measures 26.1 words a chunk and 9.5 tags a block. The estimate below assumes 16 KB pages.
 
 .. list-table:: Lane budget at 16 bytes per cycle of 2:1 data
    :header-rows: 1
