@@ -192,6 +192,8 @@ module vdc_flash_model #(
   task automatic status_command(int t);
     if (t >= target_count())
       fail($sformatf("lane %0d: status read of target %0d of %0d", LANE, t, target_count()));
+    else if (retired[t])
+      fail($sformatf("lane %0d: status of target %0d read after its %0d reads of POLL.limit", LANE, t, poll_limit));
     if (not_ready_sample[t] >= 0) begin
       if (cycle - not_ready_sample[t] < poll_interval || cycle - not_ready_sample[t] > poll_interval + 8)
         fail($sformatf("lane %0d: status of target %0d read again %0d cycles after a busy sample, POLL.interval is %0d",

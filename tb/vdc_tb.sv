@@ -1015,15 +1015,32 @@ module vdc_tb;
     foreach (program_cycles[l])
       program_cycles[l] = 6 * page_transfer_cycles(64);
     hold_busy_target[2] = 1;
-    fail_target[5] = 2;
-    fail_program[5] = 2;
+    hold_busy_target[4] = 3;
+
+    // one failed program on every other lane, found before the next setup on its target
+    for (int l = 0; l < LANES; l++)
+      if (l != 2 && l != 4) begin
+        fail_target[l] = l % 4;
+        fail_program[l] = 2;
+      end
     run_dump(c, 0, outcomes, r);
     expect_eq(seen_retired[2], 15'b10, "targets retired on lane 2");
-    expect_eq(seen_failures[2], 1, "failures reported on lane 2");
-    expect_eq(seen_failures[5], 1, "failures reported on lane 5");
-    for (int l = 0; l < LANES; l++)
-      if (l != 2 && l != 5)
-        expect_eq(seen_failures[l] + seen_retired[l], 0, $sformatf("failures on lane %0d", l));
+    expect_eq(seen_retired[4], 15'b1000, "targets retired on lane 4");
+    for (int l = 0; l < LANES; l++) begin
+      expect_eq(seen_failures[l], 1, $sformatf("failures reported on lane %0d", l));
+      if (l != 2 && l != 4)
+        expect_eq(seen_retired[l], 0, $sformatf("targets retired on lane %0d", l));
+    end
+
+    // an fch reset clears the failures and retired targets, twice over
+    for (int pass = 0; pass < 2; pass++) begin
+      pulse_fch_reset();
+      for (int l = 0; l < LANES; l++) begin
+        logic [31:0] status;
+        reg_read(REG_LANE_STATUS + 16'(4 * l), status, 400);
+        expect_eq(status[23:0], 0, $sformatf("LANE_STATUS[%0d] after fch reset %0d", l, pass + 1));
+      end
+    end
   endtask
 
   // register map as the host sees it
@@ -1202,7 +1219,18 @@ module vdc_tb;
     // START without a new commit after the dump starts nothing
     start_by_register(1);
     expect_no_request(4000, "after START with a configuration that has run");
-    power_back();
+
+    // power fail seen across a mgmt reset: the filter starts from high and needs 8 samples
+    for (int level = 0; level < 2; level++) begin
+      pwr_fail_n = level;
+      #2100;
+      pulse_mgmt_reset();
+      reg_read(REG_STATE, state);
+      expect_eq(state[14], 0, $sformatf("STATE.power_fail in the first access after a mgmt reset, input %0d", level));
+      #2100;
+      reg_read(REG_STATE, state);
+      expect_eq(state[14], !level, $sformatf("STATE.power_fail 2 us after a mgmt reset, input %0d", level));
+    end
   endtask
 
   // each reset alone in mid-traffic, with an access in the first cycle after it
@@ -1247,6 +1275,8 @@ module vdc_tb;
       previous = requests.size();
       pulse_core_reset();
       reg_read(REG_BLOCKS_STARTED, value, 12);
+      reg_read(REG_STATE, value, 12);
+      expect_eq(value[14], 1, "STATE.power_fail after a core reset with the input held low");
       begin
         realtime give_up = $realtime + 50_000;
         while (requests.size() <= previous && $realtime < give_up)
