@@ -45,9 +45,10 @@ module vdc_engine_accept (
   logic [3:0]       credit;
   logic [3:0]       step_none;
   logic [1:0][3:0]  step_take;
-  logic [6:0]       limit_none;
-  logic [1:0][6:0]  limit_take;
-  logic [6:0]       limit;
+  logic [1:0][6:0]  limit_none;
+  logic [1:0][1:0][6:0] limit_take;
+  logic [1:0][6:0]  limit;
+  logic             header_held;
 
   logic             b_valid;
   logic             b_first;
@@ -82,7 +83,6 @@ module vdc_engine_accept (
   logic [2:0]       delta;
   logic [12:0]      total_next;
   logic             carry;
-  logic [6:0]       bound_sum;
   logic             bound_low;
   logic             bound_ok;
 
@@ -171,7 +171,7 @@ module vdc_engine_accept (
       b_distance <= take[0] ? a_distance[0] : a_distance[1];
       b_gap      <= gap_next;
       b_step     <= step;
-      b_limit    <= limit;
+      b_limit    <= limit[header_held];
     end
   end
 
@@ -190,18 +190,25 @@ module vdc_engine_accept (
 
   // end-of-block limit of each outcome, 46 + gap - (gap != 12) - literals - 2 * take in the
   // terms of B. it comes to 41 + gap when nothing is taken, and to 40 + L + gap - (P + L != 16)
-  // for a taken match of length L at offset P, which has the cursor at most 3 bytes in.
-  assign limit_none = 7'd41 + {3'd0, gap_in};
-
+  // for a taken match of length L at offset P, which has the cursor at most 3 bytes in. index 1
+  // is one less, for a header bit left in total_header.
   always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      limit_take[c] = 7'd40 + {2'd0, length[c]} + {5'd0, gap_in[1:0]} - {6'd0, jump[c] != 4'd12};
+    for (int h = 0; h < 2; h++) begin
+      limit_none[h] = 7'd41 - 7'(h) + {3'd0, gap_in};
+      for (int c = 0; c < 2; c++) begin
+        limit_take[h][c] = 7'd40 - 7'(h) + {2'd0, length[c]} + {5'd0, gap_in[1:0]}
+                         - {6'd0, jump[c] != 4'd12};
+      end
     end
   end
 
-  // an and-or select keeps the three sums apart, so that the decision comes after them
-  assign limit = ({7{take[0]}} & limit_take[0]) | ({7{take[1]}} & limit_take[1])
-               | ({7{take == 2'b00}} & limit_none);
+  // an and-or select keeps the sums apart, so that the decision comes after them
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      limit[h] = ({7{take[0]}} & limit_take[h][0]) | ({7{take[1]}} & limit_take[h][1])
+               | ({7{take == 2'b00}} & limit_none[h]);
+    end
+  end
 
   // literal tokens: open counts the bytes of the open run's last token, 0 when it has none or
   // is full, and a token's header stays pending until it is full or the run closes
@@ -275,14 +282,16 @@ module vdc_engine_accept (
   // end-of-block bound after group 1020: U = E + R + ceil(R / 16) with E = total - 2 and
   // R = 12 - gap, as the cursor never passes the block end. U <= 4088 is tested as total
   // against 4078 less this group's bytes, which stays within 4032 + 38 to 4032 + 58.
-  // the limit comes from A in b_limit, so that the path to free holds only the compares, and
-  // the header bit, the latest input, picks one of the two
-  assign bound_sum = {1'b0, total[5:0]} + {6'd0, total_header};
-  assign bound_low = header ? (bound_sum < b_limit) : (bound_sum <= b_limit);
+  // the limit comes from A in b_limit, less the header bit that total_header holds, so that
+  // the path to free holds only the compares, and the header bit, the latest input, picks one
+  assign bound_low = header ? ({1'b0, total[5:0]} < b_limit) : ({1'b0, total[5:0]} <= b_limit);
 
   assign bound_ok = (total[12:6] < 7'd63) | ((total[12:6] == 7'd63) & bound_low);
 
   assign bound_pass = b_valid & b_bound & advance & !kill & bound_ok;
+
+  // the header bit that total_header takes at the edge that loads b_limit
+  assign header_held = kill ? 1'b0 : (b_valid ? header & !b_last : total_header);
 
   // a block starts with no open token, and total at 512 for the 256 tokens that R can still take
   always_ff @(posedge clk) begin
