@@ -31,8 +31,8 @@ module vdc_engine #(
   logic             block_raw;
   logic [31:0]      crc;
   logic [31:0]      crc_shift;
-  logic [31:0]      crc_beat;
-  logic [31:0]      crc_part;
+  logic [1:0][31:0] crc_beat;
+  logic [1:0][31:0] crc_part;
   logic             crc_due;
   logic             start_pending;
   logic             raw_wait;
@@ -170,13 +170,19 @@ module vdc_engine #(
     end
   end
 
-  // the crc step is linear, so the beat's own part is formed from the bus alone and added a
-  // cycle later, which keeps the xor tree on the bus short. the crc is final two cycles after
-  // the last beat, before the packer takes it.
-  vdc_crc32 u_crc_beat (
+  // the crc step is linear, so the beat's own part is formed from each half of the bus alone
+  // and added a cycle later, which keeps the xor trees on the bus short. the crc is final two
+  // cycles after the last beat, before the packer takes it.
+  vdc_crc32 u_crc_low (
     .crc_in  (32'd0),
-    .data    (bus_data),
-    .crc_out (crc_beat)
+    .data    ({64'd0, bus_data[63:0]}),
+    .crc_out (crc_beat[0])
+  );
+
+  vdc_crc32 u_crc_high (
+    .crc_in  (32'd0),
+    .data    ({bus_data[127:64], 64'd0}),
+    .crc_out (crc_beat[1])
   );
 
   vdc_crc32 u_crc_shift (
@@ -198,7 +204,7 @@ module vdc_engine #(
     if (rsv_valid) begin
       crc <= 32'hFFFFFFFF;
     end else if (crc_due) begin
-      crc <= crc_shift ^ crc_part;
+      crc <= crc_shift ^ crc_part[0] ^ crc_part[1];
     end
   end
 
