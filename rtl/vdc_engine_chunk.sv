@@ -35,6 +35,7 @@ module vdc_engine_chunk #(
 
   logic        sendable;
   logic        full;
+  logic        due;
   logic        abandon;
   logic        close;
   logic        send;
@@ -45,15 +46,18 @@ module vdc_engine_chunk #(
 
   // a chunk closes after the stream's trailer, when full, at the abandon mark, or at the
   // time-out, and a full chunk leaves the abandon mark to an empty chunk of its own
+  assign due     = ending | full | (age == 8'(TIMEOUT));
   assign abandon = sendable & head_void & !full;
-  assign close   = open & !lost & (ending | full | abandon | (age == 8'(TIMEOUT)));
+  assign close   = open & !lost & (due | abandon);
   assign send    = open & !lost & !close & sendable;
   assign pop     = send | (close & abandon);
 
+  // a void word at the head closes the chunk whenever a word is written, so the data select
+  // takes the void flag alone and leaves the handshake off the wide path
   assign wr_valid = close | send;
   assign wr_tag   = close;
-  assign wr_data  = close ? {4'hA, 4'(ID), 3'b000, 1'b0, raw, abandon, ending, chunk_seq == 8'd0, 3'b000,
-                             count, chunk_seq, block} : head_data;
+  assign wr_data  = (due | head_void) ? {4'hA, 4'(ID), 3'b000, 1'b0, raw, abandon, ending, chunk_seq == 8'd0,
+                                         3'b000, count, chunk_seq, block} : head_data;
 
   // a stream's chunks are numbered from 0, and a lost chunk takes its number even when it held
   // no word, so that every chunk lost leaves a gap in its stream
@@ -93,7 +97,8 @@ module vdc_engine_chunk #(
 
   // the header word names the stream's block and kind
   always_ff @(posedge clk) begin
-    if (send & head_first) begin
+    // a first word is never void, so this is send with the void flag left out
+    if (open & !lost & !due & sendable & head_first) begin
       block <= head_data[63:32];
       raw   <= head_data[1];
     end

@@ -56,6 +56,7 @@ module vdc_engine_pack (
   logic             pend_valid;
   logic             pend_queued;
   logic [3:0]       pend_entry;
+  logic [3:0]       pend_span;
   logic [2:0]       pend_byte;
   logic [8:0]       pend_words;
   logic             streaming;
@@ -78,8 +79,13 @@ module vdc_engine_pack (
   logic [DEPTH-1:0][2:0] fifo_patch_at;
   logic [3:0]       wr_ptr;
   logic [3:0]       rd_ptr;
+  logic [3:0]       flag_ptr;
   logic [3:0]       count;
   logic [3:0]       count_next;
+  logic [3:0]       count_up;
+  logic [3:0]       count_down;
+  logic [3:0]       count_back;
+  logic             full_next;
 
   logic             consume;
   logic             abandon;
@@ -114,7 +120,7 @@ module vdc_engine_pack (
   // an abandoned stream keeps only the words below its open token, which cannot have left
   // the fifo because the word holding that token's header is not ready
   assign rewind       = kill & pend_valid & pend_queued;
-  assign rewind_count = (wr_ptr >= pend_entry) ? wr_ptr - pend_entry : wr_ptr + 4'(DEPTH) - pend_entry;
+  assign rewind_count = pend_span;
 
   assign space     = count != 4'(DEPTH);
   assign raw_start = (state == NORMAL) & !streaming & raw_ready;
@@ -230,7 +236,26 @@ module vdc_engine_pack (
     endcase
   end
 
-  assign count_next = count + {3'd0, push} - {3'd0, pop} - (rewind ? rewind_count : 4'd0);
+  // the sums are formed from flops, and push and pop, which come late, pick one. a rewind comes
+  // with a kill, so it has no push.
+  assign count_up   = count + 4'd1;
+  assign count_down = count - 4'd1;
+  assign count_back = count - rewind_count - {3'd0, pop};
+
+  always_comb begin
+    if (rewind) begin
+      count_next = count_back;
+    end else if (push & !pop) begin
+      count_next = count_up;
+    end else if (pop & !push) begin
+      count_next = count_down;
+    end else begin
+      count_next = count;
+    end
+  end
+
+  // a rewind comes with a kill, which holds through CLOSE anyway, so the full test leaves it out
+  assign full_next = (count + {3'd0, push} - {3'd0, pop}) == 4'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,7 +263,7 @@ module vdc_engine_pack (
       hold  <= 1'b0;
     end else begin
       state <= state_next;
-      hold  <= (state_next != NORMAL) | (count_next == 4'(DEPTH));
+      hold  <= (state_next != NORMAL) | full_next;
     end
   end
 
@@ -275,6 +300,18 @@ module vdc_engine_pack (
         pend_entry  <= wr_ptr;
         pend_words  <= token_words;
       end
+    end
+  end
+
+  // entries from the pending header's word to the write pointer, counted as they are pushed
+  // so that a rewind needs no pointer difference
+  always_ff @(posedge clk) begin
+    if (rewind) begin
+      pend_span <= '0;
+    end else if (proceed & (rec_pending | (pend_valid & !pend_queued & spill))) begin
+      pend_span <= {3'd0, push};
+    end else if (push) begin
+      pend_span <= (pend_span == 4'(DEPTH - 1)) ? 4'd0 : pend_span + 4'd1;
     end
   end
 
@@ -338,9 +375,10 @@ module vdc_engine_pack (
   // word fifo
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_ptr <= '0;
-      rd_ptr <= '0;
-      count  <= '0;
+      wr_ptr   <= '0;
+      rd_ptr   <= '0;
+      flag_ptr <= '0;
+      count    <= '0;
     end else begin
       if (rewind) begin
         wr_ptr <= pend_entry;
@@ -348,9 +386,10 @@ module vdc_engine_pack (
         wr_ptr <= (wr_ptr == 4'(DEPTH - 1)) ? 4'd0 : wr_ptr + 4'd1;
       end
       if (pop) begin
-        rd_ptr <= (rd_ptr == 4'(DEPTH - 1)) ? 4'd0 : rd_ptr + 4'd1;
+        rd_ptr   <= (rd_ptr == 4'(DEPTH - 1)) ? 4'd0 : rd_ptr + 4'd1;
+        flag_ptr <= (flag_ptr == 4'(DEPTH - 1)) ? 4'd0 : flag_ptr + 4'd1;
       end
-      count  <= count_next;
+      count <= count_next;
     end
   end
 
@@ -383,11 +422,13 @@ module vdc_engine_pack (
   end
 
   assign head_valid = count != 4'd0;
-  assign head_ready = fifo_ready[rd_ptr];
+  // the flags are read through a copy of the read pointer, so that the chunk's decision does not
+  // wait on the select tree of the wide word
+  assign head_ready = fifo_ready[flag_ptr];
   assign head_data  = fifo_data[rd_ptr] | ({60'd0, fifo_patch[rd_ptr]} << {fifo_patch_at[rd_ptr], 3'b000});
-  assign head_first = fifo_first[rd_ptr];
-  assign head_last  = fifo_last[rd_ptr];
-  assign head_void  = fifo_void[rd_ptr];
+  assign head_first = fifo_first[flag_ptr];
+  assign head_last  = fifo_last[flag_ptr];
+  assign head_void  = fifo_void[flag_ptr];
 
   // result of each block
   always_ff @(posedge clk) begin
