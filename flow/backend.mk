@@ -59,7 +59,7 @@ TIMER = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
 backend_stamp = $(PYTHON) scripts/stamp.py $@ --config flow/backend.mk
 BACKEND_COMMON := flow/corners.tcl flow/report_stage.tcl
 
-.PHONY: cts route eco final backend-checks check-clocks check-lanes check-slvt check-clock-slew
+.PHONY: cts route eco final backend-checks check-clocks check-clocks-cts check-lanes check-slvt check-clock-slew
 
 # clock trees, then timing and hold repair at both corners
 cts: $(CTS_DB)
@@ -125,10 +125,21 @@ $(CHECKS)/clocks_%.json: $(FINAL_DEF) $(FINAL_SPEF) scripts/clock_report.tcl
 	  CHECK_SDC=constraints/vdc_$(word 2,$(subst _, ,$*)).sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
 	  CHECK_OUT=$@ $(TIMER) scripts/clock_report.tcl,$(@D)/clocks_$*.log)
 
+# the same figures of the tree stage, on wires estimated from the placement
+$(BUILD)/cts/clocks_%.json: $(CTS_DB) scripts/clock_report.tcl
+	$(call run,env CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
+	  CHECK_SDC=constraints/vdc_$(word 2,$(subst _, ,$*)).sdc CHECK_DEF=$(BUILD)/cts/vdc.def CHECK_SPEF= \
+	  CHECK_OUT=$@ $(TIMER) scripts/clock_report.tcl,$(BUILD)/cts/clocks_$*.log)
+
 FUNC_REPORTS := $(CHECKS)/clocks_slow_func.json $(CHECKS)/clocks_fast_func.json
 ALL_REPORTS := $(FUNC_REPORTS) $(CHECKS)/clocks_slow_shift.json $(CHECKS)/clocks_fast_shift.json
 
 check-clocks: $(FUNC_REPORTS)
+	$(PYTHON) scripts/check_clocks.py --report $^ --core-skew $(CORE_SKEW_MAX) --insertion $(INSERTION_MAX) \
+	  --west-spread $(WEST_PORT_SPREAD_MAX) --lane-spread $(LANE_SPREAD_MAX) \
+	  --forwarded-spread $(FORWARDED_SPREAD_MAX)
+
+check-clocks-cts: $(BUILD)/cts/clocks_slow_func.json $(BUILD)/cts/clocks_fast_func.json
 	$(PYTHON) scripts/check_clocks.py --report $^ --core-skew $(CORE_SKEW_MAX) --insertion $(INSERTION_MAX) \
 	  --west-spread $(WEST_PORT_SPREAD_MAX) --lane-spread $(LANE_SPREAD_MAX) \
 	  --forwarded-spread $(FORWARDED_SPREAD_MAX)

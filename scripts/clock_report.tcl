@@ -21,7 +21,16 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
 }
 
 read_def $::env(CHECK_DEF)
-read_spef $::env(CHECK_SPEF)
+
+# a placed layout has no parasitics yet, so its wires are estimated, the clock nets on
+# the layer that the tree stage prices them on
+if {$::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
