@@ -7,9 +7,8 @@ export N_ENGINES ?= 4
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 1.2
 export CORE_MARGIN = 2.16
-export FP_INGRESS_WIDTH = 12.0
 export FP_XBAR_WIDTH = 10.0
-export FP_LANE_WIDTH = 14.0
+export FP_LANE_WIDTH = 26.0
 export FP_SPINE_MIN = 10.0
 export MACRO_ROWS_HALO = 1.0
 export MACRO_PIN_KEEPOUT = 2.5
@@ -17,7 +16,7 @@ export TAP_DISTANCE = 25
 export PIN_PITCH = 0.192
 export LANE_PIN_PITCH = 0.384
 export LANE_GROUP_WIDTH = 3.0
-export REGION_DENSITY = 0.5
+export REGION_DENSITY = 0.6
 
 # power grid
 export PDN_RAIL_WIDTH = 0.018

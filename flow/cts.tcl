@@ -126,9 +126,18 @@ set tiles_x1 [lindex $spans end 1]
 puts [format "cts: spine at %.2f um, %d engine columns from %.2f to %.2f um" \
   [um $spine_y] [llength $spans] [um $tiles_x0] [um $tiles_x1]]
 
-# core_clk sinks by region: west strip, each tile, east column
+# the first column's west stacks stand on the core edge, so the west region is the spine's
+# west end beside them
+set west_x1 $tiles_x1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] == $tiles_x0} {
+    set west_x1 [expr {min($west_x1, [[$inst getBBox] xMax])}]
+  }
+}
+
+# core_clk sinks by region: spine's west end, each tile, east column
 proc region_of {x y} {
-  if {$x < $::tiles_x0} {
+  if {$x < $::west_x1} {
     return west
   } elseif {$x > $::tiles_x1} {
     return east
@@ -143,10 +152,17 @@ proc region_of {x y} {
   return [expr {$y > $::spine_y ? "c${column}n" : "c${column}s"}]
 }
 
+# the west port flops share the west tap wherever the placer put them, because sign-off holds
+# them within 5% of the period of their mean
 set core_net [clock_net core_clk]
 set regions [dict create]
 foreach iterm [$core_net getITerms] {
-  dict lappend regions [region_of {*}[center [$iterm getInst]]] $iterm
+  set inst [$iterm getInst]
+  if {[regexp {^(u_ingress|u_port_rst)[./]} [plain_name $inst]]} {
+    dict lappend regions west $iterm
+  } else {
+    dict lappend regions [region_of {*}[center $inst]] $iterm
+  }
 }
 dict for {region loads} $regions {
   puts "cts: core_clk region $region, [llength $loads] sinks"

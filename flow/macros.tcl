@@ -64,7 +64,9 @@ if {$spine < $::env(FP_SPINE_MIN)} {
 set spine_y [expr {($core_y0 + $core_y1) / 2.0}]
 
 set lane_macro_width [lindex [macro_size [lindex [find_macros {u_staging[./]u_macro$}] 0]] 0]
-set tiles_x0 [expr {$core_x0 + $::env(FP_INGRESS_WIDTH)}]
+# the tiles start at the core's west edge: the ingress fits in the spine's west end, and a
+# strip beside the west stacks is left only through its ends or over the macros on M6
+set tiles_x0 $core_x0
 set tiles_x1 [expr {$core_x1 - $::env(FP_LANE_WIDTH) - $lane_macro_width - $::env(FP_XBAR_WIDTH)}]
 set tile_width [expr {($tiles_x1 - $tiles_x0) / $columns}]
 set channel [expr {$tile_width - 2 * $ram_width}]

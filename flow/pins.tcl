@@ -64,7 +64,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 place_column fch_clk $die_x1 $spine_y $::env(PIN_PITCH)
 
-# south: register port, resets and power fail from the west, test ports in the middle
+# south: register port and mgmt_clk east of the tiles, nearest the register file, core reset,
+# power fail and test ports in the second column's channel
 set south_blocked {}
 foreach inst [find_macros .] {
   set box [$inst getBBox]
@@ -75,11 +76,11 @@ foreach inst [find_macros .] {
 set south_blocked [lsort -real -index 0 $south_blocked]
 
 set pitch $::env(PIN_PITCH)
-set control_ports [concat mgmt_clk mgmt_rst_n reg_req reg_ack reg_wr [bits reg_addr 15 0] \
-  [bits reg_wdata 31 0] [bits reg_rdata 31 0] pwr_fail_n core_rst_n fch_rst_n]
-place_south $control_ports [expr {$core_x0 + 1.0}] $pitch
+set register_ports [concat mgmt_clk mgmt_rst_n fch_rst_n reg_req reg_ack reg_wr [bits reg_addr 15 0] \
+  [bits reg_wdata 31 0] [bits reg_rdata 31 0]]
+place_south $register_ports [expr {$tiles_x1 + 1.0}] $pitch
 
-set test_ports [list test_mode scan_en]
+set test_ports [list core_rst_n pwr_fail_n test_mode scan_en]
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend test_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
