@@ -23,6 +23,7 @@ EAST = re.compile(r"^(fch_(dq|ctl|fwd|status)\[\d+\]|fch_clk)$")
 ENGINE_MACRO = re.compile(r"^g_engine\[(\d+)\][./]u_engine[./](u_hist_[ab]_(even|odd)|u_table[01])[./]u_macro$")
 STAGING_MACRO = re.compile(r"^g_lane\[(\d+)\][./]u_lane[./]u_staging[./]u_macro$")
 LANE_PIN = re.compile(r"^fch_(dq|ctl|fwd|status)\[(\d+)\]$")
+LANE_CELL = re.compile(r"^g_lane\[(\d+)\][./]u_lane[./]")
 LANE_WIDTH = {"dq": 16, "ctl": 4, "fwd": 1, "status": 8}
 
 failures = []
@@ -322,6 +323,27 @@ def check_pins(design, size, kind):
     check(max(lanes[4]) < y < min(lanes[3]), "fch_clk between lanes 3 and 4")
 
 
+def check_lanes(design, size, kind):
+    """Every named cell of a lane east of its staging buffer and level with it."""
+    staging = {}
+    for name in design["components"]:
+        match = STAGING_MACRO.match(name)
+        if match:
+            staging[int(match.group(1))] = box_of(design, size, name)
+    slack = 1.5 * design["units"]
+    outside = []
+    for name, (master, location, _) in design["components"].items():
+        match = LANE_CELL.match(name)
+        if not match or kind.get(master) == "BLOCK":
+            continue
+        x0, y0, x1, y1 = staging[int(match.group(1))]
+        x, y = location
+        if x < x1 or y < y0 - slack or y > y1 + slack:
+            outside.append(name)
+    check(not outside, "lane cells east of their staging buffers and level with them" +
+          (f" ({len(outside)} outside, such as {outside[0]})" if outside else ""))
+
+
 def check_layers(design, config):
     low, high = config["MIN_ROUTING_LAYER"], config["MAX_ROUTING_LAYER"]
     check(high == TOP_SIGNAL_LAYER and LAYERS.index(low) <= LAYERS.index(high),
@@ -444,6 +466,7 @@ def main():
     check_keepouts(placed, size, kind, pin_side, config)
     check_macros(placed, size, kind, pin_side, config)
     check_pins(placed, size, kind)
+    check_lanes(placed, size, kind)
     check_layers(placed, config)
     check_chains(placed, direction, chains, config)
 
