@@ -5,3 +5,9 @@ synthesis,-124.6,,,,,26892,84332,f33b2c9,four engines; chosen (sizing)
 placement,-41.5,-52.0,,,,,126670,a4cdc0e,six engines; engine free path and bus stage paths (first_placement)
 placement,0.0,0.0,,,,,93747,f092255,four engines; tables in the tile channel; fch_clk -8.3 ps (first_placement)
 placement,0.0,0.0,,,,,93659,bf1d79b,four engines after the engine's bound and fifo paths were shortened; fch_clk met; 84520 synthesized cells; SLVT 6.2% (landing check)
+global route,,,,46386,,,95130,d179676,before the floorplan change; stopped with GRT-0116; 2909 nets across the west pocket against 1388 tracks (01_west_pocket)
+clock tree,0.0,0.0,0.0,,,,95130,d179676,before the lanes were placed whole; fch_clk insertion to forwarded-clock pins 429.7 ps at SS; lane spread 41.8 ps (02_lanes_whole)
+placement,0.0,0.0,,,,13863,92109,177b69c,tiles from the west edge; register file with its logic at the spine's east end; lanes whole; worst core_clk +11.2 ps; SLVT 5.4% (01_west_pocket)
+clock tree,0.0,0.0,0.0,,,,92169,177b69c,fch_clk lane spread 8.0 ps and insertion to forwarded-clock pins 326.0 ps at SS; 1323 hold cells (02_lanes_whole)
+global route,-1.1,-9.7,-1.7,45,,,92169,177b69c,finished; 45 tracks over the derated capacity and no edge short of tracks (01_west_pocket)
+placement,-6.8,-6.8,,,,13873,92236,177b69c,PLACE_SEED 2; its global route 60 tracks over the derated capacity and none short (01_west_pocket)
