@@ -394,22 +394,25 @@ The data flows west to east along a horizontal spine at mid-height.
    * - Region
      - Place and size (estimate)
      - Contents
-   * - west strip
-     - about 20 um wide, full height
-     - ``u_ingress`` and the west port flops at the spine, ``u_dist`` and
-       ``u_deadline`` beside them, ``u_regs`` and the power-fail
-       synchronizer at the south end
+   * - spine, west end
+     - beside the west pins
+     - ``u_ingress`` and the west port flops
    * - engine tiles
-     - three columns of two, about 55 by 120 um each
+     - columns of two (two columns as built), about 76 by 85 um each
      - engine ``e`` in column ``floor(e / 2)`` from the west, even engines
        north of the spine and odd engines south
    * - spine
      - about 12 um between the tile rows
      - ``u_bus_stage[c]`` at each column, crossbar pipeline registers at each
        column boundary
+   * - spine, east end
+     - between the last column and the lanes
+     - ``u_dist``, ``u_deadline`` and ``u_regs``, each held in a region with
+       its own logic
    * - east column
-     - about 25 um wide, full height
-     - ``u_xbar``, the eight staging buffers, the eight lane groups
+     - about 35 um wide, full height
+     - ``u_xbar``, the eight staging buffers, each lane whole beside its
+       staging buffer and level with its pins
 
 In each north tile, the history copy A stands as a stack of two
 fakeram_256x64 on the tile's west side and copy B as a stack on its east
@@ -489,7 +492,9 @@ clocks spread by much less than the 150 ps allowed. In each lane the
 forwarded-clock path is built from the same cells as the launch flops' clock
 to output path, so that the two track at SS and FF under 5% OCV.
 
-The mgmt_clk tree is a small tree at the south end of the west strip.
+The mgmt_clk tree is a small tree at the register file, at the east end of
+the spine, with ``mgmt_clk`` and the register port on the south edge east of
+the tiles.
 
 Scan
 ----
