@@ -7,7 +7,40 @@ the latest late arrival.
 """
 import argparse
 import json
+import math
 import sys
+
+CORNERS = ("slow", "fast")
+FORWARDED_CLOCKS = {f"fch_fwd{lane}" for lane in range(8)}
+
+
+def fail(message):
+    sys.exit(f"check_clocks: {message}")
+
+
+def reject_constant(name):
+    raise ValueError(f"{name} is not a number")
+
+
+def load(path):
+    try:
+        with open(path) as report_file:
+            report = json.load(report_file, parse_constant=reject_constant)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {path}: {error}")
+    if not isinstance(report, dict):
+        fail(f"{path} is not a clock report")
+    for section in ("corner", "registers", "lane_outputs"):
+        if section not in report:
+            fail(f"{path} has no {section} section")
+    return report
+
+
+def number(row, key, path):
+    value = row.get(key) if isinstance(row, dict) else None
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+        fail(f"{path}: {key} of {row} is not a finite number")
+    return float(value)
 
 
 def main():
@@ -25,23 +58,33 @@ def main():
     def judge(corner, figure, value, limit):
         rows.append((corner, figure, value, limit, value <= limit))
 
+    corners = []
     for path in args.report:
-        with open(path) as report_file:
-            report = json.load(report_file)
+        report = load(path)
         corner = report["corner"]
+        if corner in corners:
+            fail(f"the {corner} corner is given twice")
+        corners.append(corner)
+
+        # registers by clock, each with its latency, late arrival and port groups
+        registers = []
+        for register in report["registers"]:
+            early, late = number(register, "early", path), number(register, "late", path)
+            if not isinstance(register.get("clock"), str) or not isinstance(register.get("ports"), list):
+                fail(f"{path}: register {register} has no clock or port list")
+            if late <= 0:
+                fail(f"{path}: {register.get('pin')} has no clock latency, so the clocks were not propagated")
+            registers.append((register["clock"], (early + late) / 2, late, register["ports"]))
 
         def latencies(clock, group=None):
-            found = [
-                (register["early"] + register["late"]) / 2
-                for register in report["registers"]
-                if register["clock"] == clock and (group is None or group in register["ports"])
-            ]
+            found = [middle for name, middle, _, ports in registers
+                     if name == clock and (group is None or group in ports)]
             if not found:
-                sys.exit(f"check_clocks: {path} has no {clock} register{' on ' + group + ' ports' if group else ''}")
+                fail(f"{path} has no {clock} register{' on ' + group + ' ports' if group else ''}")
             return found
 
         def latest(clock):
-            return max(register["late"] for register in report["registers"] if register["clock"] == clock)
+            return max(late for name, _, late, _ in registers if name == clock)
 
         core = latencies("core_clk")
         judge(corner, "core_clk skew", max(core) - min(core), args.core_skew)
@@ -54,16 +97,23 @@ def main():
         lane = latencies("fch_clk")
         judge(corner, "fch_clk lane register spread", max(lane) - min(lane), args.lane_spread)
 
+        # each lane's forwarded clock, which every pin of the lane must see alike
         forwarded = {}
         for output in report["lane_outputs"]:
-            forwarded[output["clock"]] = (output["clock_early"], output["clock_late"])
-        if len(forwarded) != 8:
-            sys.exit(f"check_clocks: {path} has {len(forwarded)} forwarded clocks, not 8")
+            edges = (number(output, "clock_early", path), number(output, "clock_late", path))
+            if forwarded.setdefault(output.get("clock"), edges) != edges:
+                fail(f"{path}: the pins of {output.get('clock')} see different clock arrivals")
+        if set(forwarded) != FORWARDED_CLOCKS:
+            fail(f"{path} has forwarded clocks {sorted(map(str, forwarded))}, not fch_fwd0 to fch_fwd7")
         judge(corner, "fch_clk insertion to lane registers", latest("fch_clk"), args.insertion)
         judge(corner, "fch_clk insertion to forwarded-clock pins",
               max(late for early, late in forwarded.values()), args.insertion)
         middles = [(early + late) / 2 for early, late in forwarded.values()]
         judge(corner, "forwarded clock spread", max(middles) - min(middles), args.forwarded_spread)
+
+    missing = [corner for corner in CORNERS if corner not in corners]
+    if missing:
+        fail(f"no report of the {' and '.join(missing)} corner")
 
     print(f"{'corner':8} {'figure':44} {'ps':>8} {'limit':>8}")
     for corner, figure, value, limit, passed in rows:
