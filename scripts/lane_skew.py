@@ -8,12 +8,48 @@ and the early side (hold), with the pessimism of the common clock path removed.
 import argparse
 import csv
 import json
+import math
 import re
 import sys
 
+CORNERS = ("slow", "fast")
+LANE_PIN = re.compile(r"^fch_(dq|ctl)\[(\d+)\]$")
+LANE_WIDTH = {"dq": 16, "ctl": 4}
+LANE_PINS = 8 * sum(LANE_WIDTH.values())
+
+
+def fail(message):
+    sys.exit(f"lane_skew: {message}")
+
+
+def reject_constant(name):
+    raise ValueError(f"{name} is not a number")
+
+
+def load(path):
+    try:
+        with open(path) as report_file:
+            report = json.load(report_file, parse_constant=reject_constant)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {path}: {error}")
+    if not isinstance(report, dict):
+        fail(f"{path} is not a clock report")
+    for section in ("corner", "lane_outputs"):
+        if section not in report:
+            fail(f"{path} has no {section} section")
+    return report
+
+
+def lane_of(port):
+    """The lane that a data or control pin belongs to, or None for any other name."""
+    match = LANE_PIN.match(port) if isinstance(port, str) else None
+    if not match or int(match.group(2)) >= 8 * LANE_WIDTH[match.group(1)]:
+        return None
+    return int(match.group(2)) // LANE_WIDTH[match.group(1)]
+
 
 def bit_order(port):
-    name, index = re.match(r"(\w+)\[(\d+)\]", port).groups()
+    name, index = LANE_PIN.match(port).groups()
     return name, int(index)
 
 
@@ -28,14 +64,30 @@ def main():
     table = {}
     corners = []
     for path in args.report:
-        with open(path) as report_file:
-            report = json.load(report_file)
-        corners.append(report["corner"])
-        if len(report["lane_outputs"]) != 160:
-            sys.exit(f"lane_skew: {path} has {len(report['lane_outputs'])} lane outputs, not 160")
+        report = load(path)
+        corner = report["corner"]
+        if corner in corners:
+            fail(f"the {corner} corner is given twice")
+        corners.append(corner)
         for output in report["lane_outputs"]:
-            lane = int(output["clock"].removeprefix("fch_fwd"))
-            table.setdefault((lane, output["port"]), {})[report["corner"]] = output
+            port = output.get("port") if isinstance(output, dict) else None
+            lane = lane_of(port)
+            if lane is None:
+                fail(f"{path}: {output} is not on a lane data or control pin")
+            if output.get("clock") != f"fch_fwd{lane}":
+                fail(f"{path}: {port} is timed against {output.get('clock')}, not its lane's clock fch_fwd{lane}")
+            for key in ("late_skew", "early_skew", "hold_slack", "setup_slack"):
+                value = output.get(key)
+                if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+                    fail(f"{path}: {key} of {port} is not a finite number")
+            if corner in table.get((lane, port), {}):
+                fail(f"{path} lists {port} twice")
+            table.setdefault((lane, port), {})[corner] = output
+        if len(report["lane_outputs"]) != LANE_PINS:
+            fail(f"{path} has {len(report['lane_outputs'])} lane outputs, not {LANE_PINS}")
+    missing = [corner for corner in CORNERS if corner not in corners]
+    if missing:
+        fail(f"no report of the {' and '.join(missing)} corner")
 
     misses = 0
     rows = []
@@ -44,7 +96,7 @@ def main():
         for corner in corners:
             output = table[(lane, port)].get(corner)
             if output is None:
-                sys.exit(f"lane_skew: {port} is missing at the {corner} corner")
+                fail(f"{port} is missing at the {corner} corner")
             late, early = output["late_skew"], output["early_skew"]
             if late > args.window or early < -args.window:
                 misses += 1
