@@ -83,7 +83,7 @@ def read_lefs(paths):
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "port_direction": {}, "blockages": [], "nets": {}, "rows": [], "special_layers": set(),
-              "net_layers": set()}
+              "net_layers": set(), "unplaced_pins": []}
     section = None
     statement = []
     with open(path) as handle:
@@ -142,6 +142,8 @@ def parse_statement(design, section, words):
             x = location[0] + (shape[0] + shape[2]) // 2
             y = location[1] + (shape[1] + shape[3]) // 2
             design["pins"][name] = (layer, x, y)
+        elif "SPECIAL" not in words:
+            design["unplaced_pins"].append(name)
     elif section == "BLOCKAGES":
         if "PLACEMENT" in words and "RECT" in words:
             numbers = [int(w) for w in words[words.index("RECT"):] if w.lstrip("-").isdigit()]
@@ -309,6 +311,8 @@ def check_pins(design, size, kind):
             lanes[int(match.group(2)) // LANE_WIDTH[match.group(1)]].append(y)
         if LAYERS.index(layer) > LAYERS.index(TOP_SIGNAL_LAYER):
             wrong.append(f"{name} on {layer}")
+    unplaced = design["unplaced_pins"]
+    check(not unplaced, "every signal pin placed" + (f" (unplaced: {', '.join(unplaced[:4])})" if unplaced else ""))
     check(not wrong, "pins on their sides and signal layers" + (f" (wrong: {', '.join(wrong[:4])})" if wrong else ""))
     ordered = all(min(lanes[lane]) > max(lanes[lane + 1]) for lane in range(7))
     check(len(lanes) == 8 and ordered, "lane pins grouped by lane, lane 0 at the top")
@@ -332,16 +336,18 @@ def check_lanes(design, size, kind):
             staging[int(match.group(1))] = box_of(design, size, name)
     slack = 1.5 * design["units"]
     outside = []
+    cells = 0
     for name, (master, location, _) in design["components"].items():
         match = LANE_CELL.match(name)
         if not match or kind.get(master) == "BLOCK":
             continue
+        cells += 1
         x0, y0, x1, y1 = staging[int(match.group(1))]
         x, y = location
         if x < x1 or y < y0 - slack or y > y1 + slack:
             outside.append(name)
-    check(not outside, "lane cells east of their staging buffers and level with them" +
-          (f" ({len(outside)} outside, such as {outside[0]})" if outside else ""))
+    check(cells > 0 and not outside, f"lane cells east of their staging buffers and level with them ({cells} cells" +
+          (f", {len(outside)} outside, such as {outside[0]})" if outside else ")"))
 
 
 def check_layers(design, config):
