@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+"""Run each layout check on good inputs, which must pass, and on faulty ones, which must fail
+with the check's own message."""
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+INPUTS = "tests/checks/inputs"
+
+
+def cases(args):
+    def given(name):
+        return os.path.join(INPUTS, name)
+
+    limits = ["--core-skew", args.core_skew, "--insertion", args.insertion, "--west-spread", args.west_spread,
+              "--lane-spread", args.lane_spread, "--forwarded-spread", args.forwarded_spread]
+    good = [given("clocks_slow.json"), given("clocks_fast.json")]
+
+    def clocks(reports):
+        return ["scripts/check_clocks.py", "--report", *reports, *limits]
+
+    def lanes(reports, name):
+        return ["scripts/lane_skew.py", "--report", *reports, "--window", args.window,
+                "--csv", os.path.join(args.out, f"{name}.csv"), "--rst", os.path.join(args.out, f"{name}.rst")]
+
+    def slew(sdc, reports):
+        return ["scripts/check_clock_slew.py", "--sdc", *[given(name) for name in sdc], "--report", *reports]
+
+    def slvt(def_file):
+        return ["scripts/check_slvt.py", "--def", def_file, "--max-share", args.max_share]
+
+    def floorplan(def_file):
+        return ["scripts/check_floorplan.py", "--def", def_file, "--floorplan", args.floorplan_def,
+                "--config", args.config, "--chains", args.chains]
+
+    def slow(name):
+        return [given(f"{name}.json"), given("clocks_fast.json")]
+
+    def judge(bench, log, status, *options):
+        return ["tests/checks/judge_sim.py", bench, "--log", given(log), "--status", status, *options]
+
+    def figure(name):
+        return rf"^slow\s+{name}\s.*FAIL$"
+
+    def faulty(name):
+        return os.path.join(args.out, name)
+
+    return [
+        ("clocks", "good reports", clocks(good), True, r"^check_clocks: all 14 figures within their limits$"),
+        ("clocks", "one core_clk register 100 ps late", clocks(slow("clocks_core_flop")), False,
+         figure("core_clk skew")),
+        ("clocks", "every core_clk register 150 ps late", clocks(slow("clocks_core_tree")), False,
+         figure("core_clk insertion")),
+        ("clocks", "one memory port register 50 ps late", clocks(slow("clocks_west_flop")), False,
+         figure("west port registers from their mean")),
+        ("clocks", "one fch_clk register 60 ps late", clocks(slow("clocks_lane_flop")), False,
+         figure("fch_clk lane register spread")),
+        ("clocks", "fch_fwd5 160 ps early", clocks(slow("clocks_forwarded")), False,
+         figure("forwarded clock spread")),
+        ("clocks", "no lane_outputs section", clocks(slow("clocks_no_lanes")), False, r"has no lane_outputs section"),
+        ("clocks", "a NaN arrival", clocks(slow("clocks_nan")), False, r"clocks_nan.json: NaN is not a number"),
+        ("clocks", "ideal clocks", clocks(slow("clocks_ideal")), False, r"has no clock latency"),
+        ("clocks", "the slow report twice", clocks([good[0], good[0]]), False, r"the slow corner is given twice"),
+        ("clocks", "the slow report alone", clocks(good[:1]), False, r"no report of the fast corner"),
+
+        ("lanes", "good reports", lanes(good, "good"), True, r"every pin within \+-\S+ ps of its forwarded clock"),
+        ("lanes", "fch_dq[37] 60 ps late", lanes(slow("lanes_late"), "late"), False,
+         r"^lane_skew: 1 pin and corner pairs lie outside"),
+        ("lanes", "fch_ctl[9] 60 ps early", lanes(slow("lanes_early"), "early"), False,
+         r"^lane_skew: 1 pin and corner pairs lie outside"),
+        ("lanes", "a pin on another lane's clock", lanes(slow("lanes_wrong_clock"), "wrong_clock"), False,
+         r"fch_dq\[16\] is timed against fch_fwd0, not its lane's clock fch_fwd1"),
+        ("lanes", "a pin listed twice", lanes(slow("lanes_twice"), "twice"), False, r"lists fch_dq\[17\] twice"),
+        ("lanes", "a NaN skew", lanes(slow("lanes_nan"), "nan"), False, r"lanes_nan.json: NaN is not a number"),
+        ("lanes", "the fast report alone", lanes(good[1:], "fast_alone"), False, r"no report of the slow corner"),
+
+        ("slew", "good reports", slew(["limit.sdc"], good), True, r"^check_clock_slew: every clock pin within 160 ps"),
+        ("slew", "no clock-path limit", slew(["no_limit.sdc"], good), True, r"not applicable, no SDC sets"),
+        ("slew", "one clock pin over the limit", slew(["limit.sdc"], slow("slew_pin")), False,
+         r"^check_clock_slew: 1 clock pins over 160 ps$"),
+        ("slew", "limit on a continued line", slew(["limit_continued.sdc"], slow("slew_pin")), False,
+         r"^check_clock_slew: 1 clock pins over 160 ps$"),
+        ("slew", "limit in a sourced file", slew(["limit_sourced.sdc"], slow("slew_pin")), False,
+         r"^check_clock_slew: 1 clock pins over 160 ps$"),
+        ("slew", "limit held in a variable", slew(["limit_variable.sdc"], good), False, r"no value in: set_max_transition"),
+        ("slew", "ideal clocks", slew(["limit.sdc"], slow("slew_ideal")), False, r"has no slew, so the clocks"),
+        ("slew", "the slow report twice", slew(["limit.sdc"], [good[0], good[0]]), False, r"given twice"),
+
+        ("slvt", "good sample", slvt(given("slvt.def")), True, r"^check_slvt: \d+ SLVT of \d+ cells"),
+        ("slvt", "too many SLVT cells", slvt(given("slvt_over.def")), False, r"^check_slvt: the SLVT share is over"),
+        ("slvt", "components left out", slvt(given("slvt_truncated.def")), False, r"declares \d+ components and lists"),
+        ("slvt", "a cell of the SRAM library", slvt(given("slvt_unknown_vt.def")), False,
+         r"_ASAP7_75t_SRAM is of no known threshold voltage"),
+
+        ("floorplan", "placed layout", floorplan(args.placed_def), True, r"^check-floorplan: all passed$"),
+        ("floorplan", "a lane cell 50 um west", floorplan(faulty("lane_cell_west.def")), False,
+         r"^FAIL  lane cells east of their staging buffers .*1 outside"),
+        ("floorplan", "fch_dq[0] unplaced", floorplan(faulty("pin_unplaced.def")), False,
+         r"^FAIL  every signal pin placed \(unplaced: fch_dq\[0\]\)"),
+        ("floorplan", "lane cells renamed", floorplan(faulty("lanes_renamed.def")), False,
+         r"^FAIL  lane cells east of their staging buffers and level with them \(0 cells\)"),
+
+        ("judge", "scan with chain 3 reversed", judge("scan", "scan_reversed.log", 1, "--chain", 3), True,
+         r"the scan bench failed as it must"),
+        ("judge", "scan that passed", judge("scan", "scan_pass.log", 0, "--chain", 3), False,
+         r"chain 3 has no flop out of place; the simulation exited 0"),
+        ("judge", "scan failing on another chain", judge("scan", "scan_reversed.log", 1, "--chain", 5), False,
+         r"chain 5 has no flop out of place; chains \[3\] fail too"),
+        ("judge", "scan cut short", judge("scan", "xcheck_pass.log", 124, "--chain", 3), False,
+         r"summary lines for chains \[\]"),
+        ("judge", "xcheck with core_rst_n tied off", judge("xcheck", "xcheck_tied.log", 1, "--outputs", "mc_req_valid",
+                                                          "mc_rd_ready"), True, r"the xcheck bench failed as it must"),
+        ("judge", "xcheck that passed", judge("xcheck", "xcheck_pass.log", 0, "--outputs", "mc_req_valid"), False,
+         r"no summary line with unknown values; no XCHECK FAIL line"),
+        ("judge", "xcheck unknown on another output", judge("xcheck", "xcheck_tied.log", 1, "--outputs", "reg_ack"),
+         False, r"none of reg_ack reported unknown"),
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--placed-def", required=True)
+    parser.add_argument("--floorplan-def", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--config", required=True)
+    for name in ("core-skew", "insertion", "west-spread", "lane-spread", "forwarded-spread", "window", "max-share"):
+        parser.add_argument(f"--{name}", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    # the placed layout's faulty copies are made afresh, since the layout is too large to commit
+    missing = [path for path in (args.placed_def, args.floorplan_def, args.chains, args.config)
+               if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"selftest: cannot run the floorplan cases without {', '.join(missing)}")
+    made = subprocess.run([sys.executable, "tests/checks/bad_inputs.py", "floorplan", "--def", args.placed_def,
+                           "--out", args.out], capture_output=True, text=True)
+    if made.returncode:
+        sys.exit(f"selftest: faulty copies of {args.placed_def} not made:\n{made.stdout}{made.stderr}")
+
+    failures = 0
+    print(f"{'check':10} {'input':36} {'expected':9} {'exit':>4}  {'verdict':12} message")
+    for check, label, command, passes, message in cases(args):
+        run = subprocess.run([sys.executable, *map(str, command)], capture_output=True, text=True)
+        output = run.stdout + run.stderr
+        found = re.search(message, output, re.M)
+        crashed = "Traceback (most recent call last)" in output
+        if passes:
+            right = run.returncode == 0 and found
+        else:
+            right = run.returncode != 0 and found and not crashed
+        shown = output[output.rfind("\n", 0, found.start()) + 1:].split("\n")[0] if found else ""
+        print(f"{check:10} {label:36} {'pass' if passes else 'fail':9} {run.returncode:4}  "
+              f"{'as expected' if right else 'WRONG':12} {shown[:90]}")
+        if not right:
+            failures += 1
+            print(f"  {' '.join(map(str, command))}\n  expected /{message}/, got:")
+            print("".join(f"    {line}\n" for line in output.splitlines()[-12:]), end="")
+    if failures:
+        print(f"selftest: {failures} checks did not behave as expected")
+        return 1
+    print("selftest: every check passed its good inputs and failed each faulty one with its own message")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
