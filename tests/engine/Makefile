@@ -31,6 +31,12 @@ RUNS := \
 	near_limit_stress:+case=rate,+gaps=10,+stall=10,+lost=10,+raw=4,+delay=6 \
 	random_stress:+case=incompressible,+raw=2,+lost=30,+stall=10
 
+# long grant stalls with marked raw blocks and lost chunks, which leave the word fifo full while
+# a stream flushes, closes, and starts and ends a raw copy
+RUNS += \
+	full_fifo_raw:+case=workload,+raw=3,+stall=200,+lost=20,+seed=2 \
+	full_fifo_flush:+case=mixed,+raw=3,+stall=200,+lost=20,+seed=1
+
 # runs every entry of RUNS on the testbench $(1), with logs beside it
 define run_all
 	@fails=0; \
