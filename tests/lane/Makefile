@@ -34,3 +34,25 @@ $(BUILD)/lane_tb: $(SOURCES)
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
 	  --top-module lane_tb --Mdir $(BUILD)/obj -o $(BUILD)/lane_tb $(SOURCES)
+
+# the failure count's saturation and a retirement in the final check, on a bench of their own
+STATUS_TESTS   := saturate final_retire
+STATUS_SOURCES := $(ROOT)/tests/lane/lane_status_tb.sv $(filter-out %/lane_tb.sv,$(SOURCES))
+
+.PHONY: status
+all: status
+
+status: $(BUILD)/lane_status_tb
+	@fails=0; \
+	for test in $(STATUS_TESTS); do \
+	  log=$(BUILD)/status.$$test.log; \
+	  $(BUILD)/lane_status_tb +test=$$test +verilator+rand+reset+2 > $$log 2>&1; \
+	  if grep -qx PASS $$log && ! grep -q ERROR $$log; then echo "pass status $$test"; \
+	  else echo "FAIL status $$test (see $$log)"; fails=$$((fails + 1)); fi; \
+	done; \
+	test $$fails -eq 0
+
+$(BUILD)/lane_status_tb: $(STATUS_SOURCES)
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+	  --top-module lane_status_tb --Mdir $(BUILD)/status_obj -o $(BUILD)/lane_status_tb $(STATUS_SOURCES)
