@@ -69,7 +69,7 @@ $(GLOBAL_DB): $(STAMPS)/place_global
 	  $(PNR) flow/place.tcl,$(@D)/1_global.log)
 
 $(STAMPS)/place_repair: $(GLOBAL_DB) FORCE
-	@$(stamp) --sections design "routing layers" \
+	@$(stamp) --sections design "routing layers" placement \
 	  --files flow/common.tcl flow/place_repair.tcl $(GLOBAL_DB) $(SDC_FILE) \
 	  --values "tool=$(PNR_VERSION)"
 
@@ -109,6 +109,9 @@ include tools/eqcheck.mk
 
 # clock trees, routing, change and final stages, and the checks of their targets
 include flow/backend.mk
+
+# the layout checks run on good and faulty inputs
+include tests/checks/checks.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -44,6 +44,7 @@ FORWARDED_SPREAD_MAX = 150
 LANE_WINDOW = 40
 SLVT_SHARE_MAX = 25
 
+SHIFT_SDC := constraints/vdc_shift.sdc
 CTS_DB := $(BUILD)/cts/vdc.odb
 ROUTED_DB := $(BUILD)/route/vdc.odb
 ECO_DB := $(BUILD)/eco/vdc.odb
@@ -59,18 +60,22 @@ TIMER = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
 backend_stamp = $(PYTHON) scripts/stamp.py $@ --config flow/backend.mk
 BACKEND_COMMON := flow/corners.tcl flow/report_stage.tcl
 
-.PHONY: cts route eco final backend-checks check-clocks check-clocks-cts check-lanes check-slvt check-clock-slew
+.PHONY: cts route eco final check-flow backend-checks check-clocks check-clocks-cts check-lanes check-slvt \
+  check-clock-slew
 
 # clock trees, then timing and hold repair at both corners
 cts: $(CTS_DB)
 
 $(STAMPS)/cts: $(PLACED_DB) FORCE
-	@$(backend_stamp) --sections "clock tree" --files $(BACKEND_COMMON) flow/cts.tcl $(PLACED_DB) $(SDC_FILE) \
+	@$(backend_stamp) --sections "clock tree" --files $(BACKEND_COMMON) flow/cts.tcl flow/cts_shift.tcl \
+	  $(PLACED_DB) $(SDC_FILE) $(SHIFT_SDC) \
 	  --values "tool=$(PNR_VERSION)"
 
 $(CTS_DB): $(STAMPS)/cts
 	@mkdir -p $(@D)
 	$(call run,env STAGE_DIR=$(abspath $(@D)) PLACED_DB=$(abspath $(PLACED_DB)) $(PNR) flow/cts.tcl,$(@D)/cts.log)
+	$(call run,env STAGE_DIR=$(abspath $(@D)) SDC_FILE=$(SHIFT_SDC) $(PNR) flow/cts_shift.tcl,$(@D)/cts_shift.log)
+	@grep "^cts: shift" $(@D)/cts_shift.log
 	@cat $(@D)/summary.rpt
 
 # global and detailed routing, fill
@@ -101,15 +106,28 @@ $(ECO_DB): $(STAMPS)/eco
 # final database, netlist, parasitics and GDS
 final: $(FINAL_GDS)
 
+$(STAMPS)/final: $(ECO_DB) FORCE
+	@$(backend_stamp) --files $(BACKEND_COMMON) flow/final.tcl flow/report_checks.tcl $(ECO_DB) $(SDC_FILE) \
+	  --values "tool=$(PNR_VERSION)"
+
 # the parasitics come last, so that a stage that stops short of them runs again
-$(FINAL_SPEF): $(ECO_DB) flow/final.tcl flow/corners.tcl
+$(FINAL_SPEF): $(STAMPS)/final
 	@mkdir -p $(@D)
 	$(call run,env STAGE_DIR=$(abspath $(@D)) ROUTED_DB=$(abspath $(ECO_DB)) $(PNR) flow/final.tcl,$(@D)/final.log)
 
 $(FINAL_DEF): $(FINAL_SPEF) ;
 
-$(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
-	$(call run,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $< --top $(DESIGN_NAME) \
+# constraints, macros, supplies, wires, router markers and slack of the final database
+check-flow: $(FINAL_SPEF)
+	$(PYTHON) scripts/check_flow.py --checks $(BUILD)/final/flow_checks.rpt \
+	  --check-setup $(BUILD)/final/check_setup.rpt --logs $(BUILD)/final/final.log \
+	  --drc $(BUILD)/eco/drc.rpt --pending signoff/pending --macros 32
+
+$(STAMPS)/gds: $(FINAL_DEF) FORCE
+	@$(backend_stamp) --files scripts/gds_merge.py $(FINAL_DEF) --values "klayout=$(shell $(KLAYOUT_PYTHON) -c 'import klayout; print(klayout.__version__)' 2>/dev/null)"
+
+$(FINAL_GDS): $(STAMPS)/gds
+	$(call run,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(FINAL_DEF) --top $(DESIGN_NAME) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

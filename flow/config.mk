@@ -12,6 +12,8 @@ export FP_LANE_WIDTH = 26.0
 export FP_SPINE_MIN = 10.0
 export MACRO_ROWS_HALO = 1.0
 export MACRO_PIN_KEEPOUT = 2.5
+export MACRO_PIN_TRACK_OFFSET = 0.014
+export MACRO_TILE_GAP = 0.1
 export TAP_DISTANCE = 25
 export PIN_PITCH = 0.192
 export LANE_PIN_PITCH = 0.384
@@ -42,3 +44,4 @@ export SCAN_ENABLE_FANOUT = 16
 # placement
 export PLACE_DENSITY = 0.65
 export PLACE_SEED = 1
+export PORT_BUFFER = BUFx2_ASAP7_75t_L

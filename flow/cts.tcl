@@ -615,5 +615,5 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
-save_stage vdc
+save_stage 1_func
 source $::env(FLOW_DIR)/report_stage.tcl

@@ -21,9 +21,38 @@ proc macro_size {inst} {
   return [list [um [$master getWidth]] [um [$master getHeight]]]
 }
 
-# place_macro moves the macro onto the M4 tracks, so stacks continue from where it landed
+# the M5 tracks must miss the 24 nm pin column at a macro's edge: a via dropped on a pin there
+# ends its M4 within spacing of the supply bars that start 48 nm inside the edge. each macro
+# is moved toward its pin side until the nearest track stands MACRO_PIN_TRACK_OFFSET outside
 proc put_macro {inst x y orient} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridX] track next
+  set pitch [expr {$next - $track}]
+  set offset [dbu $::env(MACRO_PIN_TRACK_OFFSET)]
+  set width [[$inst getMaster] getWidth]
+  if {$orient in {MY R180}} {
+    set edge [expr {[dbu $x] + $width}]
+    set shift [expr {($track - $offset - $edge) % $pitch}]
+  } else {
+    set edge [dbu $x]
+    set shift [expr {-(($edge - $track - $offset) % $pitch)}]
+  }
+  set x [expr {$x + [um $shift]}]
+
+  # place_macro moves the macro onto the M4 tracks, so stacks continue from where it landed;
+  # a macro at the core's edge that lands past it goes one track back
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$inst getBBox]
+  lassign [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] first second
+  set step [um [expr {$second - $first}]]
+  if {[$box yMax] > [$core yMax]} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$y - $step}]] -orientation $orient
+  } elseif {[$box yMin] < [$core yMin]} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$y + $step}]] -orientation $orient
+  }
   $inst setPlacementStatus FIRM
   return [$inst getBBox]
 }
@@ -76,7 +105,10 @@ for {set engine 0} {$engine < $engines} {incr engine} {
   set column [expr {$engine / 2}]
   set north [expr {$engine % 2 == 0}]
   set west_x [expr {$tiles_x0 + $column * $tile_width}]
-  set east_x [expr {$west_x + $tile_width - $ram_width}]
+
+  # neighbouring tiles stand MACRO_TILE_GAP apart, more than wide metal's spacing, because the
+  # moves onto the M5 tracks would otherwise leave a sliver between their stacks
+  set east_x [expr {$west_x + $tile_width - $ram_width - $::env(MACRO_TILE_GAP)}]
   if {$north} {
     set west_orient MY
     set east_orient R0

@@ -8,6 +8,13 @@ unset_dont_touch [get_nets scan_en_tree_*]
 estimate_parasitics -placement
 buffer_ports
 
+# buffer_ports leaves out inputs held by case analysis, so each scan input gets its own here
+foreach port [get_ports {scan_in[*]}] {
+  regexp {\[(\d+)\]} [get_full_name $port] -> chain
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets -of_objects $port] \
+    -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
+}
+
 # the cells between a lane group's flops and its pins join the group, so that they stay at the pins
 proc path_to_port {net depth} {
   if {[llength [$net getBTerms]] > 0} {

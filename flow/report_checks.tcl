@@ -1,0 +1,73 @@
+set block [ord::get_db_block]
+set checks [open $::env(STAGE_DIR)/flow_checks.rpt w]
+
+# constraints
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
+  > $::env(STAGE_DIR)/check_setup.rpt
+
+# macros inside the core, placed and apart
+set core [$block getCoreArea]
+set macros {}
+set illegal 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED} || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts $checks "illegal_macro [plain_name $inst] outside the core or unplaced"
+    incr illegal
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      puts $checks "illegal_macro [plain_name $inst] overlaps [plain_name $other]"
+      incr illegal
+    }
+  }
+  lappend macros $inst
+}
+puts $checks "macros [llength $macros]"
+puts $checks "illegal_macros $illegal"
+
+# supply pins of every instance on their nets
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      if {$unconnected < 20} {
+        puts $checks "unconnected_supply_pin [plain_name $inst]/[[$iterm getMTerm] getName]"
+      }
+      incr unconnected
+    }
+  }
+}
+puts $checks "unconnected_supply_pins $unconnected"
+foreach net {VDD VSS} {
+  set failed [catch {check_power_grid -net $net} message]
+  puts $checks "power_grid_failed $net $failed"
+}
+
+# signal nets with two pins or more and no wire
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    if {$unrouted < 20} {
+      puts $checks "unrouted_net [plain_name $net]"
+    }
+    incr unrouted
+  }
+}
+puts $checks "unrouted_nets $unrouted"
+
+# slack on the extracted wires
+foreach corner {slow fast} {
+  puts $checks [format "setup_slack_ps %s %.1f" $corner [worst_slack -max -corner $corner]]
+  puts $checks [format "hold_slack_ps %s %.1f" $corner [worst_slack -min -corner $corner]]
+}
+close $checks

@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+"""Fail on what the layout flow must never hand on: unconstrained endpoints, constraints that
+match nothing, illegal macros, unconnected supplies, unrouted nets, router markers, and
+negative slack that the pending list of the sign-off does not carry."""
+import argparse
+import math
+import re
+import sys
+
+REQUIRED = ["macros", "illegal_macros", "unconnected_supply_pins", "unrouted_nets",
+            "power_grid_failed VDD", "power_grid_failed VSS",
+            "setup_slack_ps slow", "setup_slack_ps fast", "hold_slack_ps slow", "hold_slack_ps fast"]
+
+# what the timer says of a constraint whose object list comes back empty
+UNMATCHED = re.compile(r"\[(WARNING|ERROR) STA-\d+\].*(not found|matches nothing|no objects|empty)", re.I)
+
+
+def read(path, problems):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        problems.append(f"cannot read {path}: {error}")
+        return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--checks", required=True, help="flow_checks.rpt of the final stage")
+    parser.add_argument("--check-setup", required=True, help="check_setup report of the final stage")
+    parser.add_argument("--logs", nargs="+", required=True, help="stage logs that read the constraints")
+    parser.add_argument("--drc", required=True, help="router report of the last detailed route")
+    parser.add_argument("--pending", required=True)
+    parser.add_argument("--macros", type=int, required=True, help="macros that the design holds")
+    args = parser.parse_args()
+    problems = []
+
+    figures = {}
+    text = read(args.checks, problems)
+    for number, line in enumerate((text or "").splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0] in ("illegal_macro", "unconnected_supply_pin", "unrouted_net"):
+            continue
+        try:
+            value = float(fields[-1])
+        except ValueError:
+            value = None
+        if len(fields) < 2 or value is None or math.isnan(value):
+            problems.append(f"{args.checks}:{number}: unparsed line: {line}")
+            continue
+        figures[" ".join(fields[:-1])] = value
+    if text is not None:
+        for key in REQUIRED:
+            if key not in figures:
+                problems.append(f"{args.checks}: no {key}")
+
+    if figures.get("macros") is not None and figures["macros"] != args.macros:
+        problems.append(f"{figures['macros']:.0f} macros placed, {args.macros} expected")
+    for key in ("illegal_macros", "unconnected_supply_pins", "unrouted_nets",
+                "power_grid_failed VDD", "power_grid_failed VSS"):
+        if figures.get(key):
+            details = [line for line in (text or "").splitlines() if line.split()[0] in
+                       ("illegal_macro", "unconnected_supply_pin", "unrouted_net")][:5]
+            problems.append(f"{key} {figures[key]:.0f} " + "; ".join(details))
+
+    setup = read(args.check_setup, problems)
+    if setup is not None and setup.strip():
+        lines = setup.strip().splitlines()
+        problems.append(f"check_setup is not clean: {' '.join(line.strip() for line in lines[:6])}"
+                        + (f" and {len(lines) - 6} more lines" if len(lines) > 6 else ""))
+
+    for log in args.logs:
+        for line in (read(log, problems) or "").splitlines():
+            if UNMATCHED.search(line):
+                problems.append(f"{log}: {line.strip()}")
+
+    drc = read(args.drc, problems)
+    if drc is not None:
+        markers = len(re.findall(r"^\s*violation type:", drc, re.M))
+        if markers:
+            problems.append(f"{markers} router violations in {args.drc}")
+
+    pending = read(args.pending, problems) or ""
+    slack_pending = any(line.split()[0] == "vdc:slack" for line in pending.splitlines() if line.strip())
+    for key in ("setup_slack_ps slow", "setup_slack_ps fast", "hold_slack_ps slow", "hold_slack_ps fast"):
+        if key in figures and figures[key] < 0:
+            if slack_pending:
+                print(f"check_flow: {key} {figures[key]:.1f}, listed as pending")
+            else:
+                problems.append(f"{key} {figures[key]:.1f} and no vdc:slack row in {args.pending}")
+
+    for problem in problems:
+        print(f"check_flow: FAIL {problem}")
+    if problems:
+        sys.exit(1)
+    print("check_flow: PASS " + ", ".join(f"{key} {figures[key]:g}" for key in REQUIRED))
+
+
+if __name__ == "__main__":
+    main()
