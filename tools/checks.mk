@@ -5,12 +5,12 @@ SIM_TIMEOUT ?= 900
 SIM = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 CHECK_DIR ?= build/checks
-LAYOUT_NETLIST ?= $(CHECK_DIR)/netlist/placed.v
+LAYOUT_NETLIST ?= $(BUILD)/final/vdc.v
 SCAN_CHAIN_LIST ?= $(BUILD)/place/scan_chains.json
 CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
 MACRO_MODELS := sim/macros/fakeram_256x64.sv sim/macros/fakeregfile_128x64.sv sim/macros/fakeregfile_64x64.sv
 
-# placed netlist with scan, the netlist under test until the routed one exists
+# placed netlist with scan, for checks ahead of routing
 $(CHECK_DIR)/netlist/placed.v: $(PLACED_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	$(call run,env NETLIST_DB=$(abspath $(PLACED_DB)) NETLIST_OUT=$(abspath $@) \
@@ -30,7 +30,7 @@ define simulate
 	  { tail -n 20 $(CHECK_DIR)/$(1)/sim.log; exit 1; }
 endef
 
-.PHONY: scan-sim xcheck
+.PHONY: scan-sim xcheck scan-sim-bad xcheck-bad
 
 # scan_en and test_mode high, every chain shifted on its own clock
 scan-sim: $(LAYOUT_NETLIST) $(CELL_MODELS) $(SCAN_CHAIN_LIST)
@@ -45,3 +45,26 @@ xcheck: $(LAYOUT_NETLIST) $(CELL_MODELS)
 	@rm -rf $(CHECK_DIR)/xcheck && mkdir -p $(CHECK_DIR)/xcheck
 	$(call simulate,xcheck,xcheck_tb,tests/xcheck/xcheck_tb.sv \
 	  $(LAYOUT_NETLIST) $(CELL_MODELS) $(MACRO_MODELS))
+
+# scan shift with one chain listed in reverse, which passes only where that chain alone fails
+SCAN_BAD_CHAIN := 3
+scan-sim-bad: $(LAYOUT_NETLIST) $(CELL_MODELS) $(SCAN_CHAIN_LIST)
+	@rm -rf $(CHECK_DIR)/scan-bad && mkdir -p $(CHECK_DIR)/scan-bad
+	$(PYTHON) tests/checks/bad_inputs.py reverse-chain --chains $(SCAN_CHAIN_LIST) --index $(SCAN_BAD_CHAIN) \
+	  --out $(CHECK_DIR)/scan-bad/scan_chains.json
+	$(PYTHON) tests/scan/scan_chains.py --chains $(CHECK_DIR)/scan-bad/scan_chains.json \
+	  --patterns $(CHECK_DIR)/scan-bad/scan_chains.svh --flops $(CHECK_DIR)/scan-bad/scan_flops.svh
+	@$(SIM) --top scan_tb +incdir+$(CHECK_DIR)/scan-bad tests/scan/scan_tb.sv $(LAYOUT_NETLIST) $(CELL_MODELS) \
+	  $(MACRO_MODELS) > $(CHECK_DIR)/scan-bad/sim.log 2>&1; \
+	  $(PYTHON) tests/checks/judge_sim.py scan --log $(CHECK_DIR)/scan-bad/sim.log --status $$? --chain $(SCAN_BAD_CHAIN)
+
+# four-state reset check on a copy of the netlist with core_rst_n tied off inside, which passes only
+# where a core_clk control output stays unknown
+xcheck-bad: $(LAYOUT_NETLIST) $(CELL_MODELS)
+	@rm -rf $(CHECK_DIR)/xcheck-bad && mkdir -p $(CHECK_DIR)/xcheck-bad
+	$(PYTHON) tests/checks/bad_inputs.py tie-reset --netlist $(LAYOUT_NETLIST) --port core_rst_n \
+	  --out $(CHECK_DIR)/xcheck-bad/netlist.v
+	@$(SIM) --top xcheck_tb tests/xcheck/xcheck_tb.sv $(CHECK_DIR)/xcheck-bad/netlist.v $(CELL_MODELS) \
+	  $(MACRO_MODELS) > $(CHECK_DIR)/xcheck-bad/sim.log 2>&1; \
+	  $(PYTHON) tests/checks/judge_sim.py xcheck --log $(CHECK_DIR)/xcheck-bad/sim.log --status $$? \
+	  --outputs mc_req_valid mc_rd_ready
