@@ -113,6 +113,9 @@ include flow/backend.mk
 # the layout checks run on good and faulty inputs
 include tests/checks/checks.mk
 
+# line and branch coverage of the RTL over the testbench and unit runs
+include tests/coverage/coverage.mk
+
 clean-flow:
 	rm -rf $(BUILD)
 
