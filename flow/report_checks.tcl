@@ -1,9 +1,22 @@
 set block [ord::get_db_block]
 set checks [open $::env(STAGE_DIR)/flow_checks.rpt w]
 
-# constraints
+# constraints; the timer also lists the forwarded-clock outputs, which carry clocks, and the
+# status inputs that the lanes leave unread, so both are named for the judge
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
   > $::env(STAGE_DIR)/check_setup.rpt
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port] && [get_property $source direction] eq "output"} {
+      puts $checks "clock_output_port [get_full_name $source]"
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+    puts $checks "unread_input_port [plain_name $bterm]"
+  }
+}
 
 # macros inside the core, placed and apart
 set core [$block getCoreArea]

@@ -36,10 +36,14 @@ def main():
     problems = []
 
     figures = {}
+    not_endpoints = set()
     text = read(args.checks, problems)
     for number, line in enumerate((text or "").splitlines(), 1):
         fields = line.split()
         if not fields or fields[0] in ("illegal_macro", "unconnected_supply_pin", "unrouted_net"):
+            continue
+        if fields[0] in ("clock_output_port", "unread_input_port") and len(fields) == 2:
+            not_endpoints.add(fields[1])
             continue
         try:
             value = float(fields[-1])
@@ -63,11 +67,24 @@ def main():
                        ("illegal_macro", "unconnected_supply_pin", "unrouted_net")][:5]
             problems.append(f"{key} {figures[key]:.0f} " + "; ".join(details))
 
+    # the timer's list of unconstrained endpoints, less ports that carry a clock or are never read
     setup = read(args.check_setup, problems)
-    if setup is not None and setup.strip():
-        lines = setup.strip().splitlines()
-        problems.append(f"check_setup is not clean: {' '.join(line.strip() for line in lines[:6])}"
-                        + (f" and {len(lines) - 6} more lines" if len(lines) > 6 else ""))
+    if setup is not None:
+        lines = [line.strip() for line in setup.splitlines() if line.strip()]
+        left = []
+        listing = False
+        for line in lines:
+            if re.match(r"Warning: There (are \d+ unconstrained endpoints|is 1 unconstrained endpoint)\.$", line):
+                listing = True
+            elif listing and re.fullmatch(r"\S+", line):
+                if line not in not_endpoints:
+                    left.append(line)
+            else:
+                listing = False
+                left.append(line)
+        if left:
+            problems.append(f"check_setup is not clean: {' '.join(left[:6])}"
+                            + (f" and {len(left) - 6} more" if len(left) > 6 else ""))
 
     for log in args.logs:
         for line in (read(log, problems) or "").splitlines():

@@ -47,6 +47,11 @@ def cases(args):
     def faulty(name):
         return os.path.join(args.out, name)
 
+    def flow(checks="checks.rpt", setup="check_setup.txt", log="final.log", drc="drc.rpt", pending="pending"):
+        return ["scripts/check_flow.py", "--checks", given(f"flow/{checks}"), "--check-setup", given(f"flow/{setup}"),
+                "--logs", given(f"flow/{log}"), "--drc", given(f"flow/{drc}"), "--pending", given(f"flow/{pending}"),
+                "--macros", 32]
+
     return [
         ("clocks", "good reports", clocks(good), True, r"^check_clocks: all 14 figures within their limits$"),
         ("clocks", "one core_clk register 100 ps late", clocks(slow("clocks_core_flop")), False,
@@ -101,6 +106,24 @@ def cases(args):
          r"^FAIL  every signal pin placed \(unplaced: fch_dq\[0\]\)"),
         ("floorplan", "lane cells renamed", floorplan(faulty("lanes_renamed.def")), False,
          r"^FAIL  lane cells east of their staging buffers and level with them \(0 cells\)"),
+
+        ("flow", "good reports", flow(), True, r"^check_flow: PASS macros 32"),
+        ("flow", "negative setup listed as pending", flow(checks="checks_negative.rpt", pending="pending_slack"), True,
+         r"^check_flow: setup_slack_ps slow -3.2, listed as pending"),
+        ("flow", "two macros overlapping", flow(checks="checks_macro.rpt"), False, r"^check_flow: FAIL illegal_macros 1"),
+        ("flow", "a supply pin on no net", flow(checks="checks_supply.rpt"), False,
+         r"^check_flow: FAIL unconnected_supply_pins 1"),
+        ("flow", "a net without wires", flow(checks="checks_unrouted.rpt"), False, r"^check_flow: FAIL unrouted_nets 1"),
+        ("flow", "negative setup not pending", flow(checks="checks_negative.rpt"), False,
+         r"^check_flow: FAIL setup_slack_ps slow -3.2 and no vdc:slack row"),
+        ("flow", "a NaN slack", flow(checks="checks_nan.rpt"), False, r"unparsed line: hold_slack_ps fast nan"),
+        ("flow", "a figure missing", flow(checks="checks_short.rpt"), False, r"^check_flow: FAIL .*: no unrouted_nets"),
+        ("flow", "an unconstrained output", flow(setup="check_setup_endpoint.txt"), False,
+         r"^check_flow: FAIL check_setup is not clean: .*mc_req_addr\[4\]"),
+        ("flow", "a constraint matching nothing", flow(log="final_unmatched.log"), False,
+         r"^check_flow: FAIL .*STA-0366\] port 'scan_enable' not found"),
+        ("flow", "a router marker", flow(drc="drc_marker.rpt"), False, r"^check_flow: FAIL 1 router violations"),
+        ("flow", "the router report missing", flow(drc="no_such.rpt"), False, r"^check_flow: FAIL cannot read"),
 
         ("judge", "scan with chain 3 reversed", judge("scan", "scan_reversed.log", 1, "--chain", 3), True,
          r"the scan bench failed as it must"),
