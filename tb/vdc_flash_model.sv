@@ -254,6 +254,26 @@ module vdc_flash_model #(
     endcase
   end
 
+  // the pins change only on a rising edge of fch_clk, and while the forwarded clock runs only on the edge that starts
+  // its pulse, so they hold through the falling edge that samples them. the constraints' multicycle exception on the
+  // lane outputs rests on this. a change while the clock is stopped is sampled by no edge.
+  realtime edge_at = 0;
+  realtime edge_before = 0;
+  realtime rise_at = 0;
+
+  always @(posedge fch_clk) begin
+    edge_before = edge_at;
+    edge_at = $realtime;
+  end
+
+  always @(posedge fwd)
+    rise_at = $realtime;
+
+  always @(dq or ctl)
+    if ($realtime != edge_at || (rise_at > edge_before && rise_at != $realtime))
+      fail($sformatf("lane %0d: fch_dq or fch_ctl changed %0.3f ns after a rising edge of fch_clk and %0.3f ns after one of fch_fwd",
+                     LANE, $realtime - edge_at, $realtime - rise_at));
+
   // status: the value of the addressed target from the second cycle after the command, noise before
   always @(posedge fch_clk) begin
     if (status_read && cycle == command_cycle + 4) begin
