@@ -93,9 +93,15 @@ module vdc_host_model (
     results.delete(ticket);
   endtask
 
-  // the port acknowledges only a request, and never in reset
+  // the port acknowledges only a request, and never in reset. reg_ack has no defined level before the first mgmt
+  // reset, as a gate-level run from a random start shows, so the check begins at that reset.
+  bit reset_seen = 0;
+
+  always @(negedge mgmt_rst_n)
+    reset_seen = 1;
+
   always @(posedge reg_ack)
-    if (!reg_req && mgmt_rst_n)
+    if (!reg_req && mgmt_rst_n && reset_seen)
       fail("reg_ack rose with no reg_req");
 
   always @(negedge mgmt_rst_n) begin
