@@ -1274,6 +1274,9 @@ module vdc_tb;
       #(core_period * 0.3);
       previous = requests.size();
       pulse_core_reset();
+      // the first snapshot after the reset is sent before the core's own filter has seen the input low
+      reg_read(REG_STATE, value, 12);
+      expect_eq(value[14], 1, "STATE.power_fail in the first access after a core reset with the input held low");
       reg_read(REG_BLOCKS_STARTED, value, 12);
       reg_read(REG_STATE, value, 12);
       expect_eq(value[14], 1, "STATE.power_fail after a core reset with the input held low");
