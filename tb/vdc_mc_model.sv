@@ -19,6 +19,8 @@ module vdc_mc_model (
   realtime presented_time = 0;
   bit injecting = 0;
   bit toggle = 0;
+  int gap_waited = 0;
+  bit gap = 0;
 
   initial begin
     req_ready = 1'b0;
@@ -39,6 +41,7 @@ module vdc_mc_model (
     mc_beat = 0;
     waiting = 0;
     injecting = 0;
+    gap_waited = 0;
     req_ready = 1'b0;
     rd_valid = 1'b0;
     rd_last = 1'b0;
@@ -116,13 +119,19 @@ module vdc_mc_model (
         1: req_ready <= toggle;
         default: req_ready <= 1'($urandom_range(1));
       endcase
+      // a fixed gap before one beat of every block
+      gap = beat == mc_gap_beat && gap_waited < mc_gap_cycles;
+      if (gap)
+        gap_waited++;
+      else if (beat != mc_gap_beat)
+        gap_waited = 0;
       if (mc_inject && open_requests.size() == 0) begin
         injecting = 1;
         rd_valid <= 1'b1;
         rd_data <= {2{64'hBAD0_BEA7_0000_0000}};
         rd_last <= 1'b0;
       end else if (open_requests.size() > 0 && cycle + 1 >= open_requests[0].accepted + mc_latency
-                   && !(beat > 0 && mc_stall_percent > 0 && $urandom_range(99) < mc_stall_percent)) begin
+                   && !(beat > 0 && mc_stall_percent > 0 && $urandom_range(99) < mc_stall_percent) && !gap) begin
         rd_valid <= 1'b1;
         rd_data <= beat_data(open_requests[0].address, beat);
         rd_last <= beat == 255;

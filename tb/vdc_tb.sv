@@ -988,11 +988,14 @@ module vdc_tb;
     reg_read(REG_STATE, state);
     expect_eq(state[6], 1, "STATE.port_error after a beat with no request outstanding");
 
+    // the random mode also holds back beat 253 of every block, so that the next block's first groups wait on its load
     mc_latency = 4;
     for (int mode = 0; mode < 3; mode++) begin
       mc_ready_mode = mode;
       mc_stall_percent = mode == 2 ? 20 : 0;
       mc_latency = mode == 2 ? 60 : 4;
+      mc_gap_beat = mode == 2 ? 253 : -1;
+      mc_gap_cycles = 12;
       c.page_base = fresh_page_base();
       c.base = 28'h020_0000 + 28'(mode * 64);
       run_dump(c, 0, outcomes, r);

@@ -186,6 +186,8 @@ package vdc_tb_pkg;
   int mc_ready_mode = 0;
   int mc_latency = 1;
   int mc_stall_percent = 0;
+  int mc_gap_beat = -1;
+  int mc_gap_cycles = 0;
   longint core_cycle = 0;
   longint beats_taken = 0;
   bit mc_inject = 0;
