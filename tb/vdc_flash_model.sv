@@ -69,7 +69,7 @@ module vdc_flash_model #(
   endfunction
 
   function automatic bit target_ready(int t, longint at);
-    if (hold_busy_target[LANE] == t && programs[t] > 0)
+    if (hold_busy_target[LANE] == t && programs[t] > hold_busy_after[LANE])
       return 0;
     return at >= busy_until[t];
   endfunction

@@ -413,7 +413,10 @@ module vdc_tb;
     expect_eq(result.state[5], stopped, "STATE.stopped");
     expect_eq(result.state[13:12], 0, "STATE reset bits");
     foreach (lane_dump[l])
-      expect_eq(lane_dump[l], dump + 1, $sformatf("flush records on lane %0d after dump %0d", l, dump));
+      if (all_retired(l) && lane_dump[l] == dump)
+        lane_dump[l] = dump + 1;
+      else
+        expect_eq(lane_dump[l], dump + 1, $sformatf("flush records on lane %0d after dump %0d", l, dump));
     check_lanes();
     Recovery::recover(dump, c.base, result.started, c.page_words, c.engines & engine_mask, outcomes, result.missing_chunks);
     foreach (outcomes[k]) begin
@@ -471,6 +474,7 @@ module vdc_tb;
     foreach (program_cycles[l]) begin
       program_cycles[l] = 3 * page_transfer_cycles(128);
       hold_busy_target[l] = -1;
+      hold_busy_after[l] = 0;
       fail_target[l] = -1;
       fail_program[l] = 0;
       reload_pending[l] = 0;
@@ -1008,6 +1012,9 @@ module vdc_tb;
     dump_config_t c;
     Outcome outcomes [$];
     dump_result_t r;
+    logic [31:0] state;
+    int mark;
+    int dump;
     watchdog_ns = 400_000;
     load_case("workload");
     power_on();
@@ -1044,6 +1051,32 @@ module vdc_tb;
         expect_eq(status[23:0], 0, $sformatf("LANE_STATUS[%0d] after fch reset %0d", l, pass + 1));
       end
     end
+
+    // one target a lane, and the only one of lane 3 held busy: the lane drops the records in its slots when it retires
+    // the target, and after a commit with a second target it writes only records of the next dump
+    for (int l = 0; l < LANES; l++) begin
+      program_cycles[l] = 3 * page_transfer_cycles(64);
+      hold_busy_target[l] = l == 3 ? 0 : -1;
+      fail_target[l] = -1;
+    end
+    hold_busy_after[3] = g_channel[3].u_channel.programs[0];
+    c = default_config();
+    c.blocks = 6;
+    c.page_words = 64;
+    c.targets = 1;
+    c.poll = {16'd32, 16'd32};
+    map_blocks(c.base, c.blocks);
+    commit(c);
+    mark = requests.size();
+    dump = lane_dump[0];
+    start_by_register(0);
+    wait_done(mark, 300_000, state);
+    expect_eq(seen_retired[3], 15'b1, "targets retired on lane 3");
+    check_dump(c, dump, mark, 1, 0, outcomes, r);
+    c.blocks = 8;
+    c.targets = 2;
+    c.page_base = fresh_page_base();
+    run_dump(c, 0, outcomes, r);
   endtask
 
   // register map as the host sees it

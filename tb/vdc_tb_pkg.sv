@@ -166,6 +166,7 @@ package vdc_tb_pkg;
   int poll_limit = 16;
   int program_cycles [LANES];
   int hold_busy_target [LANES];
+  int hold_busy_after [LANES];
   int fail_target [LANES];
   int fail_program [LANES];
   bit reload_pending [LANES];
@@ -181,6 +182,12 @@ package vdc_tb_pkg;
   longint data_cycles [LANES];
   int unsigned highest_page = 0;
   bit any_page = 0;
+
+  // a lane with every target retired writes nothing more, not even its flush record
+  function automatic bit all_retired(int lane);
+    bit [14:0] used = 15'((1 << (targets == 0 ? 1 : targets)) - 1);
+    return (seen_retired[lane] & used) == used;
+  endfunction
 
   // memory controller settings and its record of requests
   int mc_ready_mode = 0;
@@ -547,7 +554,7 @@ package vdc_tb_pkg;
         end
       end
       foreach (flushes[l])
-        if (flushes[l] != 1)
+        if (flushes[l] != (all_retired(l) ? 0 : 1))
           fail($sformatf("dump %0d: lane %0d holds %0d flush records", dump, l, flushes[l]));
 
       // one outcome per block, taken from its latest complete copy
