@@ -157,6 +157,88 @@ RATE_TARGETS = [(4080, "random-first"), (4088, "random-last"), (4089, "random-la
                 (4094, "random-last"), (4100, "random-last"), (4110, "random-first")]
 
 
+# blocks at the rules' limits
+
+def key_block(seed, target):
+    """Search for a kept block whose group 895 takes a match at target, 3581 to 3583.
+
+    The target is the lowest position of its bank in the group but not the
+    group's first, so the block shows whether that position has a key.
+    """
+    for attempt in range(256):
+        prng = Prng(seed + attempt)
+        data = bytearray(model.BLOCK_BYTES)
+        data[512:3648] = prng.octets(3136)
+        source = 3540 + 4 * prng.below(8)
+        data[target:target + 8] = data[source:source + 8]
+        result = model.compress_block(bytes(data), trace=True)
+        taken = result.trace[895].taken
+        if not result.abandoned and taken is not None and taken.position == target:
+            return bytes(data)
+    raise RuntimeError(f"no block found whose group 895 takes a match at {target}")
+
+
+def opens_token(result, group):
+    """Whether the literal bytes of the group start a literal token."""
+    cursor = result.trace[group - 1].cursor if group > 0 else 0
+    taken = result.trace[group].taken
+    end = taken.position if taken is not None else 4 * group + 4
+    return any((position - cursor) % model.LITERAL_MAX == 0
+               for position in range(max(cursor, 4 * group), end))
+
+
+def limit_without_header(seed):
+    """A kept block whose bound is exactly 4088 at a group that opens no literal token."""
+    data = near_limit(seed, model.KEEP_LIMIT, "random-last")
+    result = model.compress_block(data, trace=True)
+    if not any(record.bound == model.KEEP_LIMIT and not opens_token(result, record.group)
+               for record in result.trace):
+        raise RuntimeError("the block at the keep limit opens a token wherever its bound is 4088")
+    return data
+
+
+def misaligned_abandon(seed):
+    """Search for an abandoned block whose open literal token starts two bytes into a group.
+
+    A 6-byte match at position 8 starts the literal run at 14, so every token
+    of the run begins in a group that first fills the token before it. The
+    open token's header byte must also begin a word, and the token must hold
+    at least 7 literals, so that the word is full before the abandoning group.
+    """
+    for attempt in range(64):
+        data = bytearray(Prng(seed + attempt).octets(model.BLOCK_BYTES))
+        data[8:14] = data[0:6]
+        result = model.compress_block(bytes(data), trace=True)
+        if not result.abandoned:
+            continue
+        before = result.trace[result.abandon_group - 1]
+        run = max(before.cursor, 4 * result.abandon_group) - before.cursor
+        start = before.cursor + model.LITERAL_MAX * (run // model.LITERAL_MAX)
+        if run % model.LITERAL_MAX >= 7 and start % 4 == 2 and result.sent_bytes % 8 == 0:
+            return bytes(data)
+    raise RuntimeError("no abandoned block found with its open token two bytes into a group")
+
+
+# the eight figures that the limits dump leaves in S, one byte over the ratio limit
+LIMITS_WINDOW = model.RATIO_LIMIT + 1
+LIMITS_FILLERS = 3
+
+
+def limits_case():
+    keys = [key_block(0x6B000000 + 0x1000 * index, 3581 + index) for index in range(3)]
+    edge = limit_without_header(0x7A7E0100)
+    abandon = misaligned_abandon(0x6C000000)
+    spare = LIMITS_WINDOW - sum(model.result_bytes(model.compress_block(data))
+                                for data in keys + [edge, abandon])
+    share = spare // LIMITS_FILLERS // 8 * 8
+    targets = [share - 16] * (LIMITS_FILLERS - 1)
+    targets.append(spare - share * (LIMITS_FILLERS - 1) - 16)
+    fillers = [near_limit(0x6D000000 + 0x100 * index, target, "random-first")
+               for index, target in enumerate(targets)]
+    below = near_limit(0x6D000000 + 0x100 * LIMITS_FILLERS, targets[-1] - 8, "random-first")
+    return keys + [edge] + fillers + [abandon, below]
+
+
 # cases
 
 def workload_case():
@@ -209,7 +291,7 @@ def mixed_case():
 
 CASES = [("workload", workload_case), ("rate", rate_case),
          ("incompressible", incompressible_case), ("repeats", repeats_case),
-         ("deadline", deadline_case), ("mixed", mixed_case)]
+         ("deadline", deadline_case), ("mixed", mixed_case), ("limits", limits_case)]
 
 
 # files
@@ -327,7 +409,28 @@ README_CASES = {
                "37-byte phrase, byte runs of random length and a block whose halves are equal.",
     "deadline": "Blocks of the 2:1 mix.",
     "mixed": "Four random blocks followed by twelve blocks of the 2:1 mix.",
+    "limits": "Blocks built at the rules' limits, with the figures of blocks 0 to 7 adding up "
+              "to 33752 in S, one over the ratio limit.",
 }
+
+LIMITS_ROLES = [
+    "group 895 takes a match at 3581, the lowest position of its bank",
+    "group 895 takes a match at 3582, the lowest position of its bank",
+    "group 895 takes a match at 3583, the lowest position of its bank",
+    "T = 4088, with the bound at 4088 in a group that opens no literal token",
+    "filler", "filler", "filler",
+    "abandoned, its open literal token starting two bytes into a group with the header "
+    "byte at the start of a word",
+    "filler 8 bytes below block 6, which brings the sum to 33744",
+]
+
+
+def limits_rows(results):
+    rows = []
+    for block, result in enumerate(results):
+        rows.append([str(block), str(result.length), "abandoned" if result.abandoned else "kept",
+                     str(model.result_bytes(result)), LIMITS_ROLES[block]])
+    return rows
 
 
 def write_readme(path, figures, rate_results):
@@ -348,6 +451,11 @@ def write_readme(path, figures, rate_results):
                       "the next load early, and the block's figure in the output window ``S``.")
     text += table(["Block", "T", "Result", "Group", "Bytes", "U", "Early", "S figure"],
                   summary_rows(rate_results))
+    text += "\n\nLimits blocks\n-------------\n\n"
+    text += paragraph("The table lists every block of ``limits`` with its full token count "
+                      "``T`` and its figure in ``S``. Blocks 0 to 7 add up to 33752, and with "
+                      "block 8 in place of block 6 to 33744.")
+    text += table(["Block", "T", "Result", "S figure", "Built for"], limits_rows(dict(figures)["limits"]))
     text += "\n"
     with open(path, "w") as handle:
         handle.write(text)
@@ -378,6 +486,10 @@ def main(argv=None):
         print(f"rate block {block:2d}  T {rate[block].length}  "
               f"{'abandoned at group ' + str(rate[block].abandon_group) if rate[block].abandoned else 'kept'}"
               f"  U {rate[block].bound}")
+
+    limits = [model.result_bytes(result) for result in dict(figures)["limits"]]
+    if sum(limits[:8]) != LIMITS_WINDOW or limits[8] != limits[6] - 8:
+        raise RuntimeError(f"limits figures {limits} do not reach {LIMITS_WINDOW}")
 
     write_readme(os.path.join(args.out, "README.rst"), figures, rate)
     return 0
