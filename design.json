@@ -62,7 +62,8 @@
       "+test=resets_min",
       "+test=reqchan",
       "+test=lanes",
-      "+test=regs"
+      "+test=regs",
+      "+test=limits"
     ]
   },
   "spec": "doc/interface.rst",

@@ -907,6 +907,45 @@ module vdc_tb;
     $display("mixed: %0d blocks marked raw, %0d blocks decided after the sample at block 16 reached S", marked, returned);
   endtask
 
+  // blocks built at the rules' limits, on each engine alone. Once the abandoned block's result is in, S holds the
+  // figures of blocks 0 to 7, one over the ratio limit, so block 9 must be marked raw. A last dump with 8 bytes
+  // less in S must compress it.
+  task automatic test_limits();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    int order [10] = '{0, 1, 2, 3, 4, 5, 6, 7, 0, 1};
+    int window = 0;
+    watchdog_ns = 300_000;
+    load_case("limits");
+    power_on();
+    mc_latency = 8;
+    for (int k = 0; k < 8; k++)
+      window += model_figure(order[k]);
+    expect_eq(window, RATIO_LIMIT + 1, "figures of limits blocks 0 to 7 in S");
+
+    for (int pass = 0; pass <= engine_count; pass++) begin
+      bit below = pass == engine_count;
+      string what = below ? "with S at 33744" : $sformatf("on engine %0d", pass);
+      block_order.delete();
+      foreach (order[k])
+        block_order.push_back(below && order[k] == 6 ? 8 : order[k]);
+      c = default_config();
+      c.base = 28'h040_0000 + 28'(64 * pass);
+      c.blocks = 10;
+      c.engines = below ? 32'h1 : 32'h1 << pass;
+      run_dump(c, 0, outcomes, r);
+      for (int k = 0; k < 8; k++)
+        expect_eq(outcomes[k].kind, expect_kind(block_order[k]) == 0 ? KIND_KEPT : KIND_ABANDONED,
+                  $sformatf("kind of limits block %0d %s", k, what));
+      if (below)
+        expect_eq(outcomes[9].kind, KIND_KEPT, $sformatf("kind of block 9 %s", what));
+      else
+        expect_eq(outcomes[9].kind, KIND_MARKED_RAW, $sformatf("kind of block 9 %s, with S at 33752", what));
+    end
+    block_order.delete();
+  endtask
+
   // stop point and the time rule's raw switch, one cycle either side
   task automatic test_deadline();
     dump_config_t c;
@@ -1505,7 +1544,8 @@ module vdc_tb;
     test = chosen_test();
     verbose = $test$plusargs("verbose");
     $display("test %s, core_clk period %0.4f ns", test, core_period);
-    if (!(test inside {"workload", "rate", "incompressible", "repeats", "deadline", "mixed", "resets", "resets_min", "reqchan", "lanes", "regs"})) begin
+    if (!(test inside {"workload", "rate", "incompressible", "repeats", "deadline", "mixed", "resets", "resets_min", "reqchan", "lanes", "regs",
+                       "limits"})) begin
       fail($sformatf("no test named %s", test));
       finish_run();
     end
@@ -1574,6 +1614,12 @@ module vdc_tb;
   initial
     if (chosen_test() == "regs") begin
       test_regs();
+      finish_run();
+    end
+
+  initial
+    if (chosen_test() == "limits") begin
+      test_limits();
       finish_run();
     end
 
