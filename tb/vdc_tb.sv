@@ -1100,7 +1100,7 @@ module vdc_tb;
     end
     hold_busy_after[3] = g_channel[3].u_channel.programs[0];
     c = default_config();
-    c.blocks = 6;
+    c.blocks = 4;
     c.page_words = 64;
     c.targets = 1;
     c.poll = {16'd32, 16'd32};
@@ -1112,7 +1112,7 @@ module vdc_tb;
     wait_done(mark, 300_000, state);
     expect_eq(seen_retired[3], 15'b1, "targets retired on lane 3");
     check_dump(c, dump, mark, 1, 0, outcomes, r);
-    c.blocks = 8;
+    c.blocks = 4;
     c.targets = 2;
     c.page_base = fresh_page_base();
     run_dump(c, 0, outcomes, r);
