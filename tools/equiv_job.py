@@ -1,11 +1,29 @@
 #!/usr/bin/env python3
 """Write the netlist copy, the synthesis hints and the job file of an eqcheck run under WORK."""
 import argparse
+import gzip
 import os
 import pathlib
 import re
 import shutil
 import sys
+
+
+# kinds of the reference's findings
+KNOWN_FINDINGS = {"wire", "memory", "module", "file", "box", "x", "z", "undriven", "init", "latch", "async",
+                  "full_case", "parallel_case", "case_equality", "timing", "checks", "library", "warning", "stop"}
+# an x, an undriven net or an unchecked case leaves a value open
+OPEN_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
+REFUSED_FINDINGS = {"z", "stop"}
+
+INSTANCE = re.compile(r"^\s*(?P<type>[A-Za-z]\w*)\s+(?P<name>\\\S+\s|\w+)\s*\((?P<pins>.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+FLIP_FLOP = re.compile(r"DFF|SDF")
+
+# gates and their duals, with the same pins
+SWAPS = {"AND2x2": "OR2x2", "OR2x2": "AND2x2", "NAND2x1": "NOR2x1", "NOR2x1": "NAND2x1",
+         "NAND2x1p5": "NOR2x1p5", "NOR2x1p5": "NAND2x1p5", "XOR2x1": "XNOR2x1", "XNOR2x1": "XOR2x1",
+         "XOR2x2": "XNOR2x2", "XNOR2x2": "XOR2x2", "AND3x1": "OR3x1", "OR3x1": "AND3x1"}
 
 
 def fail(message):
@@ -36,18 +54,71 @@ def remove_ports(text, top, ports):
     return text
 
 
+def open_values(path):
+    """Counts the findings that leave a value open, and stops on those that the job cannot take."""
+    counts = {}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        kind, _, place = line.partition(" ")
+        if kind not in KNOWN_FINDINGS or not place.strip():
+            fail(f"{path}:{number}: finding not understood: {line!r}")
+        if kind in REFUSED_FINDINGS:
+            fail(f"{path}:{number}: the reference holds {kind} ({place.strip()}), which this job does not take")
+        if kind in OPEN_FINDINGS:
+            counts[kind] = counts.get(kind, 0) + 1
+    return counts
+
+
+def library_cells(paths):
+    cells = set()
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as library:
+            cells.update(re.findall(r"^\s*cell\s*\(\s*\"?([\w.]+)\"?\s*\)", library.read(), re.M))
+    return cells
+
+
+def break_one_gate(text, liberty):
+    """Swaps the first gate that loads a flip-flop's D pin and has a dual in the libraries."""
+    cells = list(INSTANCE.finditer(text))
+    drivers = {}
+    for cell in cells:
+        for pin, net in PIN.findall(cell.group("pins")):
+            if pin == "Y":
+                drivers[net.strip()] = cell
+    known = library_cells(liberty)
+    for cell in cells:
+        if not FLIP_FLOP.match(cell.group("type")):
+            continue
+        data = [net.strip() for pin, net in PIN.findall(cell.group("pins")) if pin == "D"]
+        driver = drivers.get(data[0]) if data else None
+        if driver is None:
+            continue
+        base, _, corner = driver.group("type").partition("_")
+        if base not in SWAPS or f"{SWAPS[base]}_{corner}" not in known:
+            continue
+        swapped = f"{SWAPS[base]}_{corner}"
+        print(f"equiv_job: {driver.group('name').strip()} ({driver.group('type')}, loading the D pin of "
+              f"{cell.group('name').strip()}) made {swapped}")
+        return text[:driver.start("type")] + swapped + text[driver.end("type"):]
+    fail("no gate that loads a flip-flop's D pin has a swap in the libraries")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages", required=True)
+    parser.add_argument("--findings", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--constant", nargs="*", default=[])
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--wall", type=int, default=300)
+    parser.add_argument("--break-gate", action="store_true")
     args = parser.parse_args()
 
     # eqcheck refuses paths through symbolic links, and wants its inputs one folder below WORK
@@ -58,7 +129,7 @@ def main():
     for name in ("reference.v", "reference.v.boxes"):
         if not (inputs / name).is_file():
             fail(f"{inputs / name} is missing; gatesyn ref writes it first")
-    for path in [args.netlist, *args.liberty]:
+    for path in [args.netlist, args.findings, *args.liberty]:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
     if not os.path.isfile(os.path.join(args.stages, "hints.lec")):
@@ -67,6 +138,8 @@ def main():
     text = pathlib.Path(args.netlist).read_text()
     if args.remove_port:
         text = remove_ports(text, args.top, args.remove_port)
+    if args.break_gate:
+        text = break_one_gate(text, args.liberty)
     (inputs / "netlist.v").write_text(text)
 
     # hard links, not symbolic ones
@@ -82,6 +155,13 @@ def main():
             fail(f"constant {item} is not NAME=0 or NAME=1")
         constants[name] = value
 
+    # a read past the end of an array is x in the reference and any value in the netlist, as the
+    # language leaves it open, so an x of the reference must be free to take the netlist's value
+    open_kinds = open_values(args.findings)
+    if open_kinds:
+        listed = ", ".join(f"{count} {kind}" for kind, count in sorted(open_kinds.items()))
+        print(f"equiv_job: the reference leaves values open ({listed}), so an x there takes any value")
+
     # several asynchronous clocks need control_rule off, so crossings and glitches go unchecked here
     lines = [
         "input_paths:",
@@ -91,7 +171,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.liberty)}",
         "mode: replace",
-        "golden_x: free",
+        "golden_x: dont_care" if open_kinds else "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
         "control_rule: off" if len(args.clock) > 1 else "control_rule: on",
