@@ -121,5 +121,19 @@ clean-flow:
 
 FORCE:
 
+# the whole design from its sources to GDS, then every own check and the whole sign-off; a failed
+# check does not stop the others, and make fails at the end if any did
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= build/signoff/full
+OWN_CHECKS := check-floorplan check-flow backend-checks scan-sim xcheck equiv coverage check-selftest
+
+.PHONY: signoff
+signoff:
+	$(MAKE) final THREADS=$(THREADS)
+	@failed=""; \
+	  for target in $(OWN_CHECKS); do $(MAKE) $$target THREADS=$(THREADS) || failed="$$failed $$target"; done; \
+	  signoff run signoff/vdc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every check passed"
+
 # checks of every landing
 include ci.mk

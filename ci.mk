@@ -3,9 +3,9 @@ CI_OUT := build/ci
 SIGNOFF_CONFIG := signoff/vdc.toml
 CI_JOBS ?= 8
 
-.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-checks
+.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-checks ci-coverage
 
-ci: ci-model ci-signoff ci-flow ci-early ci-checks
+ci: ci-model ci-signoff ci-flow ci-early ci-checks ci-coverage
 	@echo "ci: every check passed"
 
 # reference model and its generated cases
@@ -16,15 +16,21 @@ ci-model:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/signoff
 
-# the flow at full size as far as it goes, with the floorplan and scan targets
+# the flow at full size through detailed routing to GDS, with the floorplan and scan targets, and the
+# final database held to its constraints, macros, supplies, wires, router markers and slack
 ci-flow:
-	$(MAKE) place check-floorplan THREADS=$(CI_JOBS)
+	$(MAKE) final check-floorplan check-flow THREADS=$(CI_JOBS)
 
 # constraints and taps on the placed design
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CI_JOBS) --out $(CI_OUT)/early
 
-# scan shift and four-state reset checks on the placed netlist
-# make equiv is left out until it proves the four-engine netlist (see signoff/pending)
+# equivalence of the synthesized and final netlists with the RTL, scan shift and four-state reset
+# checks on the final netlist, the clock, lane skew and SLVT targets, and each check on faulty inputs
 ci-checks: ci-flow
-	$(MAKE) scan-sim xcheck THREADS=$(CI_JOBS)
+	$(MAKE) equiv equiv-bad scan-sim xcheck scan-sim-bad xcheck-bad check-selftest THREADS=$(CI_JOBS)
+	$(MAKE) -j 2 backend-checks THREADS=4
+
+# line and branch coverage of the RTL
+ci-coverage:
+	$(MAKE) coverage THREADS=$(CI_JOBS)
