@@ -1112,7 +1112,6 @@ module vdc_tb;
     wait_done(mark, 300_000, state);
     expect_eq(seen_retired[3], 15'b1, "targets retired on lane 3");
     check_dump(c, dump, mark, 1, 0, outcomes, r);
-    c.blocks = 4;
     c.targets = 2;
     c.page_base = fresh_page_base();
     run_dump(c, 0, outcomes, r);
