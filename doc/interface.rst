@@ -234,6 +234,14 @@ the target is retired: it is skipped in every later round, its bit is set in
 reported failure increments ``LANE_STATUS.failures`` and loads
 ``LANE_FAIL_PAGE`` with the target and page index.
 
+After an fch reset every target counts as unchecked, because a program
+confirmed before the reset may still run, so each is read as above before its
+next program. Only a program confirmed since the reset is reported, since the
+lane no longer knows the page of an earlier one. A FAIL bit read for an
+earlier program is not reported, and a target that stays busy is retired
+without a report. A failure whose check an fch reset cut off is therefore
+found only by recovery, which sees the page's chunks missing or broken.
+
 The lane streams without a gap while ``(TARGETS - 1)`` page transfers cover
 the program time. A page of ``PAGE_WORDS`` words takes ``4 * PAGE_WORDS + 4``
 fch_clk cycles at least. The design assumes a program time of at most 100 us,

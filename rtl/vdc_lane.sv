@@ -104,6 +104,7 @@ module vdc_lane #(
   logic        rec_flush;
   logic [14:0] retired;
   logic [14:0] unchecked;
+  logic [14:0] confirmed;
   logic [7:0]  failures;
   logic [3:0]  fail_target;
   logic [27:0] fail_page;
@@ -169,6 +170,7 @@ module vdc_lane #(
   // target bookkeeping; target 15 reads as neither retired nor unchecked
   logic [15:0] retired_read;
   logic [15:0] unchecked_read;
+  logic [15:0] confirmed_read;
   logic [14:0] target_mask;
   logic        all_retired;
   logic        round_wrap;
@@ -186,6 +188,7 @@ module vdc_lane #(
 
   assign retired_read    = {1'b0, retired};
   assign unchecked_read  = {1'b0, unchecked};
+  assign confirmed_read  = {1'b0, confirmed};
   assign all_retired     = has_config & (&(retired | ~target_mask));
   assign round_wrap      = {1'b0, round_target} + 5'd1 >= {1'b0, targets};
   assign round_skip      = round_target >= targets || retired_read[round_target];
@@ -565,8 +568,10 @@ module vdc_lane #(
   // targets and failures
   always_ff @(posedge fch_clk) begin
     if (!rst_n) begin
-      // a program confirmed before the reset may still run, so every target is read before reuse
+      // a program confirmed before the reset may still run, so every target is read before reuse;
+      // its page is no longer known, so only programs confirmed since the reset report a failure
       unchecked   <= '1;
+      confirmed   <= '0;
       retired     <= '0;
       failures    <= '0;
       fail_target <= '0;
@@ -574,14 +579,16 @@ module vdc_lane #(
     end else begin
       if (emit_confirm) begin
         unchecked[page_target] <= 1'b1;
+        confirmed[page_target] <= 1'b1;
       end
       if (checked || retire) begin
         unchecked[check_target] <= 1'b0;
+        confirmed[check_target] <= 1'b0;
       end
       if (retire) begin
         retired[check_target] <= 1'b1;
       end
-      if (report_fail) begin
+      if (report_fail && confirmed_read[check_target]) begin
         failures    <= failures == 8'hFF ? failures : failures + 8'd1;
         fail_target <= check_target;
         fail_page   <= check_page[27:0];
