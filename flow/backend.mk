@@ -19,6 +19,8 @@ export CTS_MACRO_ROUNDS = 24
 export CTS_MACRO_CLIMBS = 4
 export CTS_SETUP_MARGIN = 0
 export CTS_HOLD_MARGIN = 5
+export CTS_SCAN_IN_HOLD_MARGIN = 20
+export CTS_SCAN_IN_HOLD_CELL = HB1xp67_ASAP7_75t_L
 
 # routing
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -29,7 +31,7 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
 # engineering change
-export ECO_SETUP_MARGIN = 0
+export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 2
 export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_L
 export ECO_HOLD_SETUP_RESERVE = 60
@@ -52,6 +54,8 @@ FINAL_DEF := $(BUILD)/final/vdc.def
 FINAL_GDS := $(BUILD)/final/vdc.gds
 FINAL_SPEF := $(BUILD)/final/vdc.spef
 CHECKS := $(BUILD)/checks
+FUNC_REPORTS := $(CHECKS)/clocks_slow_func.json $(CHECKS)/clocks_fast_func.json
+ALL_REPORTS := $(FUNC_REPORTS) $(CHECKS)/clocks_slow_shift.json $(CHECKS)/clocks_fast_shift.json
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -118,10 +122,10 @@ $(FINAL_SPEF): $(STAMPS)/final
 $(FINAL_DEF): $(FINAL_SPEF) ;
 
 # constraints, macros, supplies, wires, router markers and slack of the final database
-check-flow: $(FINAL_SPEF)
+check-flow: $(FINAL_SPEF) $(ALL_REPORTS)
 	$(PYTHON) scripts/check_flow.py --checks $(BUILD)/final/flow_checks.rpt \
 	  --check-setup $(BUILD)/final/check_setup.rpt --logs $(BUILD)/final/final.log \
-	  --drc $(BUILD)/eco/drc.rpt --pending signoff/pending --macros 32
+	  --drc $(BUILD)/eco/drc.rpt --pending signoff/pending --macros 32 --timing $(ALL_REPORTS)
 
 $(STAMPS)/gds: $(FINAL_DEF) FORCE
 	@$(backend_stamp) --files scripts/gds_merge.py $(FINAL_DEF) --values "klayout=$(shell $(KLAYOUT_PYTHON) -c 'import klayout; print(klayout.__version__)' 2>/dev/null)"
@@ -149,8 +153,6 @@ $(BUILD)/cts/clocks_%.json: $(CTS_DB) scripts/clock_report.tcl
 	  CHECK_SDC=constraints/vdc_$(word 2,$(subst _, ,$*)).sdc CHECK_DEF=$(BUILD)/cts/vdc.def CHECK_SPEF= \
 	  CHECK_OUT=$@ $(TIMER) scripts/clock_report.tcl,$(BUILD)/cts/clocks_$*.log)
 
-FUNC_REPORTS := $(CHECKS)/clocks_slow_func.json $(CHECKS)/clocks_fast_func.json
-ALL_REPORTS := $(FUNC_REPORTS) $(CHECKS)/clocks_slow_shift.json $(CHECKS)/clocks_fast_shift.json
 
 check-clocks: $(FUNC_REPORTS)
 	$(PYTHON) scripts/check_clocks.py --report $^ --core-skew $(CORE_SKEW_MAX) --insertion $(INSERTION_MAX) \

@@ -195,7 +195,7 @@ proc buffer_tree {sinks fanout} {
       set group [lrange $sinks $first [expr {$first + $fanout - 1}]]
       set name "scan_en_tree_${level}_[llength $drivers]"
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set x 0
       set y 0
       foreach iterm $group {

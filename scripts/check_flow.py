@@ -3,13 +3,15 @@
 match nothing, illegal macros, unconnected supplies, unrouted nets, router markers, and
 negative slack that the pending list of the sign-off does not carry."""
 import argparse
+import json
 import math
 import re
 import sys
 
 REQUIRED = ["macros", "illegal_macros", "unconnected_supply_pins", "unrouted_nets",
-            "power_grid_failed VDD", "power_grid_failed VSS",
-            "setup_slack_ps slow", "setup_slack_ps fast", "hold_slack_ps slow", "hold_slack_ps fast"]
+            "power_grid_failed VDD", "power_grid_failed VSS"]
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
 
 # what the timer says of a constraint whose object list comes back empty
 UNMATCHED = re.compile(r"\[(WARNING|ERROR) STA-\d+\].*(not found|matches nothing|no objects|empty)", re.I)
@@ -32,6 +34,8 @@ def main():
     parser.add_argument("--drc", required=True, help="router report of the last detailed route")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--macros", type=int, required=True, help="macros that the design holds")
+    parser.add_argument("--timing", nargs="+", required=True,
+                        help="clock reports, one corner and mode a session, with the worst slacks")
     args = parser.parse_args()
     problems = []
 
@@ -97,20 +101,46 @@ def main():
         if markers:
             problems.append(f"{markers} router violations in {args.drc}")
 
+    # slack from sessions of one corner each, since a generated clock's latency mixes corners
+    # in a session that holds both
+    slacks = {}
+    for path in args.timing:
+        try:
+            with open(path) as handle:
+                report = json.load(handle)
+            key = (report["mode"], report["corner"])
+            values = [float(report["setup_slack_ps"]), float(report["hold_slack_ps"])]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            problems.append(f"cannot read the slacks of {path}: {error}")
+            continue
+        if any(math.isnan(value) for value in values):
+            problems.append(f"{path}: a slack is not a number")
+        elif key in slacks:
+            problems.append(f"{path}: {key[0]} at {key[1]} is given twice")
+        else:
+            slacks[key] = values
+    for mode in MODES:
+        for corner in CORNERS:
+            if (mode, corner) not in slacks:
+                problems.append(f"no slack report of {mode} at {corner}")
+
     pending = read(args.pending, problems) or ""
     slack_pending = any(line.split()[0] == "vdc:slack" for line in pending.splitlines() if line.strip())
-    for key in ("setup_slack_ps slow", "setup_slack_ps fast", "hold_slack_ps slow", "hold_slack_ps fast"):
-        if key in figures and figures[key] < 0:
+    for (mode, corner), values in sorted(slacks.items()):
+        for kind, value in zip(("setup", "hold"), values):
+            figures[f"{kind}_slack_ps {mode} {corner}"] = value
+            if value >= 0:
+                continue
             if slack_pending:
-                print(f"check_flow: {key} {figures[key]:.1f}, listed as pending")
+                print(f"check_flow: {kind} slack {value:.1f} ps in {mode} at {corner}, listed as pending")
             else:
-                problems.append(f"{key} {figures[key]:.1f} and no vdc:slack row in {args.pending}")
+                problems.append(f"{kind} slack {value:.1f} ps in {mode} at {corner} and no vdc:slack row in {args.pending}")
 
     for problem in problems:
         print(f"check_flow: FAIL {problem}")
     if problems:
         sys.exit(1)
-    print("check_flow: PASS " + ", ".join(f"{key} {figures[key]:g}" for key in REQUIRED))
+    print("check_flow: PASS " + ", ".join(f"{key} {value:g}" for key, value in figures.items()))
 
 
 if __name__ == "__main__":

@@ -64,6 +64,7 @@ foreach group {mc fch reg} {
 
 set out [open $::env(CHECK_OUT).part w]
 puts $out "\{\"corner\": [quoted $corner], \"mode\": [quoted $::env(CHECK_MODE)],"
+puts $out [format "\"setup_slack_ps\": %.2f, \"hold_slack_ps\": %.2f," [worst_slack -max] [worst_slack -min]]
 
 # rising-edge register clock pins, early and late latency
 puts $out "\"registers\": \["

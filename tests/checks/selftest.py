@@ -47,10 +47,14 @@ def cases(args):
     def faulty(name):
         return os.path.join(args.out, name)
 
-    def flow(checks="checks.rpt", setup="check_setup.txt", log="final.log", drc="drc.rpt", pending="pending"):
+    def flow(checks="checks.rpt", setup="check_setup.txt", log="final.log", drc="drc.rpt", pending="pending",
+             timing=None):
+        timing = timing or {}
+        reports = [given(f"flow/{timing.get((mode, corner), f'timing_{mode}_{corner}.json')}")
+                   for mode in ("func", "shift") for corner in ("slow", "fast")]
         return ["scripts/check_flow.py", "--checks", given(f"flow/{checks}"), "--check-setup", given(f"flow/{setup}"),
                 "--logs", given(f"flow/{log}"), "--drc", given(f"flow/{drc}"), "--pending", given(f"flow/{pending}"),
-                "--macros", 32]
+                "--macros", 32, "--timing", *reports]
 
     return [
         ("clocks", "good reports", clocks(good), True, r"^check_clocks: all 14 figures within their limits$"),
@@ -108,15 +112,19 @@ def cases(args):
          r"^FAIL  lane cells east of their staging buffers and level with them \(0 cells\)"),
 
         ("flow", "good reports", flow(), True, r"^check_flow: PASS macros 32"),
-        ("flow", "negative setup listed as pending", flow(checks="checks_negative.rpt", pending="pending_slack"), True,
-         r"^check_flow: setup_slack_ps slow -3.2, listed as pending"),
+        ("flow", "negative setup listed as pending", flow(timing={("func", "slow"): "timing_negative.json"},
+                                                           pending="pending_slack"), True,
+         r"^check_flow: setup slack -3.2 ps in func at slow, listed as pending"),
         ("flow", "two macros overlapping", flow(checks="checks_macro.rpt"), False, r"^check_flow: FAIL illegal_macros 1"),
         ("flow", "a supply pin on no net", flow(checks="checks_supply.rpt"), False,
          r"^check_flow: FAIL unconnected_supply_pins 1"),
         ("flow", "a net without wires", flow(checks="checks_unrouted.rpt"), False, r"^check_flow: FAIL unrouted_nets 1"),
-        ("flow", "negative setup not pending", flow(checks="checks_negative.rpt"), False,
-         r"^check_flow: FAIL setup_slack_ps slow -3.2 and no vdc:slack row"),
-        ("flow", "a NaN slack", flow(checks="checks_nan.rpt"), False, r"unparsed line: hold_slack_ps fast nan"),
+        ("flow", "negative setup not pending", flow(timing={("func", "slow"): "timing_negative.json"}), False,
+         r"^check_flow: FAIL setup slack -3.2 ps in func at slow and no vdc:slack row"),
+        ("flow", "a NaN slack", flow(timing={("shift", "fast"): "timing_nan.json"}), False,
+         r"timing_nan.json: a slack is not a number"),
+        ("flow", "a mode's report missing", flow(timing={("shift", "fast"): "timing_func_fast.json"}), False,
+         r"func at fast is given twice"),
         ("flow", "a figure missing", flow(checks="checks_short.rpt"), False, r"^check_flow: FAIL .*: no unrouted_nets"),
         ("flow", "an unconstrained output", flow(setup="check_setup_endpoint.txt"), False,
          r"^check_flow: FAIL check_setup is not clean: .*mc_req_addr\[4\]"),
