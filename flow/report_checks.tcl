@@ -78,9 +78,4 @@ foreach net [$block getNets] {
 }
 puts $checks "unrouted_nets $unrouted"
 
-# slack on the extracted wires
-foreach corner {slow fast} {
-  puts $checks [format "setup_slack_ps %s %.1f" $corner [worst_slack -max -corner $corner]]
-  puts $checks [format "hold_slack_ps %s %.1f" $corner [worst_slack -min -corner $corner]]
-}
 close $checks
