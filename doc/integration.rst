@@ -124,7 +124,7 @@ flip-chip bump array over the core:
 
 - each rail's bumps on a 40 um pitch, with 16 um pads
 - VDD bumps at (20 + 40i, 20 + 40j) um from the core origin, and VSS bumps
-  moved by 20 um in x and y, about 30 of each
+  moved by 20 um in x and y, 30 VDD and 20 VSS bumps over this core
 - each bump feeding the M9 straps below it across the pad's width
 
 The specification's static drop limit of 3% per rail counts from the bump

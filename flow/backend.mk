@@ -34,6 +34,7 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 2
 export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_L
+export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export ECO_HOLD_SETUP_RESERVE = 60
 export ECO_ROUTE_ROUNDS = 3
 
@@ -64,7 +65,7 @@ TIMER = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
 backend_stamp = $(PYTHON) scripts/stamp.py $@ --config flow/backend.mk
 BACKEND_COMMON := flow/corners.tcl flow/report_stage.tcl
 
-.PHONY: cts route eco final check-flow handoff-lanes backend-checks check-clocks check-clocks-cts check-lanes check-slvt \
+.PHONY: cts route eco final check-flow bump-sources handoff-lanes backend-checks check-clocks check-clocks-cts check-lanes check-slvt \
   check-clock-slew
 
 # clock trees, then timing and hold repair at both corners
@@ -167,6 +168,16 @@ check-clocks-cts: $(BUILD)/cts/clocks_slow_func.json $(BUILD)/cts/clocks_fast_fu
 check-lanes: $(FUNC_REPORTS)
 	$(PYTHON) scripts/lane_skew.py --report $^ --window $(LANE_WINDOW) \
 	  --csv $(BUILD)/final/lane_skew.csv --rst $(BUILD)/final/lane_skew.rst
+
+# sign-off's power sources: the bump array of the integration notes on the final layout's M9 straps
+BUMP_PITCH = 40
+BUMP_FIRST = 20
+BUMP_VSS_OFFSET = 20
+BUMP_PAD = 16
+
+bump-sources: $(FINAL_DEF)
+	$(PYTHON) scripts/bump_sources.py --def $(FINAL_DEF) --config signoff/vdc.toml --pitch $(BUMP_PITCH) \
+	  --first $(BUMP_FIRST) --vss-offset $(BUMP_VSS_OFFSET) --pad $(BUMP_PAD)
 
 # the lane skew table of the hand-off, committed with the run that made it
 handoff-lanes: check-lanes

@@ -27,6 +27,31 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_vt_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# a repair can hang a port's loads beside its buffer, so an input that meets more than one
+# buffer gets a buffer of its own again
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [plain_name $bterm] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 || ([llength $loads] == 1
+      && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [$net getName] \
+    -buffer_name port_buffer_$port_buffers -net_name port_buffered_$port_buffers
+  incr port_buffers
+}
+puts "eco: $port_buffers input ports buffered again"
+
 # hold repair can leave a few ends in every round; each gets a delay cell of its own
 # where its setup slack pays for it
 set count 0
