@@ -140,7 +140,8 @@ Plan review
        A lane's data and clock paths are built from the same cells.
      - sign-off slack on each ``fch_dq`` and ``fch_ctl`` port at SS and FF,
        and the per-lane skew table from extracted parasitics
-     - open until the routed layout is signed off
+     - closed: sign-off's slack check and ``make check-lanes`` pass at
+       89762e2
    * - 11
      - A forwarded-clock spread of 150 ps puts the lane flops of lanes 0 and
        7 about 75 ps from their mean, past the 62 ps that sign-off allows
@@ -151,7 +152,8 @@ Plan review
        within 34 ps of their mean.
      - sign-off's clock check, and the project's clock spread and skew
        scripts
-     - open until the routed layout is signed off
+     - closed: sign-off's clocks check and ``make check-clocks`` pass at
+       89762e2
    * - 12
      - Each macro input needs about 50 ps of hold at all corners, which is
        about 16,800 hold buffers on 3,360 inputs, near the capacity of a
@@ -163,7 +165,8 @@ Plan review
        cells.
      - the placed cell count and hold buffer count in each run record, and
        FF hold at sign-off
-     - open until the routed layout is signed off
+     - closed: 2,767 hold cells in 96,126 placed cells, FF hold +6.7 ps at
+       89762e2
    * - 13
      - The IR budget counted only the 82 mW of macros. With logic and clock
        the block draws about 142 mW (2.7 W/mm²), and bumps 50 um apart that
@@ -172,7 +175,8 @@ Plan review
      - The grid is sized from the workload's power, with bumps 40 um apart on
        each rail and 16 um pads fed as pad-wide source points.
      - sign-off static IR drop with the stated bump array
-     - open until the routed layout is signed off
+     - open: the workload draws 283.5 mW and the drop is 3.39% on VDD and
+       5.71% on VSS at 89762e2
 
 Specification review
 --------------------

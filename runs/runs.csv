@@ -11,3 +11,8 @@ placement,0.0,0.0,,,,13863,92109,177b69c,tiles from the west edge; register file
 clock tree,0.0,0.0,0.0,,,,92169,177b69c,fch_clk lane spread 8.0 ps and insertion to forwarded-clock pins 326.0 ps at SS; 1323 hold cells (02_lanes_whole)
 global route,-1.1,-9.7,-1.7,45,,,92169,177b69c,finished; 45 tracks over the derated capacity and no edge short of tracks (01_west_pocket)
 placement,-6.8,-6.8,,,,13873,92236,177b69c,PLACE_SEED 2; its global route 60 tracks over the derated capacity and none short (01_west_pocket)
+detailed route,,,,0,175,,,346ca3d,first detailed route; markers at the pin edges of the engine 2 and 3 tables; extraction refused (03_detailed_route)
+detailed route,-1.3,-2.9,0.0,0,0,,92339,b4aa089,macro pins between M5 tracks and tiles 0.1 um apart (03_detailed_route)
+final,1.1,0.0,5.5,0,0,14296,95063,89762e2,after the ECO; func SS/FF and shift timed one corner a session; shift hold FF +2.6 ps (03_detailed_route)
+sign-off,1.4,,2.5,,0,14296,95063,4b9ed89,whole run; every check passed or failed only on stale pending rows but structure and electrical; input rate goal open (04_signoff)
+sign-off,1.4,,2.5,,0,14297,96126,89762e2,whole run with --record; 26 checks pass; IR drop at the bump array VDD 3.39% and VSS 5.71% fails; input rate goal open (04_signoff)
