@@ -115,7 +115,7 @@ check-floorplan: $(PLACED_DB)
 
 # equivalence, scan shift and four-state reset checks on the flow's netlists
 include tools/checks.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 # clock trees, routing, change and final stages, and the checks of their targets
 include flow/backend.mk
