@@ -86,6 +86,9 @@ module vdc_engine_pack (
   logic [3:0]       count_down;
   logic [3:0]       count_back;
   logic             full_next;
+  logic [63:0]      head_word;
+  logic [3:0]       head_patch;
+  logic [2:0]       head_patch_at;
 
   logic             consume;
   logic             abandon;
@@ -423,12 +426,33 @@ module vdc_engine_pack (
 
   assign head_valid = count != 4'd0;
   // the flags are read through a copy of the read pointer, so that the chunk's decision does not
-  // wait on the select tree of the wide word
-  assign head_ready = fifo_ready[flag_ptr];
-  assign head_data  = fifo_data[rd_ptr] | ({60'd0, fifo_patch[rd_ptr]} << {fifo_patch_at[rd_ptr], 3'b000});
-  assign head_first = fifo_first[flag_ptr];
-  assign head_last  = fifo_last[flag_ptr];
-  assign head_void  = fifo_void[flag_ptr];
+  // wait on the select tree of the wide word. each entry is picked by a compare, so that a pointer
+  // past the last entry reads zero and not the x of an index past the end, which the equivalence
+  // proof could only take as a don't-care
+  always_comb begin
+    head_word     = '0;
+    head_patch    = '0;
+    head_patch_at = '0;
+    head_ready    = 1'b0;
+    head_first    = 1'b0;
+    head_last     = 1'b0;
+    head_void     = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (rd_ptr == 4'(i)) begin
+        head_word     = fifo_data[i];
+        head_patch    = fifo_patch[i];
+        head_patch_at = fifo_patch_at[i];
+      end
+      if (flag_ptr == 4'(i)) begin
+        head_ready = fifo_ready[i];
+        head_first = fifo_first[i];
+        head_last  = fifo_last[i];
+        head_void  = fifo_void[i];
+      end
+    end
+  end
+
+  assign head_data = head_word | ({60'd0, head_patch} << {head_patch_at, 3'b000});
 
   // result of each block
   always_ff @(posedge clk) begin
