@@ -155,12 +155,12 @@ def main():
             fail(f"constant {item} is not NAME=0 or NAME=1")
         constants[name] = value
 
-    # a read past the end of an array is x in the reference and any value in the netlist, as the
-    # language leaves it open, so an x of the reference must be free to take the netlist's value
+    # an x of the reference is never a don't-care: the netlist has to agree whatever the x holds, so
+    # an x that reaches a compared point ends the proof in a difference or with no answer
     open_kinds = open_values(args.findings)
     if open_kinds:
         listed = ", ".join(f"{count} {kind}" for kind, count in sorted(open_kinds.items()))
-        print(f"equiv_job: the reference leaves values open ({listed}), so an x there takes any value")
+        print(f"equiv_job: the reference leaves values open ({listed}), which the netlist must match at any value")
 
     # several asynchronous clocks need control_rule off, so crossings and glitches go unchecked here
     lines = [
@@ -171,7 +171,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.liberty)}",
         "mode: replace",
-        "golden_x: dont_care" if open_kinds else "golden_x: free",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
         "control_rule: off" if len(args.clock) > 1 else "control_rule: on",
