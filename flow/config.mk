@@ -24,6 +24,7 @@ export REGION_DENSITY = 0.6
 export PDN_RAIL_WIDTH = 0.018
 export PDN_M5_WIDTH = 0.12
 export PDN_M5_PITCH = 5.4
+export PDN_MACRO_M5_PITCH = 1.08
 export PDN_M6_WIDTH = 0.288
 export PDN_M6_PITCH = 5.4
 export PDN_M7_WIDTH = 0.544

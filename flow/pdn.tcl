@@ -27,8 +27,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macro supply pins are M4 bars, reached from the M5 straps
+# macro supply pins are M4 bars, reached from M5 straps laid over each macro at a tighter
+# pitch than the core's, since a macro 8.4 um wide otherwise met only one or two
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 0
+add_pdn_stripe -grid macros -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 \
+  -pitch $::env(PDN_MACRO_M5_PITCH) -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
