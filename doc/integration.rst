@@ -117,14 +117,17 @@ most 600 ps after the fch_clk edge at the block's clock pin.
 Power and bumps
 ---------------
 
-The block has one supply pair (VDD and VSS). Its power is estimated at about
-142 mW (82 mW of macros, about 60 mW of logic and clock), about 2.7 W/mm² and
-200 mA at 0.7 V. The block's grid ends in a mesh on M8 and M9 and assumes a
-flip-chip bump array over the core:
+The block has one supply pair (VDD and VSS). On the workload it draws
+283.5 mW, 235 mW of it in the macros, about 6.1 W/mm² and 405 mA at 0.7 V.
+The block's grid ends in a mesh on M8 and M9 and assumes a flip-chip bump
+array over the core:
 
-- each rail's bumps on a 40 um pitch, with 16 um pads
-- VDD bumps at (20 + 40i, 20 + 40j) um from the core origin, and VSS bumps
-  moved by 20 um in x and y, 30 VDD and 20 VSS bumps over this core
+- bumps on a square grid of 28.28 um (40 um over √2), VDD and VSS
+  alternating along every row and column, so that each rail's nearest bumps
+  stand 40 um apart on the diagonals
+- 16 um pads, the grid centered on the core with the first bump (VDD) at
+  (13.72, 19.67) um from the core origin, 7 columns by 8 rows, 28 VDD and
+  28 VSS bumps over this core
 - each bump feeding the M9 straps below it across the pad's width
 
 The specification's static drop limit of 3% per rail counts from the bump

@@ -171,13 +171,11 @@ check-lanes: $(FUNC_REPORTS)
 
 # sign-off's power sources: the bump array of the integration notes on the final layout's M9 straps
 BUMP_PITCH = 40
-BUMP_FIRST = 20
-BUMP_VSS_OFFSET = 20
 BUMP_PAD = 16
 
 bump-sources: $(FINAL_DEF)
 	$(PYTHON) scripts/bump_sources.py --def $(FINAL_DEF) --config signoff/vdc.toml --pitch $(BUMP_PITCH) \
-	  --first $(BUMP_FIRST) --vss-offset $(BUMP_VSS_OFFSET) --pad $(BUMP_PAD)
+	  --pad $(BUMP_PAD)
 
 # the lane skew table of the hand-off, committed with the run that made it
 handoff-lanes: check-lanes

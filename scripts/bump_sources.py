@@ -3,6 +3,7 @@
 feeds the M9 straps of its rail that lie under its pad, at points across the pad's width.
 The block between the two marker lines of the sign-off configuration is replaced."""
 import argparse
+import math
 import re
 import sys
 
@@ -47,10 +48,34 @@ def read_def(path):
                     straps[net].append((x0, min(y0, y1), max(y0, y1), width))
     if not units or not rows:
         fail(f"{path} has no units or no rows")
+    heights = sorted(set(y for _, y, _ in rows))
+    if len(heights) < 2:
+        fail(f"{path} has a single row height")
+    row_height = min(b - a for a, b in zip(heights, heights[1:]))
     for name, found in straps.items():
         if not found:
             fail(f"{path} has no M9 strap of {name}")
-    return units, rows, straps
+    return units, rows, row_height, straps
+
+
+def checkerboard(core, pitch, pad):
+    """Bumps on a square grid of pitch / sqrt(2), VDD and VSS alternating along every row and
+    column, so that each rail's nearest bumps stand one pitch apart on the diagonals. The grid
+    is centered on the core with every pad wholly over it."""
+    x0, y0, x1, y1 = core
+    step = pitch / math.sqrt(2)
+    columns = int((x1 - x0 - pad) / step) + 1
+    rows = int((y1 - y0 - pad) / step) + 1
+    if columns < 2 or rows < 2:
+        fail(f"a core of {x1 - x0:.2f} by {y1 - y0:.2f} um holds no bump array of pitch {pitch} um")
+    left = x0 + (x1 - x0 - (columns - 1) * step) / 2
+    bottom = y0 + (y1 - y0 - (rows - 1) * step) / 2
+    bumps = {"VDD": [], "VSS": []}
+    for column in range(columns):
+        for row in range(rows):
+            net = "VDD" if (column + row) % 2 == 0 else "VSS"
+            bumps[net].append((left + column * step, bottom + row * step))
+    return columns, rows, bumps
 
 
 def main():
@@ -58,39 +83,27 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True, help="sign-off configuration to update")
     parser.add_argument("--pitch", type=float, required=True, help="bump pitch of each rail, um")
-    parser.add_argument("--first", type=float, required=True, help="first VDD bump from the core origin, um")
-    parser.add_argument("--vss-offset", type=float, required=True, help="VSS bumps from the VDD bumps in x and y, um")
     parser.add_argument("--pad", type=float, required=True, help="pad width, um")
     args = parser.parse_args()
 
-    units, rows, straps = read_def(args.def_file)
-    core_x0 = min(x for x, _, _ in rows) / units
-    core_y0 = min(y for _, y, _ in rows) / units
-    core_x1 = max(end for _, _, end in rows) / units
-    core_y1 = max(y for _, y, _ in rows) / units
+    units, rows, row_height, straps = read_def(args.def_file)
+    core = (min(x for x, _, _ in rows) / units, min(y for _, y, _ in rows) / units,
+            max(end for _, _, end in rows) / units, (max(y for _, y, _ in rows) + row_height) / units)
+    columns, lines_of_bumps, bumps = checkerboard(core, args.pitch, args.pad)
 
     lines = [BEGIN]
-    counts = {}
-    for net, start in (("VDD", args.first), ("VSS", args.first + args.vss_offset)):
+    for net in ("VDD", "VSS"):
         points = []
-        bumps = 0
-        x = core_x0 + start
-        while x <= core_x1:
-            y = core_y0 + start
-            while y <= core_y1:
-                under = [strap for strap in straps[net] if abs(strap[0] / units - x) <= args.pad / 2]
-                if not under:
-                    fail(f"no M9 strap of {net} under the bump at ({x:.2f}, {y:.2f})")
-                bumps += 1
-                for strap_x, low, high, _ in under:
-                    for step in (-1, 0, 1):
-                        point_y = y + step * args.pad * 3 / 8
-                        if low / units <= point_y <= high / units:
-                            points.append(f'["M9", {strap_x / units:.3f}, {point_y:.3f}]')
-                y += args.pitch
-            x += args.pitch
-        counts[net] = bumps
-        lines.append(f"# {bumps} bumps of {net}")
+        for x, y in bumps[net]:
+            under = [strap for strap in straps[net] if abs(strap[0] / units - x) <= args.pad / 2]
+            if not under:
+                fail(f"no M9 strap of {net} under the bump at ({x:.2f}, {y:.2f})")
+            for strap_x, low, high, _ in under:
+                for step in (-1, 0, 1):
+                    point_y = y + step * args.pad * 3 / 8
+                    if low / units <= point_y <= high / units:
+                        points.append(f'["M9", {strap_x / units:.3f}, {point_y:.3f}]')
+        lines.append(f"# {len(bumps[net])} bumps of {net}, {columns} columns by {lines_of_bumps} rows in all")
         lines.append(f"sources.{net} = [")
         lines += [f"  {point}," for point in points]
         lines.append("]")
@@ -104,7 +117,7 @@ def main():
     _, tail = rest.split(END)
     with open(args.config, "w") as handle:
         handle.write(head + "\n".join(lines) + tail)
-    print(f"bump_sources: {counts['VDD']} VDD and {counts['VSS']} VSS bumps written to {args.config}")
+    print(f"bump_sources: {len(bumps['VDD'])} VDD and {len(bumps['VSS'])} VSS bumps written to {args.config}")
 
 
 if __name__ == "__main__":
