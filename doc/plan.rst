@@ -247,63 +247,102 @@ Power and IR drop
 
    * - Load
      - Count
-     - Each (mW)
-     - Total (mW)
+     - Stated, each (mW)
+     - Stated, total (mW)
+     - Workload, total (mW)
    * - fakeram_256x64
-     - 24
+     - 16
      - 2.4
-     - 57.6
+     - 38.4
+     - 102.9
    * - fakeregfile_128x64
-     - 12
+     - 8
      - 1.3
-     - 15.6
+     - 10.4
+     - 73.8
    * - fakeregfile_64x64
      - 8
      - 1.1
      - 8.8
-   * - logic and clock, estimate
+     - 58.3
+   * - logic and clock
      -
      -
-     - 60
+     -
+     - 48.5
    * - total
      -
      -
-     - 142
+     - 57.6
+     - 283.5
 
-Over the 0.053 mm² core this is about 2.7 W/mm², and about 200 mA at the
-0.7 V typical supply. An engine tile draws about 19 mW over 6,600 um²
-(2.9 W/mm²), a little above the average. The grid is sized from the
-workload's power, not from the macros alone.
+The workload column is sign-off's power analysis of the routed layout with
+the testbench's activity. Sign-off adds the specification's stated power to
+each macro's own Liberty power, and the SRAM models charge their clock pins'
+internal energy on every edge, whether or not the macro is enabled
+(1.345 pJ an edge on fakeram_256x64, 3.9 mW at core_clk). The macros
+therefore carry 177.4 mW of Liberty power on top of the 57.6 mW stated, about
+four times the stated figure, and 235 mW of the 283.5 mW in all.
 
-The static drop is at most 3% per rail (21 mV). With each rail's bumps 50 um
-apart and 16 um pads fed as pad-wide source points on the straps, the drop on
-ASAP7 is expected near 1.3% at 1.6 W/mm², and about 2.7% if each bump feeds
-a single point. The drop grows with the current density and about with the
-square of the pitch. At 2.7 W/mm² a 50 um pitch would drop about 2.2%, which
-leaves too little for the tiles above the average. A 40 um pitch gives
-2.2% x 0.64 = 1.4%, and about 1.5% over the engine tiles.
+Over the 0.047 mm² core this is about 6.1 W/mm², and 405 mA at the 0.7 V
+typical supply. The lane staging column is the densest part. Each staging
+macro draws 7.3 mW on an 8.4 um wide footprint, and the eight of them stand
+in one column with the lanes' logic beside them.
+
+The static drop is at most 3% per rail (21 mV). With each rail's bumps 40 um
+apart and 16 um pads fed as pad-wide source points on the M9 straps, the
+drop was expected near 1.4% at 2.7 W/mm². The drop grows with the current
+density, so the measured 6.1 W/mm² takes that estimate to about 3.2%, and the
+grid has no margin left where the current gathers. The drop there has two
+large parts:
+
+- The mesh from the bump to the M8 and M9 straps above a point. It grows with
+  the distance to the nearest bump of the rail.
+- The way into a macro. The macros take their supply on horizontal M4 bars,
+  and a core M5 strap (0.12 um on a 5.4 um pitch) meets a macro 8.4 um wide
+  once or twice a rail. Each M5 to M6 crossing has two V5 cuts (5.9 ohm), so
+  a staging macro's 10.4 mA crossed a few such vias at 10 to 16 mV.
+
+The macros therefore get M5 straps of their own on a 1.08 um pitch, about
+seven a rail over each staging macro, each joined to every M6 strap that
+crosses it. The way from M6 into a staging macro's bars then costs about
+3 mV.
+
+The bump array keeps each rail's bump density (one bump per 1,600 um²), the
+40 um pitch of each rail and the 28.3 um between adjacent bumps, but the
+bumps stand on a square grid of 28.28 um (40 um over √2), VDD and VSS
+alternating along every row and column. Each rail's nearest bumps are then
+40 um apart on the diagonals, both rails have the same number of bumps, and
+every row and column of bumps holds both rails, so both reach each edge of
+the core. No point inside the array is more than 28.3 um from a bump of
+either rail. A grid with VSS moved 20 um in x and y from VDD on a 40 um pitch
+leaves one rail a row and a column short, which put VSS 37 um from the east
+edge of this core. The grid is centered on the core with every pad wholly over it:
+(197.15 - 16) / 28.28 gives 7 columns and (237.33 - 16) / 28.28 gives 8 rows.
 
 .. list-table:: Bump array
    :header-rows: 1
 
    * - Item
      - Value
+   * - grid
+     - 28.28 um square, VDD and VSS alternating along rows and columns
    * - pitch, each rail
-     - 40 um
+     - 40 um on the diagonals
    * - pad
      - 16 um across
-   * - VDD bumps
-     - at (20 + 40i, 20 + 40j) um from the core origin, 30 over the core
-   * - VSS bumps
-     - the VDD array moved by 20 um in x and y, 30 over the core
+   * - bumps
+     - 7 columns by 8 rows, centered on the core, 28 VDD and 28 VSS
+   * - first bump (VDD)
+     - (13.72, 19.67) um from the core origin
    * - feed
      - source points across the pad's width on the M9 straps below it
-   * - expected drop
-     - about 1.4% per rail, estimate
+   * - measured drop
+     - 2.46% on VDD and 2.58% on VSS at 282.3 mW
 
-The grid has M1 and M2 rails, M5 and M6 straps over the cells and macros, and
-a mesh on M8 and M9 under the bumps. M8 and M9 carry power only. The bump
-positions follow the outline and are fixed with it.
+The grid has M1 and M2 rails, M5 and M6 straps over the cells, M5 straps over
+the macros, and a mesh on M8 and M9 under the bumps. M8 and M9 carry power
+only. The bump positions follow the outline and are fixed with it.
 
 Clocks and modes
 ----------------
@@ -609,5 +648,5 @@ Known risks
    * - The SRAM views are typical only.
      - They are derated by 10%, and the SRAM path figures are marked as
        estimates.
-   * - The block draws about 2.7 W/mm².
+   * - The block draws about 6.1 W/mm² on the workload.
      - The grid and the bump array above are sized from the workload's power.
