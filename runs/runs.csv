@@ -17,3 +17,5 @@ final,1.1,0.0,5.5,0,0,14296,95063,89762e2,after the ECO; func SS/FF and shift ti
 sign-off,1.4,,2.5,,0,14296,95063,4b9ed89,whole run; every check passed or failed only on stale pending rows but structure and electrical; input rate goal open (04_signoff)
 sign-off,1.4,,2.5,,0,14297,96126,89762e2,whole run with --record; 26 checks pass; IR drop at the bump array VDD 3.39% and VSS 5.71% fails; input rate goal open (04_signoff)
 final,5.0,0.0,5.3,0,0,,,89762e2,experiment not landed: M5 straps over every macro at 1.08 um; sign-off power and ir alone: VDD under 3%, VSS 4.36% (05_ir_grid)
+sign-off,,,,,,,,503ef65,power and ir only: M5 straps over every macro and the checkerboard bump array (28 VDD and 28 VSS); VDD 2.46% and VSS 2.58% at 282.3 mW; worst in the west engine tiles (08_ir_closure)
+final,5.0,0.0,5.4,0,0,,,96ce22a,macro straps with a 40 ps hold margin on the scan input paths (20 delay cells); shift hold FF -4.0 to +6.8 ps; check-flow passes (08_ir_closure)
