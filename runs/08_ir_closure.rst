@@ -242,7 +242,7 @@ Unchecked
 A whole sign-off run on this layout has not been made: LVS, the equivalence
 and simulation checks, and timing at every corner in sign-off are open. The
 power and IR result above is for the layout with the 20 ps margin. The last
-layout differs from it by 16 delay cells and has the same grid, and a run of
-power, ir, drc, grid and routing on it had not ended when this record was
-written. The
+layout differs from it by 16 delay cells and has the same grid. A run of
+power, ir, drc, grid and routing on it passed grid (7 of 7 items), and its
+power, ir, drc and routing checks had not ended when this record was written. The
 rebuilt node voltages are not sign-off's own, and its macro rows read high.
