@@ -8,6 +8,7 @@ create_clock -name mgmt_clk -period 10000 [get_ports mgmt_clk]
 set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -setup 35 [get_clocks {fch_clk mgmt_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fch_clk mgmt_clk}]
+set_max_transition 50 -clock_path [get_clocks {core_clk fch_clk mgmt_clk}]
 
 # forwarded lane clocks
 for {set lane 0} {$lane < 8} {incr lane} {
@@ -17,6 +18,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # fch_clk jitter is common to a lane's launch flops and its forwarded clock, so only the lane's own spread is carried
 set_clock_uncertainty -setup 8 [get_clocks fch_fwd*]
 set_clock_uncertainty -hold 8 [get_clocks fch_fwd*]
+set_max_transition 50 -clock_path [get_clocks fch_fwd*]
 
 # test controls
 set_case_analysis 0 [get_ports scan_en] ;# scan shift is off in functional mode

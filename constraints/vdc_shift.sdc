@@ -7,6 +7,7 @@ create_clock -name mgmt_clk -period 10000 [get_ports mgmt_clk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+set_max_transition 50 -clock_path [get_clocks {core_clk fch_clk mgmt_clk}]
 
 # test controls
 set_case_analysis 1 [get_ports scan_en] ;# the chains shift in this mode

@@ -9,9 +9,6 @@ set delay_stages 0
 # tree runs on M4 to M7 at 12 to 20 ohm/um, so estimates on M5 keep the trunk from being overbuilt
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-# leaves aim at this slew at the slow corner, which leaves the typical corner well under the kit's clock-pin limit
-set_max_transition $::env(CTS_MAX_SLEW) -clock_path [all_clocks]
-
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -271,7 +268,8 @@ set pin_box [[[$block findBTerm fch_clk] getBPins] getBBox]
 set root_x [expr {min([$pin_box xMin], [$core xMax]) - [dbu 2.0]}]
 clock_buffer fch_clk_root $root_x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] [list $spine]
 
-# leaf trees under the taps, and the small mgmt_clk tree
+# leaf trees under the taps, and the small mgmt_clk tree, built to the SDC's clock-path
+# slew limit, which the slow corner binds
 set leaf_nets [concat [lmap root [concat $tap_roots $lane_inner_roots] {string cat $root _clock}] \
   [[clock_net mgmt_clk] getName]]
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $::env(CTS_BUFFERS) \
