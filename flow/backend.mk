@@ -56,6 +56,7 @@ FINAL_SPEF := $(BUILD)/final/vdc.spef
 CHECKS := $(BUILD)/checks
 FUNC_REPORTS := $(CHECKS)/clocks_slow_func.json $(CHECKS)/clocks_fast_func.json
 ALL_REPORTS := $(FUNC_REPORTS) $(CHECKS)/clocks_slow_shift.json $(CHECKS)/clocks_fast_shift.json
+SLEW_REPORTS := $(ALL_REPORTS) $(CHECKS)/clocks_typical_func.json $(CHECKS)/clocks_typical_shift.json
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -188,7 +189,9 @@ handoff-lanes: check-lanes
 check-slvt: $(FINAL_DEF)
 	$(PYTHON) scripts/check_slvt.py --def $< --max-share $(SLVT_SHARE_MAX)
 
-check-clock-slew: $(ALL_REPORTS)
-	$(PYTHON) scripts/check_clock_slew.py --sdc constraints/vdc_func.sdc constraints/vdc_shift.sdc --report $^
+# clock-path slew of every clock network pin against each mode's SDC, at all three corners
+check-clock-slew: $(SLEW_REPORTS)
+	$(PYTHON) scripts/check_clock_slew.py --sdc func=constraints/vdc_func.sdc shift=$(SHIFT_SDC) \
+	  --corners slow typical fast --report $^
 
 backend-checks: check-clocks check-lanes check-slvt check-clock-slew

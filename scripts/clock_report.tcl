@@ -2,7 +2,7 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CHECK_CORNER)
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
@@ -88,21 +88,27 @@ foreach clock [all_clocks] {
 puts $out [join $rows ",\n"]
 puts $out "\],"
 
-# every pin of the clock networks, for slew
+# every pin of the clock networks, ports included, with the clocks that reach it, for slew
+puts $out "\"clocks\": \[[join [lmap clock [all_clocks] {quoted [get_name $clock]}] ", "]\],"
 puts $out "\"clock_pins\": \["
 set rows {}
 set sources {}
 foreach clock [all_clocks] {
-  if {![get_property $clock is_generated] && ![get_property $clock is_virtual]} {
+  if {![get_property $clock is_virtual]} {
     lappend sources {*}[get_property $clock sources]
   }
 }
-foreach pin [get_fanout -from $sources -flat] {
-  if {[string first / [get_full_name $pin]] < 0} {
-    continue
+foreach pin [get_fanout -from [lsort -unique $sources] -flat] {
+  if {[get_property $pin is_port]} {
+    set cell port
+  } else {
+    set cell [get_property [$pin instance] ref_name]
   }
+  set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  lappend rows [format "\{\"pin\": %s, \"slew\": %.2f\}" [quoted [get_full_name $pin]] $slew]
+  lappend rows [format "\{\"pin\": %s, \"cell\": %s, \"direction\": %s, \"clocks\": \[%s\], \"slew\": %.2f\}" \
+    [quoted [get_full_name $pin]] [quoted $cell] [quoted [get_property $pin direction]] \
+    [join [lmap clock $clocks {quoted $clock}] ", "] $slew]
 }
 puts $out [join $rows ",\n"]
 puts $out "\],"

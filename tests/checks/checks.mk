@@ -13,10 +13,11 @@ check-selftest:
 	  --lane-spread $(LANE_SPREAD_MAX) --forwarded-spread $(FORWARDED_SPREAD_MAX) \
 	  --window $(LANE_WINDOW) --max-share $(SLVT_SHARE_MAX)
 
-# committed inputs, cut from the tree stage's clock reports and the placed DEF
+# committed inputs, cut from the tree stage's clock reports, the final layout's clock reports and the placed DEF
 check-selftest-inputs:
 	$(PYTHON) tests/checks/bad_inputs.py reports --slow $(BUILD)/cts/clocks_slow_func.json \
 	  --fast $(BUILD)/cts/clocks_fast_func.json --out $(SELFTEST_INPUTS)
+	$(PYTHON) tests/checks/bad_inputs.py slew --report $(SLEW_REPORTS) --out $(SELFTEST_INPUTS)
 	$(PYTHON) tests/checks/bad_inputs.py def --def $(PLACED_DEF) --out $(SELFTEST_INPUTS)
 
 # committed testbench lines of the scan and reset runs, good and faulty, on one layout netlist

@@ -25,8 +25,14 @@ def cases(args):
         return ["scripts/lane_skew.py", "--report", *reports, "--window", args.window,
                 "--csv", os.path.join(args.out, f"{name}.csv"), "--rst", os.path.join(args.out, f"{name}.rst")]
 
-    def slew(sdc, reports):
-        return ["scripts/check_clock_slew.py", "--sdc", *[given(name) for name in sdc], "--report", *reports]
+    slew_good = {(corner, mode): given(f"slew_{corner}_{mode}.json")
+                 for mode in ("func", "shift") for corner in ("slow", "typical", "fast")}
+
+    def slew(func="slew_func.sdc", shift="slew_shift.sdc", faults=None, reports=None):
+        chosen = {**slew_good, **{key: given(f"{name}.json") for key, name in (faults or {}).items()}}
+        return ["scripts/check_clock_slew.py", "--sdc", f"func={given(func)}", f"shift={given(shift)}",
+                "--corners", "slow", "typical", "fast",
+                "--report", *(reports if reports is not None else chosen.values())]
 
     def slvt(def_file):
         return ["scripts/check_slvt.py", "--def", def_file, "--max-share", args.max_share]
@@ -85,17 +91,29 @@ def cases(args):
         ("lanes", "a NaN skew", lanes(slow("lanes_nan"), "nan"), False, r"lanes_nan.json: NaN is not a number"),
         ("lanes", "the fast report alone", lanes(good[1:], "fast_alone"), False, r"no report of the slow corner"),
 
-        ("slew", "good reports", slew(["limit.sdc"], good), True, r"^check_clock_slew: every clock pin within 160 ps"),
-        ("slew", "no clock-path limit", slew(["no_limit.sdc"], good), True, r"not applicable, no SDC sets"),
-        ("slew", "one clock pin over the limit", slew(["limit.sdc"], slow("slew_pin")), False,
-         r"^check_clock_slew: 1 clock pins over 160 ps$"),
-        ("slew", "limit on a continued line", slew(["limit_continued.sdc"], slow("slew_pin")), False,
-         r"^check_clock_slew: 1 clock pins over 160 ps$"),
-        ("slew", "limit in a sourced file", slew(["limit_sourced.sdc"], slow("slew_pin")), False,
-         r"^check_clock_slew: 1 clock pins over 160 ps$"),
-        ("slew", "limit held in a variable", slew(["limit_variable.sdc"], good), False, r"no value in: set_max_transition"),
-        ("slew", "ideal clocks", slew(["limit.sdc"], slow("slew_ideal")), False, r"has no slew, so the clocks"),
-        ("slew", "the slow report twice", slew(["limit.sdc"], [good[0], good[0]]), False, r"given twice"),
+        ("slew", "good samples", slew(), True,
+         r"^check_clock_slew: every clock pin within its clock-path limit, \d+ pins judged$"),
+        ("slew", "limit in a sourced file", slew(shift="slew_sourced.sdc"), True,
+         r"^check_clock_slew: every clock pin within its clock-path limit"),
+        ("slew", "one fch_clk pin over the limit", slew(faults={("slow", "func"): "slew_pin"}), False,
+         r"^check_clock_slew: 1 pin slews over their clock-path limit"),
+        ("slew", "the typical corner missing", slew(reports=[path for (corner, _), path in slew_good.items()
+                                                             if corner != "typical"]), False,
+         r"no report of typical func, typical shift$"),
+        ("slew", "a log line amid the rows", slew(faults={("slow", "func"): "slew_unparsed"}), False,
+         r"cannot read \S*slew_unparsed.json: Expecting .*line \d+"),
+        ("slew", "ideal clocks", slew(faults={("slow", "func"): "slew_ideal"}), False, r"has no slew, so the clocks"),
+        ("slew", "no mgmt_clk pin", slew(faults={("slow", "func"): "slew_no_mgmt"}), False,
+         r"the slow corner in func mode has no pin of mgmt_clk$"),
+        ("slew", "a register off the clock pins", slew(faults={("slow", "func"): "slew_lost_register"}), False,
+         r"is not among the clock pins$"),
+        ("slew", "the slow func report twice", slew(reports=[*slew_good.values(), slew_good[("slow", "func")]]),
+         False, r"the slow corner in func mode is given twice"),
+        ("slew", "no limit on the forwarded clocks", slew(func="slew_no_forwarded.sdc"), False,
+         r"sets no clock-path slew limit on fch_fwd0$"),
+        ("slew", "no clock-path limit", slew(shift="slew_no_limit.sdc"), False,
+         r"sets no set_max_transition -clock_path, so the shift mode"),
+        ("slew", "limit held in a variable", slew(func="slew_variable.sdc"), False, r"no value in: set_max_transition"),
 
         ("slvt", "good sample", slvt(given("slvt.def")), True, r"^check_slvt: \d+ SLVT of \d+ cells"),
         ("slvt", "too many SLVT cells", slvt(given("slvt_over.def")), False, r"^check_slvt: the SLVT share is over"),
