@@ -179,3 +179,9 @@ Hand-off views
      - not yet produced
 
 The flow produces these views once it reaches routing.
+
+The block's constraints source a helper of the sign-off installation, which
+places each port budget at the mean clock arrival at the registers. This is
+accepted for sign-off, which runs where the helper is installed. The SDC of
+the hand-off will stand alone without it, with each budget written against
+its clock and reference pin.

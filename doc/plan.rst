@@ -496,6 +496,26 @@ The mgmt_clk tree is a small tree at the register file, at the east end of
 the spine, with ``mgmt_clk`` and the register port on the south edge east of
 the tiles.
 
+Every pin of the clock networks is held to 50 ps of slew at every corner and
+in both modes. This covers buffer and gate inputs and outputs, register and
+macro clock pins, and the clock ports, forwarded clocks included. The SDC sets
+the limit with ``set_max_transition -clock_path`` on each clock, and the tree
+is built to it at SS, where it binds. The kit's own limits are far wider. The
+flops' Liberty allows 320 ps at the clock pin and the macros' 227 ps, and
+sign-off holds register clock pins to 60 ps at TT, which is about 80 ps at SS
+because slews on this tree are 1.3 to 1.4 times larger at SS than at TT.
+
+The limit is therefore set by the registers' timing. For SDFHx1 at SS, a
+50 ps clock edge in place of a 20 ps one raises clock to output from 63 to
+69 ps and the hold requirement from 3 to 10 ps. A path launched on a slow edge
+and captured on a sharp one loses about 6 ps of setup, under 1% of the
+period, and the opposite pair needs about 7 ps more hold. The leaves built to
+50 ps reach 37 ps at the register clock pins and 49 ps at the macro clock
+pins at SS after routing, and 28 ps at TT, where sign-off measured 27.7 ps. A
+limit of 50 ps admits them and keeps TT about 22 ps under sign-off's limit.
+The hand-built core_clk trunk, taps and macro branches drive long wires and
+reach up to 150 ps at SS, so they must be split or repeated to meet it.
+
 Scan
 ----
 
