@@ -1,6 +1,5 @@
 # clock tree
 export CTS_WIRE_LAYER = M5
-export CTS_MAX_SLEW = 50
 export CTS_TREE_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 32
@@ -57,6 +56,7 @@ FINAL_SPEF := $(BUILD)/final/vdc.spef
 CHECKS := $(BUILD)/checks
 FUNC_REPORTS := $(CHECKS)/clocks_slow_func.json $(CHECKS)/clocks_fast_func.json
 ALL_REPORTS := $(FUNC_REPORTS) $(CHECKS)/clocks_slow_shift.json $(CHECKS)/clocks_fast_shift.json
+SLEW_REPORTS := $(ALL_REPORTS) $(CHECKS)/clocks_typical_func.json $(CHECKS)/clocks_typical_shift.json
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -187,7 +187,9 @@ handoff-lanes: check-lanes
 check-slvt: $(FINAL_DEF)
 	$(PYTHON) scripts/check_slvt.py --def $< --max-share $(SLVT_SHARE_MAX)
 
-check-clock-slew: $(ALL_REPORTS)
-	$(PYTHON) scripts/check_clock_slew.py --sdc constraints/vdc_func.sdc constraints/vdc_shift.sdc --report $^
+# clock-path slew of every clock network pin against each mode's SDC, at all three corners
+check-clock-slew: $(SLEW_REPORTS)
+	$(PYTHON) scripts/check_clock_slew.py --sdc func=constraints/vdc_func.sdc shift=$(SHIFT_SDC) \
+	  --corners slow typical fast --report $^
 
 backend-checks: check-clocks check-lanes check-slvt check-clock-slew
