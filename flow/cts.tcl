@@ -165,16 +165,43 @@ dict for {region loads} $regions {
   puts "cts: core_clk region $region, [llength $loads] sinks"
 }
 
-# a tap at the centroid of each region's registers, each fed from the trunk on the spine
-set taps {}
+# a tap at the centroid of each region's registers
+set taps [dict create]
 dict for {region loads} $regions {
   lassign [centroid $loads] x y
-  lappend taps [clock_buffer core_clk_tap_$region $x $y $loads]
+  dict set taps $region [clock_buffer core_clk_tap_$region $x $y $loads]
   lappend tap_roots core_clk_tap_$region
 }
 
-# trunk: the centre of the spine, fed from a root buffer at the west pin
-set middle [clock_buffer core_clk_trunk [expr {($tiles_x0 + $tiles_x1) / 2}] $spine_y $taps]
+# one buffer a column on the spine feeds the column's taps, the first column's the west tap
+# too, and the east tap has one of its own at the spine's east end, because a single trunk
+# buffer driving every tap across the die left its far branches at twice the clock-path
+# slew limit
+set columns_in {}
+for {set column 0} {$column < [llength $spans]} {incr column} {
+  set inputs {}
+  foreach region [list c${column}n c${column}s] {
+    if {[dict exists $taps $region]} {
+      lappend inputs [dict get $taps $region]
+    }
+  }
+  if {![llength $inputs]} {
+    continue
+  }
+  set x [lindex [centroid $inputs] 0]
+  if {$column == 0 && [dict exists $taps west]} {
+    lappend inputs [dict get $taps west]
+  }
+  lappend columns_in [clock_buffer core_clk_column_$column $x $spine_y $inputs]
+}
+set spine_in $columns_in
+if {[dict exists $taps east]} {
+  set east [dict get $taps east]
+  lappend spine_in [clock_buffer core_clk_east [lindex [center [$east getInst]] 0] $spine_y [list $east]]
+}
+
+# trunk: on the spine between the column buffers, fed from a root buffer at the west pin
+set middle [clock_buffer core_clk_trunk [lindex [centroid $columns_in] 0] $spine_y $spine_in]
 set pin_box [[[$block findBTerm core_clk] getBPins] getBBox]
 set root_x [expr {max([$pin_box xMax], [$core xMin]) + [dbu 2.0]}]
 clock_buffer core_clk_root $root_x $spine_y [list $middle]
@@ -407,10 +434,11 @@ for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
   }
 }
 
-# each macro's clock pins get a buffer of their own at the pins, because a pin loads a net
-# like fifty flops; the buffers of a region hang on the net behind the region's tap, through
-# one buffer of their own, so that the registers see one more load on that net at most;
-# a macro's reference is the mean arrival of the registers nearest to it
+# each macro clock pin gets a buffer of its own at the pin, because a pin loads a net like
+# fifty flops, and a register file's two pins on one buffer took its output over the
+# clock-path slew limit; the buffers of a region hang on the net behind the region's tap,
+# through one buffer of their own, so that the registers see one more load on that net at
+# most; a macro's reference is the mean arrival of the registers nearest to it
 foreach clock {core_clk fch_clk} {
   set clocked($clock) {}
   foreach iterm [sinks_below [clock_net $clock]] {
@@ -423,7 +451,7 @@ foreach clock {core_clk fch_clk} {
 set groups [dict create]
 foreach entry $macro_clocks {
   lassign $entry iterm clock
-  dict lappend groups [list [$iterm getInst] $clock] $iterm
+  dict lappend groups [list [$iterm getInst] $clock [[$iterm getMTerm] getName]] $iterm
 }
 set macro_buffers {}
 set branches [dict create]
@@ -459,8 +487,36 @@ dict for {key pins} $groups {
   dict lappend members ${tap}_macros $name
   lappend macro_buffers [list $name $pins $near]
 }
+
+# a branch whose macro buffers lie farther from its centre than CTS_BRANCH_REACH is split
+# in halves along its longer side, each half under a buffer of its own, because the lane
+# staging macros span the die's height and one buffer cannot drive that wire within the limit
+proc macro_branch {name inputs} {
+  lassign [centroid $inputs] x y
+  set reach 0
+  set xs {}
+  set ys {}
+  foreach input $inputs {
+    lassign [center [$input getInst]] input_x input_y
+    set reach [expr {max($reach, abs($input_x - $x) + abs($input_y - $y))}]
+    lappend xs $input_x
+    lappend ys $input_y
+  }
+  if {[llength $inputs] > 1 && $reach > [dbu $::env(CTS_BRANCH_REACH)]} {
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap entry [lsort -integer -index 0 [lmap input $inputs {
+      list [lindex [center [$input getInst]] $axis] $input
+    }]] {lindex $entry 1}]
+    set half [expr {[llength $sorted] / 2}]
+    set inputs [list [macro_branch ${name}_0 [lrange $sorted 0 $half-1]] \
+      [macro_branch ${name}_1 [lrange $sorted $half end]]]
+    lassign [centroid $inputs] x y
+  }
+  return [clock_buffer $name $x $y $inputs]
+}
 dict for {tap inputs} $branches {
-  clock_buffer ${tap}_macros {*}[centroid $inputs] $inputs
+  macro_branch ${tap}_macros $inputs
 }
 
 # pin buffers are sized by their lead at the strongest and the weakest size, then stepped
@@ -577,7 +633,20 @@ for {set climb 1} {$climb <= $::env(CTS_MACRO_CLIMBS)} {incr climb} {
     if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
       continue
     }
+
+    # a branch climbs only onto a net driven from within CTS_BRANCH_REACH of it, so that
+    # no hand-built net gets a branch longer than a buffer drives within the slew limit
     set parent [[[$driver getInst] findITerm A] getNet]
+    if {[driver_of $parent] eq "NULL"} {
+      continue
+    }
+    set feeder [[driver_of $parent] getInst]
+    lassign [center $feeder] feeder_x feeder_y
+    lassign [center [$input getInst]] branch_x branch_y
+    if {abs($feeder_x - $branch_x) + abs($feeder_y - $branch_y) > [dbu $::env(CTS_BRANCH_REACH)]} {
+      puts "cts: $branch stays behind [[$driver getInst] getName], because [$feeder getName] stands too far from it"
+      continue
+    }
     $input disconnect
     $input connect $parent
     lappend moved $branch
