@@ -506,9 +506,15 @@ Keep-outs:
 Clock structure
 ---------------
 
-The core_clk tree is a trunk along the spine from the west pin, with balanced
-branches into the tiles and a branch to the staging write clocks in the east
-column. It meets 60 ps of skew over the flops and at most 380 ps of insertion
+The core_clk tree is a trunk along the spine from the west pin. The trunk
+buffer, between the engine columns, drives one buffer per column on the spine
+and one at the spine's east end. Each column buffer drives the taps of its
+column's north and south tiles, the first column's also the west tap, and
+each tap stands at its region's register centroid. The macro buffers of a
+region hang behind its tap through a branch buffer, and a branch whose
+buffers spread more than 45 um from its centre is split in halves, so the
+staging write clocks in the east column run through two levels. The tree
+meets 60 ps of skew over the flops and at most 380 ps of insertion
 delay. Sign-off holds the registers on port paths within 5% of the period of
 their mean arrival, so the west port flops must lie within 34 ps of their
 mean.
@@ -552,8 +558,9 @@ period, and the opposite pair needs about 7 ps more hold. The leaves built to
 50 ps reach 37 ps at the register clock pins and 49 ps at the macro clock
 pins at SS after routing, and 28 ps at TT, where sign-off measured 27.7 ps. A
 limit of 50 ps admits them and keeps TT about 22 ps under sign-off's limit.
-The hand-built core_clk trunk, taps and macro branches drive long wires and
-reach up to 150 ps at SS, so they must be split or repeated to meet it.
+With one trunk buffer driving every tap, the hand-built core_clk nets reached
+150 ps at SS. Split as described above, with one buffer per macro clock pin,
+they reach at most 45 ps at SS after routing.
 
 Scan
 ----

@@ -21,3 +21,4 @@ bench,,,,,,,,6e6d555,workload at four engines 12535 bytes per 1000 cycles; each 
 synthesis,-84.5,,,,,27095,85498,09a0a00,engine fifo read by compare; x findings of the reference 18 to 1; synthesized netlist proved without a don't-care in 19 to 20 s (no answer after 272 s before); one gate swapped ends in a difference in 87 to 97 s; no layout built (07_fifo_read)
 sign-off,,,,,,,,503ef65,power and ir only: M5 straps over every macro and the checkerboard bump array (28 VDD and 28 VSS); VDD 2.46% and VSS 2.58% at 282.3 mW; worst in the west engine tiles (08_ir_closure)
 final,5.0,0.0,5.4,0,0,,,96ce22a,macro straps with a 40 ps hold margin on the scan input paths (20 delay cells); shift hold FF -4.0 to +6.8 ps; check-flow passes (08_ir_closure)
+final,1.3,0.0,5.4,0,0,,94510,e9bef4c,"core_clk trunk through one buffer per column and one at the east end; macro branches split beyond 45 um; one buffer per macro clock pin; worst clock-network pin 45.3 ps SS and 41.2 ps FF (was 150.2 and 143.3); shift and TT reports not finished (10_clock_slew)"
