@@ -187,6 +187,10 @@ module vdc_flash_model #(
         lane_dump[LANE]++;
       at += 1 + int'(load_words[at][44:40]);
     end
+    if (fail_flush[LANE] && lane_dump[LANE] != page.dump) begin
+      page.failed = 1;
+      last_failed[load_target] = 1;
+    end
   endtask
 
   task automatic status_command(int t);
@@ -280,6 +284,9 @@ module vdc_flash_model #(
       automatic int t = status_target;
       if (status[0]) begin
         polls[t] = 0;
+        // a FAIL of a program from before an fch reset, which the lane must not report
+        if (!unchecked[t] && status[1])
+          stale_fail_reads[LANE]++;
         if (unchecked[t]) begin
           unchecked[t] = 0;
           unchecked_programs[LANE]--;

@@ -390,7 +390,7 @@ module vdc_tb;
 
   function automatic bit failures_injected();
     foreach (hold_busy_target[l])
-      if (hold_busy_target[l] >= 0 || fail_target[l] >= 0)
+      if (hold_busy_target[l] >= 0 || fail_target[l] >= 0 || fail_flush[l])
         return 1;
     return 0;
   endfunction
@@ -1114,7 +1114,42 @@ module vdc_tb;
     check_dump(c, dump, mark, 1, 0, outcomes, r);
     c.targets = 2;
     c.page_base = fresh_page_base();
+    foreach (fail_flush[l])
+      fail_flush[l] = 1;
     run_dump(c, 0, outcomes, r);
+    lanes_failure_before_reset(c);
+  endtask
+
+  // the page of each lane's flush record failed in the last dump, so that target's last program failed. after an fch
+  // reset the lane reads it again and must report nothing for it, and lane 3's target 0, still held busy, is retired
+  // without a report
+  task automatic lanes_failure_before_reset(dump_config_t c);
+    Outcome outcomes [$];
+    dump_result_t r;
+    int stale_before [LANES];
+    pulse_fch_reset();
+    for (int l = 0; l < LANES; l++) begin
+      logic [31:0] status;
+      reg_read(REG_LANE_STATUS + 16'(4 * l), status, 400);
+      expect_eq(status[23:0], 0, $sformatf("LANE_STATUS[%0d] after the fch reset", l));
+      stale_before[l] = stale_fail_reads[l];
+      fail_flush[l] = 0;
+    end
+    c.targets = 4;
+    c.page_base = fresh_page_base();
+    run_dump(c, 0, outcomes, r);
+    expect_eq(seen_retired[3], 15'b1, "targets retired on lane 3 after the fch reset");
+    for (int l = 0; l < LANES; l++) begin
+      logic [31:0] status;
+      logic [31:0] fail_page;
+      expect_true(stale_fail_reads[l] > stale_before[l], $sformatf("no FAIL read on lane %0d for a program from before the fch reset", l));
+      reg_read(REG_LANE_STATUS + 16'(4 * l), status);
+      reg_read(REG_LANE_FAIL_PAGE + 16'(4 * l), fail_page);
+      expect_eq(status[23:16], 0, $sformatf("LANE_STATUS[%0d].failures after the fch reset", l));
+      expect_eq(fail_page, 0, $sformatf("LANE_FAIL_PAGE[%0d] after the fch reset", l));
+    end
+    foreach (outcomes[k])
+      expect_true(!outcomes[k].damaged, $sformatf("block %0d of the dump after the fch reset lies on a failed page", k));
   endtask
 
   // register map as the host sees it
