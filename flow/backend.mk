@@ -143,7 +143,7 @@ $(FINAL_GDS): $(STAMPS)/gds
 	@tail -n 1 $(@D)/gds.log
 
 # clock figures of the final layout, one corner and mode a session
-$(CHECKS)/clocks_%.json: $(FINAL_DEF) $(FINAL_SPEF) scripts/clock_report.tcl
+$(CHECKS)/clocks_%.json: $(FINAL_DEF) $(FINAL_SPEF) scripts/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	$(call run,env CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
 	  CHECK_SDC=constraints/vdc_$(word 2,$(subst _, ,$*)).sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
