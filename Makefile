@@ -135,6 +135,8 @@ FORCE:
 # check does not stop the others, and make fails at the end if any did
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff/full
+# --record and --release go in SIGNOFF_FLAGS
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-flow backend-checks scan-sim xcheck equiv coverage check-selftest
 
 .PHONY: signoff
@@ -142,7 +144,7 @@ signoff:
 	$(MAKE) final THREADS=$(THREADS)
 	@failed=""; \
 	  for target in $(OWN_CHECKS); do $(MAKE) $$target THREADS=$(THREADS) || failed="$$failed $$target"; done; \
-	  signoff run signoff/vdc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	  signoff run signoff/vdc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every check passed"
 
 # checks of every landing
