@@ -119,6 +119,7 @@ include tools/equiv.mk
 
 # clock trees, routing, change and final stages, and the checks of their targets
 include flow/backend.mk
+include flow/handoff.mk
 
 # the layout checks run on good and faulty inputs
 include tests/checks/checks.mk
