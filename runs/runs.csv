@@ -18,4 +18,5 @@ sign-off,1.4,,2.5,,0,14296,95063,4b9ed89,whole run; every check passed or failed
 sign-off,1.4,,2.5,,0,14297,96126,89762e2,whole run with --record; 26 checks pass; IR drop at the bump array VDD 3.39% and VSS 5.71% fails; input rate goal open (04_signoff)
 final,5.0,0.0,5.3,0,0,,,89762e2,experiment not landed: M5 straps over every macro at 1.08 um; sign-off power and ir alone: VDD under 3%, VSS 4.36% (05_ir_grid)
 bench,,,,,,,,6e6d555,workload at four engines 12535 bytes per 1000 cycles; each engine 1307 or 1308 cycles start to start, 27 or 28 of them from free to the next first history write (06_request_ahead)
+hand-off,,,,,,,,89762e2,timing models at SS and FF against the flat layout on 1684 port checks: within 0.42 ps on the west memory port and register port outputs and the status and power-fail inputs; lane outputs 17 to 26 ps pessimistic; register port inputs up to 17.2 ps pessimistic in hold (09_handoff_abstract)
 synthesis,-84.5,,,,,27095,85498,09a0a00,engine fifo read by compare; x findings of the reference 18 to 1; synthesized netlist proved without a don't-care in 19 to 20 s (no answer after 272 s before); one gate swapped ends in a difference in 87 to 97 s; no layout built (07_fifo_read)
