@@ -7,6 +7,8 @@ export N_ENGINES ?= 4
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 1.2
 export CORE_MARGIN = 2.16
+# core of the outline fixed at the RTL freeze (62.0% at fde4a3f), in um
+export CORE_SIZE_FROZEN = 197.154 237.330
 export FP_XBAR_WIDTH = 10.0
 export FP_LANE_WIDTH = 26.0
 export FP_SPINE_MIN = 10.0

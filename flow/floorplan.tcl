@@ -41,6 +41,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set core_x1 [expr {$margin + round(($die_width - 2 * $margin) / $site_width) * $site_width}]
   set core_y1 [expr {$margin + round(($ratio * ($core_x1 + $margin) - 2 * $margin) / $row_height) * $row_height}]
 
+  # the outline fixed at the RTL freeze stands, and the utilization follows the netlist
+  if {[info exists ::env(CORE_SIZE_FROZEN)]} {
+    lassign $::env(CORE_SIZE_FROZEN) frozen_width frozen_height
+    set core_x1 [expr {$margin + round($frozen_width / $site_width) * $site_width}]
+    set core_y1 [expr {$margin + round($frozen_height / $row_height) * $row_height}]
+  }
+
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
       odb::dbInst_destroy $inst
@@ -74,7 +81,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   puts [format "floorplan pass %d: core %.2f x %.2f um, taps %.2f%%, utilization %.2f%%" \
     $pass [expr {$core_x1 - $margin}] [expr {$core_y1 - $margin}] \
     [expr {100 * $measured}] [expr {100 * $utilization}]]
-  if {abs($utilization - $target) < 0.001} {
+  if {abs($utilization - $target) < 0.001 || [info exists ::env(CORE_SIZE_FROZEN)]} {
     break
   }
   set tap_share $measured
