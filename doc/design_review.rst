@@ -10,7 +10,7 @@ is open until its covering run has been seen to pass.
 
 The testbench runs named below are ``workload``, ``rate``, ``incompressible``,
 ``repeats``, ``deadline``, ``mixed``, ``resets``, ``resets_min``, ``reqchan``,
-``lanes`` and ``regs``.
+``lanes``, ``regs`` and ``limits``.
 
 Plan review
 -----------
@@ -109,7 +109,8 @@ Plan review
        slot holds a tag and up to 31 words.
      - ``workload``, mixing dense, padded and zero blocks at 2:1 overall, at
        16 bytes per cycle
-     - open: the workload gives 12,535 at four engines (e33cfda)
+     - open: the workload gives 12,800 at four engines, the most that four
+       engines take (rows 20 to 26)
    * - 8
      - A continuation candidate for a match that fills its 9 to 16 byte
        window cannot be verified before the accept of the group where the
@@ -244,3 +245,109 @@ specification. Each fix below is stated in *Sustenance-VDC interface*.
      - The flush is sent only after every engine is idle.
      - ``lanes`` and ``workload``
      - closed: the covering runs pass at e33cfda
+
+Request-ahead review
+--------------------
+
+A third review worked cases through the change that has the distributor
+request a block ahead of its engine's free, from the interface specification
+and the proposed change alone. Each fix below is in the RTL and stated in
+*Sustenance-VDC interface*, sections "Raw fallback" and "Distributor and
+timing seen at the ports".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 9 30 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 20
+     - A block kept at ``T = 4088`` whose bound is 4088 after the early group
+       and 4089 after group 1020. The proposal took the bound to fall from
+       group to group, but the open run and ``R`` each round up on their own,
+       so it can rise by one. The engine, already asked ahead, would wait for
+       the last accept while the next block's beats came in on the early
+       prediction.
+     - blocks a requirement
+     - The abandon bound of every later group is at most the early bound, so
+       a block that passes the early bound is never abandoned. It frees two
+       cycles after its last history read with no test after group 1020, and
+       ``block_cycles`` counts the blocks that pass the early bound.
+     - ``rate`` with such a block followed by another on its engine 1280
+       cycles later, every stream against the model; the reference model's
+       check over random blocks that no such block is abandoned and that the
+       bound rises by at most one
+     - closed: the covering runs pass at four, five and six engines
+   * - 21
+     - An engine goes idle after a raw block while a lower-numbered engine is
+       soon free. Picking the lower one puts its block at the head of the
+       port to wait, and the idle engine's block comes only after all 256
+       beats of it, about 39 cycles later than needed.
+     - costs margin
+     - The distributor picks the lowest-numbered enabled engine that is free
+       and holds no reservation, and a soon free one only when none is free.
+     - the distributor's unit bench, which holds the rule in every
+       presentation; at the top level, no request made ahead while an engine
+       is certainly idle
+     - closed: the unit bench meets the case twice and passes; no top-level
+       run meets it
+   * - 22
+     - A block presented ahead at the stop point waits up to 59 cycles for
+       its engine and 256 for the block ahead of it before its own 1800
+       cycles, which the stated reserve did not cover, and two engines may
+       each hold a reservation.
+     - blocks a requirement
+     - The specification states that the block in flight longest may take
+       2115 cycles from its presentation, besides the controller's wait for
+       ``mc_req_ready``, and that at most ``N_ENGINES + 2`` blocks are in
+       flight at a stop.
+     - the stop point of ``deadline``, with every block in flight recovered
+     - open: no run holds two reservations at a stop point or checks
+       ``RESERVE`` against the bound
+   * - 23
+     - One engine, two blocks, and ``mc_req_ready`` low from before the
+       second request until after the engine has closed the first block's
+       last chunk. An engine with a held reservation counted as idle would
+       let the flush out ahead of the second block.
+     - blocks a requirement
+     - An engine holding a reservation is never idle, and it starts the load
+       when it frees, before the request transfers. The flush waits for every
+       presented request and every reservation.
+     - ``reqchan`` with ready held low for 400 cycles after each
+       presentation, then the same with a gap of 300 cycles before beat 0
+     - closed: the covering runs pass at four, five and six engines
+   * - 24
+     - Beats 0 and 1 of a block requested ahead transfer about 39 cycles
+       before their engine writes them, so the rule that a beat is written
+       ``2 + floor(e / 2)`` cycles after its transfer fails for them, and
+       ``block_cycles`` from the first beat would read 1,217 to 1,253.
+     - documentation only
+     - A block's start at the pins is its last beat less 255, and
+       ``block_cycles`` is measured between the starts of two blocks on one
+       engine. The specification bounds the time that ``mc_rd_ready`` stays
+       low.
+     - ``rate``, with a controller that returns beats from the cycle after
+       the request, so that beats wait in the buffer
+     - closed: the covering runs pass at four, five and six engines
+   * - 25
+     - A commit that waits for the end of a dump meets a stop while an
+       engine holds a reservation, which it could bind to a disabled engine.
+     - documentation only
+     - A configuration waits until the dump is done, which a stopped dump is
+       only once its blocks in flight, reserved ones included, are out. A
+       held reservation is cleared only by its load or a core reset.
+     - ``regs``, with a commit during a dump taking effect after it
+     - open: no run commits during a stopped dump that holds a reservation
+   * - 26
+     - ``BLOCKS_STARTED`` counts blocks that have not started, so it can
+       exceed ``BLOCKS_DONE`` by ``N_ENGINES + 2``.
+     - documentation only
+     - The register counts requests presented, including those made ahead,
+       with the bound stated, and equals ``BLOCKS_DONE`` at the end of a dump.
+     - ``mixed`` and ``incompressible``, with the bound held in every status
+       read during the dump
+     - closed: the covering runs pass at four, five and six engines

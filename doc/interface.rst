@@ -160,17 +160,24 @@ in request order. At most two requests are outstanding: a request counts as
 outstanding from its transfer until its last beat transfers.
 
 ``mc_req_valid`` stays high once raised until the request transfers, with
-``mc_req_addr`` stable. The block may drop ``mc_rd_ready`` at any time, but
-does so only when its two-entry input buffer is full. A beat that arrives with
-no request outstanding is dropped and sets ``STATE.port_error``, as does a
-``mc_rd_last`` that does not fall on beat 255 or a beat 255 without it. The
+``mc_req_addr`` stable. The block may drop ``mc_rd_ready`` at any time. While a
+request is outstanding it does so only when its two-entry input buffer is
+full. An engine takes a beat in every cycle once it is open for its block's
+load, so the buffer fills only when the first beats of a block requested ahead
+of its engine's free arrive before that engine opens. The buffer then holds
+beats 0 and 1 of that block, and ``mc_rd_ready`` stays low until the engine
+opens, for at most 57 cycles less the controller's latency when nothing holds
+the engine's output, and longer while its output is held. A beat that arrives
+with no request outstanding is dropped and sets ``STATE.port_error``, as does
+a ``mc_rd_last`` that does not fall on beat 255 or a beat 255 without it. The
 block counts beats itself and never relies on ``mc_rd_last`` to frame a block.
 
 Core reset contract. ``mc_req_valid`` and ``mc_rd_ready`` are forced low from
 the instant ``core_rst_n`` falls, with no clock needed. The memory controller's
 read channel shares ``core_rst_n`` and drops every request that it has not
 completed when it is asserted, so no beat is owed to the block after a core
-reset. This is an integration requirement.
+reset. This is an integration requirement. The reset also clears the beats in
+the input buffer and every reservation that an engine holds.
 
 Flash lanes
 -----------
@@ -287,8 +294,9 @@ cross a page, and a page can be read without its neighbours.
    * - 63:60
      - 0xA, the tag mark
 
-Dump end. After every engine has closed its last chunk, each lane receives one
-flush record through its staging buffer, writes it (opening a page if none is
+Dump end. After every engine has closed its last chunk, with no request
+presented or outstanding and no reservation held, each lane receives one flush
+record through its staging buffer, writes it (opening a page if none is
 open), pads and confirms its page, and then reads the status of every target
 that has an unchecked program until each is READY or retired. Only then does
 the lane report that its flush is done, and the dump is done when every lane
@@ -443,8 +451,19 @@ result of group 1020. With ``E`` and ``R`` as above for that group, the bound
 ``U = E + R + ceil(R / 16)`` is the longest that the final stream can become.
 If ``U <= 4088`` the block cannot be abandoned, and the engine can take the
 next block's load from the next cycle. Otherwise it waits for the accept of
-group 1023. This is what gives a compressed block an occupancy of exactly 1280
+group 1023 and frees 1284 cycles after its first history write when nothing
+holds its pipeline. This is what gives a compressed block an occupancy of exactly 1280
 cycles: 256 load cycles and 1024 group cycles.
+
+Early bound. The engine takes the same bound ``U`` after group 959, where
+``4g + 4 = 3840``. ``U`` is not monotonic, because the open literal run and
+``R`` each round up to 16 on their own, and it can rise by one from one group
+to any later group but never by more. The abandon bound
+``E + 2 * ceil(R / 16)`` of every later group is at most ``U`` of an earlier
+group, however, so a block whose ``U`` after group 959 is at most 4088 is never
+abandoned. Such a block frees its engine two cycles after the history read of
+group 1023 without the test after group 1020, whose ``U`` can be 4089 for it.
+A block whose ``U`` after group 959 is above 4088 frees as stated above.
 
 Raw blocks. A block that the distributor marks raw skips compression. It is
 loaded in 256 cycles and sent as a raw stream at one word a cycle, and takes
@@ -456,22 +475,65 @@ Distributor and timing seen at the ports
 
 A dump sends blocks ``0`` to ``DUMP_BLOCKS - 1``, block ``k`` at block address
 ``DUMP_BASE + k``, in order. Each request is presented only with an engine
-reserved for it, the lowest-numbered engine that is enabled in ``ENGINES`` and
-free. An engine is free when it is idle, or when its current compressed block
-has passed the end-of-block bound. The request for a block is presented in
-the cycle after its engine became free, unless two requests are already
-outstanding or an earlier request is still waiting for ``mc_req_ready``.
+reserved for it. An engine is free when it is idle, or when its current
+compressed block has passed the end-of-block bound or the early bound. It is
+soon free while its current block has passed the early bound and its free has
+not yet come. The reserved engine is the lowest-numbered engine that is
+enabled in ``ENGINES``, free and holds no reservation, or, when there is none,
+the lowest-numbered enabled engine that is soon free and holds none, since the
+block of a soon free engine waits at the port and holds back the blocks behind
+it. The request for a block is presented in the cycle after its engine became
+free or soon free, unless two requests are already outstanding or an earlier
+request is still waiting for ``mc_req_ready``. The engine number of a block
+therefore depends on timing, and the chunk tags name it.
 
-A beat that transfers at the pins in cycle ``t`` is written into engine ``e``'s
-history in cycle ``t + 2 + floor(e / 2)`` (the input bus has a register at each
-engine column). The engine is free again 1280 cycles after its first history
-write when the block compresses and passes the bound, so the request for its
-next block is presented ``1281 + 2 + floor(e / 2)`` cycles after the block's
-first beat at the pins when nothing else waits. The testbench measures the
-figure ``block_cycles`` as that interval less ``1 + 2 + floor(e / 2)``, over
-the kept blocks whose bound ``U`` is at most 4088. A kept block whose bound is
-above 4088 holds its engine until its last accept, a few cycles longer (1284
-cycles in the rate run), and is reported beside the figure.
+An engine reserved while soon free holds the reservation, with the block
+number and the raw flag, and starts the block's load once its current block
+has made its last history read. Every other rule of a request stands: the
+deadline monitor takes ``C``, ``N`` and ``S`` for the request as stated below,
+and a block marked raw or a block that will be abandoned may be reserved
+ahead. A held reservation is cleared only by its load or by a core reset.
+
+A beat that transfers at the pins in cycle ``t`` and does not wait in the input
+buffer is written into engine ``e``'s history in cycle ``t + 2 + floor(e / 2)``
+(the input bus has a register at each engine column). A block's start at the
+pins is the cycle of its last beat less 255, which is the cycle of its first
+beat unless that beat waited, and its first history write comes in cycle
+``start + 2 + floor(e / 2)`` whenever the controller sends beats 2 to 255
+without a gap.
+
+.. list-table:: Engine timing of a compressed block, from its first history write
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 1219
+     - result of the early bound after group 959
+   * - 1220
+     - soon free, when the bound passed
+   * - 1221
+     - request for the engine's next block presented, at the earliest
+   * - 1278
+     - history read of group 1023, the last
+   * - 1280
+     - free, and the next block's first history write at the earliest
+
+The cycles hold when nothing holds the engine's pipeline, and come later
+otherwise. An engine starts its next block no sooner than 1280 cycles after
+the first history write of a compressed block. It opens for the next block's
+beats early enough for a first write at exactly 1280 cycles when those beats
+are waiting, unless its output fifo is nearly full in the last cycles of the
+block, in which case the first write comes up to ``1 + floor(e / 2)`` cycles
+later.
+
+The testbench measures the figure ``block_cycles`` as the start-to-start period
+of one engine: the cycles between the starts at the pins of two successive
+blocks on one engine, read from the chunk tags, in a run whose controller
+sends every block without a gap, over the kept blocks whose bound after group
+959 is at most 4088. A kept block whose bound after group 959 is above 4088
+holds its engine until it frees, and the request for its next block follows
+the free. It is reported beside the figure (1284 cycles in the rate run, and
+1288 for a block whose bound after group 1020 is also above 4088).
 
 Deadline monitor
 ----------------
@@ -506,11 +568,16 @@ the request is presented, and ``N`` and ``S`` three cycles before it. Then:
   ``need_r <= A``: the compressed dump would miss the budget and the raw dump
   would not.
 
-``RESERVE`` must cover the longest block in flight (1800 cycles), the
-staging slots (two slots of 32 words at 4 fch_clk cycles a word, about 470
-core cycles), the flush with a full page of padding, the program time of the
-last pages and their status reads. Its value is the host's, computed from the
-page size and the program time.
+``RESERVE`` must cover the longest block in flight, the staging slots (two
+slots of 32 words at 4 fch_clk cycles a word, about 470 core cycles), the
+flush with a full page of padding, the program time of the last pages and
+their status reads. Its value is the host's, computed from the page size and
+the program time. The longest block in flight is the one presented last. It
+may wait up to 59 cycles for its engine to free and 256 cycles for the load of
+the block ahead of it, besides the controller's wait for ``mc_req_ready``,
+before its own 1800 cycles of an abandoned block, 2115 cycles in all when no
+output is held. At a stop at most ``N_ENGINES + 2`` blocks are in flight: one
+on each engine and up to two reserved.
 
 Registers
 ---------
@@ -616,7 +683,9 @@ in mgmt_clk. They take effect only when ``COMMIT`` is written.
      - BLOCKS_STARTED
      - RO
      - 0
-     - requests presented in the dump
+     - requests presented in the dump, including those made ahead of their
+       engine's free. During a dump it exceeds BLOCKS_DONE by at most
+       ``N_ENGINES + 2``, and the two are equal when the dump is done.
    * - 0x048
      - BLOCKS_DONE
      - RO
@@ -665,8 +734,10 @@ ENGINES to the core, and PAGE_WORDS, TARGETS, PAGE_BASE and POLL to every
 lane, as held data with a toggle. The first transfer of a commit to the lanes
 also tells them to load their page index from PAGE_BASE and start at target 0.
 The core and the lanes take a configuration only while no dump runs. One that
-arrives during a dump waits until the dump is done or stopped, and then takes
-effect.
+arrives during a dump waits until the dump is done (``STATE`` reads 3), and
+then takes effect. A stopped dump is done once its blocks in flight, reserved
+ones included, are out and the lanes have flushed, so a configuration never
+meets a held reservation.
 
 A dump starts when the core has a configuration with ARM set and the filtered
 power-fail input is low, or when a START arrives, provided the core has
@@ -694,8 +765,9 @@ everywhere.
      - Other domains
    * - ``core_rst_n``
      - 8 core_clk cycles
-     - Read port handshakes low at once. Dump aborted, engines, crossbar,
-       distributor and monitor cleared, configuration lost.
+     - Read port handshakes low at once. Dump aborted, engines with their
+       held reservations, input buffer, crossbar, distributor and monitor
+       cleared, configuration lost.
      - Lanes abandon the pages that they were loading without a confirm and
        discard their staging slots. The register file withholds ``reg_ack``
        for START, COMMIT and the core status registers until the core is out
@@ -752,7 +824,16 @@ Where requests meet
        last chunk.
    * - A stop point while engines compress
      - The blocks in flight finish and their chunks are written before the
-       flush.
+       flush. A block already reserved ahead of its engine's free is in flight.
+   * - A free engine and a soon free engine when a request is presented
+     - The free one takes the request, the lowest-numbered of the free ones.
+   * - A request made ahead meets ``mc_req_ready`` held low
+     - The request stays presented. Its engine frees, starts the load and
+       waits for the beats, and the flush waits for the block.
+   * - A core reset between a request made ahead and its engine's free
+     - The handshakes fall at once, the controller drops the request, and the
+       buffered beats and the reservation are cleared. The dump starts again
+       from block 0.
    * - All targets of a lane retired
      - The lane grants no more slots and reports its flush as done at once.
        Its records are lost and recovery finds the blocks that they held by

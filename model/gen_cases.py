@@ -157,6 +157,22 @@ RATE_TARGETS = [(4080, "random-first"), (4088, "random-last"), (4089, "random-la
                 (4094, "random-last"), (4100, "random-last"), (4110, "random-first")]
 
 
+def soon_rise(seed):
+    """Search for a kept block whose bound passes after group 959 but not after group 1020.
+
+    The block is a marker byte and zeros, then n random bytes to its end, which form one literal
+    run. U after group 1020 is one above U after group 959 when that run ends 13 to 16 bytes into
+    a token at group 1020, so the search keeps the first n that gives T = U(959) = 4088.
+    """
+    noise = Prng(seed).octets(model.BLOCK_BYTES)
+    for count in range(3700, 3900):
+        data = bytes([1]) + bytes(model.BLOCK_BYTES - count - 1) + noise[:count]
+        result = model.compress_block(data)
+        if result.soon and not result.early and not result.abandoned:
+            return data
+    raise RuntimeError("no kept block found whose bound rises after group 959")
+
+
 # blocks at the rules' limits
 
 def key_block(seed, target):
@@ -247,11 +263,13 @@ def workload_case():
 
 def rate_case():
     prng = Prng(0x5EED0002)
-    fillers = two_to_one(prng, len(RATE_TARGETS))
+    fillers = two_to_one(prng, len(RATE_TARGETS) + 1)
     blocks = []
     for index, (target, layout) in enumerate(RATE_TARGETS):
         blocks.append(fillers[index])
         blocks.append(near_limit(0x7A7E0000 + 0x100 * index, target, layout))
+    blocks.append(soon_rise(0x7A7E0200))
+    blocks.append(fillers[-1])
     return blocks
 
 
@@ -334,7 +352,9 @@ def summary_rows(results):
                      "abandoned" if result.abandoned else "kept",
                      str(result.abandon_group) if result.abandoned else "",
                      str(result.sent_bytes), str(result.bound),
-                     "yes" if result.early else "no", f"{model.result_bytes(result)}"])
+                     "yes" if result.early else "no",
+                     "" if result.soon_bound is None else str(result.soon_bound),
+                     "yes" if result.soon else "no", f"{model.result_bytes(result)}"])
     return rows
 
 
@@ -403,7 +423,9 @@ README_CASES = {
     "workload": "Dense prose and log records, padded blocks (prose then zeros) and zero "
                 "blocks in a shuffled mix that compresses about 2:1 overall.",
     "rate": "Blocks of the 2:1 mix alternating with blocks whose full token stream ends "
-            "at 4080 to 4110 bytes, so that some are just kept and some just abandoned.",
+            "at 4080 to 4110 bytes, so that some are just kept and some just abandoned, then a "
+            "block kept at 4088 whose bound passes after group 959 but not after group 1020, "
+            "and a block of the mix.",
     "incompressible": "Random blocks, every one abandoned.",
     "repeats": "Runs of one byte, short periods (2, 3, 7 and 13 bytes), a mutated "
                "37-byte phrase, byte runs of random length and a block whose halves are equal.",
@@ -448,8 +470,11 @@ def write_readme(path, figures, rate_results):
     text += paragraph("The table lists every block of ``rate`` with its full token count "
                       "``T``, the abandoning group, the token bytes in ``expect.hex``, the "
                       "end-of-block bound ``U`` after group 1020, whether the engine can take "
-                      "the next load early, and the block's figure in the output window ``S``.")
-    text += table(["Block", "T", "Result", "Group", "Bytes", "U", "Early", "S figure"],
+                      "the next load early, the bound after group 959 (none where the block is "
+                      "abandoned by then), whether the engine is soon free, and the block's "
+                      "figure in the output window ``S``.")
+    text += table(["Block", "T", "Result", "Group", "Bytes", "U", "Early", "U at 959", "Soon",
+                   "S figure"],
                   summary_rows(rate_results))
     text += "\n\nLimits blocks\n-------------\n\n"
     text += paragraph("The table lists every block of ``limits`` with its full token count "
@@ -480,7 +505,10 @@ def main(argv=None):
         raise RuntimeError(f"workload ratio {ratio:.4f} is outside {RATIO_RANGE}")
 
     rate = dict(figures)["rate"]
-    for block in range(1, len(rate), 2):
+    rise = rate[2 * len(RATE_TARGETS)]
+    if rise.abandoned or rise.early or not rise.soon:
+        raise RuntimeError(f"rate block {2 * len(RATE_TARGETS)} does not rise after group 959")
+    for block in range(1, 2 * len(RATE_TARGETS), 2):
         if not 4080 <= rate[block].length <= 4110:
             raise RuntimeError(f"rate block {block} has T = {rate[block].length}")
         print(f"rate block {block:2d}  T {rate[block].length}  "

@@ -413,6 +413,40 @@ def test_bounds_hold_on_many_blocks():
         assert model.token_words(result) == words[:len(model.token_words(result))]
 
 
+def end_bounds(result):
+    """U = E + R + ceil(R / 16) after each group, from the abandon bound of the trace."""
+    bounds = []
+    for record in result.trace:
+        end = max(record.cursor, 4 * record.group + 4)
+        remaining = model.BLOCK_BYTES - end
+        bounds.append(record.bound - 2 * model.ceil16(remaining) + model.literal_cost(remaining))
+    return bounds
+
+
+def test_early_bound_on_many_blocks():
+    soon = 0
+    for data in sample_blocks(60, 12) + [gen_cases.soon_rise(0x7A7E0200)]:
+        result = compress(data)
+        bounds = end_bounds(result)
+        last = result.abandon_group if result.abandoned else model.GROUPS - 1
+        lowest = bounds[0]
+        for group in range(1, last + 1):
+            # the bound rises by at most one, and the abandon bound never passes an earlier bound
+            assert bounds[group] <= lowest + 1
+            assert result.trace[group].bound <= lowest
+            lowest = min(lowest, bounds[group])
+        if result.soon:
+            soon += 1
+            assert not result.abandoned and result.soon_bound == bounds[model.SOON_GROUP]
+    assert soon > 30
+
+
+def test_bound_rises_after_the_early_group():
+    result = compress(gen_cases.soon_rise(0x7A7E0200))
+    assert (result.length, result.soon_bound, result.bound) == (4088, 4088, 4089)
+    assert result.soon and not result.early and not result.abandoned
+
+
 # streams, chunks and pages
 
 def test_stream_words():

@@ -12,6 +12,7 @@ GROUPS = 1024
 LAST_KEY = 4092
 KEEP_LIMIT = 4088
 BOUND_GROUP = 1020
+SOON_GROUP = 959
 ROWS = 128
 WINDOW = 16
 MIN_MATCH = 4
@@ -167,6 +168,8 @@ class BlockResult:
     bound: int
     early: bool
     trace: list
+    soon_bound: int = None
+    soon: bool = False
 
     @property
     def length(self):
@@ -194,6 +197,7 @@ def compress_block(data, trace=False):
     abandon_group = None
     sent_bytes = None
     bound_u = None
+    soon_u = None
     records = [] if trace else None
 
     for group in range(GROUPS):
@@ -258,6 +262,8 @@ def compress_block(data, trace=False):
             sent_bytes = made
         if group == BOUND_GROUP:
             bound_u = coded + literal_cost(remaining)
+        if group == SOON_GROUP and abandon_group is None:
+            soon_u = coded + literal_cost(remaining)
 
         # full literal tokens of the open run are made as soon as they are known
         made = emitted + (LITERAL_MAX + 1) * (open_run // LITERAL_MAX)
@@ -271,8 +277,9 @@ def compress_block(data, trace=False):
     if not abandoned:
         sent_bytes = len(stream)
     early = bound_u <= KEEP_LIMIT and (abandon_group is None or abandon_group > BOUND_GROUP)
+    soon = soon_u is not None and soon_u <= KEEP_LIMIT
     return BlockResult(data, crc32(data), tokens, stream, abandoned, abandon_group,
-                       sent_bytes, bound_u, early, records)
+                       sent_bytes, bound_u, early, records, soon_bound=soon_u, soon=soon)
 
 
 # stream words

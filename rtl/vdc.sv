@@ -86,6 +86,8 @@ module vdc #(
 
   // engines
   logic [N_ENGINES-1:0]        free;
+  logic [N_ENGINES-1:0]        soon;
+  logic [N_ENGINES-1:0]        open;
   logic [N_ENGINES-1:0]        idle;
   logic [N_ENGINES-1:0]        done_valid;
   logic [2*N_ENGINES-1:0]      done_kind;
@@ -180,7 +182,7 @@ module vdc #(
   );
 
   // read port
-  vdc_ingress u_ingress (
+  vdc_ingress #(.N_ENGINES(N_ENGINES)) u_ingress (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
     .port_rst_n   (port_rst_n),
@@ -196,6 +198,7 @@ module vdc #(
     .req_engine   (req_engine),
     .req_open     (req_open),
     .queue_empty  (queue_empty),
+    .open         (open),
     .bus_valid    (ingress_valid),
     .bus_engine   (ingress_engine),
     .bus_data     (ingress_data),
@@ -239,6 +242,7 @@ module vdc #(
     .stat_core_ack_tgl (stat_core_ack_tgl),
     .pwr_fail_n        (pwr_fail_n),
     .free              (free),
+    .soon              (soon),
     .idle              (idle),
     .done_valid        (done_valid),
     .done_kind         (done_kind),
@@ -290,7 +294,7 @@ module vdc #(
 
   // engines, two to a column
   for (genvar e = 0; e < N_ENGINES; e++) begin : g_engine
-    vdc_engine #(.ID(e)) u_engine (
+    vdc_engine #(.ID(e), .COLUMN(e / 2)) u_engine (
       .clk        (core_clk),
       .rst_n      (core_rst_sync_n),
       .bus_valid  (stage_valid[e/2]),
@@ -300,6 +304,8 @@ module vdc #(
       .rsv_block  (rsv_block),
       .rsv_raw    (rsv_raw),
       .free       (free[e]),
+      .soon       (soon[e]),
+      .open       (open[e]),
       .idle       (idle[e]),
       .done_valid (done_valid[e]),
       .done_kind  (done_kind[2*e +: 2]),

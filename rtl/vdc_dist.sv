@@ -18,6 +18,7 @@ module vdc_dist #(
 
   // engines
   input  logic [N_ENGINES-1:0]     free,
+  input  logic [N_ENGINES-1:0]     soon,
   input  logic [N_ENGINES-1:0]     idle,
   input  logic [N_ENGINES-1:0]     done_valid,
   input  logic [2*N_ENGINES-1:0]   done_kind,
@@ -92,6 +93,8 @@ module vdc_dist #(
   logic        all_sent;
   logic        engines_idle;
 
+  logic [N_ENGINES-1:0] free_enabled;
+  logic [N_ENGINES-1:0] soon_enabled;
   logic [N_ENGINES-1:0] candidate;
   logic [N_ENGINES-1:0] pick;
   logic                 stop_now;
@@ -226,9 +229,12 @@ module vdc_dist #(
   end
 
   // reservation
-  // an engine's free is still high in the cycle of its rsv_valid, but no request can load in that
-  // cycle, since the one just loaded is waiting at the pins
-  assign candidate = free & enabled;
+  // an engine that is soon free takes a request only when none is free, because its block would wait
+  // at the port and hold back the next one. An engine's free or soon is still high in the cycle of its
+  // rsv_valid, but no request can load in that cycle, since the one just loaded is waiting at the pins.
+  assign free_enabled = free & enabled;
+  assign soon_enabled = soon & enabled;
+  assign candidate    = (free_enabled != '0) ? free_enabled : soon_enabled;
 
   always_comb begin
     pick = '0;

@@ -1,5 +1,6 @@
 module vdc_engine #(
-  parameter int ID = 0
+  parameter int ID = 0,
+  parameter int COLUMN = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -10,6 +11,8 @@ module vdc_engine #(
   input  logic [31:0]  rsv_block,
   input  logic         rsv_raw,
   output logic         free,
+  output logic         soon,
+  output logic         open,
   output logic         idle,
   output logic         done_valid,
   output logic [1:0]   done_kind,
@@ -23,7 +26,17 @@ module vdc_engine #(
   output logic         lost_pulse
 );
 
-  // load
+  // reservation and load
+  logic             reserved;
+  logic             load;
+  logic             load_raw;
+  logic             last_read;
+  logic             kept;
+  logic             read_done;
+  logic             early_pass;
+  logic             early_open;
+  logic             opened;
+  logic             room;
   logic             beat;
   logic             loading;
   logic [8:0]       beats;
@@ -96,6 +109,7 @@ module vdc_engine #(
   logic             a_first;
   logic             a_last;
   logic             a_bound;
+  logic             a_early;
   logic [1:0]       a_phase;
   logic [31:0]      a_bytes;
   logic [1:0]       a_kept;
@@ -135,6 +149,20 @@ module vdc_engine #(
 
   logic             idle_now;
 
+  // a reservation made while the engine is still busy is held, and its load starts when the engine
+  // frees, or at the last history read of a block that can no longer be abandoned
+  assign last_read = v0_valid & (v0_group == 10'd1023) & advance;
+  assign load      = (rsv_valid | reserved) & (free | (kept & last_read));
+  assign load_raw  = rsv_valid ? rsv_raw : block_raw;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= 1'b0;
+    end else begin
+      reserved <= (reserved | rsv_valid) & !load;
+    end
+  end
+
   // block load: the beat is written into both copies in the cycle it arrives
   // beats stands at 256 while no block loads
   assign beat        = bus_valid & (bus_engine == 3'(ID));
@@ -147,10 +175,10 @@ module vdc_engine #(
       start_pending <= 1'b0;
       raw_wait      <= 1'b0;
     end else begin
-      if (rsv_valid) begin
+      if (load) begin
         beats         <= '0;
-        start_pending <= !rsv_raw;
-        raw_wait      <= rsv_raw;
+        start_pending <= !load_raw;
+        raw_wait      <= load_raw;
       end else if (beat) begin
         beats <= beats + 9'd1;
       end
@@ -163,6 +191,8 @@ module vdc_engine #(
     end
   end
 
+  // a held reservation may overwrite the number while the current block finishes, because only a
+  // block that can no longer be abandoned takes a reservation early and its header is already sent
   always_ff @(posedge clk) begin
     if (rsv_valid) begin
       block     <= rsv_block;
@@ -201,7 +231,7 @@ module vdc_engine #(
 
   always_ff @(posedge clk) begin
     crc_part <= crc_beat;
-    if (rsv_valid) begin
+    if (load) begin
       crc <= 32'hFFFFFFFF;
     end else if (crc_due) begin
       crc <= crc_shift ^ crc_part[0] ^ crc_part[1];
@@ -218,7 +248,7 @@ module vdc_engine #(
 
   // the whole pipeline holds on a full fifo, while the packer closes a stream, and when the
   // next history read would meet a load beat
-  assign loading_next = (loading & !(beat & (beats == 9'd255))) | rsv_valid;
+  assign loading_next = (loading & !(beat & (beats == 9'd255))) | load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -388,6 +418,7 @@ module vdc_engine #(
     .a_first      (a_first),
     .a_last       (a_last),
     .a_bound      (a_bound),
+    .a_early      (a_early),
     .a_phase      (a_phase),
     .a_bytes      (a_bytes),
     .a_kept       (a_kept),
@@ -405,6 +436,7 @@ module vdc_engine #(
     .a_first       (a_first),
     .a_last        (a_last),
     .a_bound       (a_bound),
+    .a_early       (a_early),
     .a_phase       (a_phase),
     .a_bytes       (a_bytes),
     .a_kept        (a_kept),
@@ -412,6 +444,7 @@ module vdc_engine #(
     .a_match       (a_match),
     .a_distance    (a_distance),
     .bound_pass    (bound_pass),
+    .early_pass    (early_pass),
     .busy          (accept_busy),
     .rec_valid     (rec_valid),
     .rec_first     (rec_first),
@@ -452,6 +485,7 @@ module vdc_engine #(
     .kill          (kill),
     .keep_free     (keep_free),
     .hold          (pack_hold),
+    .room          (room),
     .busy          (pack_busy),
     .raw_read      (raw_read),
     .raw_word      (raw_word),
@@ -489,18 +523,43 @@ module vdc_engine #(
     .busy       (chunk_busy)
   );
 
-  // free: idle, or the compressed block has passed its end-of-block bound
-  assign idle_now = !loading & !start_pending & !raw_wait & !lookup_busy & !verify_busy & !accept_busy
-                  & !pack_busy & !chunk_busy;
+  // free: idle, or the compressed block has passed its end-of-block bound. A block that passed the
+  // early bound (kept until its result is out) frees two cycles after its last history read without
+  // the second test, because its bound after group 1020 can be one above the early one.
+  assign idle_now = !loading & !start_pending & !raw_wait & !reserved & !lookup_busy & !verify_busy
+                  & !accept_busy & !pack_busy & !chunk_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free <= 1'b0;
-      idle <= 1'b0;
+      free      <= 1'b0;
+      soon      <= 1'b0;
+      kept      <= 1'b0;
+      read_done <= 1'b0;
+      idle      <= 1'b0;
     end else begin
-      free <= !rsv_valid & (free | idle_now | bound_pass | keep_free);
-      idle <= idle_now;
+      free      <= !load & (free | idle_now | (!kept & (bound_pass | keep_free)) | read_done);
+      soon      <= !rsv_valid & !free & (soon | early_pass);
+      kept      <= early_pass | (kept & !done_valid);
+      read_done <= kept & last_read & !load;
+      idle      <= idle_now;
     end
   end
+
+  // load gate to the input port: open while free or loading, and opened early for a held
+  // reservation by the round trip through the port's gate register and the bus stages, so that the
+  // first beat is written two cycles after the last history read. It opens early only while the
+  // fifo has room for every word of those cycles, since a hold there would move the last read.
+  assign early_open = (reserved | rsv_valid) & kept & room & v0_valid & (v0_group == 10'(1022 - COLUMN))
+                    & advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opened <= 1'b0;
+    end else begin
+      opened <= !load & (opened | early_open);
+    end
+  end
+
+  assign open = free | loading | opened;
 
 endmodule

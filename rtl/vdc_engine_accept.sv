@@ -7,6 +7,7 @@ module vdc_engine_accept (
   input  logic             a_first,
   input  logic             a_last,
   input  logic             a_bound,
+  input  logic             a_early,
   input  logic [1:0]       a_phase,
   input  logic [31:0]      a_bytes,
   input  logic [1:0]       a_kept,
@@ -14,6 +15,7 @@ module vdc_engine_accept (
   input  logic [1:0][15:0] a_match,
   input  logic [1:0][11:0] a_distance,
   output logic             bound_pass,
+  output logic             early_pass,
   output logic             busy,
   output logic             rec_valid,
   output logic             rec_first,
@@ -54,6 +56,7 @@ module vdc_engine_accept (
   logic             b_first;
   logic             b_last;
   logic             b_bound;
+  logic             b_early;
   logic [1:0]       b_phase;
   logic [31:0]      b_literal;
   logic             b_take;
@@ -85,6 +88,8 @@ module vdc_engine_accept (
   logic             carry;
   logic             bound_low;
   logic             bound_ok;
+  logic             early_valid;
+  logic [3:0]       early_gap;
 
   // match length from its thermometer code
   always_comb begin
@@ -163,6 +168,7 @@ module vdc_engine_accept (
       b_first    <= a_first;
       b_last     <= a_last;
       b_bound    <= a_bound;
+      b_early    <= a_early;
       b_phase    <= a_phase;
       b_literal  <= a_bytes >> {gap_in[1:0], 3'b000};
       b_take     <= take != 2'b00;
@@ -289,6 +295,24 @@ module vdc_engine_accept (
   assign bound_ok = (total[12:6] < 7'd63) | ((total[12:6] == 7'd63) & bound_low);
 
   assign bound_pass = b_valid & b_bound & advance & !kill & bound_ok;
+
+  // early bound after group 959, where 4g + 4 = 3840: E = total + header - 32 and R = 256 - gap
+  // after the group, so U <= 4088 is total + header <= 3848 + gap. It is tested in the cycle after,
+  // from the group's record and its gap. A block that passes is never abandoned, because the abandon
+  // bound of every later group is at most this U.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_valid <= 1'b0;
+    end else begin
+      early_valid <= b_valid & b_early & advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_gap <= b_gap;
+  end
+
+  assign early_pass = early_valid & (rec_total + {12'd0, rec_header} <= 13'd3848 + {9'd0, early_gap});
 
   // the header bit that total_header takes at the edge that loads b_limit
   assign header_held = kill ? 1'b0 : (b_valid ? header & !b_last : total_header);

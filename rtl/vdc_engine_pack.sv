@@ -22,6 +22,7 @@ module vdc_engine_pack (
   output logic            kill,
   output logic            keep_free,
   output logic            hold,
+  output logic            room,
   output logic            busy,
   output logic            raw_read,
   output logic [8:0]      raw_word,
@@ -423,6 +424,9 @@ module vdc_engine_pack (
       assert (fifo_data[pend_entry][8*pend_byte +: 8] == 8'h00);
     end
   end
+
+  // room for a word in each cycle that the engine's early load gate leaves to its last history read
+  assign room = count <= 4'(DEPTH - 4);
 
   assign head_valid = count != 4'd0;
   // the flags are read through a copy of the read pointer, so that the chunk's decision does not

@@ -21,6 +21,7 @@ module vdc_engine_verify (
   output logic             a_first,
   output logic             a_last,
   output logic             a_bound,
+  output logic             a_early,
   output logic [1:0]       a_phase,
   output logic [31:0]      a_bytes,
   output logic [1:0]       a_kept,
@@ -39,6 +40,7 @@ module vdc_engine_verify (
   logic              v1_first;
   logic              v1_last;
   logic              v1_bound;
+  logic              v1_early;
   logic [1:0]        v1_phase;
   logic [31:0]       v1_bytes;
   logic [1:0]        v1_cand;
@@ -55,6 +57,7 @@ module vdc_engine_verify (
   logic              v2_first;
   logic              v2_last;
   logic              v2_bound;
+  logic              v2_early;
   logic [1:0]        v2_phase;
   logic [31:0]       v2_bytes;
   logic [1:0]        v2_cand;
@@ -97,6 +100,7 @@ module vdc_engine_verify (
       v1_first    <= v0_group == 10'd0;
       v1_last     <= v0_group == 10'd1023;
       v1_bound    <= v0_group == 10'd1020;
+      v1_early    <= v0_group == 10'd959;
       v1_phase    <= v0_group[1:0];
       v1_bytes    <= v0_bytes;
       v1_cand     <= v0_cand;
@@ -137,6 +141,7 @@ module vdc_engine_verify (
       v2_first    <= v1_first;
       v2_last     <= v1_last;
       v2_bound    <= v1_bound;
+      v2_early    <= v1_early;
       v2_phase    <= v1_phase;
       v2_bytes    <= v1_bytes;
       v2_cand     <= v1_cand;
@@ -181,6 +186,7 @@ module vdc_engine_verify (
       a_first    <= v2_first;
       a_last     <= v2_last;
       a_bound    <= v2_bound;
+      a_early    <= v2_early;
       a_phase    <= v2_phase;
       a_bytes    <= v2_bytes;
       a_offset   <= v2_offset;

@@ -21,6 +21,7 @@ module vdc_mc_model (
   bit toggle = 0;
   int gap_waited = 0;
   bit gap = 0;
+  int held_for = 0;
 
   initial begin
     req_ready = 1'b0;
@@ -42,6 +43,7 @@ module vdc_mc_model (
     waiting = 0;
     injecting = 0;
     gap_waited = 0;
+    held_for = 0;
     req_ready = 1'b0;
     rd_valid = 1'b0;
     rd_last = 1'b0;
@@ -57,6 +59,15 @@ module vdc_mc_model (
       if (req_valid !== 1'b0 || rd_ready !== 1'b0)
         fail($sformatf("read port handshakes high in core reset: mc_req_valid %b mc_rd_ready %b", req_valid, rd_ready));
     end else begin
+
+      // while a request is outstanding the block drops ready only with its two-entry buffer full, which
+      // then holds beats 0 and 1 of a block whose engine is not yet open, as an open engine takes a beat
+      // in every cycle
+      if (rd_ready === 1'b0 && open_requests.size() > 0) begin
+        mc_ready_low++;
+        if (beat != 2)
+          fail($sformatf("mc_rd_ready low with %0d beats of the first outstanding block taken", beat));
+      end
 
       // request channel
       if (req_valid === 1'b1) begin
@@ -105,6 +116,7 @@ module vdc_mc_model (
             open_requests[0].last_beat = cycle;
             void'(open_requests.pop_front());
             beat = 0;
+            gap_waited = 0;
           end
         end
       end
@@ -114,13 +126,15 @@ module vdc_mc_model (
 
       // next cycle
       toggle = ~toggle;
+      held_for = req_valid === 1'b1 && !req_ready ? held_for + 1 : 0;
       case (mc_ready_mode)
         0: req_ready <= 1'b1;
         1: req_ready <= toggle;
-        default: req_ready <= 1'($urandom_range(1));
+        2: req_ready <= 1'($urandom_range(1));
+        default: req_ready <= held_for >= mc_ready_hold;
       endcase
-      // a fixed gap before one beat of every block
-      gap = beat == mc_gap_beat && gap_waited < mc_gap_cycles;
+      // a fixed gap before one beat of every block, counted from its request's transfer
+      gap = open_requests.size() > 0 && beat == mc_gap_beat && gap_waited < mc_gap_cycles;
       if (gap)
         gap_waited++;
       else if (beat != mc_gap_beat)

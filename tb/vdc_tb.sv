@@ -546,7 +546,8 @@ module vdc_tb;
     #(mgmt_period / 4.0) mgmt_rst_n = 1'b1;
   endtask
 
-  // background poll of STATE.raw_mode during a dump
+  // background poll of STATE.raw_mode during a dump, with the blocks in flight: each engine's block and at most
+  // two more reserved, so BLOCKS_STARTED, read first, exceeds BLOCKS_DONE by at most the engine count plus 2
   bit state_poll_on = 0;
   bit raw_mode_seen = 0;
   bit raw_mode_left = 0;
@@ -558,6 +559,8 @@ module vdc_tb;
     fork
       begin
         logic [31:0] state;
+        logic [31:0] started;
+        logic [31:0] done;
         while (state_poll_on) begin
           reg_read(REG_STATE, state);
           if (state[2:0] == 3'd1 || state[2:0] == 3'd2) begin
@@ -566,6 +569,11 @@ module vdc_tb;
             else if (raw_mode_seen)
               raw_mode_left = 1;
           end
+          reg_read(REG_BLOCKS_STARTED, started);
+          reg_read(REG_BLOCKS_DONE, done);
+          expect_true(started >= done && started - done <= engine_count + 2,
+                      $sformatf("BLOCKS_STARTED %0d with BLOCKS_DONE %0d, more than %0d blocks in flight", started, done,
+                                engine_count + 2));
           #700;
         end
       end
@@ -651,6 +659,84 @@ module vdc_tb;
     return requests[request].seen_at - core_actual;
   endfunction
 
+  // a block's start at the pins is its last beat less 255, which is its first beat unless that beat waited
+  // in the input buffer, and its first history write follows 2 + e / 2 cycles later; both hold only while
+  // the controller sends the block's beats without a gap
+  function automatic longint first_write(int request, int engine);
+    return requests[request].last_beat - 255 + 2 + engine / 2;
+  endfunction
+
+  // start-to-start timing on each engine, in a dump whose beats come without gaps: the request for an engine's
+  // next block comes no earlier than 1221 cycles after its block's first history write if that block was kept
+  // with its bound after group 959 at most 4088, else not before the engine frees: 1280 cycles after it for a
+  // kept block, 1284 for one whose bound after group 1020 is also above 4088, which waits for its last accept,
+  // and after the 514 words of a raw stream for the others. The next first write after a kept block
+  // comes no sooner than 1280 cycles after its own. A request made before the free is made ahead, which is
+  // allowed only while no enabled engine is free, so no enabled engine may be certainly idle then: one with no
+  // block yet, or whose last stream was on a confirmed page. Returns the requests made ahead; period[k] is the
+  // start-to-start period of block k on its engine, or -1.
+  function automatic int check_engine_timing(ref Outcome outcomes [$], input int request_mark, input int unsigned base,
+                                             input int unsigned engines, output int period [$], output bit ahead [$]);
+    int made_ahead = 0;
+    period.delete();
+    ahead.delete();
+    foreach (outcomes[k]) begin
+      period.push_back(-1);
+      ahead.push_back(0);
+    end
+    foreach (outcomes[k]) begin
+      int engine = outcomes[k].engine;
+      int previous = -1;
+      longint written;
+      longint presented = requests[request_mark + k].presented;
+      bit kept;
+      bit soon;
+      int earliest;
+      if (engine < 0)
+        continue;
+      for (int j = k - 1; j >= 0 && previous < 0; j--)
+        if (outcomes[j].engine == engine)
+          previous = j;
+      if (previous < 0)
+        continue;
+      written = first_write(request_mark + previous, engine);
+      kept = outcomes[previous].kind == KIND_KEPT;
+      soon = kept && bound_after(address_map[base + previous], SOON_GROUP) <= 4088;
+      if (soon)
+        earliest = SOON_PRESENT;
+      else if (kept)
+        earliest = BLOCK_PERIOD + 1 + (bound_after(address_map[base + previous], 1020) > 4088 ? 4 : 0);
+      else
+        earliest = 256 + 514;
+      period[previous] = int'(first_write(request_mark + k, engine) - written);
+      checks++;
+      if (presented < written + earliest)
+        fail($sformatf("block %0d presented %0d cycles after the first history write of block %0d on engine %0d", k,
+                       presented - written, previous, engine));
+      if (kept) begin
+        checks++;
+        if (period[previous] < BLOCK_PERIOD)
+          fail($sformatf("block %0d started %0d cycles after block %0d on engine %0d", k, period[previous], previous, engine));
+      end
+      if (!soon || presented >= written + BLOCK_PERIOD + 1)
+        continue;
+      made_ahead++;
+      ahead[k] = 1;
+      for (int other = 0; other < MAX_ENGINES; other++) begin
+        int last = -1;
+        if (other == engine || !engines[other])
+          continue;
+        for (int j = 0; j < k; j++)
+          if (outcomes[j].engine == other)
+            last = j;
+        checks++;
+        if (last < 0 || (outcomes[last].finished_by > 0 && outcomes[last].finished_by < requests[request_mark + k].seen_at))
+          fail($sformatf("block %0d requested ahead on engine %0d while engine %0d was idle", k, engine, other));
+      end
+    end
+    return made_ahead;
+  endfunction
+
   // sustained dump of 2:1 data
   task automatic test_workload();
     dump_config_t c;
@@ -659,6 +745,9 @@ module vdc_tb;
     int first;
     int last;
     longint span;
+    int period [$];
+    bit ahead [$];
+    int made_ahead;
     watchdog_ns = 300_000;
     load_case("workload");
     power_on();
@@ -691,9 +780,18 @@ module vdc_tb;
     foreach (outcomes[k])
       expect_eq(outcomes[k].kind, KIND_KEPT, $sformatf("kind of workload block %0d", k));
 
-    // every engine starts idle, so blocks take the engines in turn, and engine 0 frees first
-    for (int k = 0; k <= engine_count && k < r.started; k++)
-      expect_eq(outcomes[k].engine, k % engine_count, $sformatf("engine of workload block %0d", k));
+    // every engine starts idle, so blocks take the engines in turn, and engine 0 is soon free first. While the port
+    // carries every engine's load in less than a period (fewer than five engines), they keep their turns, and
+    // each later block is requested ahead of its engine's free, as no engine is ever idle.
+    made_ahead = check_engine_timing(outcomes, r.request_mark, c.base, c.engines & engine_mask, period, ahead);
+    for (int k = 0; k < r.started; k++) begin
+      bit port_room = engine_count * 256 < BLOCK_PERIOD;
+      if (k <= engine_count || port_room)
+        expect_eq(outcomes[k].engine, k % engine_count, $sformatf("engine of workload block %0d", k));
+      if (k >= engine_count && port_room)
+        expect_true(ahead[k], $sformatf("workload block %0d was not requested ahead of its engine's free", k));
+    end
+    $display("%0d of %0d requests made ahead of the engine's free", made_ahead, r.started);
 
     first = 8;
     last = r.started > 40 ? 40 : r.started - 1;
@@ -704,8 +802,10 @@ module vdc_tb;
     span = requests[r.request_mark + last].first_beat - requests[r.request_mark + first].first_beat;
     if (verbose)
       for (int k = 0; k < r.started; k++)
-        $display("  block %0d: presented %0d accepted %0d first beat %0d last beat %0d", k, requests[r.request_mark + k].presented,
-                 requests[r.request_mark + k].accepted, requests[r.request_mark + k].first_beat, requests[r.request_mark + k].last_beat);
+        $display("  block %0d: presented %0d accepted %0d first beat %0d last beat %0d engine %0d first write %0d period %0d", k,
+                 requests[r.request_mark + k].presented, requests[r.request_mark + k].accepted,
+                 requests[r.request_mark + k].first_beat, requests[r.request_mark + k].last_beat, outcomes[k].engine,
+                 first_write(r.request_mark + k, outcomes[k].engine), period[k]);
     $display("steady state: blocks %0d to %0d, %0d cycles", first, last, span);
     $display("FIGURE input_bytes_per_kcycle %0d", longint'(last - first) * 4096 * 1000 / span);
   endtask
@@ -718,8 +818,12 @@ module vdc_tb;
     int worst = 0;
     int measured = 0;
     int near = 0;
+    int rises = 0;
+    int made_ahead = 0;
     string held = "";
     int split;
+    int period [$];
+    bit ahead [$];
     watchdog_ns = 300_000;
     load_case("rate");
     power_on();
@@ -740,31 +844,36 @@ module vdc_tb;
       c.blocks = count;
       c.engines = 32'h01;
       run_dump(c, 0, outcomes, r);
+      made_ahead += check_engine_timing(outcomes, r.request_mark, c.base, c.engines, period, ahead);
       foreach (outcomes[k]) begin
         int block = first + k;
-        int bound = end_bound(block);
-        int cycles = -1;
+        int early = bound_after(block, SOON_GROUP);
+        int bound = bound_after(block, 1020);
         expect_true(outcomes[k].kind == (expect_kind(block) == 0 ? KIND_KEPT : KIND_ABANDONED),
                     $sformatf("rate block %0d: kind %0d, the model's is %0d", block, outcomes[k].kind, expect_kind(block)));
         near += expect_tokens(block) >= 4000;
-        if (k + 1 < r.started)
-          cycles = int'(requests[r.request_mark + k + 1].presented - requests[r.request_mark + k].first_beat) - 3;
-        $display("block %0d: kind %0d T %0d bound %0d, next request %0d cycles after its first beat less 3", block,
-                 outcomes[k].kind, expect_tokens(block), bound, cycles);
-        if (cycles >= 0 && outcomes[k].kind == KIND_KEPT && bound <= 4088) begin
+        $display("block %0d: kind %0d T %0d bound %0d after group 959 and %0d after group 1020, next block %0d cycles after its start",
+                 block, outcomes[k].kind, expect_tokens(block), early, bound, period[k]);
+        if (period[k] >= 0 && outcomes[k].kind == KIND_KEPT && early <= 4088) begin
           measured++;
-          if (cycles > worst)
-            worst = cycles;
+          rises += bound > 4088;
+          if (period[k] > worst)
+            worst = period[k];
+          expect_true(ahead[k + 1], $sformatf("rate block %0d was not requested ahead of its engine's free", block + 1));
         end
-        if (cycles >= 0 && outcomes[k].kind == KIND_KEPT && bound > 4088)
-          held = {held, $sformatf(" block %0d (U %0d) %0d,", block, bound, cycles)};
+        if (period[k] >= 0 && outcomes[k].kind == KIND_KEPT && early > 4088)
+          held = {held, $sformatf(" block %0d (U %0d after group 959, %0d after group 1020) %0d,", block, early, bound, period[k])};
       end
     end
     block_order.delete();
     expect_true(measured > 0, "no compressed block to measure");
     expect_true(near > 0, "the rate case holds no block near the raw limit");
+    expect_true(rises > 0, "no block measured whose bound passes after group 959 but not after group 1020");
+    expect_true(made_ahead > 0, "no request made ahead of the engine's free");
+    expect_true(mc_ready_low > 0, "mc_rd_ready never fell, so no block waited in the input buffer");
+    $display("%0d requests made ahead, mc_rd_ready low for %0d cycles", made_ahead, mc_ready_low);
     $display("FIGURE block_cycles %0d", worst);
-    $display("kept blocks held to their last accept:%s", held.len() > 0 ? held.substr(0, held.len() - 2) : " none");
+    $display("kept blocks that are not soon free:%s", held.len() > 0 ? held.substr(0, held.len() - 2) : " none");
   endtask
 
   // random data: every block abandoned, or marked raw once the ratio rule is in force, with every 16th a sample
@@ -841,6 +950,9 @@ module vdc_tb;
     int filler_high = 2048;
     int marked = 0;
     int returned = 0;
+    int raw_ahead = 0;
+    int period [$];
+    bit ahead [$];
     realtime sample_in;
     watchdog_ns = 300_000;
     load_case("mixed");
@@ -900,11 +1012,16 @@ module vdc_tb;
         returned++;
         expect_eq(outcomes[k].kind, KIND_KEPT, $sformatf("kind of block %0d, decided after the sample at block 16 reached S", k));
       end
+    // a block marked raw may be reserved on an engine that is soon free, and loads when that engine frees
+    void'(check_engine_timing(outcomes, r.request_mark, c.base, c.engines & engine_mask, period, ahead));
+    foreach (outcomes[k])
+      raw_ahead += ahead[k] && outcomes[k].kind == KIND_MARKED_RAW;
     expect_true(marked > 0, "no block was marked raw after the random blocks");
     expect_true(returned > 0, "compression did not resume after raw mode");
     expect_true(raw_mode_seen, "STATE.raw_mode never read 1 during the dump");
     expect_true(raw_mode_left, "STATE.raw_mode never read 0 again during the dump");
-    $display("mixed: %0d blocks marked raw, %0d blocks decided after the sample at block 16 reached S", marked, returned);
+    $display("mixed: %0d blocks marked raw, %0d of them requested ahead, %0d blocks decided after the sample at block 16 reached S",
+             marked, raw_ahead, returned);
   endtask
 
   // blocks built at the rules' limits, on each engine alone. Once the abandoned block's result is in, S holds the
@@ -916,6 +1033,8 @@ module vdc_tb;
     dump_result_t r;
     int order [10] = '{0, 1, 2, 3, 4, 5, 6, 7, 0, 1};
     int window = 0;
+    int period [$];
+    bit ahead [$];
     watchdog_ns = 300_000;
     load_case("limits");
     power_on();
@@ -938,6 +1057,11 @@ module vdc_tb;
       for (int k = 0; k < 8; k++)
         expect_eq(outcomes[k].kind, expect_kind(block_order[k]) == 0 ? KIND_KEPT : KIND_ABANDONED,
                   $sformatf("kind of limits block %0d %s", k, what));
+
+      // the abandoned block is reserved while the block before it finishes, and its raw copy is read from
+      // the history that it loaded
+      void'(check_engine_timing(outcomes, r.request_mark, c.base, c.engines, period, ahead));
+      expect_true(ahead[7], $sformatf("abandoned block 7 %s was not requested ahead of its engine's free", what));
       if (below)
         expect_eq(outcomes[9].kind, KIND_KEPT, $sformatf("kind of block 9 %s", what));
       else
@@ -1031,9 +1155,12 @@ module vdc_tb;
     reg_read(REG_STATE, state);
     expect_eq(state[6], 1, "STATE.port_error after a beat with no request outstanding");
 
-    // the random mode also holds back beat 253 of every block, so that the next block's first groups wait on its load
+    // the random mode also holds back beat 253 of every block, so that the next block's first groups wait on its load,
+    // and its latency of 60 outlasts the lead of a request made ahead
     mc_latency = 4;
     for (int mode = 0; mode < 3; mode++) begin
+      int period [$];
+      bit ahead [$];
       mc_ready_mode = mode;
       mc_stall_percent = mode == 2 ? 20 : 0;
       mc_latency = mode == 2 ? 60 : 4;
@@ -1043,7 +1170,50 @@ module vdc_tb;
       c.base = 28'h020_0000 + 28'(mode * 64);
       run_dump(c, 0, outcomes, r);
       expect_eq(requests.size() - r.request_mark, c.blocks, $sformatf("requests transferred with ready mode %0d", mode));
+      if (mode < 2)
+        void'(check_engine_timing(outcomes, r.request_mark, c.base, c.engines & engine_mask, period, ahead));
     end
+
+    // one engine and two blocks, with ready held low for 400 cycles after each presentation: the second block is
+    // requested ahead, and its engine finishes the first block and loads before the request transfers, which the
+    // flush must wait for; then the same with a gap of 300 cycles before beat 0 of each block, and with a budget
+    // that leaves A = 1400 at the second request, so that the time rule marks the block reserved ahead raw
+    // (need_c = 1536 with S at its start of 16384, need_r = 1298)
+    begin
+      longint delta = 0;
+      for (int pass = 0; pass < 3; pass++) begin
+        int period [$];
+        bit ahead [$];
+        longint written;
+        mc_ready_mode = 3;
+        mc_ready_hold = 400;
+        mc_stall_percent = 0;
+        mc_latency = 4;
+        mc_gap_beat = pass == 1 ? 0 : -1;
+        mc_gap_cycles = 300;
+        c = default_config();
+        c.blocks = 2;
+        c.engines = 32'h1;
+        c.base = 28'h020_0000 + 28'(192 + pass * 64);
+        if (pass == 2) begin
+          c.reserve = 2000;
+          c.budget = c.reserve + int'(delta) + 1400;
+        end
+        run_dump(c, 0, outcomes, r);
+        void'(check_engine_timing(outcomes, r.request_mark, c.base, c.engines, period, ahead));
+        written = first_write(r.request_mark, 0);
+        expect_true(ahead[1], $sformatf("pass %0d with ready held: block 1 was not requested ahead of its engine's free", pass));
+        expect_true(requests[r.request_mark + 1].accepted > written + BLOCK_PERIOD,
+                    $sformatf("pass %0d with ready held: block 1 transferred before its engine freed", pass));
+        if (pass == 0)
+          delta = requests[r.request_mark + 1].presented - requests[r.request_mark].presented;
+        if (pass == 2 && requests[r.request_mark + 1].presented - requests[r.request_mark].presented != delta)
+          fail("request timing differs from the reference dump, so the time rule cannot be checked");
+        expect_eq(outcomes[1].kind, pass == 2 ? KIND_MARKED_RAW : KIND_KEPT, $sformatf("kind of block 1 in pass %0d", pass));
+      end
+    end
+    mc_ready_mode = 0;
+    mc_gap_beat = -1;
   endtask
 
   // a target held busy until retired, a failed program, slow programs and status read timing
@@ -1318,13 +1488,24 @@ module vdc_tb;
       fail($sformatf("beat %0d never came with two requests outstanding", beat));
   endtask
 
+  // a block requested ahead of its engine's free waits in the input buffer, which drops mc_rd_ready
+  task automatic wait_buffer_full();
+    realtime give_up = $realtime + 100_000;
+    do begin
+      @(posedge core_clk);
+      #0.01;
+    end while (!(mc_outstanding > 0 && mc_rd_ready === 1'b0) && $realtime < give_up);
+    if ($realtime >= give_up)
+      fail("no block waited in the input buffer");
+  endtask
+
   task automatic test_resets();
     dump_config_t c;
     Outcome outcomes [$];
     dump_result_t r;
     logic [31:0] value;
     logic [31:0] state;
-    int beats [3] = '{0, 128, 255};
+    int beats [4] = '{0, 128, 255, -1};
     int mark;
     int dump;
     int previous;
@@ -1332,7 +1513,8 @@ module vdc_tb;
     load_case("workload");
     power_on();
 
-    // core reset at the first, a middle and the last beat of a block with two requests outstanding
+    // core reset at the first, a middle and the last beat of a block with two requests outstanding, then with a
+    // latency of 8 while a block requested ahead waits in the input buffer for its engine to free
     mc_latency = 300;
     c = default_config();
     c.blocks = 24;
@@ -1344,7 +1526,12 @@ module vdc_tb;
     dump = lane_dump[0];
     power_fail();
     foreach (beats[i]) begin
-      wait_beat(beats[i]);
+      if (beats[i] < 0) begin
+        mc_latency = 8;
+        wait_buffer_full();
+      end else begin
+        wait_beat(beats[i]);
+      end
       #(core_period * 0.3);
       previous = requests.size();
       pulse_core_reset();

@@ -30,6 +30,12 @@ package vdc_tb_pkg;
   localparam int MIN_ENGINES = 3;
   localparam int MAX_ENGINES = 6;
 
+  // engine timing: a block's early bound is taken after group 959, its next request may be presented
+  // 1221 cycles after its first history write, and the next first write comes 1280 cycles after it
+  localparam int SOON_GROUP = 959;
+  localparam int SOON_PRESENT = 1221;
+  localparam int BLOCK_PERIOD = 1280;
+
   // block outcomes
   localparam int KIND_KEPT = 0;
   localparam int KIND_ABANDONED = 1;
@@ -106,8 +112,9 @@ package vdc_tb_pkg;
     return ~crc;
   endfunction
 
-  // end-of-block bound of a kept stream, from its tokens: above 4088 the engine waits for the last accept
-  function automatic int end_bound(int case_block);
+  // bound U = E + R + ceil(R / 16) of a kept stream after a group, from its tokens: after group 1020
+  // above 4088 the engine waits for the last accept, and after group 959 at most 4088 makes it soon free
+  function automatic int bound_after(int case_block, int group);
     int total = expect_tokens(case_block);
     int position = 0;
     int spent = 0;
@@ -123,7 +130,7 @@ package vdc_tb_pkg;
         at += 1 + int'(first) + 1;
         position += int'(first) + 1;
       end else begin
-        if (position > 4083)
+        if (position > 4 * group + 3)
           break;
         at += 2;
         position += int'(first[7:4]) + 3;
@@ -131,7 +138,7 @@ package vdc_tb_pkg;
         spent_at_cursor = at;
       end
     end
-    x = cursor > 4084 ? cursor : 4084;
+    x = cursor > 4 * group + 4 ? cursor : 4 * group + 4;
     run = x - cursor;
     spent = spent_at_cursor + run + (run + 15) / 16;
     rest = 4096 - x;
@@ -195,6 +202,8 @@ package vdc_tb_pkg;
   int mc_stall_percent = 0;
   int mc_gap_beat = -1;
   int mc_gap_cycles = 0;
+  int mc_ready_hold = 0;
+  longint mc_ready_low = 0;
   longint core_cycle = 0;
   longint beats_taken = 0;
   bit mc_inject = 0;

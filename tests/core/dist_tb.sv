@@ -63,6 +63,8 @@ module dist_tb;
 
   // engines
   logic [N_ENGINES-1:0]     free = '0;
+  logic [N_ENGINES-1:0]     soon = '0;
+  logic [N_ENGINES-1:0]     open;
   logic [N_ENGINES-1:0]     idle = '0;
   logic [N_ENGINES-1:0]     done_valid = '0;
   logic [2*N_ENGINES-1:0]   done_kind = '0;
@@ -88,7 +90,7 @@ module dist_tb;
   logic [7:0]   lane_ready = '1;
   logic [7:0]   flush_done = '0;
 
-  vdc_ingress u_ingress (
+  vdc_ingress #(.N_ENGINES(N_ENGINES)) u_ingress (
     .clk         (clk),
     .rst_n       (rst_n),
     .port_rst_n  (port_rst_n),
@@ -104,6 +106,7 @@ module dist_tb;
     .req_engine  (req_engine),
     .req_open    (req_open),
     .queue_empty (queue_empty),
+    .open        (open),
     .bus_valid   (in_valid),
     .bus_engine  (in_engine),
     .bus_data    (in_data),
@@ -173,6 +176,7 @@ module dist_tb;
     int index;
     logic [127:0] data;
     longint due;
+    bit exact;
   } beat_t;
   beat_t expected [N_ENGINES][1024];
   int    expect_head [N_ENGINES];
@@ -184,15 +188,16 @@ module dist_tb;
   int  next_request_block;
 
   // presentation rule at the pins: a request is presented in the cycle after one could be, with
-  // the lowest enabled free engine. It is judged on the state before this edge, then the memory
-  // controller takes this edge's transfers.
+  // the lowest enabled free engine, or the lowest enabled soon one when none is free. It is judged on
+  // the state before this edge, then the memory controller takes this edge's transfers.
   logic [N_ENGINES-1:0] enabled;
   logic expect_present;
   int   expect_engine;
   int   stops;
   logic [27:0] active_base;
-  longint engine_pin_first [N_ENGINES];
   int     exact_gaps;
+  int     ahead_count;
+  int     meets;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -204,21 +209,22 @@ module dist_tb;
       if (expect_present && mc_req_valid_rise() && rsv_valid != N_ENGINES'(1 << expect_engine)) begin
         fail($sformatf("engine %b reserved, expected %0d", rsv_valid, expect_engine));
       end
-      candidates = free & enabled & ~rsv_valid;
+      candidates = ((free & enabled & ~rsv_valid) != '0) ? free & enabled & ~rsv_valid : soon & enabled & ~rsv_valid;
       could = dut.state == 3'd1 && dut.settle == 0 && !dut.stopped && presented < int'(dump_blocks)
               && !mc_req_valid && outstanding < 2 && candidates != '0;
       expect_present = could && !stop_next;
+      meets += int'(expect_present && (free & enabled & ~rsv_valid) != '0 && (soon & enabled & ~rsv_valid) != '0);
       stops += int'(could && stop_next);
       expect_engine = 0;
       for (int e = N_ENGINES - 1; e >= 0; e--) if (candidates[e]) expect_engine = e;
       if (req_load) begin
-        // the next request of an engine whose block compressed comes 1281 + 2 + e / 2 cycles
-        // after that block's first beat at the pins, or later when something else waits
-        if (engine_pin_first[req_engine] >= 0 && engine_kind[req_engine] == 0) begin
+        // the next request of an engine whose block compressed comes 1221 cycles after that block's
+        // first history write while it is soon free, or later when something else waits
+        if (engine_first[req_engine] >= 0 && engine_kind[req_engine] == 0 && !engine_loading[req_engine]) begin
           longint gap;
-          gap = cycle + 1 - engine_pin_first[req_engine];
-          if (gap < 1283 + req_engine / 2) fail($sformatf("engine %0d requested again %0d cycles after its first beat", req_engine, gap));
-          exact_gaps += int'(gap == 1283 + req_engine / 2);
+          gap = cycle + 1 - engine_first[req_engine];
+          if (gap < 1221) fail($sformatf("engine %0d requested again %0d cycles after its first history write", req_engine, gap));
+          exact_gaps += int'(gap == 1221);
         end
         block_engine[presented] = int'(req_engine);
         block_addr[presented] = req_addr;
@@ -240,8 +246,9 @@ module dist_tb;
         b.engine = block_engine[b.block];
         b.index = beat;
         b.data = mc_rd_data;
+        // a beat that meets a beat waiting in the buffer, or its engine's gate shut, may come later
         b.due = cycle + 2 + b.engine / 2;
-        if (beat == 0) engine_pin_first[b.engine] = cycle;
+        b.exact = !u_ingress.held_valid && !(u_ingress.pin_valid && !u_ingress.leave) && open[b.engine];
         expected[b.engine][expect_tail[b.engine] % 1024] = b;
         expect_tail[b.engine]++;
         beat++;
@@ -287,6 +294,10 @@ module dist_tb;
   longint engine_free_at [N_ENGINES];
   longint engine_done_at [N_ENGINES];
   int     engine_kind    [N_ENGINES];
+  bit     engine_pending [N_ENGINES];
+  int     pending_block  [N_ENGINES];
+  bit     pending_raw    [N_ENGINES];
+  logic [N_ENGINES-1:0] loading_q;
   int     engine_bytes   [N_ENGINES];
   int     kind_mode;
   int     done_count;
@@ -296,30 +307,44 @@ module dist_tb;
   int     raw_blocks[$];
   int     compressed_blocks[$];
 
+  // an engine is soon free from 1220 cycles after the first history write of a compressed block, and
+  // holds a reservation made then until it frees, with its load gate shut
+  assign open = free | loading_q;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       free <= '0;
+      soon <= '0;
       idle <= '0;
       done_valid <= '0;
       lost_pulse <= '0;
       for (int e = 0; e < N_ENGINES; e++) begin
         engine_loading[e] = 1'b0;
+        engine_pending[e] = 1'b0;
         engine_free_at[e] = cycle + 3;
         engine_done_at[e] = -1;
+        engine_first[e] = -1;
       end
     end else begin
       for (int e = 0; e < N_ENGINES; e++) begin
         int col;
         col = e / 2;
         if (rsv_valid[e]) begin
-          if (!free[e]) fail($sformatf("engine %0d reserved while not free", e));
-          engine_block[e] = int'(rsv_block);
-          engine_raw[e] = rsv_raw;
-          engine_beats[e] = 0;
-          engine_loading[e] = 1'b1;
-          engine_free_at[e] = -1;
+          if (!free[e] && !soon[e]) fail($sformatf("engine %0d reserved while neither free nor soon", e));
           if (rsv_raw) raw_blocks.push_back(int'(rsv_block));
           else compressed_blocks.push_back(int'(rsv_block));
+          if (free[e]) begin
+            engine_block[e] = int'(rsv_block);
+            engine_raw[e] = rsv_raw;
+            engine_beats[e] = 0;
+            engine_loading[e] = 1'b1;
+            engine_free_at[e] = -1;
+          end else begin
+            engine_pending[e] = 1'b1;
+            pending_block[e] = int'(rsv_block);
+            pending_raw[e] = rsv_raw;
+            ahead_count++;
+          end
         end
         if (bus_valid[col] && bus_engine[col] == 3'(e)) begin
           if (expect_head[e] == expect_tail[e]) begin
@@ -328,7 +353,7 @@ module dist_tb;
             beat_t b;
             b = expected[e][expect_head[e] % 1024];
             expect_head[e]++;
-            if (b.due != cycle) fail($sformatf("engine %0d beat %0d of block %0d in cycle %0d, due %0d", e, b.index, b.block, cycle, b.due));
+            if (b.due > cycle || (b.exact && b.due != cycle)) fail($sformatf("engine %0d beat %0d of block %0d in cycle %0d, due %0d", e, b.index, b.block, cycle, b.due));
             if (b.data !== bus_data[col]) fail($sformatf("engine %0d beat %0d data", e, b.index));
             if (b.block != engine_block[e] || b.index != engine_beats[e]) fail($sformatf("engine %0d beat of block %0d, reserved %0d", e, b.block, engine_block[e]));
           end
@@ -364,15 +389,27 @@ module dist_tb;
           abandon_count += int'(engine_kind[e] == 1);
           engine_done_at[e] = -1;
         end
-        // free is driven here for the next cycle, so it is high from cycle engine_free_at
-        if (engine_free_at[e] >= 0 && cycle + 1 >= engine_free_at[e]) begin
+        // free is driven here for the next cycle, so it is high from cycle engine_free_at, unless a
+        // reservation is held, whose load starts then
+        if (engine_free_at[e] >= 0 && cycle + 1 >= engine_free_at[e] && engine_pending[e]) begin
+          engine_block[e] = pending_block[e];
+          engine_raw[e] = pending_raw[e];
+          engine_beats[e] = 0;
+          engine_loading[e] = 1'b1;
+          engine_free_at[e] = -1;
+          engine_pending[e] = 1'b0;
+          free[e] <= 1'b0;
+        end else if (engine_free_at[e] >= 0 && cycle + 1 >= engine_free_at[e]) begin
           free[e] <= !rsv_valid[e];
           if (rsv_valid[e]) engine_free_at[e] = -1;
         end else begin
           free[e] <= 1'b0;
         end
+        soon[e] <= engine_kind[e] == 0 && engine_free_at[e] >= 0 && cycle + 1 < engine_free_at[e]
+                   && cycle + 1 >= engine_first[e] + 1220 && !engine_pending[e] && !rsv_valid[e];
+        loading_q[e] = engine_loading[e];
         // idle stays high from a reservation until the first beat, the latest that an engine may drop it
-        idle[e] <= engine_done_at[e] < 0 && !(engine_loading[e] && engine_beats[e] > 0)
+        idle[e] <= engine_done_at[e] < 0 && !(engine_loading[e] && engine_beats[e] > 0) && !engine_pending[e]
                    && (engine_loading[e] || engine_free_at[e] >= 0);
       end
     end
@@ -506,7 +543,6 @@ module dist_tb;
     for (int e = 0; e < N_ENGINES; e++) begin
       expect_head[e] = 0;
       expect_tail[e] = 0;
-      engine_pin_first[e] = -1;
       engine_kind[e] = 0;
     end
     repeat (4) @(negedge clk);
@@ -617,7 +653,6 @@ module dist_tb;
         mem_due.delete();
         for (int e = 0; e < N_ENGINES; e++) begin
           expect_head[e] = expect_tail[e];
-          engine_pin_first[e] = -1;
         end
         outstanding = 0;
         beat = 0;
@@ -694,8 +729,11 @@ module dist_tb;
     end
     if (port_error) fail("port error in clean traffic");
 
-    if (exact_gaps < 10) fail($sformatf("only %0d requests came exactly 1281 + 2 + e / 2 cycles after the first beat", exact_gaps));
-    $display("dist: %0d errors, %0d stops seen, %0d snapshots, %0d requests at the exact engine period", errors, stops, snapshots, exact_gaps);
+    if (exact_gaps < 10) fail($sformatf("only %0d requests came exactly 1221 cycles after the first history write", exact_gaps));
+    if (ahead_count < 10) fail($sformatf("only %0d requests made ahead of an engine's free", ahead_count));
+    if (meets == 0) fail("no request presented while one engine was free and another soon free");
+    $display("dist: %0d errors, %0d stops seen, %0d snapshots, %0d requests at the exact soon point, %0d made ahead, %0d with a free and a soon engine",
+             errors, stops, snapshots, exact_gaps, ahead_count, meets);
     if (errors == 0) begin
       $display("DIST PASS");
     end else begin

@@ -17,6 +17,7 @@ module ingress_tb;
   logic [2:0]   req_engine = '0;
   logic         req_open;
   logic         queue_empty;
+  logic [5:0]   open = '1;
   logic         bus_valid;
   logic [2:0]   bus_engine;
   logic [127:0] bus_data;
@@ -51,32 +52,63 @@ module ingress_tb;
   request_t reserved[$];
   int       beat_index;
   logic [130:0] expected[$];
+  realtime      expected_at[$];
+
+  // load gates: an engine's gate may shut when a request is loaded for it, and opens again 1 to 40
+  // cycles after the request's first beat has reached the head of the buffer. The port registers it
+  // once, so a beat leaves the buffer in the cycle after its engine's gate is seen open. An engine
+  // takes one request at a time.
+  bit       shut [6];
+  int       gate_wait [6];
+  int       engine_busy [6];
+  int       bus_beats [6];
+  logic [5:0] open_seen = '1;
+  int       ready_low;
 
   function automatic logic [127:0] beat_data(logic [27:0] addr, int beat);
     return {addr, 4'h5, 32'(beat), 32'hC0DE0000 | 32'(cycle), 32'(addr) ^ 32'(beat * 7919)};
   endfunction
 
-  // pin-level checks, before the edge acts
+  // beats that transferred at an earlier edge, as a beat pushed at this edge is not yet in the buffer
+  function automatic int waiting();
+    int count = 0;
+    foreach (expected_at[i]) count += int'(expected_at[i] < $realtime);
+    return count;
+  endfunction
+
+  // pin-level checks, before the edge acts; with a request outstanding ready falls only with two beats waiting
   always @(posedge clk) begin
     if (rst_n) begin
-      if (req_open !== (!mc_req_valid && outstanding < 2)) begin
+      if (outstanding > 0 && mc_rd_ready !== (waiting() < 2)) begin
         errors++;
-        if (errors < 10) $display("cycle %0d: req_open %b with valid %b and %0d outstanding", cycle, req_open, mc_req_valid, outstanding);
+        if (errors < 10) $display("cycle %0d: mc_rd_ready %b with %0d beats waiting", cycle, mc_rd_ready, waiting());
       end
+      ready_low += int'(!mc_rd_ready);
       if (bus_valid) begin
-        if (expected.size() == 0 || expected[0] !== {bus_engine, bus_data}) begin
+        if (waiting() == 0 || expected[0] !== {bus_engine, bus_data} || !open_seen[bus_engine]) begin
           errors++;
           if (errors < 10) $display("cycle %0d: unexpected beat for engine %0d", cycle, bus_engine);
         end else begin
           void'(expected.pop_front());
+          void'(expected_at.pop_front());
+          bus_beats[bus_engine]++;
+          if (bus_beats[bus_engine] % 256 == 0) engine_busy[bus_engine]--;
         end
         beats_seen++;
-      end else if (expected.size() != 0) begin
+        // a request is outstanding at the ingress until its last beat leaves for the bus
+        if (beats_seen % 256 == 0) outstanding--;
+      end else if (waiting() != 0 && open_seen[expected[0][130:128]]) begin
         errors++;
         if (errors < 10) $display("cycle %0d: beat for engine %0d missing", cycle, expected[0][130:128]);
         void'(expected.pop_front());
+        void'(expected_at.pop_front());
+      end
+      if (req_open !== (!mc_req_valid && outstanding < 2)) begin
+        errors++;
+        if (errors < 10) $display("cycle %0d: req_open %b with valid %b and %0d outstanding", cycle, req_open, mc_req_valid, outstanding);
       end
     end
+    open_seen = open;
   end
 
   // memory controller
@@ -111,9 +143,9 @@ module ingress_tb;
         beats_sent++;
         if (reserved.size() != 0) begin
           expected.push_back({reserved[0].engine, mc_rd_data});
+          expected_at.push_back($realtime);
           if (beat_index == 255) begin
             void'(reserved.pop_front());
-            outstanding--;
           end
           beat_index = (beat_index + 1) % 256;
         end
@@ -143,11 +175,22 @@ module ingress_tb;
     if (mc_rd_valid && beat_index == 255) begin
       void'(accepted.pop_front());
     end
+    for (int e = 0; e < 6; e++) begin
+      if (shut[e] && waiting() > 0 && int'(expected[0][130:128]) == e) begin
+        if (gate_wait[e] == 0) gate_wait[e] = $urandom_range(1, 40);
+        else if (--gate_wait[e] == 0) shut[e] = 1'b0;
+      end
+      open[e] = !shut[e];
+    end
     req_load = 1'b0;
-    if (req_open && requests_loaded < target && $urandom_range(0, 2) != 0) begin
+    idle_engines.delete();
+    for (int e = 0; e < 6; e++) if (engine_busy[e] == 0) idle_engines.push_back(e);
+    if (req_open && requests_loaded < target && $urandom_range(0, 2) != 0 && idle_engines.size() != 0) begin
       request_t entry;
       entry.addr = 28'($urandom());
-      entry.engine = 3'($urandom_range(0, 5));
+      entry.engine = 3'(idle_engines[$urandom_range(0, idle_engines.size() - 1)]);
+      engine_busy[entry.engine]++;
+      shut[entry.engine] = gates && $urandom_range(0, 1) == 1;
       req_load = 1'b1;
       req_addr = entry.addr;
       req_engine = entry.engine;
@@ -157,6 +200,8 @@ module ingress_tb;
   endtask
 
   int target;
+  bit gates;
+  int idle_engines[$];
 
   task automatic run_blocks(int count, int ready, int valid);
     ready_mode = ready;
@@ -219,12 +264,22 @@ module ingress_tb;
       $display("mc_rd_ready low after reset");
     end
 
-    // ready held high, every other cycle and at random, against beats back to back and with gaps
+    // ready held high, every other cycle and at random, against beats back to back and with gaps, then
+    // the same with the load gates shut for a while as requests are loaded
     run_blocks(6, 0, 0);
     run_blocks(6, 1, 0);
     run_blocks(6, 2, 2);
     run_blocks(4, 0, 1);
+    gates = 1'b1;
+    run_blocks(8, 0, 0);
+    run_blocks(6, 2, 2);
+    run_blocks(4, 0, 1);
+    gates = 1'b0;
     expect_error(1'b0, "clean traffic");
+    if (ready_low == 0) begin
+      errors++;
+      $display("mc_rd_ready never fell with the load gates shut");
+    end
     if (requests_sent != requests_loaded || beats_seen != 256 * requests_loaded) begin
       errors++;
       $display("%0d requests loaded, %0d sent, %0d beats delivered", requests_loaded, requests_sent, beats_seen);
@@ -280,7 +335,8 @@ module ingress_tb;
         disable fork;
       end
     join_any
-    $display("ingress: %0d requests, %0d beats, %0d errors", requests_sent, beats_seen, errors);
+    $display("ingress: %0d requests, %0d beats, mc_rd_ready low for %0d cycles, %0d errors", requests_sent, beats_seen,
+             ready_low, errors);
     if (errors == 0) begin
       $display("INGRESS PASS");
     end else begin

@@ -37,6 +37,14 @@ RUNS += \
 	full_fifo_raw:+case=workload,+raw=3,+stall=200,+lost=20,+seed=2 \
 	full_fifo_flush:+case=mixed,+raw=3,+stall=200,+lost=20,+seed=1
 
+# blocks reserved while the engine is soon free, with the beats held to its load gate; the stalls fill the
+# fifo, so that the gate opens only at the last history read
+RUNS += \
+	ahead:+case=rate,+ahead \
+	ahead_workload:+case=workload,+ahead,+latency=6 \
+	ahead_backpressure:+case=workload,+ahead,+stall=20 \
+	ahead_stress:+case=rate,+ahead,+gaps=10,+stall=10,+lost=10,+raw=4,+delay=6
+
 # runs every entry of RUNS on the testbench $(1), with logs beside it
 define run_all
 	@fails=0; \

@@ -18,6 +18,8 @@ module engine_tb;
   logic [31:0]  rsv_block = '0;
   logic         rsv_raw = 1'b0;
   logic         free;
+  logic         soon;
+  logic         open;
   logic         idle;
   logic         done_valid;
   logic [1:0]   done_kind;
@@ -40,6 +42,7 @@ module engine_tb;
   int          raw_every;
   int          delay;
   int          latency;
+  bit          ahead;
   int          limit;
   int          seed;
   real         period_ns;
@@ -64,6 +67,7 @@ module engine_tb;
   bit          block_raw [MAX_BLOCKS];
   bit          block_kept [MAX_BLOCKS];
   bit          block_early [MAX_BLOCKS];
+  bit          block_soon [MAX_BLOCKS];
   int          block_length [MAX_BLOCKS];
   int          block_bound [MAX_BLOCKS];
   int          expect_kind [MAX_BLOCKS];
@@ -76,6 +80,7 @@ module engine_tb;
   int          loaded;
   int          beat_count;
   int          waiting_free;
+  int          reserved_ahead;
   int          errors;
   int          dones;
   int          chunks;
@@ -113,9 +118,9 @@ module engine_tb;
     return stream_word[stream_start[s] + 1 + i/8][8*(i%8) +: 8];
   endfunction
 
-  // end-of-block bound from the token stream: the cursor and the token bytes after group 1020
-  // follow from the last match that starts at or below position 4083
-  function automatic int bound_of(int s, int length);
+  // bound from the token stream after a group g: the cursor and the token bytes follow from the last match
+  // that starts at or below position 4g + 3
+  function automatic int bound_of(int s, int length, int group);
     int index;
     int at;
     int cursor;
@@ -133,7 +138,7 @@ module engine_tb;
         index += first + 2;
         at    += first + 1;
       end else begin
-        if (at > 4083) begin
+        if (at > 4 * group + 3) begin
           break;
         end
         index  += 2;
@@ -142,8 +147,8 @@ module engine_tb;
         emitted = index;
       end
     end
-    run       = (cursor > 4084 ? cursor : 4084) - cursor;
-    remaining = 4096 - (cursor > 4084 ? cursor : 4084);
+    run       = (cursor > 4 * group + 4 ? cursor : 4 * group + 4) - cursor;
+    remaining = 4096 - (cursor > 4 * group + 4 ? cursor : 4 * group + 4);
     return emitted + run + (run + 15) / 16 + remaining + (remaining + 15) / 16;
   endfunction
 
@@ -240,6 +245,7 @@ module engine_tb;
       block_raw[b]    = (raw_every > 0) && (b % raw_every == raw_every - 1);
       block_kept[b]   = !block_raw[b] && (kind == 0);
       block_early[b]  = 1'b0;
+      block_soon[b]   = 1'b0;
       block_length[b] = sent;
       if (block_raw[b]) begin
         add_raw_stream(b, crc);
@@ -254,8 +260,9 @@ module engine_tb;
         end
         if (kind == 0) begin
           add_word({crc, 32'(sent)});
-          block_bound[b]  = bound_of(streams, sent);
-          block_early[b]  = block_bound[b] <= 4088;
+          block_bound[b]  = bound_of(streams, sent, 1020);
+          block_soon[b]   = bound_of(streams, sent, 959) <= 4088;
+          block_early[b]  = block_bound[b] <= 4088 || block_soon[b];
           expect_kind[b]  = 0;
           expect_bytes[b] = 8 * count + 16;
         end else begin
@@ -303,6 +310,7 @@ module engine_tb;
     if (!$value$plusargs("latency=%d", latency)) begin
       latency = 0;
     end
+    ahead = $test$plusargs("ahead");
     if (!$value$plusargs("blocks=%d", limit)) begin
       limit = MAX_BLOCKS;
     end
@@ -334,19 +342,27 @@ module engine_tb;
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
 
+    // with +ahead the engine is reserved once it is soon free, and the beats follow its load gate by the
+    // two cycles of the port's gate register and a bus stage
     for (int b = 0; b < blocks; b++) begin
       do begin
         @(negedge clk);
-      end while (!free);
+      end while (!(free || (ahead && soon)));
       @(negedge clk);
+      reserved_ahead += int'(!free);
       rsv_valid = 1'b1;
       rsv_block = 32'(BLOCK_BASE + b);
       rsv_raw   = block_raw[b];
       @(negedge clk);
       rsv_valid = 1'b0;
-      if (free !== 1'b0) begin
-        $display("ERROR: free did not fall in the cycle after rsv_valid, block %0d", b);
+      if ((free !== 1'b0) || (soon !== 1'b0)) begin
+        $display("ERROR: free or soon did not fall in the cycle after rsv_valid, block %0d", b);
         errors++;
+      end
+      if (ahead) begin
+        while (!open) begin
+          @(negedge clk);
+        end
       end
       repeat (2 + ((delay > 0) ? $urandom_range(delay) : 0)) @(negedge clk);
       for (int k = 0; k < 256; k++) begin
@@ -369,7 +385,7 @@ module engine_tb;
   // load and free timing, and no control output unknown once reset has acted
   always @(posedge clk) begin
     now <= now + 1;
-    if (rst_n && $isunknown({free, idle, done_valid, slot_req, wr_valid, wr_tag, lost_pulse})) begin
+    if (rst_n && $isunknown({free, soon, open, idle, done_valid, slot_req, wr_valid, wr_tag, lost_pulse})) begin
       $display("ERROR: unknown control output at cycle %0d", now);
       errors++;
     end
@@ -612,6 +628,19 @@ module engine_tb;
         raw_blocks++;
       end else if (!block_kept[b]) begin
         abandoned_blocks++;
+      end else if (ahead && block_soon[b] && (b + 1 < blocks)) begin
+        // reserved ahead, the engine never shows free, and the next block starts 1280 cycles after this one
+        early_blocks++;
+        if (first_beat[b + 1] - first_beat[b] > longint'(worst)) begin
+          worst = int'(first_beat[b + 1] - first_beat[b]);
+        end
+        if ((first_beat[b + 1] - first_beat[b] < EARLY)
+            || ((gaps == 0) && (stall == 0) && (lost_rate == 0) && (delay == 0)
+                && (first_beat[b + 1] - first_beat[b] != EARLY))) begin
+          $display("ERROR: block %0d (T %0d) soon free, next block %0d cycles after its first history write",
+                   b, block_length[b], first_beat[b + 1] - first_beat[b]);
+          errors++;
+        end
       end else if (block_early[b]) begin
         early_blocks++;
         if (free_at[b] - first_beat[b] > longint'(worst)) begin
@@ -640,7 +669,12 @@ module engine_tb;
     end
     $display("blocks %0d: %0d kept early, %0d kept late, %0d abandoned, %0d marked raw", blocks,
              early_blocks, late_blocks, abandoned_blocks, raw_blocks);
-    $display("longest occupancy of a block that passes the bound: %0d cycles", worst);
+    $display("longest occupancy of a block that passes the bound: %0d cycles, %0d blocks reserved ahead", worst,
+             reserved_ahead);
+    if (ahead && (reserved_ahead == 0)) begin
+      $display("ERROR: no block reserved ahead of the engine's free");
+      errors++;
+    end
     $display("streams %0d, chunks %0d, lost %0d, decoded %0d, cycles %0d", streams, chunks, lost_chunks,
              decoded, now);
     if ((chunks > 0) && (streams > 0)) begin
