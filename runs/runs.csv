@@ -20,3 +20,4 @@ final,5.0,0.0,5.3,0,0,,,89762e2,experiment not landed: M5 straps over every macr
 bench,,,,,,,,6e6d555,workload at four engines 12535 bytes per 1000 cycles; each engine 1307 or 1308 cycles start to start, 27 or 28 of them from free to the next first history write (06_request_ahead)
 hand-off,,,,,,,,89762e2,timing models at SS and FF against the flat layout on 1684 port checks: within 0.42 ps on the west memory port and register port outputs and the status and power-fail inputs; lane outputs 17 to 26 ps pessimistic; register port inputs up to 17.2 ps pessimistic in hold (09_handoff_abstract)
 synthesis,-84.5,,,,,27095,85498,09a0a00,engine fifo read by compare; x findings of the reference 18 to 1; synthesized netlist proved without a don't-care in 19 to 20 s (no answer after 272 s before); one gate swapped ends in a difference in 87 to 97 s; no layout built (07_fifo_read)
+bench,,,,,,,,dcc92e3,workload at four engines 12800 bytes per 1000 cycles with requests made ahead of the engine's free; engine 0 at 1280 cycles start to start; block_cycles 1280; sign-off bench and mutants pass with 27 of 30 and 19 of 20 (06_request_ahead)
