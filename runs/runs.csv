@@ -16,10 +16,11 @@ detailed route,-1.3,-2.9,0.0,0,0,,92339,b4aa089,macro pins between M5 tracks and
 final,1.1,0.0,5.5,0,0,14296,95063,89762e2,after the ECO; func SS/FF and shift timed one corner a session; shift hold FF +2.6 ps (03_detailed_route)
 sign-off,1.4,,2.5,,0,14296,95063,4b9ed89,whole run; every check passed or failed only on stale pending rows but structure and electrical; input rate goal open (04_signoff)
 sign-off,1.4,,2.5,,0,14297,96126,89762e2,whole run with --record; 26 checks pass; IR drop at the bump array VDD 3.39% and VSS 5.71% fails; input rate goal open (04_signoff)
-final,5.0,0.0,5.3,0,0,,,89762e2,experiment not landed: M5 straps over every macro at 1.08 um; sign-off power and ir alone: VDD under 3%, VSS 4.36% (05_ir_grid)
-bench,,,,,,,,6e6d555,workload at four engines 12535 bytes per 1000 cycles; each engine 1307 or 1308 cycles start to start, 27 or 28 of them from free to the next first history write (06_request_ahead)
+final,5.0,0.0,5.3,0,0,,,89762e2,"experiment not landed: M5 straps over every macro at 1.08 um; sign-off power and ir alone: VDD under 3%, VSS 4.36% (05_ir_grid)"
+bench,,,,,,,,6e6d555,"workload at four engines 12535 bytes per 1000 cycles; each engine 1307 or 1308 cycles start to start, 27 or 28 of them from free to the next first history write (06_request_ahead)"
 hand-off,,,,,,,,89762e2,timing models at SS and FF against the flat layout on 1684 port checks: within 0.42 ps on the west memory port and register port outputs and the status and power-fail inputs; lane outputs 17 to 26 ps pessimistic; register port inputs up to 17.2 ps pessimistic in hold (09_handoff_abstract)
 synthesis,-84.5,,,,,27095,85498,09a0a00,engine fifo read by compare; x findings of the reference 18 to 1; synthesized netlist proved without a don't-care in 19 to 20 s (no answer after 272 s before); one gate swapped ends in a difference in 87 to 97 s; no layout built (07_fifo_read)
 sign-off,,,,,,,,503ef65,power and ir only: M5 straps over every macro and the checkerboard bump array (28 VDD and 28 VSS); VDD 2.46% and VSS 2.58% at 282.3 mW; worst in the west engine tiles (08_ir_closure)
 final,5.0,0.0,5.4,0,0,,,96ce22a,macro straps with a 40 ps hold margin on the scan input paths (20 delay cells); shift hold FF -4.0 to +6.8 ps; check-flow passes (08_ir_closure)
-final,1.3,0.0,5.4,0,0,,94510,e9bef4c,"core_clk trunk through one buffer per column and one at the east end; macro branches split beyond 45 um; one buffer per macro clock pin; worst clock-network pin 45.3 ps SS and 41.2 ps FF (was 150.2 and 143.3); shift and TT reports not finished (10_clock_slew)"
+final,1.3,0.0,5.4,0,0,,94510,e9bef4c,core_clk trunk through one buffer per column and one at the east end; macro branches split beyond 45 um; one buffer per macro clock pin; worst clock-network pin 45.3 ps SS and 41.2 ps FF (was 150.2 and 143.3); shift and TT reports not finished (10_clock_slew)
+bench,,,,,,,,dcc92e3,workload at four engines 12800 bytes per 1000 cycles with requests made ahead of the engine's free; engine 0 at 1280 cycles start to start; block_cycles 1280; sign-off bench and mutants pass with 27 of 30 and 19 of 20 (06_request_ahead)
