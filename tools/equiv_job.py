@@ -23,7 +23,9 @@ FLIP_FLOP = re.compile(r"DFF|SDF")
 # gates and their duals, with the same pins
 SWAPS = {"AND2x2": "OR2x2", "OR2x2": "AND2x2", "NAND2x1": "NOR2x1", "NOR2x1": "NAND2x1",
          "NAND2x1p5": "NOR2x1p5", "NOR2x1p5": "NAND2x1p5", "XOR2x1": "XNOR2x1", "XNOR2x1": "XOR2x1",
-         "XOR2x2": "XNOR2x2", "XNOR2x2": "XOR2x2", "AND3x1": "OR3x1", "OR3x1": "AND3x1"}
+         "XOR2x2": "XNOR2x2", "XNOR2x2": "XOR2x2", "AND3x1": "OR3x1", "OR3x1": "AND3x1",
+         "NAND2x2": "NOR2x2", "NOR2x2": "NAND2x2"}
+BUFFER = re.compile(r"^(BUF|HB)")
 
 
 def fail(message):
@@ -80,7 +82,8 @@ def library_cells(paths):
 
 
 def break_one_gate(text, liberty):
-    """Swaps the first gate that loads a flip-flop's D pin and has a dual in the libraries."""
+    """Swaps the first gate that drives a single-bit output port through buffers alone and has a dual in
+    the libraries, else the first such gate that loads a flip-flop's D pin."""
     cells = list(INSTANCE.finditer(text))
     drivers = {}
     for cell in cells:
@@ -88,6 +91,22 @@ def break_one_gate(text, liberty):
             if pin == "Y":
                 drivers[net.strip()] = cell
     known = library_cells(liberty)
+
+    # a difference at an output shows in the cycle that it is made, so the proof finds it at once,
+    # where one inside a register can leave the search with no register relation to stand on
+    for port in re.findall(r"^\s*output\s+(\w+)\s*;", text, re.M):
+        driver = drivers.get(port)
+        while driver is not None and BUFFER.match(driver.group("type")):
+            inputs = [net.strip() for pin, net in PIN.findall(driver.group("pins")) if pin == "A"]
+            driver = drivers.get(inputs[0]) if inputs else None
+        if driver is None:
+            continue
+        base, _, corner = driver.group("type").partition("_")
+        if base in SWAPS and f"{SWAPS[base]}_{corner}" in known:
+            swapped = f"{SWAPS[base]}_{corner}"
+            print(f"equiv_job: {driver.group('name').strip()} ({driver.group('type')}, driving output {port}) "
+                  f"made {swapped}")
+            return text[:driver.start("type")] + swapped + text[driver.end("type"):]
     for cell in cells:
         if not FLIP_FLOP.match(cell.group("type")):
             continue
