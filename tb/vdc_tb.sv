@@ -1070,6 +1070,18 @@ module vdc_tb;
     block_order.delete();
   endtask
 
+  // reservations held, for coverage only, from the distributor's reservations and the engines' load gates: an engine
+  // reserved while it is shut holds the reservation until its gate opens for the load
+  logic [MAX_ENGINES-1:0] held_reservations = '0;
+
+  always @(negedge core_clk) begin
+    logic [MAX_ENGINES-1:0] made;
+    logic [MAX_ENGINES-1:0] opened;
+    made = MAX_ENGINES'(dut.rsv_valid);
+    opened = MAX_ENGINES'(dut.open);
+    held_reservations = (held_reservations | (made & ~opened)) & ~opened;
+  end
+
   // stop point and the time rule's raw switch, one cycle either side
   task automatic test_deadline();
     dump_config_t c;
@@ -1498,6 +1510,127 @@ module vdc_tb;
     // START without a new commit after the dump starts nothing
     start_by_register(1);
     expect_no_request(4000, "after START with a configuration that has run");
+
+    // a commit that waits in a dump whose stop point comes while an engine holds a reservation. With two engines the
+    // request timing repeats from dump to dump, so a reference dump gives a block requested ahead, and C reaches
+    // RESERVE 8 cycles after its request, before its engine's last history read. The committed configuration disables
+    // that engine, and must take effect only once the dump is done, with the reserved block sent by its own engine.
+    begin
+      int period [$];
+      bit ahead [$];
+      int reserved = -1;
+      int engine = -1;
+      int previous = -1;
+      int held_at_stop = -1;
+      longint offsets [$];
+      longint stop_offset;
+      longint stop_cycle;
+      longint written;
+      realtime give_up;
+      c = default_config();
+      c.base = 28'h040_0000;
+      c.blocks = 8;
+      c.engines = 32'h3;
+      c.reserve = 5000;
+      run_dump(c, 0, outcomes, r);
+      void'(check_engine_timing(outcomes, r.request_mark, c.base, c.engines, period, ahead));
+      for (int k = 0; k < r.started; k++)
+        offsets.push_back(requests[r.request_mark + k].presented - requests[r.request_mark].presented);
+      for (int k = 0; k < r.started && reserved < 0; k++)
+        if (ahead[k] && offsets[k] > 1500)
+          reserved = k;
+      checks++;
+      if (reserved < 0) begin
+        fail("no block requested ahead in the reference dump for the stop point");
+        return;
+      end
+      engine = outcomes[reserved].engine;
+      stop_offset = offsets[reserved] + 8;
+
+      // the stopped dump, with the next configuration committed early in it
+      c.budget = c.reserve + int'(stop_offset);
+      c.page_base = fresh_page_base();
+      next = default_config();
+      next.base = 28'h050_0000;
+      next.blocks = 4;
+      next.engines = engine_mask & ~(32'd1 << engine);
+      next.arm = 1;
+      next.page_base = c.page_base + 1000;
+      map_blocks(c.base, c.blocks);
+      map_blocks(next.base, next.blocks);
+      commit(c);
+      mark = requests.size();
+      dump = lane_dump[0];
+      start_by_register(0);
+      give_up = $realtime + 20_000;
+      while (requests.size() <= mark && $realtime < give_up)
+        @(posedge core_clk);
+      if (requests.size() <= mark) begin
+        fail("the dump with a reservation at its stop point presented no request");
+        return;
+      end
+      stop_cycle = requests[mark].presented + stop_offset;
+      write_config(next);
+      expect_lane_config(next);
+      reg_write(REG_COMMIT, 32'd1);
+      expect_true(core_cycle < stop_cycle, "the commit was written after the stop point");
+      while (core_cycle < stop_cycle)
+        @(posedge core_clk);
+      @(negedge core_clk);
+      #0.01;
+      held_at_stop = $countones(held_reservations);
+      reg_read(REG_COMMIT, value);
+      expect_eq(value[2:0], 3'b001, "COMMIT after the stop point with the commit waiting");
+
+      give_up = $realtime + 200_000;
+      while (requests.size() < mark + reserved + 1 + next.blocks && $realtime < give_up)
+        #500;
+      wait_done(mark + reserved + 1, 200_000, state);
+
+      // the stop rule repeats the reference: the reserved block is the last one presented
+      for (int i = mark; i < requests.size(); i++) begin
+        int unsigned wanted = i <= mark + reserved ? c.base + (i - mark) : next.base + (i - mark - reserved - 1);
+        expect_eq(requests[i].address, wanted, $sformatf("address of request %0d around a commit waiting at a stop point", i - mark));
+        if (i <= mark + reserved && requests[i].presented - requests[mark].presented != offsets[i - mark])
+          fail($sformatf("request %0d came %0d cycles after the first, %0d in the reference dump, so the stop point cannot be checked",
+                         i - mark, requests[i].presented - requests[mark].presented, offsets[i - mark]));
+      end
+
+      // at the stop point the reserved block is presented and not started at the pins, and its engine has not reached
+      // the last history read of its block before, which comes 1278 cycles after its first history write at the earliest
+      Recovery::recover(dump, c.base, reserved + 1, c.page_words, c.engines, outcomes, started);
+      foreach (outcomes[k])
+        expect_true(outcomes[k].kind != KIND_MISSING, $sformatf("block %0d of the stopped dump not recovered", k));
+      for (int k = 0; k < reserved; k++)
+        if (outcomes[k].engine == outcomes[reserved].engine)
+          previous = k;
+      checks++;
+      if (previous < 0) begin
+        fail($sformatf("block %0d of the stopped dump has no block before it on engine %0d", reserved, outcomes[reserved].engine));
+      end else begin
+        written = first_write(mark + previous, outcomes[reserved].engine);
+        expect_true(requests[mark + reserved].presented <= stop_cycle && requests[mark + reserved].last_beat - 255 > stop_cycle
+                    && stop_cycle < written + 1278,
+                    $sformatf("block %0d presented %0d cycles and started %0d cycles after the stop point, which is %0d cycles after the first history write of block %0d",
+                              reserved, requests[mark + reserved].presented - stop_cycle,
+                              requests[mark + reserved].last_beat - 255 - stop_cycle, stop_cycle - written, previous));
+      end
+      expect_eq(outcomes[reserved].engine, engine, $sformatf("engine of block %0d, reserved at the stop point", reserved));
+      expect_true(held_at_stop >= 1, "coverage: no reservation held at the stop point");
+      $display("stop point %0d cycles after the first request: block %0d reserved on engine %0d, %0d reservations held",
+               stop_offset, reserved, engine, held_at_stop);
+
+      // the committed configuration took effect after the dump's flush, and its dump leaves the reserved engine out
+      flushed = 0;
+      foreach (pages[i])
+        if (pages[i].dump == dump && pages[i].confirmed_at > flushed)
+          flushed = pages[i].confirmed_at;
+      if (requests.size() > mark + reserved + 1)
+        expect_true(requests[mark + reserved + 1].seen_at > flushed, "the committed dump started before the stopped one was done");
+      check_dump(next, dump + 1, mark + reserved + 1, 0, 0, outcomes, r);
+      reg_read(REG_COMMIT, value);
+      expect_eq(value, 7, "COMMIT after the committed dump");
+    end
 
     // power fail seen across a mgmt reset: the filter starts from high and needs 8 samples
     for (int level = 0; level < 2; level++) begin
