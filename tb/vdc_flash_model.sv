@@ -37,6 +37,7 @@ module vdc_flash_model #(
   int halves = 0;
   logic [63:0] word = '0;
   logic [63:0] load_words [$];
+  realtime load_times [$];
 
   bit written [longint];
 
@@ -75,7 +76,7 @@ module vdc_flash_model #(
   endfunction
 
   function automatic logic [7:0] true_status(int t, longint at);
-    return {6'($urandom), last_failed[t], target_ready(t, at)};
+    return {6'($urandom), last_failed[t], target_ready(t, at) && !programs_held};
   endfunction
 
   // first target at or after (index, from) in round order, skipping retired targets
@@ -117,6 +118,7 @@ module vdc_flash_model #(
     load_started = $realtime;
     halves = 0;
     load_words.delete();
+    load_times.delete();
   endtask
 
   task automatic check_order();
@@ -163,6 +165,7 @@ module vdc_flash_model #(
     page.epoch = load_epoch;
     page.confirmed_at = $realtime;
     page.words = load_words;
+    page.word_at = load_times;
     programs[load_target]++;
     page.failed = fail_target[LANE] == load_target && fail_program[LANE] == programs[load_target];
     last_failed[load_target] = page.failed;
@@ -248,6 +251,7 @@ module vdc_flash_model #(
           halves++;
           if (halves == 4) begin
             load_words.push_back(word);
+            load_times.push_back($realtime);
             halves = 0;
             if (load_words.size() > page_words)
               fail($sformatf("lane %0d: more than %0d words in page 0x%0h", LANE, page_words, load_index));

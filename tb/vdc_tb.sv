@@ -1073,13 +1073,21 @@ module vdc_tb;
   // reservations held, for coverage only, from the distributor's reservations and the engines' load gates: an engine
   // reserved while it is shut holds the reservation until its gate opens for the load
   logic [MAX_ENGINES-1:0] held_reservations = '0;
+  longint two_held_from [$];
+  longint two_held_to [$];
 
   always @(negedge core_clk) begin
     logic [MAX_ENGINES-1:0] made;
     logic [MAX_ENGINES-1:0] opened;
+    logic [MAX_ENGINES-1:0] next;
     made = MAX_ENGINES'(dut.rsv_valid);
     opened = MAX_ENGINES'(dut.open);
-    held_reservations = (held_reservations | (made & ~opened)) & ~opened;
+    next = (held_reservations | (made & ~opened)) & ~opened;
+    if ($countones(next) >= 2 && $countones(held_reservations) < 2)
+      two_held_from.push_back(core_cycle);
+    if ($countones(next) < 2 && $countones(held_reservations) >= 2)
+      two_held_to.push_back(core_cycle);
+    held_reservations = next;
   end
 
   // stop point and the time rule's raw switch, one cycle either side
@@ -1140,6 +1148,205 @@ module vdc_tb;
           break;
         end
     end
+
+    // stop point while two engines hold reservations
+    deadline_two_reserved();
+  endtask
+
+  // stop point while two engines hold reservations. Every target reads busy for a while, so the lanes back up and hold
+  // the engines' output. As they drain again, one engine can stay soon free until the next has passed its early bound,
+  // and a second block is then requested ahead before the first reserved engine has loaded. A reference dump shows
+  // where both reservations are held, and C reaches RESERVE in the middle of that window in a dump with the same hold.
+  localparam int FLIGHT_BOUND = 2115;
+  localparam int STAGING_CYCLES = 470;
+  localparam int TIMING_SLACK = 32;
+
+  longint hold_from = 0;
+  longint hold_cycles = 0;
+  longint stop_cycle = -1;
+  longint hold_start = -1;
+  longint hold_end = -1;
+  int held_at_stop = -1;
+
+  // every target busy over a window counted from the dump's first request, and the reservations sampled at the stop point
+  task automatic hold_programs(int mark, longint stop_offset);
+    fork
+      begin
+        longint first;
+        stop_cycle = -1;
+        held_at_stop = -1;
+        hold_start = -1;
+        hold_end = -1;
+        while (requests.size() <= mark)
+          @(posedge core_clk);
+        first = requests[mark].presented;
+        if (stop_offset >= 0)
+          stop_cycle = first + stop_offset;
+        while (core_cycle < first + hold_from)
+          @(posedge core_clk);
+        hold_start = core_cycle;
+        hold_end = first + hold_from + hold_cycles;
+        programs_held = 1;
+        while (core_cycle < hold_end)
+          @(posedge core_clk);
+        programs_held = 0;
+        if (stop_offset >= 0) begin
+          while (core_cycle < stop_cycle)
+            @(posedge core_clk);
+          @(negedge core_clk);
+          #0.01;
+          held_at_stop = $countones(held_reservations);
+        end
+      end
+    join_none
+  endtask
+
+  // stop rule, the bound on each block in flight at the stop point, and the reserve against the dump's end
+  task automatic check_stop(input dump_config_t c, input dump_result_t r, ref Outcome outcomes [$], input longint offsets [$],
+                            input longint stop_offset, input int dump);
+    int least = 0;
+    int most = 0;
+    int in_flight = 0;
+    realtime last_confirm = 0;
+    longint end_offset;
+
+    // no request presented with C at or below RESERVE, and none held back while the reference dump, within the cycles
+    // by which the lanes move the timing, shows a request before the stop point
+    foreach (offsets[k]) begin
+      least += offsets[k] < stop_offset - TIMING_SLACK;
+      most += offsets[k] < stop_offset + TIMING_SLACK;
+    end
+    for (int k = 0; k < r.started; k++) begin
+      longint offset = requests[r.request_mark + k].presented - requests[r.request_mark].presented;
+      expect_true(offset < stop_offset, $sformatf("request %0d presented %0d cycles after the first, with C %0d and RESERVE %0d",
+                                                  k, offset, longint'(c.budget) - offset, c.reserve));
+    end
+    expect_true(r.started >= least && r.started <= most,
+                $sformatf("%0d blocks started with C reaching RESERVE %0d cycles after the first request, the reference dump gives %0d to %0d",
+                          r.started, stop_offset, least, most));
+
+    // every block in flight at the stop point ends on the lanes within the bound of its presentation. The bound holds
+    // while no output is held, so the cycles of the block's wait for mc_req_ready and those in which the targets were
+    // held busy do not count. A block counts as in flight when it was presented before the stop point and its last word
+    // reached the lanes after it, which can only overcount.
+    for (int k = 0; k < r.started; k++) begin
+      Request request = requests[r.request_mark + k];
+      longint ended = request.presented + cycles_of(outcomes[k].ended_at - request.seen_at);
+      longint held = 0;
+      longint took;
+      if (ended <= stop_cycle)
+        continue;
+      in_flight++;
+      if (hold_end > request.presented && hold_start < ended)
+        held = (hold_end < ended ? hold_end : ended) - (hold_start > request.presented ? hold_start : request.presented);
+      took = ended - request.presented - (request.accepted - request.presented) - held;
+      if (verbose)
+        $display("  block %0d on engine %0d: presented %0d cycles before the stop point, on the lanes %0d cycles after it, %0d counted",
+                 k, outcomes[k].engine, stop_cycle - request.presented, ended - request.presented, took);
+      expect_true(took <= FLIGHT_BOUND, $sformatf("block %0d, in flight at the stop point, ended on the lanes %0d cycles after its presentation, %0d of them counted",
+                                                  k, ended - request.presented, took));
+    end
+    expect_true(in_flight > 0 && in_flight <= engine_count + 2,
+                $sformatf("%0d blocks in flight at the stop point, %0d allowed", in_flight, engine_count + 2));
+
+    // the reserve covers the dump's end: the last flush page and a status read are done before C reaches 0
+    foreach (pages[i])
+      if (pages[i].dump == dump && pages[i].confirmed_at > last_confirm)
+        last_confirm = pages[i].confirmed_at;
+    end_offset = cycles_of(last_confirm - requests[r.request_mark].seen_at + (program_cycles[0] + 16) * fch_period);
+    $display("dump %0d: %0d blocks in flight at the stop point, flush done %0d cycles after the first request, BUDGET %0d",
+             dump, in_flight, end_offset, c.budget);
+    expect_true(end_offset <= longint'(c.budget), $sformatf("dump %0d: flush done %0d cycles after the first request, past BUDGET %0d",
+                                                            dump, end_offset, c.budget));
+  endtask
+
+  task automatic deadline_two_reserved();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    longint offsets [$];
+    longint stop_offset = -1;
+    longint longest = 0;
+    longint first;
+    longint holds [4][2] = '{'{1500, 3000}, '{1500, 4500}, '{2500, 3000}, '{2500, 4500}};
+    int dump;
+    int waiting = 0;
+    int waiting_engines [$];
+    load_case("workload");
+    c = default_config();
+    c.blocks = 24;
+    c.targets = 1;
+    c.poll = {16'd2000, 16'd4};
+    foreach (program_cycles[l])
+      program_cycles[l] = 16;
+
+    // reserve from its stated terms: the longest block in flight, two staging slots, the flush page at 4 fch_clk cycles
+    // a word, the program time of the last page and a status read
+    c.reserve = FLIGHT_BOUND + STAGING_CYCLES
+              + int'($ceil((page_transfer_cycles(c.page_words) + program_cycles[0] + 16) * fch_period / core_period));
+
+    // reference dumps, until one holds two reservations for 16 cycles or more
+    foreach (holds[h]) begin
+      hold_from = holds[h][0];
+      hold_cycles = holds[h][1];
+      two_held_from.delete();
+      two_held_to.delete();
+      c.page_base = fresh_page_base();
+      hold_programs(requests.size(), -1);
+      run_dump(c, 0, outcomes, r);
+      first = requests[r.request_mark].presented;
+      foreach (two_held_from[i]) begin
+        longint ended = i < two_held_to.size() ? two_held_to[i] : core_cycle;
+        if (ended - two_held_from[i] > longest && two_held_from[i] > first) begin
+          longest = ended - two_held_from[i];
+          stop_offset = two_held_from[i] + longest / 2 - first;
+        end
+      end
+      if (longest >= 16)
+        break;
+    end
+    if (longest < 16) begin
+      fail($sformatf("two reservations were held for at most %0d cycles in the reference dumps, so no stop point can be placed",
+                     longest));
+      return;
+    end
+    for (int k = 0; k < r.started; k++)
+      offsets.push_back(requests[r.request_mark + k].presented - first);
+    $display("reference dump with every target busy for %0d cycles from %0d: two reservations held for %0d cycles up to %0d",
+             hold_cycles, hold_from, longest, stop_offset + longest / 2);
+
+    // stopped dumps. One in which the lanes have moved the window off the stop point is run again, up to three times.
+    c.budget = c.reserve + int'(stop_offset);
+    for (int attempt = 0; attempt < 3 && waiting < 2; attempt++) begin
+      c.page_base = fresh_page_base();
+      dump = lane_dump[0];
+      hold_programs(requests.size(), stop_offset);
+      start_state_poll();
+      run_dump(c, 0, outcomes, r, 1);
+      state_poll_on = 0;
+      if (stop_cycle < 0) begin
+        fail("the stopped dump presented no request");
+        return;
+      end
+      check_stop(c, r, outcomes, offsets, stop_offset, dump);
+
+      // at the stop point, two blocks presented and not started at the pins, on two engines
+      waiting = 0;
+      waiting_engines.delete();
+      for (int k = 0; k < r.started; k++) begin
+        Request request = requests[r.request_mark + k];
+        if (request.presented <= stop_cycle && request.last_beat - 255 > stop_cycle) begin
+          waiting++;
+          waiting_engines.push_back(outcomes[k].engine);
+        end
+      end
+      $display("stop point %0d cycles after the first request: %0d blocks presented and not started, on engines %s, %0d reservations held",
+               stop_offset, waiting, list_of(waiting_engines), held_at_stop);
+    end
+    expect_true(waiting == 2 && waiting_engines[0] != waiting_engines[1],
+                $sformatf("%0d blocks presented and not started at the stop point, on engines %s", waiting,
+                          list_of(waiting_engines)));
+    expect_true(held_at_stop == 2, $sformatf("coverage: %0d reservations held at the stop point", held_at_stop));
   endtask
 
   // unsolicited beat, then request channel with ready held high, toggling and random

@@ -155,6 +155,7 @@ package vdc_tb_pkg;
     bit failed;
     realtime confirmed_at;
     logic [63:0] words [$];
+    realtime word_at [$];
   endclass
 
   Page pages [$];
@@ -180,6 +181,7 @@ package vdc_tb_pkg;
   bit reload_pending [LANES];
   int unsigned reload_base = 0;
   bit status_junk = 1;
+  bit programs_held = 0;
 
   // what each channel model has seen
   int unsigned seen_failures [LANES];
@@ -241,6 +243,7 @@ package vdc_tb_pkg;
     int epoch;
     bit damaged;
     realtime written_at;
+    realtime pins_at;
     logic [63:0] data [$];
   endclass
 
@@ -257,6 +260,7 @@ package vdc_tb_pkg;
     int tokens = 0;
     int engine = -1;
     realtime finished_by = 0;
+    realtime ended_at = 0;
   endclass
 
   // recovery: pages to chunk records, streams by block and kind, each stream checked
@@ -301,6 +305,7 @@ package vdc_tb_pkg;
         chunk.epoch = page.epoch;
         chunk.damaged = page.failed;
         chunk.written_at = page.confirmed_at;
+        chunk.pins_at = page.word_at.size() > at + chunk.count ? page.word_at[at + chunk.count] : page.confirmed_at;
         if (at + 1 + chunk.count > size) begin
           fail($sformatf("lane %0d page 0x%0h: record at word %0d crosses the page", page.lane, page.index, at));
           break;
@@ -609,6 +614,7 @@ package vdc_tb_pkg;
               outcomes[k].tokens = int'(words[words.size() - 1][15:0]);
               outcomes[k].engine = compressed.chunks[0].engine;
               outcomes[k].finished_by = last_written(compressed);
+              outcomes[k].ended_at = last_on_pins(compressed);
             end
           end
           if (raw != null) begin
@@ -626,6 +632,7 @@ package vdc_tb_pkg;
                                raw.chunks[0].engine));
               outcomes[k].engine = raw.chunks[0].engine;
               outcomes[k].finished_by = last_written(raw);
+              outcomes[k].ended_at = last_on_pins(raw);
             end
           end
           if (kind == KIND_MISSING) begin
@@ -646,6 +653,15 @@ package vdc_tb_pkg;
       foreach (stream.chunks[c])
         if (stream.chunks[c].last && stream.chunks[c].written_at > latest)
           latest = stream.chunks[c].written_at;
+      return latest;
+    endfunction
+
+    // the time at which the last word of the stream's LAST chunk was sampled at the lane pins
+    static function realtime last_on_pins(Stream stream);
+      realtime latest = 0;
+      foreach (stream.chunks[c])
+        if (stream.chunks[c].last && stream.chunks[c].pins_at > latest)
+          latest = stream.chunks[c].pins_at;
       return latest;
     endfunction
 
