@@ -1207,6 +1207,7 @@ module vdc_tb;
     int least = 0;
     int most = 0;
     int in_flight = 0;
+    int judged = 0;
     realtime last_confirm = 0;
     longint end_offset;
 
@@ -1225,28 +1226,28 @@ module vdc_tb;
                 $sformatf("%0d blocks started with C reaching RESERVE %0d cycles after the first request, the reference dump gives %0d to %0d",
                           r.started, stop_offset, least, most));
 
-    // every block in flight at the stop point ends on the lanes within the bound of its presentation. The bound holds
-    // while no output is held, so the cycles of the block's wait for mc_req_ready and those in which the targets were
-    // held busy do not count. A block counts as in flight when it was presented before the stop point and its last word
-    // reached the lanes after it, which can only overcount.
+    // every block in flight at the stop point, presented after the targets were released, ends on the lanes within the
+    // bound of its presentation, less its wait for mc_req_ready. The bound holds only while no output is held, so a
+    // block presented while the targets were held busy is not judged. A block counts as in flight when it was presented
+    // before the stop point and its last word reached the lanes after it, which can only overcount.
     for (int k = 0; k < r.started; k++) begin
       Request request = requests[r.request_mark + k];
       longint ended = request.presented + cycles_of(outcomes[k].ended_at - request.seen_at);
-      longint held = 0;
-      longint took;
+      longint took = ended - request.accepted;
       if (ended <= stop_cycle)
         continue;
       in_flight++;
-      if (hold_end > request.presented && hold_start < ended)
-        held = (hold_end < ended ? hold_end : ended) - (hold_start > request.presented ? hold_start : request.presented);
-      took = ended - request.presented - (request.accepted - request.presented) - held;
       if (verbose)
-        $display("  block %0d on engine %0d: presented %0d cycles before the stop point, on the lanes %0d cycles after it, %0d counted",
-                 k, outcomes[k].engine, stop_cycle - request.presented, ended - request.presented, took);
-      expect_true(took <= FLIGHT_BOUND, $sformatf("block %0d, in flight at the stop point, ended on the lanes %0d cycles after its presentation, %0d of them counted",
+        $display("  block %0d on engine %0d: presented %0d cycles before the stop point, on the lanes %0d cycles after it", k,
+                 outcomes[k].engine, stop_cycle - request.presented, ended - request.presented);
+      if (request.presented < hold_end)
+        continue;
+      judged++;
+      expect_true(took <= FLIGHT_BOUND, $sformatf("block %0d, in flight at the stop point, ended on the lanes %0d cycles after its presentation, %0d after its transfer",
                                                   k, ended - request.presented, took));
     end
-    expect_true(in_flight > 0 && in_flight <= engine_count + 2,
+    expect_true(judged >= 2, $sformatf("%0d blocks in flight at the stop point were presented after the targets were released", judged));
+    expect_true(in_flight <= engine_count + 2,
                 $sformatf("%0d blocks in flight at the stop point, %0d allowed", in_flight, engine_count + 2));
 
     // the reserve covers the dump's end: the last flush page and a status read are done before C reaches 0
@@ -1315,11 +1316,15 @@ module vdc_tb;
     $display("reference dump with every target busy for %0d cycles from %0d: two reservations held for %0d cycles up to %0d",
              hold_cycles, hold_from, longest, stop_offset + longest / 2);
 
-    // stopped dumps. One in which the lanes have moved the window off the stop point is run again, up to three times.
-    c.budget = c.reserve + int'(stop_offset);
-    for (int attempt = 0; attempt < 3 && waiting < 2; attempt++) begin
+    // stopped dumps. The lanes move the request timing by some cycles from dump to dump, so a dump in which the window
+    // has moved off the stop point is run again, up to five times, with the stop point in the middle of the dump's own
+    // window where it shows one before its stop point, and that dump's requests as the reference.
+    for (int attempt = 0; attempt < 5 && waiting < 2; attempt++) begin
+      c.budget = c.reserve + int'(stop_offset);
       c.page_base = fresh_page_base();
       dump = lane_dump[0];
+      two_held_from.delete();
+      two_held_to.delete();
       hold_programs(requests.size(), stop_offset);
       start_state_poll();
       run_dump(c, 0, outcomes, r, 1);
@@ -1342,6 +1347,19 @@ module vdc_tb;
       end
       $display("stop point %0d cycles after the first request: %0d blocks presented and not started, on engines %s, %0d reservations held",
                stop_offset, waiting, list_of(waiting_engines), held_at_stop);
+      if (waiting == 2)
+        break;
+      first = requests[r.request_mark].presented;
+      foreach (two_held_from[i]) begin
+        longint ended = i < two_held_to.size() ? two_held_to[i] : core_cycle;
+        if (ended - two_held_from[i] >= 16 && ended + TIMING_SLACK < stop_cycle && two_held_from[i] > first) begin
+          stop_offset = two_held_from[i] + (ended - two_held_from[i]) / 2 - first;
+          offsets.delete();
+          for (int k = 0; k < r.started; k++)
+            offsets.push_back(requests[r.request_mark + k].presented - first);
+          break;
+        end
+      end
     end
     expect_true(waiting == 2 && waiting_engines[0] != waiting_engines[1],
                 $sformatf("%0d blocks presented and not started at the stop point, on engines %s", waiting,
