@@ -306,8 +306,10 @@ timing seen at the ports".
        ``mc_req_ready``, and that at most ``N_ENGINES + 2`` blocks are in
        flight at a stop.
      - the stop point of ``deadline``, with every block in flight recovered
-     - open: no run holds two reservations at a stop point or checks
-       ``RESERVE`` against the bound
+     - open: ``deadline`` now stops while two engines hold reservations and
+       checks the blocks in flight, the bound and ``RESERVE``, and passes at
+       four and six engines; at five engines no stopped dump reached two
+       reservations at its stop point, so the run fails there
    * - 23
      - One engine, two blocks, and ``mc_req_ready`` low from before the
        second request until after the engine has closed the first block's
@@ -341,7 +343,9 @@ timing seen at the ports".
        only once its blocks in flight, reserved ones included, are out. A
        held reservation is cleared only by its load or a core reset.
      - ``regs``, with a commit during a dump taking effect after it
-     - open: no run commits during a stopped dump that holds a reservation
+     - closed: the covering runs pass at four, five and six engines; ``regs``
+       commits during a dump whose stop point comes while an engine holds a
+       reservation, and the reserved block comes from that engine
    * - 26
      - ``BLOCKS_STARTED`` counts blocks that have not started, so it can
        exceed ``BLOCKS_DONE`` by ``N_ENGINES + 2``.
