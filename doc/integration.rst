@@ -2,30 +2,51 @@ Sustenance-VDC integration notes
 ================================
 
 Sustenance-VDC (block ``vdc``) is delivered as one flat ASAP7 hard block of
-about 210 by 252 um (estimate, fixed at RTL freeze). It reads the dirty write
-cache from the memory controller on its west edge, writes compressed data to
-eight flash channels on its east edge, and is configured over a register port
-on its south edge. The ports and their behaviour are specified in
-*Sustenance-VDC interface*.
+201.474 by 241.650 um, the outline fixed at the RTL freeze. It reads the dirty
+write cache from the memory controller on its west edge, writes compressed
+data to eight flash channels on its east edge, and is configured over a
+register port on its south edge. The ports and their behaviour are specified
+in *Sustenance-VDC interface*. The figures below come from the final layout
+of release 1.0 (see *Sustenance-VDC release 1.0*), unless another run is
+named.
 
-Memory controller and core reset
---------------------------------
+Pins
+----
 
-The memory controller's read channel must share ``core_rst_n`` with the block
-and drop every request that it has not completed when that reset is asserted.
-The block forces ``mc_req_valid`` and ``mc_rd_ready`` low from the instant
-``core_rst_n`` falls and forgets its outstanding requests, so a beat still
-owed from before the reset would be taken as part of the next block that it
-requests. This is an integration requirement (*Sustenance-VDC interface*,
-section *Memory read port*).
+.. list-table::
+   :header-rows: 1
 
-The controller returns the blocks of successive requests in order, with at
-most two outstanding. Its return path and the route between the two blocks
-must fit in the 450 ps that the block leaves outside on each west input and
-output.
+   * - Side
+     - Ports
+     - Layer
+     - Order
+   * - west (162 pins)
+     - read port (``mc_*``), ``core_clk``
+     - M4
+     - centred on the horizontal spine at mid-height, ``core_clk`` at the
+       spine
+   * - east (233 pins)
+     - eight lanes of ``fch_dq``, ``fch_ctl``, ``fch_fwd`` and
+       ``fch_status``, ``fch_clk``
+     - M4
+     - in lane order from lane 0 in the north, each lane's 29 pins together,
+       ``fch_clk`` between lanes 3 and 4
+   * - south (122 pins)
+     - register port (``reg_*``), ``pwr_fail_n``, ``mgmt_clk``, the three
+       resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5
+     - register port towards the west end
+   * - north
+     - none
+     -
+     -
 
-Clocks and resets
------------------
+The pins stand on the routing tracks of their layer at the die edge. The LEF
+abstract of the hand-off gives every pin's shape. Signals route on M1 to M7
+inside the block, and the chip routes no signal over it.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -51,16 +72,57 @@ Clocks and resets
      - 800 MHz
      - generated in the block, forwarded to the PHY
 
-The block's insertion delay is at most 380 ps on core_clk and on fch_clk to
-the lane flops and forwarded-clock pins. The figures for balancing against
-the chip's clocks come from the timing abstract. In scan shift, all three
-clocks are driven at 10 ns from their ports.
+The chip balances its clocks against the block's insertion delay to the
+registers behind each interface. The table gives the latest arrival at those
+registers from the clock pin, as the mean and the range over the registers,
+from the final layout with extracted parasitics (``make check-clocks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, registers
+     - SS (ps)
+     - FF (ps)
+   * - core_clk, west read port (162 registers)
+     - 236.9 (234.6 to 239.7)
+     - 156.0 (154.6 to 157.0)
+   * - core_clk, every register (largest insertion)
+     - 247.9
+     - 164.4
+   * - fch_clk, lane registers (3,004)
+     - 220.7 (212.3 to 223.4)
+     - 147.6 (141.5 to 150.3)
+   * - fch_clk, forwarded-clock pins (largest)
+     - 333.2
+     - 204.4
+   * - mgmt_clk, register port (635 registers)
+     - 135.6 (132.0 to 138.2)
+     - 91.0 (88.0 to 92.8)
+
+The core_clk skew over the registers is 15.7 ps at SS and 12.3 ps at FF. Every
+clock network pin is within the constraints' clock-path slew limit of 50 ps at
+SS, TT and FF.
+
+Forwarded clocks and lane skew
+------------------------------
+
+Each lane's data and controls change on the rising edge of its forwarded clock
+and the PHY samples them on the falling edge. At the pins, every data and
+control bit of a lane lies within ±40 ps of that lane's forwarded clock at SS
+and FF, and the forwarded clocks spread by 20.0 ps at SS. The hand-off's lane
+skew table gives each pin. The chip must route each lane's 20 signals and its
+forwarded clock to the PHY as a matched group. The PHY's status must reach
+``fch_status`` at most 600 ps after the fch_clk edge at the block's clock pin.
+
+Resets
+------
 
 Each reset is active low, may be asserted asynchronously at any time, and must
 be held for at least its minimum length with its clock running, because the
 registers behind it are reset synchronously. The block releases each reset
 through its own synchronizer, so the chip need not align the release to any
-clock.
+clock. The resets may be asserted and released in any order, and the
+testbench's ``resets`` and ``resets_min`` runs apply them alone and together.
 
 .. list-table::
    :header-rows: 1
@@ -82,44 +144,44 @@ The effect of each reset on the other domains is given in *Sustenance-VDC
 interface*, section *Resets*. ``pwr_fail_n`` is asynchronous and is
 synchronized and filtered inside the block.
 
-Pins
-----
+Memory controller and core reset
+--------------------------------
 
-.. list-table::
-   :header-rows: 1
+The memory controller's read channel must share ``core_rst_n`` with the block
+and drop every request that it has not completed when that reset is asserted.
+The block forces ``mc_req_valid`` and ``mc_rd_ready`` low from the instant
+``core_rst_n`` falls and forgets its outstanding requests, its held
+reservations and the beats in its input buffer, so a beat still owed from
+before the reset would be taken as part of the next block that it requests.
+This is an integration requirement (*Sustenance-VDC interface*, section
+*Memory read port*).
 
-   * - Side
-     - Ports
-     - Order
-   * - west
-     - read port (``mc_*``), ``core_clk``
-     - centred on the horizontal spine at mid-height, ``core_clk`` at the
-       spine
-   * - east
-     - eight lanes of ``fch_dq``, ``fch_ctl``, ``fch_fwd`` and
-       ``fch_status``, ``fch_clk``
-     - in lane order from lane 0 in the north, each lane's 29 pins together,
-       ``fch_clk`` between lanes 3 and 4
-   * - south
-     - register port (``reg_*``), ``pwr_fail_n``, ``mgmt_clk``, the three
-       resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - register port towards the west end
-   * - north
-     - none
-     -
-
-Each lane's data and controls leave the pins within ±40 ps of its forwarded
-clock at both corners, and the forwarded clocks leave within 150 ps of one
-another. The chip must route each lane's 20 signals and its forwarded clock
-to the PHY as a matched group. The PHY's status must reach ``fch_status`` at
-most 600 ps after the fch_clk edge at the block's clock pin.
+The controller returns the blocks of successive requests in order, with at
+most two outstanding. The block requests a compressed block's successor
+59 cycles before the engine that will take it is free, and holds the first
+beats in a two-entry buffer until then, so ``mc_rd_ready`` can stay low for
+up to 57 cycles less the controller's latency before a block. The input rate
+of 12,800 bytes per 1000 cycles was measured with a latency of 24 cycles from
+request to first beat, and a latency up to about 55 cycles is hidden in the
+same way. The return path and the
+route between the two blocks must fit in the 450 ps that the block leaves
+outside on each west input and output.
 
 Power and bumps
 ---------------
 
-The block has one supply pair (VDD and VSS). On the workload it draws
-283.5 mW, 235 mW of it in the macros, about 6.1 W/mm² and 405 mA at 0.7 V.
-The block's grid ends in a mesh on M8 and M9 and assumes a flip-chip bump
+The block has one supply pair (VDD and VSS). On the testbench's workload
+sign-off's power analysis gives 282.8 mW at TT, 235.0 mW of it in the 32
+macros (whole sign-off run of release 1.0, run record *Release 1.0*). The
+macros' figure is the specification's stated macro power (57.6 mW in all) added to the SRAM models' own Liberty power, which
+charges clock energy on every edge whether or not the macro is read or
+written, so about three quarters of the macro figure is the models' and not
+a measurement. The chip's supply should be sized from the logic's share plus
+the stated macro power (47.8 mW and 57.6 mW, 105.4 mW in all), and the grid
+below is sized for the full figure.
+
+The block's grid runs M1 rails, M2 and M5 to M7 straps with M5 straps over
+every macro, and ends in a mesh on M8 and M9. It assumes a flip-chip bump
 array over the core:
 
 - bumps on a square grid of 28.28 um (40 um over √2), VDD and VSS
@@ -130,9 +192,10 @@ array over the core:
   28 VSS bumps over this core
 - each bump feeding the M9 straps below it across the pad's width
 
-The specification's static drop limit of 3% per rail counts from the bump
-pads down. The drop in the package and bumps is the chip's. Signals route on
-M1 to M7 inside the block, and the chip routes no signal over it.
+With this array, sign-off's static drop is 2.45% on VDD and 2.60% on
+VSS against the specification's limit of 3% per rail, counted from the bump
+pads down. The drop in the package and bumps is the chip's. The chip's bump
+plan must place the block's bumps as listed, or repeat the analysis.
 
 Register port
 -------------
@@ -149,42 +212,60 @@ and the inputs and outputs have 4 ns of the 10 ns cycle outside the block.
 The timing, the register map and the reset rules are given in
 *Sustenance-VDC interface*, section *Registers*.
 
-Hand-off views
---------------
+Test mode
+---------
 
-.. list-table::
-   :header-rows: 1
+The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
+stitched by location with no chain mixing clocks. Shift runs at 100 MHz on
+all three clocks from their ports, with ``scan_en`` and ``test_mode`` at 1,
+which also open the lane clock gates. In functional mode both are held at 0.
+The scan flops' output is inverted, so a chain's data appears inverted at
+every other flop, and the chip's test program must follow the chain order,
+which the hand-off netlist gives. ``scan_out`` reads 0 in functional mode.
 
-   * - View
-     - Content
-     - Status
-   * - GDS
-     - merged layout of the block with its macros
-     - not yet produced
-   * - LEF
-     - abstract with pins, obstructions and supply pins
-     - not yet produced
-   * - Liberty
-     - timing abstract, one for each corner (SS and FF)
-     - not yet produced
-   * - netlist
-     - final Verilog netlist with scan
-     - not yet produced
-   * - SPEF
-     - extracted parasitics at each corner
-     - not yet produced
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
-     - not yet produced
-   * - lane skew table
-     - each lane's data and control skew to its forwarded clock at SS and
-       FF, from extracted parasitics
-     - not yet produced
-
-The flow produces these views once it reaches routing.
+Constraints and timing views
+----------------------------
 
 The block's constraints source a helper of the sign-off installation, which
 places each port budget at the mean clock arrival at the registers. This is
-accepted for sign-off, which runs where the helper is installed. The SDC of
-the hand-off will stand alone without it, with each budget written against
-its clock and reference pin.
+accepted for sign-off, which runs where the helper is installed. The hand-off
+SDCs, one for each mode and corner, stand alone without it, with each budget
+written against its clock and reference pin. The reference pins are flat
+instance names inside the block, so a top's SDC must prefix them with the
+block's instance path.
+
+The timing models (Liberty at SS and FF, func mode) agree with the flat layout
+within 0.42 ps on the west memory port, the register port outputs and the
+status and power-fail inputs, provided that the top applies its global derates
+to the block instance, because the models' delay arcs are written without
+them (run record *Timing models against the flat layout*, on the layout
+before release 1.0). They are pessimistic by 17 to
+26 ps on the lane outputs, which lose the clock path that the data share with
+their forwarded clock, so the lane skew table and not the models is the
+reference for the lane window. The register port inputs read up to 17 ps
+pessimistic in hold. The models leave out the lane multicycle paths, the
+false paths to ``scan_out`` and the bounds on the asynchronous inputs and the
+clock crossings, which the top's SDC must carry from the hand-off SDC. Paths
+through the SRAMs are estimates, since the SRAM views are typical only.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final layout and checks it:
+the GDS merged with the kit's cells, the LEF abstract, the netlists with and
+without physical cells, the SPEF, the timing models at SS and FF, the
+stand-alone SDCs for func and shift, and the lane skew table. The views, the
+commands that make them and their checks are listed in the hand-off README
+(*Hand-off*, in ``doc/handoff``).
+
+Open and estimated figures
+--------------------------
+
+- The SRAM models have a typical view only, so paths through the SRAMs and
+  their power are estimates, and their Liberty power carries clock energy on
+  every edge.
+- The input rate meets its figure of 12,800 bytes per 1000 cycles with no
+  margin. It holds while the controller's first beat comes within about 55
+  cycles of a request and the lanes do not hold an engine's output.
+- The bump array above is the block's assumption and must be agreed with the
+  chip's bump plan.
