@@ -1,0 +1,103 @@
+Sustenance-VDC release 1.0
+==========================
+
+Release 1.0 of Sustenance-VDC is the four-engine block with 32 SRAM macros,
+routed to GDS on a die of 201.474 by 241.650 um at 1.45 GHz. It is built from
+the committed files by ``make final`` and ``make handoff``, and judged by
+``make signoff``.
+
+Sign-off
+--------
+
+The whole sign-off run at commit 8e3c638, started by ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout, gave SIGNOFF PASS, with every
+own check of the project passing in the same run. Its figures are in
+``runs/signoff.csv`` and its report lines in run record *Release 1.0*. The
+pending list is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Input rate on the workload, four engines
+     - 12,800 bytes per 1000 cycles (goal at least 12,800)
+   * - Engine period, start to start
+     - 1280 cycles (at most 1280)
+   * - Worst setup slack, func SS
+     - +2.0 ps
+   * - Worst hold slack, FF
+     - +6.1 ps
+   * - Power on the workload, TT
+     - 282.8 mW, 235.0 mW of it in the macros
+   * - Static drop at the bump array
+     - 2.45% VDD, 2.60% VSS (at most 3%)
+   * - Die area
+     - 48,686.2 um² (at most 48,686.2)
+   * - Synthesized cells (sign-off's count)
+     - 85,706
+   * - Mutants caught
+     - 27 of 30, 19 of 20 in control logic
+   * - Coverage, lines and branches
+     - 99.7%, 98.4%
+
+Delivered views
+---------------
+
+``make handoff`` writes every view into ``build/handoff`` from the final
+database, with a manifest of the commit and the digest of each file. Nothing
+built is committed. The views and their limits are described in
+``doc/handoff/README.rst``, and their use by the chip in the integration
+notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Layout, merged with the kit's cells
+     - ``vdc.gds``
+   * - Abstract with pins, obstructions and supply pins
+     - ``vdc.lef``
+   * - Netlists without and with physical cells
+     - ``vdc.v``, ``vdc_physical.v``
+   * - Timing models, func mode, one session a corner
+     - ``vdc_SS.lib``, ``vdc_FF.lib``
+   * - Parasitics
+     - ``vdc.spef``
+   * - Constraints that stand alone, func and shift at SS and FF
+     - ``vdc_func_SS.sdc``, ``vdc_func_FF.sdc``, ``vdc_shift_SS.sdc``,
+       ``vdc_shift_FF.sdc``
+   * - Lane skew table at SS and FF
+     - ``lane_skew.rst``, ``lane_skew.csv``
+   * - Comparison of the timing models with the flat layout
+     - ``abstract_compare.rst``, ``abstract_compare.csv``
+
+Known weaknesses
+----------------
+
+- The input rate meets its goal with no margin, since 12,800 is the most
+  that four engines take. The request made ahead hides a controller latency
+  up to about 55 cycles from request to first beat.
+- The SRAM models have typical views only. Paths through them are estimates
+  at SS and FF, and their Liberty charges clock energy on every edge, so
+  about three quarters of the macros' 235.0 mW is the models' figure.
+- The static drop holds for the bump array of the integration notes, which
+  the chip's bump plan must repeat, or the analysis must be run again.
+- The timing models are pessimistic by up to 25.7 ps on the lane outputs
+  against their forwarded clocks and up to 13.2 ps on the register port
+  inputs. The lane window is given by the lane skew table of the flat layout.
+- One control mutant is not caught by any run, and three more over all
+  modules are equivalent or change only a latency that the interface leaves
+  open (``tb/README.rst``, *Mutants*).
+
+Open rows
+---------
+
+Sign-off has no open row. One row of *Sustenance-VDC design review* stays
+open. Row 22 concerns a stop point at which two engines hold reservations.
+The ``deadline`` run reaches it and passes at four engines, as built, and at
+six, but not at five. The specification's bound of 2115 cycles for the block
+in flight longest holds only while no output is held, while two reservations
+arise at a stop only while the lanes hold the engines' output, so the stated
+reserve is not shown to cover that case.
