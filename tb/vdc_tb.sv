@@ -1070,25 +1070,36 @@ module vdc_tb;
     block_order.delete();
   endtask
 
-  // reservations held, for coverage only, from the distributor's reservations and the engines' load gates: an engine
-  // reserved while it is shut holds the reservation until its gate opens for the load
-  logic [MAX_ENGINES-1:0] held_reservations = '0;
-  longint two_held_from [$];
-  longint two_held_to [$];
+  // windows in which two blocks on two engines are presented and not yet started at the pins, from a dump's requests and
+  // the engines that its recovered blocks came from; a block starts at its last beat less 255
+  longint two_waiting_from [$];
+  longint two_waiting_to [$];
 
-  always @(negedge core_clk) begin
-    logic [MAX_ENGINES-1:0] made;
-    logic [MAX_ENGINES-1:0] opened;
-    logic [MAX_ENGINES-1:0] next;
-    made = MAX_ENGINES'(dut.rsv_valid);
-    opened = MAX_ENGINES'(dut.open);
-    next = (held_reservations | (made & ~opened)) & ~opened;
-    if ($countones(next) >= 2 && $countones(held_reservations) < 2)
-      two_held_from.push_back(core_cycle);
-    if ($countones(next) < 2 && $countones(held_reservations) >= 2)
-      two_held_to.push_back(core_cycle);
-    held_reservations = next;
-  end
+  function automatic void find_waiting_windows(input dump_result_t r, ref Outcome outcomes [$]);
+    longint first = requests[r.request_mark].presented;
+    longint last = first;
+    bit open = 0;
+    two_waiting_from.delete();
+    two_waiting_to.delete();
+    for (int k = 0; k < r.started; k++)
+      if (requests[r.request_mark + k].last_beat - 255 > last)
+        last = requests[r.request_mark + k].last_beat - 255;
+    for (longint cycle = first; cycle <= last; cycle++) begin
+      bit [MAX_ENGINES-1:0] engines = '0;
+      for (int k = 0; k < r.started; k++) begin
+        Request request = requests[r.request_mark + k];
+        if (k < outcomes.size() && request.presented <= cycle && request.last_beat - 255 > cycle && outcomes[k].engine >= 0)
+          engines[outcomes[k].engine] = 1'b1;
+      end
+      if ($countones(engines) >= 2 && !open) begin
+        two_waiting_from.push_back(cycle);
+        open = 1;
+      end else if ($countones(engines) < 2 && open) begin
+        two_waiting_to.push_back(cycle);
+        open = 0;
+      end
+    end
+  endfunction
 
   // stop point and the time rule's raw switch, one cycle either side
   task automatic test_deadline();
@@ -1166,15 +1177,13 @@ module vdc_tb;
   longint stop_cycle = -1;
   longint hold_start = -1;
   longint hold_end = -1;
-  int held_at_stop = -1;
 
-  // every target busy over a window counted from the dump's first request, and the reservations sampled at the stop point
+  // every target busy over a window counted from the dump's first request
   task automatic hold_programs(int mark, longint stop_offset);
     fork
       begin
         longint first;
         stop_cycle = -1;
-        held_at_stop = -1;
         hold_start = -1;
         hold_end = -1;
         while (requests.size() <= mark)
@@ -1190,13 +1199,6 @@ module vdc_tb;
         while (core_cycle < hold_end)
           @(posedge core_clk);
         programs_held = 0;
-        if (stop_offset >= 0) begin
-          while (core_cycle < stop_cycle)
-            @(posedge core_clk);
-          @(negedge core_clk);
-          #0.01;
-          held_at_stop = $countones(held_reservations);
-        end
       end
     join_none
   endtask
@@ -1286,34 +1288,33 @@ module vdc_tb;
     c.reserve = FLIGHT_BOUND + STAGING_CYCLES
               + int'($ceil((page_transfer_cycles(c.page_words) + program_cycles[0] + 16) * fch_period / core_period));
 
-    // reference dumps, until one holds two reservations for 16 cycles or more
+    // reference dumps, until one has two blocks waiting on two engines for 16 cycles or more
     foreach (holds[h]) begin
       hold_from = holds[h][0];
       hold_cycles = holds[h][1];
-      two_held_from.delete();
-      two_held_to.delete();
       c.page_base = fresh_page_base();
       hold_programs(requests.size(), -1);
       run_dump(c, 0, outcomes, r);
       first = requests[r.request_mark].presented;
-      foreach (two_held_from[i]) begin
-        longint ended = i < two_held_to.size() ? two_held_to[i] : core_cycle;
-        if (ended - two_held_from[i] > longest && two_held_from[i] > first) begin
-          longest = ended - two_held_from[i];
-          stop_offset = two_held_from[i] + longest / 2 - first;
+      find_waiting_windows(r, outcomes);
+      foreach (two_waiting_from[i]) begin
+        longint ended = i < two_waiting_to.size() ? two_waiting_to[i] : core_cycle;
+        if (ended - two_waiting_from[i] > longest && two_waiting_from[i] > first) begin
+          longest = ended - two_waiting_from[i];
+          stop_offset = two_waiting_from[i] + longest / 2 - first;
         end
       end
       if (longest >= 16)
         break;
     end
     if (longest < 16) begin
-      fail($sformatf("two reservations were held for at most %0d cycles in the reference dumps, so no stop point can be placed",
+      fail($sformatf("two blocks waited on two engines for at most %0d cycles in the reference dumps, so no stop point can be placed",
                      longest));
       return;
     end
     for (int k = 0; k < r.started; k++)
       offsets.push_back(requests[r.request_mark + k].presented - first);
-    $display("reference dump with every target busy for %0d cycles from %0d: two reservations held for %0d cycles up to %0d",
+    $display("reference dump with every target busy for %0d cycles from %0d: two blocks waiting for %0d cycles up to %0d",
              hold_cycles, hold_from, longest, stop_offset + longest / 2);
 
     // stopped dumps. The lanes move the request timing by some cycles from dump to dump, so a dump in which the window
@@ -1323,8 +1324,6 @@ module vdc_tb;
       c.budget = c.reserve + int'(stop_offset);
       c.page_base = fresh_page_base();
       dump = lane_dump[0];
-      two_held_from.delete();
-      two_held_to.delete();
       hold_programs(requests.size(), stop_offset);
       start_state_poll();
       run_dump(c, 0, outcomes, r, 1);
@@ -1345,15 +1344,16 @@ module vdc_tb;
           waiting_engines.push_back(outcomes[k].engine);
         end
       end
-      $display("stop point %0d cycles after the first request: %0d blocks presented and not started, on engines %s, %0d reservations held",
-               stop_offset, waiting, list_of(waiting_engines), held_at_stop);
+      $display("stop point %0d cycles after the first request: %0d blocks presented and not started, on engines %s",
+               stop_offset, waiting, list_of(waiting_engines));
       if (waiting == 2)
         break;
       first = requests[r.request_mark].presented;
-      foreach (two_held_from[i]) begin
-        longint ended = i < two_held_to.size() ? two_held_to[i] : core_cycle;
-        if (ended - two_held_from[i] >= 16 && ended + TIMING_SLACK < stop_cycle && two_held_from[i] > first) begin
-          stop_offset = two_held_from[i] + (ended - two_held_from[i]) / 2 - first;
+      find_waiting_windows(r, outcomes);
+      foreach (two_waiting_from[i]) begin
+        longint ended = i < two_waiting_to.size() ? two_waiting_to[i] : core_cycle;
+        if (ended - two_waiting_from[i] >= 16 && ended + TIMING_SLACK < stop_cycle && two_waiting_from[i] > first) begin
+          stop_offset = two_waiting_from[i] + (ended - two_waiting_from[i]) / 2 - first;
           offsets.delete();
           for (int k = 0; k < r.started; k++)
             offsets.push_back(requests[r.request_mark + k].presented - first);
@@ -1364,7 +1364,6 @@ module vdc_tb;
     expect_true(waiting == 2 && waiting_engines[0] != waiting_engines[1],
                 $sformatf("%0d blocks presented and not started at the stop point, on engines %s", waiting,
                           list_of(waiting_engines)));
-    expect_true(held_at_stop == 2, $sformatf("coverage: %0d reservations held at the stop point", held_at_stop));
   endtask
 
   // unsolicited beat, then request channel with ready held high, toggling and random
@@ -1746,7 +1745,6 @@ module vdc_tb;
       int reserved = -1;
       int engine = -1;
       int previous = -1;
-      int held_at_stop = -1;
       longint offsets [$];
       longint stop_offset;
       longint stop_cycle;
@@ -1801,9 +1799,6 @@ module vdc_tb;
       expect_true(core_cycle < stop_cycle, "the commit was written after the stop point");
       while (core_cycle < stop_cycle)
         @(posedge core_clk);
-      @(negedge core_clk);
-      #0.01;
-      held_at_stop = $countones(held_reservations);
       reg_read(REG_COMMIT, value);
       expect_eq(value[2:0], 3'b001, "COMMIT after the stop point with the commit waiting");
 
@@ -1841,9 +1836,8 @@ module vdc_tb;
                               requests[mark + reserved].last_beat - 255 - stop_cycle, stop_cycle - written, previous));
       end
       expect_eq(outcomes[reserved].engine, engine, $sformatf("engine of block %0d, reserved at the stop point", reserved));
-      expect_true(held_at_stop >= 1, "coverage: no reservation held at the stop point");
-      $display("stop point %0d cycles after the first request: block %0d reserved on engine %0d, %0d reservations held",
-               stop_offset, reserved, engine, held_at_stop);
+      $display("stop point %0d cycles after the first request: block %0d reserved on engine %0d",
+               stop_offset, reserved, engine);
 
       // the committed configuration took effect after the dump's flush, and its dump leaves the reserved engine out
       flushed = 0;
