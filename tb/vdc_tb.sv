@@ -1162,6 +1162,10 @@ module vdc_tb;
 
     // stop point while two engines hold reservations
     deadline_two_reserved();
+
+    // raw block loaded behind a compressed one that waits on a full fifo
+    if (engine_count > 3)
+      deadline_raw_behind_held();
   endtask
 
   // stop point while two engines hold reservations. Every target reads busy for a while, so the lanes back up and hold
@@ -1364,6 +1368,53 @@ module vdc_tb;
     expect_true(waiting == 2 && waiting_engines[0] != waiting_engines[1],
                 $sformatf("%0d blocks presented and not started at the stop point, on engines %s", waiting,
                           list_of(waiting_engines)));
+  endtask
+
+  // raw block loaded on engine 3 while the compressed block ahead of it waits on a full packer fifo. With every target
+  // busy from the first request the lanes take about 25 chunks and then grant no slot. Blocks 25 and 1 leave block 5 eight
+  // chunks, up to its word 248, so its fifo fills with word 260, packed just after the last history read that starts the
+  // reserved block's load, and the raw stream of the last block, marked raw by the time rule, is ready before block 5's
+  // last record is packed.
+  localparam int RAW_HOLD_CYCLES = 6000;
+
+  task automatic deadline_raw_behind_held();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    longint offset;
+    load_case("workload");
+    block_order = '{25, 1, 5, 1};
+    foreach (program_cycles[l])
+      program_cycles[l] = 16;
+    c = default_config();
+    c.blocks = 4;
+    c.engines = 32'h8;
+    c.page_words = 32;
+    c.targets = 1;
+    c.poll = {16'd2000, 16'd4};
+    c.reserve = 2000;
+    hold_from = 0;
+    hold_cycles = RAW_HOLD_CYCLES;
+
+    // reference dump for the last request's time, then A = 1417 at that request with N = 1 and S at most 16384
+    hold_programs(requests.size(), -1);
+    run_dump(c, 0, outcomes, r);
+    offset = requests[r.request_mark + 3].presented - requests[r.request_mark].presented;
+    c.budget = c.reserve + int'(offset) + 1417;
+    c.page_base = fresh_page_base();
+    raw_behind_held = 0;
+    hold_programs(requests.size(), -1);
+    run_dump(c, 0, outcomes, r);
+    expect_eq(requests[r.request_mark + 3].presented - requests[r.request_mark].presented, offset,
+              "cycles from the first request to the fourth, against the reference dump");
+    for (int k = 0; k < 3; k++)
+      expect_eq(outcomes[k].kind, KIND_KEPT, $sformatf("kind of block %0d ahead of the raw one", k));
+    expect_eq(outcomes[3].kind, KIND_MARKED_RAW, "kind of block 3, raw by the time rule");
+    foreach (outcomes[k])
+      expect_eq(outcomes[k].engine, 3, $sformatf("engine of block %0d", k));
+    expect_true(raw_behind_held, "coverage: raw block ready on engine 3 while a record of the compressed block waited");
+    $display("raw block behind a held compressed block: %0d cycles from the first request to the fourth", offset);
+    block_order.delete();
   endtask
 
   // unsolicited beat, then request channel with ready held high, toggling and random
@@ -2197,3 +2248,20 @@ module vdc_tb;
     end
 
 endmodule
+
+// raw block ready on engine 3 while a record of the compressed block ahead of it waits, for coverage only
+module vdc_raw_peek #(
+  parameter int ID = 0
+) (
+  input logic clk,
+  input logic raw_ready,
+  input logic record_waiting
+);
+  import vdc_tb_pkg::*;
+
+  always @(negedge clk)
+    if (ID == 3 && raw_ready && record_waiting)
+      raw_behind_held = 1;
+endmodule
+
+bind vdc_engine vdc_raw_peek #(.ID(ID)) u_raw_peek (.clk(clk), .raw_ready(raw_pending), .record_waiting(rec_valid));
