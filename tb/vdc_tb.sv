@@ -1402,7 +1402,6 @@ module vdc_tb;
     offset = requests[r.request_mark + 3].presented - requests[r.request_mark].presented;
     c.budget = c.reserve + int'(offset) + 1417;
     c.page_base = fresh_page_base();
-    raw_behind_held = 0;
     hold_programs(requests.size(), -1);
     run_dump(c, 0, outcomes, r);
     expect_eq(requests[r.request_mark + 3].presented - requests[r.request_mark].presented, offset,
@@ -1412,7 +1411,16 @@ module vdc_tb;
     expect_eq(outcomes[3].kind, KIND_MARKED_RAW, "kind of block 3, raw by the time rule");
     foreach (outcomes[k])
       expect_eq(outcomes[k].engine, 3, $sformatf("engine of block %0d", k));
-    expect_true(raw_behind_held, "coverage: raw block ready on engine 3 while a record of the compressed block waited");
+
+    // the raw block must have loaded while the targets were held and block 2's stream waited for them, else the case no
+    // longer holds a record behind the raw block
+    begin
+      Request held = requests[r.request_mark + 2];
+      longint held_ended = held.presented + cycles_of(outcomes[2].ended_at - held.seen_at);
+      expect_true(requests[r.request_mark + 3].last_beat < hold_end && held_ended > hold_end,
+                  $sformatf("raw block 3 loaded at cycle %0d and block 2's stream ended on the lanes at cycle %0d, with the targets released at cycle %0d",
+                            requests[r.request_mark + 3].last_beat, held_ended, hold_end));
+    end
     $display("raw block behind a held compressed block: %0d cycles from the first request to the fourth", offset);
     block_order.delete();
   endtask
@@ -2248,20 +2256,3 @@ module vdc_tb;
     end
 
 endmodule
-
-// raw block ready on engine 3 while a record of the compressed block ahead of it waits, for coverage only
-module vdc_raw_peek #(
-  parameter int ID = 0
-) (
-  input logic clk,
-  input logic raw_ready,
-  input logic record_waiting
-);
-  import vdc_tb_pkg::*;
-
-  always @(negedge clk)
-    if (ID == 3 && raw_ready && record_waiting)
-      raw_behind_held = 1;
-endmodule
-
-bind vdc_engine vdc_raw_peek #(.ID(ID)) u_raw_peek (.clk(clk), .raw_ready(raw_pending), .record_waiting(rec_valid));

@@ -182,7 +182,6 @@ package vdc_tb_pkg;
   int unsigned reload_base = 0;
   bit status_junk = 1;
   bit programs_held = 0;
-  bit raw_behind_held = 0;
 
   // what each channel model has seen
   int unsigned seen_failures [LANES];
