@@ -9,11 +9,14 @@ the committed files by ``make final`` and ``make handoff``, and judged by
 Sign-off
 --------
 
-The whole sign-off run at commit 8e3c638, started by ``make signoff
+The whole sign-off run at commit bed18b6, started by ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout, gave SIGNOFF PASS, with every
 own check of the project passing in the same run. Its figures are in
 ``runs/signoff.csv`` and its report lines in run record *Release 1.0*. The
-pending list is empty.
+release run, ``signoff run signoff/vdc.toml --release`` after ``make final``
+from a second clean checkout at bed18b6, gave SIGNOFF PASS with 29 checks
+passing, among them the comparison of all 18 recorded figures. Release 1.0
+is commit bed18b6. The pending list is empty.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +40,7 @@ pending list is empty.
    * - Synthesized cells (sign-off's count)
      - 85,706
    * - Mutants caught
-     - 27 of 30, 19 of 20 in control logic
+     - 27 of 30, 20 of 20 in control logic
    * - Coverage, lines and branches
      - 99.7%, 98.4%
 
@@ -87,9 +90,9 @@ Known weaknesses
 - The timing models are pessimistic by up to 25.7 ps on the lane outputs
   against their forwarded clocks and up to 13.2 ps on the register port
   inputs. The lane window is given by the lane skew table of the flat layout.
-- One control mutant is not caught by any run, and three more over all
-  modules are equivalent or change only a latency that the interface leaves
-  open (``tb/README.rst``, *Mutants*).
+- Three mutants over all modules survive. Two are equivalent, and one
+  changes only a latency that the interface leaves open (``tb/README.rst``,
+  *Mutants*).
 
 Open rows
 ---------

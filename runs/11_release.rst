@@ -77,7 +77,8 @@ from each of sign-off's starts (seed1, seed2, seed3 and all ones) in every
 one of the twelve runs, including the run from seed 3 that failed at 89762e2
 before the host model was fixed. The worst ten setup and hold paths of each
 mode and corner are in *Release 1.0 timing paths*, made by
-``scripts/timing_excerpt.py`` from sign-off's reports of this run. Setup is
+``scripts/timing_excerpt.py`` from sign-off's reports of the record run at
+bed18b6, which repeat this run's path for path. Setup is
 set by the lane outputs against their forwarded clocks at SS (2.0 to 2.9 ps
 on the worst ten), and hold by the deadline monitor's byte counter at FF.
 
@@ -102,9 +103,48 @@ CI rehearsal
 the record run and the hand-off used the other cores. Alone it took about 27
 minutes at dfe2c74.
 
+Record and release runs at bed18b6
+----------------------------------
+
+The bench then gained two cases. The ``deadline`` run stops a dump while two
+engines hold reservations, and holds a raw block behind a compressed block
+whose records wait on a full packer fifo. The ``regs`` run commits during a
+dump that stops while an engine holds a reservation. The first version of
+both looked at the distributor's reservations and bound a look into the
+engine. Sign-off's design check refused it (``fail bench/inside: 2 places
+where the bench reaches inside the design``), and the mutant check stopped
+because the bench did not build on the flattened netlist. Both now judge
+the case at the pins alone.
+
+At bed18b6, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout and
+``make final`` followed by ``signoff run signoff/vdc.toml -j 5 --release``
+from a second clean checkout ran side by side, with a CI rehearsal beside
+them. The layout is the same as at 8e3c638, with the same final database
+digest (521835c6b1fee891), and every figure but the mutant count repeats:
+the record run wrote ``runs/signoff.csv`` unchanged, and the release run's
+record check found all 18 recorded figures equal. The record run took 114
+minutes and the release run 101, on a machine also running CI.
+
+::
+
+  record run:  SIGNOFF PASS vdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+               signoff: every check passed
+  release run: PASS  record       18 of 18 items passed
+               SIGNOFF PASS vdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  mutants:     survivor 1 (all) ..., survivor 5 (all) ..., survivor 9 (all) ...
+  CI:          ci: every check passed (71 minutes, CI_JOBS=4, beside both runs)
+
+The control mutant that had survived (``proceed & rec_first`` held at 0 in
+engine 3's packer) is now caught, so the mutant figures are 27 of 30 and 20
+of 20. ``make handoff THREADS=3`` in the record run's checkout built and
+checked all 15 views at bed18b6, and its comparison of the timing models
+with the flat layout repeats the table of 8e3c638 to the last digit.
+
 Not checked
 -----------
 
-The new stop-point and commit cases of the ``deadline`` and ``regs`` runs
-came after this run, so its bench and mutant figures are those of the runs
-before them.
+The record run at 8e3c638 came before the new cases of the ``deadline`` and
+``regs`` runs, so its mutant figure is that of the bench before them. The
+``deadline`` run misses its stop point with two reservations at five engines
+(``tb/README.rst``, *Misses*), which sign-off does not run, since it judges
+the block as built. No run was made at three engines for the new cases.

@@ -25,3 +25,5 @@ final,5.0,0.0,5.4,0,0,,,96ce22a,macro straps with a 40 ps hold margin on the sca
 final,1.3,0.0,5.4,0,0,,94510,e9bef4c,core_clk trunk through one buffer per column and one at the east end; macro branches split beyond 45 um; one buffer per macro clock pin; worst clock-network pin 45.3 ps SS and 41.2 ps FF (was 150.2 and 143.3); shift and TT reports not finished (10_clock_slew)
 bench,,,,,,,,dcc92e3,workload at four engines 12800 bytes per 1000 cycles with requests made ahead of the engine's free; engine 0 at 1280 cycles start to start; block_cycles 1280; sign-off bench and mutants pass with 27 of 30 and 19 of 20 (06_request_ahead)
 sign-off,2.0,0.0,6.1,0,0,14336.9,85706,8e3c638,make signoff with --record from a clean checkout: SIGNOFF PASS with 28 checks passing and every own check passing; VDD 2.45% and VSS 2.60% at 282.8 mW; 12800 bytes per 1000 cycles (11_release)
+sign-off,2.0,0.0,6.1,0,0,14336.9,85706,bed18b6,make signoff with --record from a clean checkout: SIGNOFF PASS with 28 checks passing and every own check passing; figures equal to 8e3c638; mutants 27 of 30 and 20 of 20 (11_release)
+release,2.0,0.0,6.1,0,0,14336.9,85706,bed18b6,"signoff run --release after make final from a clean checkout: SIGNOFF PASS with 29 checks passing, the record check finding all 18 figures equal to runs/signoff.csv; release 1.0 (11_release)"

@@ -15,6 +15,12 @@ folder and from the commit at which ``make handoff`` is run. The target writes
 folder, the digest of the final database, and the size and digest of every
 view.
 
+The views of release 1.0 were built by ``make handoff THREADS=3`` at commit
+bed18b6 from the layout of its record run (run record *Release 1.0*), whose
+final database has the sha256 digest 521835c6b1fee891, the same as at
+8e3c638. Every view was written and checked, and each hand-off SDC read
+cleanly and was written back unchanged.
+
 Views
 -----
 
