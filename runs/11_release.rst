@@ -133,6 +133,7 @@ minutes and the release run 101, on a machine also running CI.
                SIGNOFF PASS vdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   mutants:     survivor 1 (all) ..., survivor 5 (all) ..., survivor 9 (all) ...
   CI:          ci: every check passed (71 minutes, CI_JOBS=4, beside both runs)
+  CI at fbe9549: ci: every check passed (42 minutes, alone, default jobs)
 
 The control mutant that had survived (``proceed & rec_first`` held at 0 in
 engine 3's packer) is now caught, so the mutant figures are 27 of 30 and 20
