@@ -358,3 +358,112 @@ timing seen at the ports".
      - ``mixed`` and ``incompressible``, with the bound held in every status
        read during the dump
      - closed: the covering runs pass at four, five and six engines
+
+Clock-gating review
+-------------------
+
+A fourth review worked cases through the change that gates each macro clock
+pin by the macro's own enable, for release 1.1, from the specification, the
+plan and the proposed change alone. Its figures were estimates from the
+release 1.0 paths and the kit's Liberty. The fixes below are in the plan's
+clock structure and power budget and in the tree stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 9 30 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 27
+     - The history RAM's ``ce`` at SS, where the gate's enable shares the net
+       that hold repair buffered for the macro's own ``ce_in`` (a HB1xp67 at
+       701.8 ps with a 96.9 ps slew in release 1.0). The gate's clock input
+       rises about 71 ps ahead of the macro pin, and its enable setup at that
+       slew is about 84 ps, which leaves about 7 ps before any wire and
+       nothing beyond 0.5 fF more. Taken ahead of the hold buffer the same
+       path keeps about 84 ps.
+     - costs margin
+     - The gate's enable needs no hold delay, so hold repair must not place
+       it behind a buffer made for the macro pin. The gate is a stronger
+       ICGx3, placed at the pin, and the enable slack of every gate is
+       reported at SS with the driver of its net.
+     - setup at SS in both modes on the 48 gate enables, the worst ten in the
+       run record
+     - open: until the release 1.1 layout is signed off
+   * - 28
+     - Every macro clock comes about 41 ps later at SS through the gate and
+       its pin buffer. Hanging a branch one level up wins back about 27 ps,
+       so a history RAM is about 14 ps later than in release 1.0, and a macro
+       left at its old tap point is about 20 ps late at FF, where hold on the
+       history ``ce_in``, the table ``ren_in`` and the staging ``wen_in``
+       falls to about -2 to -4 ps before repair.
+     - costs margin
+     - The tree stage takes each branch as near its tap as the clock-path
+       slew allows: the nearest branch above a late macro climbs first, and
+       where its feeder stands too far it moves beside its driver if the
+       estimated slew at its loads stays within 35 ps. Leads short of
+       30 ps are reported, and hold repair pays for them in hold cells,
+       which count in the cell budget.
+     - the tree stage's lead of every macro, the hold cell count, FF hold at
+       sign-off and setup on the macro read paths at SS
+     - open: until the release 1.1 layout is signed off
+   * - 29
+     - An ICGx1 driving its pin buffer (2.34 fF and a short wire) gives 42.5
+       to 46.6 ps of slew at SS and reaches the 50 ps clock-path limit at
+       about 3.1 fF.
+     - costs margin
+     - The tree stage swaps each macro gate for ICGx3 (2.06 fF clock input,
+       about 21 ps of output slew at 2.9 fF), places it beside its pin
+       buffer, and lets it drive only that buffer.
+     - the clock-path slew check of every clock network pin at SS, TT and FF
+       in both modes, gate pins included
+     - open: until the release 1.1 layout is signed off
+   * - 30
+     - The four-state reset run checks only the block's control outputs. An
+       enable that stayed unknown after reset would latch an unknown value
+       in every low phase and leave its macro clock unknown while the
+       outputs stay known behind their valid flops.
+     - documentation only
+     - Every macro enable is built from registers that take their domain's
+       synchronous reset, so it is 0 from the first edge of reset. The
+       four-state run checks every macro clock pin after its own domain's
+       reset, and is seen to fail on a netlist with one gate's enable cut.
+     - ``make xcheck`` and ``make xcheck-gate-bad`` on the final netlist
+     - open: until the release 1.1 layout is signed off
+   * - 31
+     - The change quoted the kit's gates at a 10 ps clock slew and misread
+       two transitions (ICGx4 is 88 ps at 23 fF and ICGx8DC 46 ps), while
+       the tree's leaves run at 37 to 49 ps, where an ICGx1 takes 41 to
+       43 ps.
+     - documentation only
+     - The plan quotes the gate at the tree's slews. Even ICGx8DC reaches
+       49 ps at a macro pin's 25 fF and needs 107 to 135 ps of enable setup,
+       so each gate still drives a pin buffer.
+     - *Sustenance-VDC plan*, section "Clock structure"
+     - closed: the plan gives the figures
+
+The review found no fault in the other cases that it worked:
+
+* The test enable of every macro gate is tied low. No scan flop stands
+  behind a gate, the macros are in no chain, and the plan has no capture
+  mode, so no test is lost. With ``test_mode`` or ``scan_en`` on the test
+  enable, both held at 1 in shift, the timer would pass no edge through the
+  gates and the macro pins would go untimed in shift.
+* No cycle is added. The gate passes the same edge at which the macro
+  samples its enable, and its latch is open in the low phase before it, so a
+  history write, a table read within the six cycles to accept and a staging
+  read keep their latency.
+* Lane skew, fch_clk insertion and the forwarded clocks' spread hold, because
+  the staging read gate lies on neither a lane's launch path nor its
+  forwarded-clock path.
+* An fch reset during a staging read passes at most the one edge at which the
+  lane's registers take the reset, which release 1.0's free clock passed too,
+  and a read changes no state.
+* The enables of the tables and staging buffers keep 86 to 478 ps of setup
+  at the gate, and every enable meets hold at FF with at least 78 ps.
+* About 158 mW of the 173.2 mW of macro clock power goes, which leaves about
+  125 mW against the 141 mW goal. The gates add about 0.1 mW.

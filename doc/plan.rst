@@ -284,6 +284,16 @@ internal energy on every edge, whether or not the macro is enabled
 therefore carry 177.4 mW of Liberty power on top of the 57.6 mW stated, about
 four times the stated figure, and 235 mW of the 283.5 mW in all.
 
+Release 1.1 gates each macro clock pin by the macro's own enable (section
+*Clock structure*), with a goal of at most 141 mW on the workload, half of
+release 1.0's 282.8 mW. The clock pins drew 173.2 mW of it. On the workload
+the history RAMs' ``ce`` is high 9.5 to 15.7% of the time, the tables'
+enables 6 to 17% and the staging buffers' 0.6 to 4.7%, so gating takes off
+about 55 mW in the history RAMs, 56 mW in the tables and 47 mW in the staging
+buffers. That leaves an estimate of about 125 mW, to which the 48 gates add
+about 0.1 mW. The grid and the bump array stay as released, and the drop
+falls with the current.
+
 Over the 0.047 mm² core this is about 6.1 W/mm², and 405 mA at the 0.7 V
 typical supply. The lane staging column is the densest part. Each staging
 macro draws 7.3 mW on an 8.4 um wide footprint, and the eight of them stand
@@ -519,13 +529,47 @@ delay. Sign-off holds the registers on port paths within 5% of the period of
 their mean arrival, so the west port flops must lie within 34 ps of their
 mean.
 
-The macros' clock pins are left off the tree while it is built, and then hung
-on the register tree at points that clock them 30 to 40 ps early. Each macro
+Every macro clock pin is gated by the macro's own enable: ``clk`` of each
+history RAM by ``ce``, and ``wclk`` and ``rclk`` of each table and staging
+buffer by ``we`` and ``re``, 48 gates in all. Each SRAM wrapper holds its
+gates (``vdc_icg``). The gate's latch is open while the clock is low, so the
+enable of a cycle passes or stops the edge at its end, the same edge at which
+the macro samples that enable, and no access gains a cycle. The macros hold
+their contents and read data on an edge with the enable low, so a stopped
+edge changes nothing. The test enable of each macro gate is tied low. No scan
+flop lies behind one, and with the test enable held at 1 in shift the timer
+would pass no edge to the macros. In shift the macros are clocked only where
+the shifted state raises an enable, and their outputs reach only D inputs
+that the scan mux deselects.
+
+The kit's gates are weak: at SS an ICGx8DC takes a 25 fF macro clock pin to
+49 ps of slew and needs 107 to 135 ps of enable setup. Each gate therefore
+stands at its macro's clock pin and drives only a pin buffer beside it. The
+tree stage swaps it for ICGx3, which drives the 2.3 fF of the buffer in about
+28 to 35 ps at the tree's 37 to 49 ps leaf slews, with about 21 ps of output
+slew. Gate and buffer add about 41 ps at SS to a macro's clock, which its
+branch wins back by hanging nearer the tap. The enable's setup at the gate,
+60 to 85 ps at SS, is checked against the gate's clock input, which is about
+70 ps ahead of the macro pin, so the history RAM's ``ce``, the deepest
+enable, keeps about 84 ps of the 116 ps that it had at the macro pin.
+
+The macros' clock gates are left off the tree while it is built, and then
+hung on the register tree at points that clock the macro pins 30 to 40 ps
+early. Each macro
 input needs 50 ps of hold at all corners, which would take about 16,800 hold
 buffers on the 3,360 inputs that are not tied if left to repair. The early
 clock takes most of that hold away and gives the read paths the same time.
 The kit's hold delay cells are allowed, and hold buffers count in the cell
 budget.
+
+A macro branch hangs behind its region's tap through one branch buffer, split
+in halves where it spreads wider than 45 um. Where its macros are still late
+at the strongest pin buffer, the nearest branch above them climbs one level,
+onto the net that feeds its driver. Where the feeder of that net stands more
+than 45 um away, the branch buffer moves beside its driver instead, which the
+net already reaches, and stays there only if the estimated slew at its own
+loads is at most 35 ps, 15 ps under the limit for routing detours. A branch
+buffer left with no load is removed.
 
 The fch_clk tree is a spine along the east edge from the pin between lanes 3
 and 4, built by hand down to the eight lane clock gates with equal branches.
