@@ -34,14 +34,17 @@ Wrappers
      - Contains
    * - ``vdc_ram_256x64``
      - clk, ce, we, addr[7:0], wdata[63:0], rdata[63:0]
-     - ``u_macro`` (fakeram_256x64). Read data appears after the edge that
-       takes ``ce & !we``, and holds otherwise.
+     - ``u_macro`` (fakeram_256x64) and ``u_clk_gate`` (``vdc_icg``), which
+       passes ``clk`` only in a cycle with ``ce``. Read data appears after
+       the edge that takes ``ce & !we``, and holds otherwise.
    * - ``vdc_rf_128x64``
      - wclk, we, waddr[6:0], wdata[63:0], rclk, re, raddr[6:0], rdata[63:0]
-     - ``u_macro`` (fakeregfile_128x64), write mask tied to ones
+     - ``u_macro`` (fakeregfile_128x64), write mask tied to ones, and
+       ``u_wclk_gate`` and ``u_rclk_gate`` (``vdc_icg``), which pass each
+       clock only in a cycle with its enable
    * - ``vdc_rf_64x64``
      - as above with 6-bit addresses
-     - ``u_macro`` (fakeregfile_64x64)
+     - ``u_macro`` (fakeregfile_64x64) and the same two gates
    * - ``vdc_icg``
      - clk, en, test_en, gclk
      - ``u_cell``, the kit's integrated clock gate
@@ -52,8 +55,9 @@ Wrappers
      - clk, arst_n, rst_n_out
      - two flops with asynchronous clear
 
-A read of the two-clock register files returns the data written by a write
-whose edge came strictly before the read edge. The same address is never read
+The test enable of each macro gate is tied low, so a macro's clock follows
+its enable in every mode. A read of the two-clock register files returns the
+data written by a write whose edge came strictly before the read edge. The same address is never read
 and written in one cycle by the design.
 
 Instances
