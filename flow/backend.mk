@@ -12,11 +12,14 @@ export CTS_TRIM_TOLERANCE = 4
 export CTS_MACRO_EARLY_MIN = 30
 export CTS_MACRO_EARLY_MAX = 40
 export CTS_MACRO_NEIGHBOURS = 64
+export CTS_MACRO_GATE = ICGx3_ASAP7_75t_R
 export CTS_MACRO_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
   BUFx8_ASAP7_75t_SL
 export CTS_MACRO_ROUNDS = 24
 export CTS_MACRO_CLIMBS = 4
 export CTS_BRANCH_REACH = 45
+# 15 ps under the constraints' 50 ps clock-path limit, for the detours of routing
+export CTS_BESIDE_SLEW = 35
 export CTS_SETUP_MARGIN = 0
 export CTS_HOLD_MARGIN = 5
 export CTS_SCAN_IN_HOLD_MARGIN = 40

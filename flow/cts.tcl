@@ -56,27 +56,54 @@ proc clock_net {port} {
   return $net
 }
 
-# macro clock pins leave their nets while the tree is built, or the builder balances the
-# registers against them and puts the macros on a tree of their own
+# the macro clock gates, and any macro clock pin without one, leave their nets while the
+# tree is built, or the builder balances the registers against them and puts the macros on a
+# tree of their own
+proc macro_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 set macro_clocks {}
 foreach clock {core_clk fch_clk} {
   foreach iterm [[clock_net $clock] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend macro_clocks [list $iterm $clock]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_clocks [list $iterm $clock $iterm]
       $iterm disconnect
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach pin [get_pins -of_objects [get_cells [plain_name $inst]] -filter "is_clock==1"] {
-      if {[[$inst findITerm [get_property $pin name]] getNet] ne "NULL"} {
-        error "macro clock pin [get_full_name $pin] is not on a clock port's net"
+    } elseif {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL" && [llength [set pins [macro_loads $gated]]]} {
+        foreach pin $pins {
+          lappend macro_clocks [list $pin $clock $iterm]
+        }
+        $iterm disconnect
       }
     }
   }
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off the clock nets"
+set gated_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [plain_name $inst]] -filter "is_clock==1"] {
+      set net [[$inst findITerm [get_property $pin name]] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "macro clock pin [get_full_name $pin] is neither gated nor off the clock nets"
+      }
+      incr gated_pins
+    }
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the clock nets, $gated_pins of them behind a gate"
 
 # floorplan regions from the engine tiles' macros
 set core [$block getCoreArea]
@@ -449,20 +476,23 @@ foreach clock {core_clk fch_clk} {
 }
 
 set groups [dict create]
+set macro_gates {}
+set gated_nets {}
 foreach entry $macro_clocks {
-  lassign $entry iterm clock
-  dict lappend groups [list [$iterm getInst] $clock [[$iterm getMTerm] getName]] $iterm
+  lassign $entry iterm clock head
+  dict lappend groups [list [$iterm getInst] $clock $head] $iterm
 }
 set macro_buffers {}
 set branches [dict create]
 set index 0
 dict for {key pins} $groups {
-  lassign $key inst clock
+  lassign $key inst clock head
   set box [[lindex $pins 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set macro_box [$inst getBBox]
-  set x [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $x - [dbu 1.0] : $x + [dbu 1.0]}]
+  set outward [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+  set x [expr {$x + $outward * [dbu 1.0]}]
 
   set near [lmap entry [lrange [lsort -integer -index 0 [lmap iterm $clocked($clock) {
     lassign [center [$iterm getInst]] register_x register_y
@@ -477,15 +507,35 @@ dict for {key pins} $groups {
     error "[plain_name $inst] is clocked by $clock outside a lane"
   }
   set parent [[[$block findInst $tap] findITerm Y] getNet]
-  foreach pin $pins {
-    $pin connect $parent
-  }
   set name ${clock}_macro_$index
   incr index
-  set input [clock_buffer $name $x $y $pins]
-  dict lappend branches $tap $input
-  dict lappend members ${tap}_macros $name
-  lappend macro_buffers [list $name $pins $near]
+
+  # a gate stands at its macro's pin, outside the pin buffer, and drives only that buffer,
+  # because even the kit's strongest gate takes a macro clock pin far over the slew limit
+  if {$head in $pins} {
+    foreach pin $pins {
+      $pin connect $parent
+    }
+    set head [clock_buffer $name $x $y $pins]
+  } else {
+    set gate [$head getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    clock_buffer $name $x $y $pins
+    $gate swapMaster [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]
+    if {[set group [$gate getGroup]] ne "NULL"} {
+      $group removeInst $gate
+    }
+    set step [expr {[[[$block findInst $name] getMaster] getWidth] / 2 + [[$gate getMaster] getWidth] / 2}]
+    $gate setLocation [expr {$x + $outward * $step - [[$gate getMaster] getWidth] / 2}] \
+      [expr {$y - [[$gate getMaster] getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    $head connect $parent
+    lappend macro_gates [plain_name $gate]
+    lappend gated_nets [plain_name $gated]
+  }
+  dict lappend branches $tap $head
+  lappend macro_buffers [list $name $pins $near $head]
 }
 
 # a branch whose macro buffers lie farther from its centre than CTS_BRANCH_REACH is split
@@ -535,6 +585,11 @@ proc size_buffers {steps} {
   estimate_parasitics -placement
 }
 
+# the first clock input of a macro's own branch: its gate, or its pin buffer where it has none
+proc macro_head {name} {
+  return [lindex [lsearch -inline -index 0 $::macro_buffers $name] 3]
+}
+
 proc macro_leads {} {
   set leads [dict create]
   foreach entry $::macro_buffers {
@@ -559,7 +614,7 @@ proc fit_macros {names} {
         set lead_fast [dict get $fast $name]
         set lead_slow [dict get $slow $name]
         if {$lead_slow > $::env(CTS_MACRO_EARLY_MAX)} {
-          set input [[[ord::get_db_block] findInst $name] findITerm A]
+          set input [macro_head $name]
           clock_buffer ${name}_delay[incr ::delay_stages] {*}[center [$input getInst]] [list $input]
           continue
         }
@@ -613,49 +668,144 @@ proc fit_macros {names} {
 }
 set steps [fit_macros [lmap entry $macro_buffers {lindex $entry 0}]]
 
-# a branch whose macros are late at the strongest size moves one level up the tree, as
-# often as it needs and the tree has levels
-for {set climb 1} {$climb <= $::env(CTS_MACRO_CLIMBS)} {incr climb} {
-  set late [dict create]
-  dict for {name lead} [macro_leads] {
-    if {$lead < $::env(CTS_MACRO_EARLY_MIN) && [dict get $steps $name] == 0} {
-      set branch [[driver_of [[[$block findInst $name] findITerm A] getNet]] getInst]
-      while {![string match *_macros [$branch getName]]} {
-        set branch [[driver_of [[$branch findITerm A] getNet]] getInst]
-      }
-      dict set late [$branch getName] 1
+proc branch_slew {buffer} {
+  set slew 0.0
+  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set pin [get_pins [plain_name [$load getInst]]/[[$load getMTerm] getName]]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
   }
-  set moved {}
-  foreach branch [dict keys $late] {
-    set input [[$block findInst $branch] findITerm A]
-    set driver [driver_of [$input getNet]]
-    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-      continue
-    }
+  return $slew
+}
 
-    # a branch climbs only onto a net driven from within CTS_BRANCH_REACH of it, so that
-    # no hand-built net gets a branch longer than a buffer drives within the slew limit
-    set parent [[[$driver getInst] findITerm A] getNet]
-    if {[driver_of $parent] eq "NULL"} {
+# the nearest branch buffer above a macro's head, past its delay buffers
+proc macro_branch_of {name} {
+  set branch [[driver_of [[macro_head $name] getNet]] getInst]
+  while {![string match *_macros* [$branch getName]]} {
+    set branch [[driver_of [[$branch findITerm A] getNet]] getInst]
+  }
+  return $branch
+}
+
+# the pin buffers whose clock passes through a branch buffer
+proc branch_members {branch} {
+  set found {}
+  foreach entry $::macro_buffers {
+    set name [lindex $entry 0]
+    set inst [[driver_of [[macro_head $name] getNet]] getInst]
+    while {$inst ne "NULL"} {
+      if {[$inst getName] eq $branch} {
+        lappend found $name
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [set driver [driver_of [$input getNet]]] eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+    }
+  }
+  return $found
+}
+
+# a branch climbs only onto a net driven from within CTS_BRANCH_REACH of it, so that no
+# hand-built net gets a branch longer than a buffer drives within the slew limit
+proc climb_branch {branch} {
+  set block [ord::get_db_block]
+  set input [[$block findInst $branch] findITerm A]
+  set driver [driver_of [$input getNet]]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    return 0
+  }
+  set above [$driver getInst]
+  set parent [[$above findITerm A] getNet]
+  if {[driver_of $parent] eq "NULL"} {
+    return 0
+  }
+  set feeder [[driver_of $parent] getInst]
+  lassign [center $feeder] feeder_x feeder_y
+  lassign [center [$input getInst]] branch_x branch_y
+  set beside [expr {abs($feeder_x - $branch_x) + abs($feeder_y - $branch_y) > [dbu $::env(CTS_BRANCH_REACH)]}]
+
+  # where the feeder stands too far, the branch buffer moves beside its driver, which the
+  # parent net already reaches, and stays there only if the estimated slew at its own loads
+  # is at most CTS_BESIDE_SLEW, which leaves room under the clock-path limit for routing
+  set buffer [$input getInst]
+  set home [$buffer getLocation]
+  if {$beside} {
+    lassign [center $above] driver_x driver_y
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$driver_x - [$master getWidth] / 2}] [expr {$driver_y + [$master getHeight] / 2}]
+  }
+  $input disconnect
+  $input connect $parent
+  if {$beside} {
+    estimate_parasitics -placement
+    set slew [branch_slew $buffer]
+    if {$slew > $::env(CTS_BESIDE_SLEW)} {
+      $input disconnect
+      $input connect [[$above findITerm Y] getNet]
+      $buffer setLocation {*}$home
+      estimate_parasitics -placement
+      puts [format "cts: %s stays behind %s, because %s stands too far from it and %.1f ps of slew beside %s is too much" \
+        $branch [$above getName] [$feeder getName] $slew [$above getName]]
+      return 0
+    }
+    puts [format "cts: %s moved beside %s and hung ahead of it, %.1f ps of slew at its loads" $branch [$above getName] $slew]
+  } else {
+    puts "cts: $branch hung ahead of [$above getName]"
+  }
+
+  # a branch buffer whose every load has climbed past it is removed
+  set left [[$above findITerm Y] getNet]
+  if {[string match *_macros* [$above getName]] && [llength [$left getITerms]] == 1} {
+    set ::hand_buffers [lsearch -all -inline -not -exact $::hand_buffers [$above getName]]
+    puts "cts: [$above getName] removed, with no load left"
+    odb::dbInst_destroy $above
+    odb::dbNet_destroy $left
+  }
+  return 1
+}
+
+# the branch buffer next above a branch, or NULL at a tap
+proc parent_branch {branch} {
+  set inst [[ord::get_db_block] findInst $branch]
+  while {[set input [$inst findITerm A]] ne "NULL" && [set driver [driver_of [$input getNet]]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match *_macros* [$inst getName]]} {
+      return [$inst getName]
+    }
+  }
+  return NULL
+}
+
+# a branch whose macros are late at the strongest size moves one level up the tree, as
+# often as it needs and the tree has levels; the nearest branch above a late macro tries
+# first, and its parent only where it cannot
+for {set climb 1} {$climb <= $::env(CTS_MACRO_CLIMBS)} {incr climb} {
+  set moved {}
+  set tried {}
+  dict for {name lead} [macro_leads] {
+    if {$lead >= $::env(CTS_MACRO_EARLY_MIN) || [dict get $steps $name] != 0} {
       continue
     }
-    set feeder [[driver_of $parent] getInst]
-    lassign [center $feeder] feeder_x feeder_y
-    lassign [center [$input getInst]] branch_x branch_y
-    if {abs($feeder_x - $branch_x) + abs($feeder_y - $branch_y) > [dbu $::env(CTS_BRANCH_REACH)]} {
-      puts "cts: $branch stays behind [[$driver getInst] getName], because [$feeder getName] stands too far from it"
-      continue
+    set branch [[macro_branch_of $name] getName]
+    while {$branch ne "NULL" && $branch ni $moved} {
+      if {$branch ni $tried} {
+        lappend tried $branch
+        if {[climb_branch $branch]} {
+          lappend moved $branch
+          break
+        }
+      }
+      set branch [parent_branch $branch]
     }
-    $input disconnect
-    $input connect $parent
-    lappend moved $branch
-    puts "cts: $branch hung ahead of [[$driver getInst] getName]"
   }
   if {![llength $moved]} {
     break
   }
-  set steps [dict merge $steps [fit_macros [concat {*}[lmap branch $moved {dict get $members $branch}]]]]
+  set steps [dict merge $steps [fit_macros [lsort -unique [concat {*}[lmap branch $moved {branch_members $branch}]]]]]
 }
 
 dict for {name lead} [macro_leads] {
@@ -666,8 +816,8 @@ dict for {name lead} [macro_leads] {
 }
 
 # the hand-built levels stay as they are through the repairs
-set_dont_touch $hand_buffers
-set_dont_touch [lmap name $hand_buffers {string cat $name _clock}]
+set_dont_touch [concat $hand_buffers $macro_gates]
+set_dont_touch [concat [lmap name $hand_buffers {string cat $name _clock}] $gated_nets]
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
