@@ -396,6 +396,47 @@ def tie_reset(args):
     print(f"bad_inputs: {count} cell pins on {args.port} tied to 1'b1 in {args.out}")
 
 
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+
+
+def cut_gate_enable(args):
+    """A netlist in which the clock gate in front of one macro clock pin latches an unknown enable."""
+    with open(args.netlist) as handle:
+        text = handle.read()
+    macro, _, pin = args.pin.rpartition(".")
+    drivers, target = {}, None
+    for found in INSTANCE.finditer(text):
+        cell, name = found.group(1), found.group(2).lstrip("\\")
+        pins = dict(CONNECTION.findall(found.group(3)))
+        if name == macro:
+            target = pins.get(pin)
+        elif cell.startswith("ICG") and pins.get("GCLK"):
+            drivers[pins["GCLK"]] = (found, pins)
+        elif re.match(r"(BUF|HB)\w+_ASAP7_", cell) and pins.get("Y"):
+            drivers[pins["Y"]] = (found, pins)
+    if not target:
+        fail(f"{args.netlist} has no net on {args.pin}")
+
+    # the layout may have put buffers between the gate and the macro
+    net = target
+    while net in drivers and not drivers[net][0].group(1).startswith("ICG"):
+        net = drivers[net][1].get("A")
+    if net not in drivers:
+        fail(f"no clock gate drives {args.pin} in {args.netlist}")
+    gate, pins = drivers[net]
+    if not pins.get("ENA"):
+        fail(f"the clock gate {gate.group(2)} has no net on ENA")
+    start, end = gate.span(3)
+    body, count = re.subn(r"\.ENA\s*\(\s*[^()]*?\s*\)", ".ENA()", text[start:end])
+    if count != 1:
+        fail(f"the clock gate {gate.group(2)} has {count} ENA pins")
+    with open(args.out, "w") as handle:
+        handle.write(text[:start] + body + text[end:])
+    print(f"bad_inputs: ENA of {gate.group(1)} {gate.group(2).strip()} in front of {args.pin} cut from "
+          f"{pins['ENA']} and left undriven in {args.out}")
+
+
 def excerpt(args):
     """The testbench's own lines of a simulation log, for the judge of the faulty runs."""
     try:
@@ -447,6 +488,12 @@ def main():
     reset.add_argument("--port", required=True)
     reset.add_argument("--out", required=True)
     reset.set_defaults(run=tie_reset)
+
+    gate = commands.add_parser("cut-gate-enable", help="a netlist with one macro clock gate's enable undriven")
+    gate.add_argument("--netlist", required=True)
+    gate.add_argument("--pin", required=True, help="the macro clock pin, as instance.pin")
+    gate.add_argument("--out", required=True)
+    gate.set_defaults(run=cut_gate_enable)
 
     log = commands.add_parser("excerpt", help="the testbench's lines of a simulation log")
     log.add_argument("--log", required=True)

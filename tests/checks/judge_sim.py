@@ -7,8 +7,8 @@ import sys
 
 SCAN_CHAINS = 16
 CHAIN = re.compile(r"^scan: chain (\d+) on clock \d+, \d+ flops, (\d+) bits compared, (\d+) wrong, (\d+) flops wrong$")
-XCHECK_SUMMARY = re.compile(r"^xcheck: \d+ samples of .*, (\d+) unknown values$")
-XCHECK_UNKNOWN = re.compile(r"^xcheck: (\w+) is \S+ at \d+ ps$")
+XCHECK_SUMMARY = re.compile(r"^xcheck: \d+ samples of .*?(?: and of (\d+) macro clock pins)?, (\d+) unknown values$")
+XCHECK_UNKNOWN = re.compile(r"^xcheck: ([\w.\[\]]+) is \S+ at \d+ ps$")
 
 
 def judge_scan(lines, chain):
@@ -33,11 +33,15 @@ def judge_scan(lines, chain):
 
 
 def judge_xcheck(lines, outputs):
-    summary = [int(found.group(1)) for found in map(XCHECK_SUMMARY.match, lines) if found]
+    summaries = [found for found in map(XCHECK_SUMMARY.match, lines) if found]
+    summary = [int(found.group(2)) for found in summaries]
+    pins = [int(found.group(1) or 0) for found in summaries]
     unknown = {found.group(1) for found in map(XCHECK_UNKNOWN.match, lines) if found}
     problems = []
     if len(summary) != 1 or summary[0] == 0:
         problems.append("no summary line with unknown values")
+    if any("." in output for output in outputs) and not any(pins):
+        problems.append("no macro clock pin sampled")
     if "XCHECK FAIL" not in lines:
         problems.append("no XCHECK FAIL line")
     if not unknown & set(outputs):
@@ -51,7 +55,7 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--status", type=int, required=True, help="the simulator's exit status")
     parser.add_argument("--chain", type=int, help="the chain listed in reverse")
-    parser.add_argument("--outputs", nargs="+", help="control outputs of the domain whose reset is tied off")
+    parser.add_argument("--outputs", nargs="+", help="control outputs or macro clock pins that the fault leaves unknown")
     args = parser.parse_args()
 
     try:
