@@ -71,6 +71,9 @@ module xcheck_tb;
     .scan_out     (scan_out)
   );
 
+  // SRAM clock pins of the netlist, each with the reset after whose release it must be known
+  `include "macro_clocks.svh"
+
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   always #(FCH_PERIOD / 2) fch_clk = ~fch_clk;
   always #(MGMT_PERIOD / 2) mgmt_clk = ~mgmt_clk;
@@ -114,6 +117,22 @@ module xcheck_tb;
     end
   endtask
 
+  // the first unknown of every clock pin is printed, so that a faulty gate is named among many
+  int clock_unknowns = 0;
+  bit [MACRO_CLOCKS-1:0] clock_reported = '0;
+
+  task automatic sample_macro_clocks();
+    for (int index = 0; index < MACRO_CLOCKS; index++) begin
+      if (macro_clock_released[index] === 1'b1 && $isunknown(macro_clock[index])) begin
+        clock_unknowns++;
+        if (!clock_reported[index]) begin
+          clock_reported[index] = 1'b1;
+          $display("xcheck: %s is %b at %0t ps", macro_clock_name[index], macro_clock[index], $realtime);
+        end
+      end
+    end
+  endtask
+
   initial begin
     #(SAMPLE_OFFSET);
     forever begin
@@ -128,6 +147,7 @@ module xcheck_tb;
       if (mgmt_rst_n) begin
         if ($isunknown(reg_ack)) report("reg_ack", 32'(reg_ack));
       end
+      sample_macro_clocks();
       samples++;
       #(SAMPLE_PERIOD);
     end
@@ -175,14 +195,17 @@ module xcheck_tb;
     $display("xcheck: COMMIT reads %h", read);
     repeat (RUN_CYCLES / 2) @(posedge mgmt_clk);
 
-    $display("xcheck: %0d samples of mc_req_valid, mc_rd_ready, fch_ctl, fch_fwd and reg_ack, %0d unknown values",
-             samples, unknowns);
+    $display("xcheck: %0d samples of mc_req_valid, mc_rd_ready, fch_ctl, fch_fwd and reg_ack and of %0d macro clock pins, %0d unknown values",
+             samples, MACRO_CLOCKS, unknowns + clock_unknowns);
     if (id_read !== ID_VALUE) begin
       $display("xcheck: ID reads %h, expected %h", id_read, ID_VALUE);
     end
-    if (unknowns != 0 || timeouts != 0 || id_read !== ID_VALUE) begin
+    if (clock_unknowns != 0) begin
+      $display("xcheck: %0d of %0d macro clock pins unknown after reset", $countones(clock_reported), MACRO_CLOCKS);
+    end
+    if (unknowns != 0 || clock_unknowns != 0 || timeouts != 0 || id_read !== ID_VALUE) begin
       $display("XCHECK FAIL");
-      $error("control outputs unknown after reset");
+      $error("control outputs or macro clock pins unknown after reset");
     end else begin
       $display("XCHECK PASS");
     end
