@@ -28,7 +28,7 @@ ci-early: ci-flow
 # equivalence of the synthesized and final netlists with the RTL, scan shift and four-state reset
 # checks on the final netlist, the clock, lane skew and SLVT targets, and each check on faulty inputs
 ci-checks: ci-flow
-	$(MAKE) equiv equiv-bad scan-sim xcheck scan-sim-bad xcheck-bad check-selftest THREADS=$(CI_JOBS)
+	$(MAKE) equiv equiv-bad scan-sim xcheck scan-sim-bad xcheck-bad xcheck-gate-bad check-selftest THREADS=$(CI_JOBS)
 	$(MAKE) -j 2 backend-checks THREADS=4
 
 # line and branch coverage of the RTL

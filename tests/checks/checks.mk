@@ -32,3 +32,6 @@ check-selftest-logs:
 	$(PYTHON) tests/checks/bad_inputs.py excerpt --log $(CHECK_DIR)/xcheck-bad/sim.log \
 	  --source "the four-state reset check of the placed netlist with core_rst_n tied off" \
 	  --out $(SELFTEST_INPUTS)/xcheck_tied.log
+	$(PYTHON) tests/checks/bad_inputs.py excerpt --log $(CHECK_DIR)/xcheck-gate-bad/sim.log \
+	  --source "the four-state reset check of the placed netlist with the enable of $(GATE_BAD_PIN)'s clock gate cut" \
+	  --out $(SELFTEST_INPUTS)/xcheck_gate.log

@@ -165,6 +165,12 @@ def cases(args):
          r"no summary line with unknown values; no XCHECK FAIL line"),
         ("judge", "xcheck unknown on another output", judge("xcheck", "xcheck_tied.log", 1, "--outputs", "reg_ack"),
          False, r"none of reg_ack reported unknown"),
+        ("judge", "xcheck with a macro clock gate cut", judge("xcheck", "xcheck_gate.log", 1, "--outputs",
+                                                             "g_lane[5].u_lane.u_staging.u_macro.rclk"), True,
+         r"the xcheck bench failed as it must"),
+        ("judge", "xcheck unknown on another macro pin", judge("xcheck", "xcheck_gate.log", 1, "--outputs",
+                                                                "g_lane[4].u_lane.u_staging.u_macro.rclk"), False,
+         r"none of g_lane\[4\]\.u_lane\.u_staging\.u_macro\.rclk reported unknown"),
     ]
 
 
