@@ -70,7 +70,7 @@ backend_stamp = $(PYTHON) scripts/stamp.py $@ --config flow/backend.mk
 BACKEND_COMMON := flow/corners.tcl flow/report_stage.tcl
 
 .PHONY: cts route eco final check-flow bump-sources handoff-lanes backend-checks check-clocks check-clocks-cts check-lanes check-slvt \
-  check-clock-slew
+  check-clock-slew gate-enables
 
 # clock trees, then timing and hold repair at both corners
 cts: $(CTS_DB)
@@ -158,6 +158,20 @@ $(BUILD)/cts/clocks_%.json: $(CTS_DB) scripts/clock_report.tcl
 	  CHECK_SDC=constraints/vdc_$(word 2,$(subst _, ,$*)).sdc CHECK_DEF=$(BUILD)/cts/vdc.def CHECK_SPEF= \
 	  CHECK_OUT=$@ $(TIMER) scripts/clock_report.tcl,$(BUILD)/cts/clocks_$*.log)
 
+
+# setup and hold at the enables of the macro clock gates, one corner and mode a session, for the
+# run records; sign-off's timing judges them with every other endpoint
+MACRO_GATES = 48
+GATE_REPORTS := $(foreach corner,slow fast,$(foreach mode,func shift,$(CHECKS)/gates_$(corner)_$(mode).txt))
+
+$(CHECKS)/gates_%.txt: $(FINAL_DEF) $(FINAL_SPEF) scripts/gate_enables.tcl $(SDC_FILE) $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	$(call run,env CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
+	  CHECK_SDC=constraints/vdc_$(word 2,$(subst _, ,$*)).sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	  CHECK_GATES=$(MACRO_GATES) CHECK_OUT=$@ $(TIMER) scripts/gate_enables.tcl,$(@D)/gates_$*.log)
+
+gate-enables: $(GATE_REPORTS)
+	@for report in $^; do sed -n '1,/^Startpoint/p' $$report | grep -v '^Startpoint'; done
 
 check-clocks: $(FUNC_REPORTS)
 	$(PYTHON) scripts/check_clocks.py --report $^ --core-skew $(CORE_SKEW_MAX) --insertion $(INSERTION_MAX) \
