@@ -8,7 +8,7 @@ import sys
 SCAN_CHAINS = 16
 CHAIN = re.compile(r"^scan: chain (\d+) on clock \d+, \d+ flops, (\d+) bits compared, (\d+) wrong, (\d+) flops wrong$")
 XCHECK_SUMMARY = re.compile(r"^xcheck: \d+ samples of .*?(?: and of (\d+) macro clock pins)?, (\d+) unknown values$")
-XCHECK_UNKNOWN = re.compile(r"^xcheck: ([\w.\[\]]+) is \S+ at \d+ ps$")
+XCHECK_UNKNOWN = re.compile(r"^xcheck: ([\w.\[\]]+) is \S+ at \d+(\.\d)? ps$")
 
 
 def judge_scan(lines, chain):

@@ -113,7 +113,7 @@ module xcheck_tb;
   task automatic report(input string name, input logic [31:0] value);
     unknowns++;
     if (unknowns <= REPORTED) begin
-      $display("xcheck: %s is %b at %0t ps", name, value, $realtime);
+      $display("xcheck: %s is %b at %0.1f ps", name, value, $realtime);
     end
   endtask
 
@@ -127,7 +127,7 @@ module xcheck_tb;
         clock_unknowns++;
         if (!clock_reported[index]) begin
           clock_reported[index] = 1'b1;
-          $display("xcheck: %s is %b at %0t ps", macro_clock_name[index], macro_clock[index], $realtime);
+          $display("xcheck: %s is %b at %0.1f ps", macro_clock_name[index], macro_clock[index], $realtime);
         end
       end
     end
