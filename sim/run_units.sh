@@ -8,7 +8,7 @@ threads=${THREADS:-2}
 cd "$root"
 
 declare -A sources=(
-  [macros]="rtl/vdc_ram_256x64.sv rtl/vdc_rf_128x64.sv rtl/vdc_rf_64x64.sv sim/macros/fakeram_256x64.sv sim/macros/fakeregfile_128x64.sv sim/macros/fakeregfile_64x64.sv"
+  [macros]="rtl/vdc_icg.sv rtl/vdc_ram_256x64.sv rtl/vdc_rf_128x64.sv rtl/vdc_rf_64x64.sv sim/macros/fakeram_256x64.sv sim/macros/fakeregfile_128x64.sv sim/macros/fakeregfile_64x64.sv sim/cells/ICGx1_ASAP7_75t_R.sv"
   [icg]="rtl/vdc_icg.sv sim/cells/ICGx1_ASAP7_75t_R.sv"
   [sync]="rtl/vdc_sync.sv rtl/vdc_rst_sync.sv"
 )

@@ -12,10 +12,12 @@ SOURCES := \
 	$(ROOT)/rtl/vdc_engine_pack.sv \
 	$(ROOT)/rtl/vdc_engine_chunk.sv \
 	$(ROOT)/rtl/vdc_crc32.sv \
+	$(ROOT)/rtl/vdc_icg.sv \
 	$(ROOT)/rtl/vdc_ram_256x64.sv \
 	$(ROOT)/rtl/vdc_rf_128x64.sv \
 	$(ROOT)/sim/macros/fakeram_256x64.sv \
-	$(ROOT)/sim/macros/fakeregfile_128x64.sv
+	$(ROOT)/sim/macros/fakeregfile_128x64.sv \
+	$(ROOT)/sim/cells/ICGx1_ASAP7_75t_R.sv
 
 # one run a line: name, then plusargs
 RUNS := \

@@ -75,6 +75,20 @@ module lane_status_tb;
   logic [5:0]  st_waddr = '0;
   logic [63:0] st_wdata = '0;
   logic [1:0]  wr_ptr = '0;
+  logic        write_we = 1'b0;
+  logic [5:0]  write_addr = '0;
+  logic [63:0] write_data = '0;
+  logic [1:0]  write_ptr = '0;
+
+  // the writer task's values leave through a register, as the crossbar's do, because the staging
+  // buffer's gated write clock rises in the same step as the edge, and in Verilator it would see
+  // values that a task set after that edge
+  always @(posedge core_clk) begin
+    st_we    <= write_we;
+    st_waddr <= write_addr;
+    st_wdata <= write_data;
+    wr_ptr   <= write_ptr;
+  end
   logic [1:0]  rd_ptr;
   logic        lane_ready;
   logic        flush_done;
@@ -165,18 +179,18 @@ module lane_status_tb;
     for (int row = 1; row <= count; row++) begin
       word = {$urandom, $urandom} | 64'd1;
       expected.push_back(word);
-      st_we    <= 1'b1;
-      st_waddr <= {written[0], 5'(row)};
-      st_wdata <= word;
+      write_we   <= 1'b1;
+      write_addr <= {written[0], 5'(row)};
+      write_data <= word;
       @(posedge core_clk);
     end
-    st_we    <= 1'b1;
-    st_waddr <= {written[0], 5'd0};
-    st_wdata <= tag;
+    write_we   <= 1'b1;
+    write_addr <= {written[0], 5'd0};
+    write_data <= tag;
     @(posedge core_clk);
-    st_we <= 1'b0;
+    write_we <= 1'b0;
     written++;
-    wr_ptr <= to_gray(written);
+    write_ptr <= to_gray(written);
     // every data record here fills a page, so a flush opens a page of its own, which the
     // padding fills with zero words
     if (flush) begin
