@@ -162,7 +162,7 @@ $(BUILD)/cts/clocks_%.json: $(CTS_DB) scripts/clock_report.tcl
 # setup and hold at the enables of the macro clock gates, one corner and mode a session, for the
 # run records; sign-off's timing judges them with every other endpoint
 MACRO_GATES = 48
-GATE_REPORTS := $(foreach corner,slow fast,$(foreach mode,func shift,$(CHECKS)/gates_$(corner)_$(mode).txt))
+GATE_REPORTS := $(foreach corner,slow typical fast,$(foreach mode,func shift,$(CHECKS)/gates_$(corner)_$(mode).txt))
 
 $(CHECKS)/gates_%.txt: $(FINAL_DEF) $(FINAL_SPEF) scripts/gate_enables.tcl $(SDC_FILE) $(SHIFT_SDC)
 	@mkdir -p $(@D)
