@@ -393,7 +393,9 @@ clock structure and power budget and in the tree stage.
        reported at SS with the driver of its net.
      - setup at SS in both modes on the 48 gate enables, the worst ten in the
        run record
-     - open: until the release 1.1 layout is signed off
+     - closed: on the release 1.1 layout the enable of every gate is driven
+       ahead of any hold buffer, and the worst, a history RAM's ``ce``, has
+       +73.3 ps at SS; sign-off's timing passes
    * - 28
      - Every macro clock comes about 41 ps later at SS through the gate and
        its pin buffer. Hanging a branch one level up wins back about 27 ps,
@@ -410,7 +412,10 @@ clock structure and power budget and in the tree stage.
        which count in the cell budget.
      - the tree stage's lead of every macro, the hold cell count, FF hold at
        sign-off and setup on the macro read paths at SS
-     - open: until the release 1.1 layout is signed off
+     - closed with a shortfall: the tables and staging reads are 30 to 40 ps
+       early, the history RAMs 24 to 29 ps and the staging writes 10 to
+       16 ps; the final layout has 2122 hold cells (2074 in release 1.0) and
+       sign-off's setup and hold pass at every corner
    * - 29
      - An ICGx1 driving its pin buffer (2.34 fF and a short wire) gives 42.5
        to 46.6 ps of slew at SS and reaches the 50 ps clock-path limit at
@@ -421,7 +426,8 @@ clock structure and power budget and in the tree stage.
        buffer, and lets it drive only that buffer.
      - the clock-path slew check of every clock network pin at SS, TT and FF
        in both modes, gate pins included
-     - open: until the release 1.1 layout is signed off
+     - closed: the worst gate pin is 31.3 ps at SS, and every clock network
+       pin is within 50 ps (worst 43.4 ps)
    * - 30
      - The four-state reset run checks only the block's control outputs. An
        enable that stayed unknown after reset would latch an unknown value
@@ -433,7 +439,8 @@ clock structure and power budget and in the tree stage.
        four-state run checks every macro clock pin after its own domain's
        reset, and is seen to fail on a netlist with one gate's enable cut.
      - ``make xcheck`` and ``make xcheck-gate-bad`` on the final netlist
-     - open: until the release 1.1 layout is signed off
+     - closed: all 48 macro clock pins are known after their resets, and the
+       copy with the enable of lane 5's read gate cut fails on that pin
    * - 31
      - The change quoted the kit's gates at a 10 ps clock slew and misread
        two transitions (ICGx4 is 88 ps at 23 fF and ICGx8DC 46 ps), while

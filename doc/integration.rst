@@ -7,7 +7,7 @@ write cache from the memory controller on its west edge, writes compressed
 data to eight flash channels on its east edge, and is configured over a
 register port on its south edge. The ports and their behaviour are specified
 in *Sustenance-VDC interface*. The figures below come from the final layout
-of release 1.0 (see *Sustenance-VDC release 1.0*), unless another run is
+of release 1.1 (see *Sustenance-VDC releases*), unless another run is
 named.
 
 Pins
@@ -84,22 +84,22 @@ from the final layout with extracted parasitics (``make check-clocks``).
      - SS (ps)
      - FF (ps)
    * - core_clk, west read port (162 registers)
-     - 236.9 (234.6 to 239.7)
-     - 156.0 (154.6 to 157.0)
+     - 236.3 (235.0 to 237.4)
+     - 155.1 (153.4 to 156.1)
    * - core_clk, every register (largest insertion)
-     - 247.9
-     - 164.4
+     - 250.2
+     - 165.3
    * - fch_clk, lane registers (3,004)
-     - 220.7 (212.3 to 223.4)
-     - 147.6 (141.5 to 150.3)
+     - 221.6 (214.5 to 225.1)
+     - 148.1 (143.3 to 151.1)
    * - fch_clk, forwarded-clock pins (largest)
-     - 333.2
-     - 204.4
+     - 335.5
+     - 206.1
    * - mgmt_clk, register port (635 registers)
-     - 135.6 (132.0 to 138.2)
-     - 91.0 (88.0 to 92.8)
+     - 137.7 (131.2 to 140.7)
+     - 92.3 (87.3 to 94.7)
 
-The core_clk skew over the registers is 15.7 ps at SS and 12.3 ps at FF. Every
+The core_clk skew over the registers is 18.3 ps at SS and 12.5 ps at FF. Every
 clock network pin is within the constraints' clock-path slew limit of 50 ps at
 SS, TT and FF.
 
@@ -109,7 +109,7 @@ Forwarded clocks and lane skew
 Each lane's data and controls change on the rising edge of its forwarded clock
 and the PHY samples them on the falling edge. At the pins, every data and
 control bit of a lane lies within ±40 ps of that lane's forwarded clock at SS
-and FF, and the forwarded clocks spread by 20.0 ps at SS. The hand-off's lane
+and FF, and the forwarded clocks spread by 21.1 ps at SS. The hand-off's lane
 skew table gives each pin. The chip must route each lane's 20 signals and its
 forwarded clock to the PHY as a matched group. The PHY's status must reach
 ``fch_status`` at most 600 ps after the fch_clk edge at the block's clock pin.
@@ -171,14 +171,15 @@ Power and bumps
 ---------------
 
 The block has one supply pair (VDD and VSS). On the testbench's workload
-sign-off's power analysis gives 282.8 mW at TT, 235.0 mW of it in the 32
-macros (whole sign-off run of release 1.0, run record *Release 1.0*). The
-macros' figure is the specification's stated macro power (57.6 mW in all) added to the SRAM models' own Liberty power, which
-charges clock energy on every edge whether or not the macro is read or
-written, so about three quarters of the macro figure is the models' and not
-a measurement. The chip's supply should be sized from the logic's share plus
-the stated macro power (47.8 mW and 57.6 mW, 105.4 mW in all), and the grid
-below is sized for the full figure.
+sign-off's power analysis gives 124.1 mW at TT, 77.6 mW of it in the 32
+macros (whole sign-off run of release 1.1, run record *Gated macro clocks*).
+Every macro clock pin is gated by its macro's enable, so the SRAM models'
+Liberty, which charges clock energy on every edge that reaches the pin, now
+counts only the enabled cycles. The macros' figure is the specification's
+stated macro power (57.6 mW in all) added to that Liberty power (20.0 mW), so
+three quarters of it is the stated figure. The chip's supply should be sized
+from the logic's share plus the stated macro power (46.5 mW and 57.6 mW,
+104.1 mW in all), and the grid below is sized for release 1.0's 282.8 mW.
 
 The block's grid runs M1 rails, M2 and M5 to M7 straps with M5 straps over
 every macro, and ends in a mesh on M8 and M9. It assumes a flip-chip bump
@@ -192,9 +193,9 @@ array over the core:
   28 VSS bumps over this core
 - each bump feeding the M9 straps below it across the pad's width
 
-With this array, sign-off's static drop is 2.45% on VDD and 2.60% on
+With this array, sign-off's static drop is 1.10% on VDD and 1.15% on
 VSS against the specification's limit of 3% per rail, counted from the bump
-pads down. The drop in the package and bumps is the chip's. The chip's bump
+pads down (2.45% and 2.60% in release 1.0). The drop in the package and bumps is the chip's. The chip's bump
 plan must place the block's bumps as listed, or repeat the analysis.
 
 Register port
@@ -235,15 +236,15 @@ instance names inside the block, so a top's SDC must prefix them with the
 block's instance path.
 
 The timing models (Liberty at SS and FF, func mode) agree with the flat layout
-within 0.42 ps on the west memory port, the register port outputs and the
-status and power-fail inputs, provided that the top applies its global derates
-to the block instance, because the models' delay arcs are written without
-them (run record *Timing models against the flat layout*, on the layout
-before release 1.0). They are pessimistic by 17 to
-26 ps on the lane outputs, which lose the clock path that the data share with
-their forwarded clock, so the lane skew table and not the models is the
-reference for the lane window. The register port inputs read up to 17 ps
-pessimistic in hold. The models leave out the lane multicycle paths, the
+within 0.47 ps on the west memory port outputs, the west inputs' setup, the
+register port outputs and the status and power-fail inputs, provided that the
+top applies its global derates to the block instance, because the models'
+delay arcs are written without them (run record *Timing models against the
+flat layout*, and ``make handoff-compare`` on the release 1.1 layout). They
+are pessimistic by 17 to 26 ps on the lane outputs, which lose the clock path
+that the data share with their forwarded clock, so the lane skew table and not
+the models is the reference for the lane window. The register port inputs
+read up to 16 ps pessimistic in hold, and the west inputs up to 11 ps. The models leave out the lane multicycle paths, the
 false paths to ``scan_out`` and the bounds on the asynchronous inputs and the
 clock crossings, which the top's SDC must carry from the hand-off SDC. Paths
 through the SRAMs are estimates, since the SRAM views are typical only.

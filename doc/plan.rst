@@ -545,13 +545,14 @@ that the scan mux deselects.
 The kit's gates are weak: at SS an ICGx8DC takes a 25 fF macro clock pin to
 49 ps of slew and needs 107 to 135 ps of enable setup. Each gate therefore
 stands at its macro's clock pin and drives only a pin buffer beside it. The
-tree stage swaps it for ICGx3, which drives the 2.3 fF of the buffer in about
-28 to 35 ps at the tree's 37 to 49 ps leaf slews, with about 21 ps of output
-slew. Gate and buffer add about 41 ps at SS to a macro's clock, which its
-branch wins back by hanging nearer the tap. The enable's setup at the gate,
-60 to 85 ps at SS, is checked against the gate's clock input, which is about
-70 ps ahead of the macro pin, so the history RAM's ``ce``, the deepest
-enable, keeps about 84 ps of the 116 ps that it had at the macro pin.
+tree stage swaps it for ICGx3, which drives the 2.3 fF of the buffer in 34 to
+40 ps at SS with 16 to 19 ps of output slew. Gate and pin buffer take 60 to
+67 ps at SS where the pin buffer alone took about 30 ps, and the macro's
+branch wins that back by hanging nearer the tap. The enable's setup at the
+gate, 60 to 85 ps at SS depending on its slew, is checked against the gate's
+clock input, about 60 ps ahead of the macro pin. The history RAM's ``ce``,
+the deepest enable, keeps 73 ps at the gate in the release 1.1 layout, where
+it had 116 ps at the macro pin in release 1.0.
 
 The macros' clock gates are left off the tree while it is built, and then
 hung on the register tree at points that clock the macro pins 30 to 40 ps
@@ -569,7 +570,12 @@ onto the net that feeds its driver. Where the feeder of that net stands more
 than 45 um away, the branch buffer moves beside its driver instead, which the
 net already reaches, and stays there only if the estimated slew at its own
 loads is at most 35 ps, 15 ps under the limit for routing detours. A branch
-buffer left with no load is removed.
+buffer left with no load is removed. In the release 1.1 layout the tables and
+the staging read clocks stand 30 to 40 ps early, the history RAMs 24 to 29 ps
+and the staging write clocks 10 to 16 ps, since the east branch cannot climb
+past its driver within the slew limit. Hold repair pays for the shortfall
+with about 50 more hold cells than release 1.0, and the read paths from
+those macros keep positive setup slack at SS.
 
 The fch_clk tree is a spine along the east edge from the pin between lanes 3
 and 4, built by hand down to the eight lane clock gates with equal branches.

@@ -1,13 +1,87 @@
-Sustenance-VDC release 1.0
-==========================
+Sustenance-VDC releases
+=======================
 
-Release 1.0 of Sustenance-VDC is the four-engine block with 32 SRAM macros,
-routed to GDS on a die of 201.474 by 241.650 um at 1.45 GHz. It is built from
-the committed files by ``make final`` and ``make handoff``, and judged by
-``make signoff``.
+Each release of Sustenance-VDC is the four-engine block with 32 SRAM macros,
+routed to GDS on a die of 201.474 by 241.650 um at 1.45 GHz. A release is
+built from the committed files of its commit by ``make final`` and ``make
+handoff``, and judged by ``make signoff``.
+
+Release 1.1
+-----------
+
+Release 1.1 gates the clock pin of every SRAM macro by the macro's own
+enable: ``clk`` of each history RAM by ``ce``, and ``wclk`` and ``rclk`` of
+each table and staging buffer by ``we`` and ``re``, through the project's
+clock gate in each SRAM wrapper. The tree stage places each gate at its
+macro's pin and hangs the macro branches nearer their taps to win back the
+gate's delay. The function, the outline, the bump array, the grid, the
+workload and the stated macro power are those of release 1.0, and the
+testbench is unchanged. The change was reviewed before its RTL (*Sustenance-VDC
+design review*, rows 27 to 31) and is recorded in run record *Gated macro
+clocks*.
+
+The whole sign-off run of the release 1.1 layout gave SIGNOFF PASS with 28
+checks passing and every own check of the project passing, and its figures
+are in ``runs/signoff.csv``. The pending list is empty, and the power goal
+of at most 141 mW is met at 124.1 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Power on the workload, TT (goal of 1.1 at most 141 mW)
+     - 282.8 mW, 235.0 mW of it in the macros
+     - 124.1 mW, 77.6 mW of it in the macros
+   * - Static drop at the bump array
+     - 2.45% VDD, 2.60% VSS
+     - 1.10% VDD, 1.15% VSS
+   * - Worst setup slack, func SS
+     - +2.0 ps
+     - +1.8 ps
+   * - Worst hold slack, FF
+     - +6.1 ps
+     - +4.8 ps
+   * - Worst setup and hold at the macro clock gates' enables
+     -
+     - +73.3 ps at SS, +88.6 ps at FF
+   * - Input rate on the workload, engine period
+     - 12,800 bytes per 1000 cycles, 1280 cycles
+     - 12,800 bytes per 1000 cycles, 1280 cycles
+   * - core_clk skew and insertion, SS
+     - 15.7 ps, 247.9 ps
+     - 18.3 ps, 250.2 ps
+   * - Clock-path slew, worst pin at SS
+     - 43.9 ps
+     - 43.4 ps
+   * - Die area
+     - 48,686.2 um²
+     - 48,686.2 um²
+   * - Synthesized and placed cells (sign-off's counts)
+     - 85,706 and 95,654
+     - 86,265 and 96,432
+   * - Mutants caught
+     - 27 of 30, 20 of 20 in control logic
+     - 27 of 30, 20 of 20 in control logic
+   * - Coverage, lines and branches
+     - 99.7%, 98.4%
+     - 99.7%, 98.4%
+
+The hand-off views were built again from the release 1.1 layout. The timing
+models agree with the flat layout as before, and read up to 26.4 ps
+pessimistic on the lane outputs and 10.8 ps on the west inputs' hold
+(``make handoff-compare``). The known weaknesses of release 1.0 stand, with
+two more: the history RAMs and the staging write clocks come 24 to 29 ps and
+10 to 16 ps ahead of their registers, short of the plan's 30 to 40 ps, and a
+testbench that drives a macro's inputs from a task right after a clock edge
+races the gated macro clock in Verilator.
+
+Release 1.0
+-----------
 
 Sign-off
---------
+~~~~~~~~
 
 The whole sign-off run at commit bed18b6, started by ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout, gave SIGNOFF PASS, with every
@@ -45,7 +119,7 @@ is commit bed18b6. The pending list is empty.
      - 99.7%, 98.4%
 
 Delivered views
----------------
+~~~~~~~~~~~~~~~
 
 ``make handoff`` writes every view into ``build/handoff`` from the final
 database, with a manifest of the commit and the digest of each file. Nothing
@@ -77,7 +151,7 @@ notes.
      - ``abstract_compare.rst``, ``abstract_compare.csv``
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - The input rate meets its goal with no margin, since 12,800 is the most
   that four engines take. The request made ahead hides a controller latency
@@ -95,7 +169,7 @@ Known weaknesses
   *Mutants*).
 
 Open rows
----------
+~~~~~~~~~
 
 Sign-off has no open row. One row of *Sustenance-VDC design review* stays
 open. Row 22 concerns a stop point at which two engines hold reservations.

@@ -27,3 +27,7 @@ bench,,,,,,,,dcc92e3,workload at four engines 12800 bytes per 1000 cycles with r
 sign-off,2.0,0.0,6.1,0,0,14336.9,85706,8e3c638,make signoff with --record from a clean checkout: SIGNOFF PASS with 28 checks passing and every own check passing; VDD 2.45% and VSS 2.60% at 282.8 mW; 12800 bytes per 1000 cycles (11_release)
 sign-off,2.0,0.0,6.1,0,0,14336.9,85706,bed18b6,make signoff with --record from a clean checkout: SIGNOFF PASS with 28 checks passing and every own check passing; figures equal to 8e3c638; mutants 27 of 30 and 20 of 20 (11_release)
 release,2.0,0.0,6.1,0,0,14336.9,85706,bed18b6,"signoff run --release after make final from a clean checkout: SIGNOFF PASS with 29 checks passing, the record check finding all 18 figures equal to runs/signoff.csv; release 1.0 (11_release)"
+final,2.0,0.0,6.3,0,0,,96092,619e529,gated macro clocks with the release 1.0 climb (run A, a tree stage that was not committed): history RAMs 4.4 to 6.6 ps and staging writes 9.9 to 15.2 ps ahead of their registers; 2762 hold cells; 124.2 mW in a power-only sign-off run (12_gated_macro_clocks)
+final,2.5,0.0,6.8,0,0,,95568,619e529,run C (a tree stage that was not committed): a branch whose feeder stands too far moves beside its driver within 35 ps of estimated slew; history RAMs 18.3 to 21.0 ps ahead; 2319 hold cells (12_gated_macro_clocks)
+final,1.6,0.0,6.2,0,0,,95322,03355e2,run E: the nearest branch climbs first and then its parent; history RAMs 24.3 to 29.0 ps and staging writes 9.9 to 15.8 ps ahead, tables and staging reads in the 30 to 40 ps window; 2122 hold cells (12_gated_macro_clocks)
+sign-off,1.8,0.0,4.8,0,0,14404.1,86265,3a56ebf,"whole sign-off run of the release 1.1 layout with --record: SIGNOFF PASS with 28 checks passing and every own check passing; 124.1 mW on the workload (282.8 at release 1.0), VDD 1.10% and VSS 1.15%; mutants 27 of 30 and 20 of 20 (12_gated_macro_clocks)"

@@ -1,17 +1,17 @@
 name,figure,value
 vdc,bench_block_cycles,1280
 vdc,bench_input_bytes_per_kcycle,12800
-vdc,cell_area_um2,14336.9
+vdc,cell_area_um2,14404.1
 vdc,core_area_um2,46790.6
 vdc,die_area_um2,48686.2
 vdc,excepted_endpoints,6644
 vdc,exceptions,16
-vdc,hold_slack_ns,0.006128
+vdc,hold_slack_ns,0.004841
 vdc,max_delays_ns,0.689
 vdc,multicycles,-1
 vdc,period_ns,0.6896
-vdc,power_mw,282.821
-vdc,setup_slack_ns,0.001989
-vdc,synth_cells,85706
-vdc,timed_endpoints,80040
-vdc,wire_length_um,822450
+vdc,power_mw,124.102
+vdc,setup_slack_ns,0.001772
+vdc,synth_cells,86265
+vdc,timed_endpoints,80136
+vdc,wire_length_um,822234
