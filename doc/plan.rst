@@ -292,7 +292,9 @@ enables 6 to 17% and the staging buffers' 0.6 to 4.7%, so gating takes off
 about 55 mW in the history RAMs, 56 mW in the tables and 47 mW in the staging
 buffers. That leaves an estimate of about 125 mW, to which the 48 gates add
 about 0.1 mW. The grid and the bump array stay as released, and the drop
-falls with the current.
+falls with the current. The whole sign-off run of the release 1.1 layout
+gave 124.1 mW, 77.6 mW of it in the macros, with 1.10% of drop on VDD and
+1.15% on VSS (run record *Gated macro clocks*).
 
 Over the 0.047 mm² core this is about 6.1 W/mm², and 405 mA at the 0.7 V
 typical supply. The lane staging column is the densest part. Each staging
@@ -556,9 +558,9 @@ it had 116 ps at the macro pin in release 1.0.
 
 The macros' clock gates are left off the tree while it is built, and then
 hung on the register tree at points that clock the macro pins 30 to 40 ps
-early. Each macro
-input needs 50 ps of hold at all corners, which would take about 16,800 hold
-buffers on the 3,360 inputs that are not tied if left to repair. The early
+early. Each macro input needs 50 ps of hold at all corners, which would take
+about 16,800 hold buffers on the 3,360 inputs that are not tied if left to
+repair. The early
 clock takes most of that hold away and gives the read paths the same time.
 The kit's hold delay cells are allowed, and hold buffers count in the cell
 budget.

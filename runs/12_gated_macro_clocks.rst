@@ -14,17 +14,18 @@ Change
 
 Each SRAM wrapper now holds a clock gate (``vdc_icg``) ahead of each macro
 clock pin: ``clk`` of a history RAM by ``ce``, and ``wclk`` and ``rclk`` of a
-table or staging buffer by ``we`` and ``re``. The test enables are tied low
-(review row 27 and the points after it). Every testbench run gives the same
+table or staging buffer by ``we`` and ``re``. The test enables are tied low,
+as the review decided (*Sustenance-VDC design review*, the points after row
+31). Every testbench run gives the same
 output as before, and the synthesized netlist proves equal to the RTL without
 a don't-care.
 
 The tree stage takes the 48 gates off the clock nets while the tree is built,
 swaps each for ICGx3, and places it at its macro's pin beside the pin buffer,
 which it alone drives. The first layout built so (run A below) had every
-macro clock late: the gate and the pin buffer add about 30 ps, and a branch
-could climb only onto a net whose feeder stood within 45 um, which no tile
-branch had. Two changes to the climb won the lead back:
+macro clock late: the gate takes 34 to 40 ps at SS ahead of the pin buffer,
+and a branch could climb only onto a net whose feeder stood within 45 um,
+which no tile branch had. Two changes to the climb won the lead back:
 
 - a branch whose feeder stands too far moves beside its driver, which the
   feeding net already reaches, if the estimated slew at its own loads stays
@@ -37,7 +38,7 @@ In a tile the two halves of the macro branch now hang on the tap's own net,
 one beside the old branch buffer at 33.6 ps of estimated slew, and the
 branch buffer is gone. The east branch of staging write clocks still hangs
 behind ``core_clk_east``, since beside it the slew would be 45.5 ps, and its
-halves beside it 62.5 ps.
+halves beside it 62.3 and 62.7 ps.
 
 .. list-table:: Macro clock lead over the nearest registers, tree stage, SS (ps)
    :header-rows: 1
@@ -147,10 +148,10 @@ macro power (2.4, 1.3 and 1.1 mW a macro) to the instances' Liberty power.
      -
      - 173.2 / 15.8
      - 235.0 / 77.6
-   * - 48 clock gates
+   * - clock gates, the lanes' eight included
      -
      -
-     - 0 / 0.05
+     - 0.01 / 0.05
    * - clock buffers
      -
      -
@@ -165,8 +166,9 @@ macro power (2.4, 1.3 and 1.1 mW a macro) to the instances' Liberty power.
      - 282.8 / 124.1
 
 The macro clock pins now toggle only in the cycles with an enable, and the
-157.4 mW that they no longer draw is the whole of the saving. The pin buffers
-behind the gates switch as rarely, which takes 1.4 mW off the clock buffers.
+157.4 mW that they no longer draw is nearly all of the 158.7 mW saved. The
+pin buffers behind the gates switch as rarely, which takes 1.4 mW off the
+clock buffers.
 The first gated layout, before the climb changes (run A), gave 124.2 mW in a
 power-only sign-off run.
 

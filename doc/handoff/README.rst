@@ -15,6 +15,13 @@ folder and from the commit at which ``make handoff`` is run. The target writes
 folder, the digest of the final database, and the size and digest of every
 view.
 
+The views of release 1.1 were built by ``make handoff handoff-compare
+THREADS=3`` at commit e9c4ad7 in the clean checkout of its record run (run
+record *Gated macro clocks*), whose final database has the sha256 digest
+07a8053d89479ffb. Every view was written and checked, each hand-off SDC read
+cleanly and was written back unchanged, and the timing models differ from the
+flat layout by at most 26.35 ps, on a lane output.
+
 The views of release 1.0 were built by ``make handoff THREADS=3`` at commit
 bed18b6 from the layout of its record run (run record *Release 1.0*), whose
 final database has the sha256 digest 521835c6b1fee891, the same as at
