@@ -20,10 +20,16 @@ testbench is unchanged. The change was reviewed before its RTL (*Sustenance-VDC
 design review*, rows 27 to 31) and is recorded in run record *Gated macro
 clocks*.
 
-The whole sign-off run of the release 1.1 layout gave SIGNOFF PASS with 28
-checks passing and every own check of the project passing, and its figures
-are in ``runs/signoff.csv``. The pending list is empty, and the power goal
-of at most 141 mW is met at 124.1 mW.
+The whole sign-off run at commit e9c4ad7, started by ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout, gave SIGNOFF PASS with
+28 checks passing and every own check of the project passing in the same
+run, and wrote the figures of ``runs/signoff.csv`` unchanged from the earlier
+whole run of the same layout. The release run, ``signoff run
+signoff/vdc.toml --release`` after ``make final`` from a second clean
+checkout at e9c4ad7, gave SIGNOFF PASS with 29 checks passing, among them
+the comparison of the recorded figures. Release 1.1 is commit e9c4ad7. The
+pending list is empty, and the power goal of at most 141 mW is met at
+124.1 mW.
 
 .. list-table::
    :header-rows: 1

@@ -115,6 +115,19 @@ and 98.4% of branches. The project's own checks passed on the same layout:
 input failed as it must (``scan-sim-bad``, ``xcheck-bad``,
 ``xcheck-gate-bad``).
 
+Record and release runs
+-----------------------
+
+Release 1.1 is commit e9c4ad7. From a clean checkout at that commit, ``make
+signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_JOBS=3`` rebuilt the layout
+(the same final database as above, sha256 07a8053d89479ffb), ran every own
+check, which passed, and gave SIGNOFF PASS with 28 checks passing in
+180 minutes beside the release run. It wrote ``runs/signoff.csv`` with
+the committed figures unchanged. From a second clean checkout at e9c4ad7,
+``make final`` and ``signoff run signoff/vdc.toml --release -j 3`` gave
+SIGNOFF PASS with 29 checks passing in 157 minutes, the record
+check finding every figure within 2% of ``runs/signoff.csv``.
+
 Power and drop
 --------------
 

@@ -31,3 +31,5 @@ final,2.0,0.0,6.3,0,0,,96092,619e529,gated macro clocks with the release 1.0 cli
 final,2.5,0.0,6.8,0,0,,95568,619e529,run C (a tree stage that was not committed): a branch whose feeder stands too far moves beside its driver within 35 ps of estimated slew; history RAMs 18.3 to 21.0 ps ahead; 2319 hold cells (12_gated_macro_clocks)
 final,1.6,0.0,6.2,0,0,,95322,03355e2,run E: the nearest branch climbs first and then its parent; history RAMs 24.3 to 29.0 ps and staging writes 9.9 to 15.8 ps ahead, tables and staging reads in the 30 to 40 ps window; 2122 hold cells (12_gated_macro_clocks)
 sign-off,1.8,0.0,4.8,0,0,14404.1,86265,3a56ebf,"whole sign-off run of the release 1.1 layout with --record: SIGNOFF PASS with 28 checks passing and every own check passing; 124.1 mW on the workload (282.8 at release 1.0), VDD 1.10% and VSS 1.15%; mutants 27 of 30 and 20 of 20 (12_gated_macro_clocks)"
+sign-off,1.8,0.0,4.8,0,0,14404.1,86265,e9c4ad7,"make signoff with --record from a clean checkout: SIGNOFF PASS with 28 checks passing and every own check passing; figures equal to the earlier run of the same layout (12_gated_macro_clocks)"
+release,1.8,0.0,4.8,0,0,14404.1,86265,e9c4ad7,"signoff run --release after make final from a clean checkout: SIGNOFF PASS with 29 checks passing; release 1.1 (12_gated_macro_clocks)"
