@@ -150,3 +150,10 @@ signoff:
 
 # checks of every landing
 include ci.mk
+
+# the deadline run at five and six engines, on copies of the RTL with the engine count's default changed
+.PHONY: bench-engines
+bench-engines:
+	status=0; for engines in 5 6; do \
+	  $(PYTHON) scripts/run_bench.py --engines $$engines --threads $(THREADS) --build build/bench$$engines deadline || status=1; \
+	done; exit $$status

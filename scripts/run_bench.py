@@ -5,6 +5,7 @@ import argparse
 import glob
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -28,6 +29,24 @@ def verdict(text):
     return lines[-1] == "BENCH PASS"
 
 
+# the bench cannot set parameters, so other engine counts run on a copy of the top with its default changed
+def engine_copy(files, engines, folder):
+    os.makedirs(folder, exist_ok=True)
+    copied = []
+    for path in files:
+        if os.path.basename(path) == "vdc.sv":
+            with open(path) as handle:
+                text = handle.read()
+            text, count = re.subn(r"parameter int N_ENGINES = \d+", f"parameter int N_ENGINES = {engines}", text)
+            if count != 1:
+                sys.exit(f"{path}: no single N_ENGINES default to change")
+            path = os.path.join(folder, "vdc.sv")
+            with open(path, "w") as handle:
+                handle.write(text)
+        copied.append(path)
+    return copied
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="tests to run (NAME for +test=NAME); every plusargs entry of design.json by default")
@@ -35,6 +54,7 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--extra", action="append", default=[], help="another plusarg for every run")
+    parser.add_argument("--engines", type=int, help="build a copy of the RTL with this N_ENGINES default")
     args = parser.parse_args()
 
     with open(os.path.join(ROOT, "design.json")) as handle:
@@ -42,7 +62,10 @@ def main():
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     macros = [os.path.join(ROOT, "sim", "macros", name + ".sv") for name in design.get("macros") or []]
-    sources = expand(design["files"]) + macros + expand(["sim/cells/*.sv"]) + expand(bench["files"])
+    rtl = expand(design["files"])
+    if args.engines:
+        rtl = engine_copy(rtl, args.engines, os.path.join(args.build, "rtl"))
+    sources = rtl + macros + expand(["sim/cells/*.sv"]) + expand(bench["files"])
     obj = os.path.join(args.build, "obj")
     os.makedirs(args.build, exist_ok=True)
 
