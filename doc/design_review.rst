@@ -308,11 +308,17 @@ timing seen at the ports".
        2115 cycles from its presentation, besides the controller's wait for
        ``mc_req_ready``, and that at most ``N_ENGINES + 2`` blocks are in
        flight at a stop.
-     - the stop point of ``deadline``, with every block in flight recovered
-     - open: ``deadline`` now stops while two engines hold reservations and
-       checks the blocks in flight, the bound and ``RESERVE``, and passes at
-       four and six engines; at five engines no stopped dump reached two
-       reservations at its stop point, so the run fails there
+     - the stop point of ``deadline``, with every block in flight recovered;
+       since release 1.2 its hold-up part, which ends the hold-up when ``C``
+       reaches 0
+     - closed in release 1.2: the stated reserve left out the drain of the
+       blocks in flight, short by 274, 758 and 1192 cycles at four, five and
+       six engines when the lanes hold the output; the stop reserve rule now
+       counts it (rows 32 to 40), and the hold-up part stops with two blocks
+       reserved on two engines at four, five and six engines and recovers
+       every block by the hold-up end, where ``RESERVE`` by the old rule
+       loses pages at every count. The first stop point of ``deadline``
+       still misses two reservations at five engines
    * - 23
      - One engine, two blocks, and ``mc_req_ready`` low from before the
        second request until after the engine has closed the first block's
@@ -474,3 +480,134 @@ The review found no fault in the other cases that it worked:
   at the gate, and every enable meets hold at FF with at least 78 ps.
 * About 158 mW of the 173.2 mW of macro clock power goes, which leaves about
   125 mW against the 141 mW goal. The gates add about 0.1 mW.
+
+Stop reserve review
+-------------------
+
+A fifth review worked cases through the proposed stop reserve rule for
+release 1.2, from the specification, the plan and the proposed rule alone.
+It confirmed the rule of release 1.1's shortfall, the page and flush terms,
+the 24-bit width of ``RESERVE`` (at most 1,277,981 cycles at the register
+limits) and the cost of the change, and found the faults below. Each fix is
+in the rule as *Sustenance-VDC interface*, section *Deadline monitor*, now
+gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 9 30 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 32
+     - One retired target at 2048-word pages, eleven targets and a program
+       time of 80000 fch_clk cycles: ten targets rotate in 73,764 cycles, so
+       the lane waits before reusing a target, and the last page reads READY
+       at least 112 cycles after ``C`` reaches 0.
+     - blocks a requirement
+     - A wait ``w`` on every page and on the flush page, from ``T_s``, the
+       fewest targets in service that the host allows for.
+     - the second stopped dump of the hold-up part, with two targets a lane
+       (the same term with ``w`` = 1109)
+     - closed: the dump passes at four, five and six engines with margins of
+       28,439 to 37,343 cycles; no run retires a target before a stop
+   * - 33
+     - Fewer targets than streaming needs, which includes the reset value of
+       4 targets at 2048-word pages for any program time above 30.7 us,
+       short by at least 89,545 cycles at 100 us.
+     - blocks a requirement
+     - The same wait term with ``T_s`` = ``TARGETS``, and the streaming
+       condition beside the rule and the ``TARGETS`` register.
+     - the second stopped dump of the hold-up part
+     - closed: as row 32
+   * - 34
+     - ``POLL`` at its reset value (limit 16) with a program time of 1548
+       fch_clk cycles retires the flush page's target after its sixteenth
+       busy read, by 1184 cycles, and reports the page failed while it
+       programs.
+     - blocks a requirement
+     - ``POLL.limit`` must be at least
+       ``1 + ceil((t_prog - 4) / (POLL.interval + 5))``, stated with the
+       rule and the ``POLL`` register (24 at the testbench's settings, 79 at
+       100 us and an interval of 1024).
+     - the hold-up part, which requires every lane's retired targets and
+       failures to read 0
+     - closed: the part passes with a limit of 64, and with a limit of 16 it
+       fails on retired targets and failed pages
+   * - 35
+     - A commit with ARM set, written during a dump, takes effect when the
+       stopped dump is done, now thousands of cycles before the hold-up ends,
+       and starts a second dump that writes page ``PAGE_BASE`` on target 0
+       again.
+     - blocks a requirement
+     - Such a commit must clear ARM or move ``PAGE_BASE`` past the dump's
+       pages, stated with the rule and in the integration notes.
+     - the ``regs`` run, which commits during a dump and at a stop point
+       with ARM set and ``PAGE_BASE`` moved 1000 pages on, while the channel
+       models fail any page written twice; no run commits the unsafe way
+     - closed as a rule for the host; the block is unchanged
+   * - 36
+     - An engine can wait for a slot while a lane is idle, when both of that
+       lane's slots are granted to chunks that are still open, so the sum of
+       engine time and lane busy time misses up to ``2115 N_ENGINES / 16``
+       cycles.
+     - costs margin
+     - The term ``ceil(2115 N_ENGINES / 16)``, 529, 661 and 794 cycles at
+       four, five and six engines.
+     - no directed run: the pins do not show a wait for a slot
+     - closed in the rule; not measured
+   * - 37
+     - The 2115 cycles leave out the controller's wait for ``mc_req_ready``
+       and a first-beat latency beyond 59 cycles on the reserved requests.
+     - documentation only
+     - A named term ``M`` from the controller's figures during hold-up.
+     - the hold-up part, whose controller takes every request at once and
+       returns the first beat after 8 cycles (``M`` = 0)
+     - closed in the rule; ``M`` above 0 is not run
+   * - 38
+     - The word bound counted 17 full chunks for a stream of 512 words and no
+       tag for the packer fifo's words.
+     - documentation only
+     - ``W = 1067 (N_ENGINES + 2) + 13 N_ENGINES`` with the derivation stated.
+     - the hold-up part's count of the words sent after the stop point
+       against ``W`` and the staging slots
+     - closed: at most 3859 words against 9126 at six engines, and a bound
+       cut to 300 words a block fails the part
+   * - 39
+     - The worked figures were computed with 1.25 / 0.6896 while the formula
+       gave 1.8127, so six of eight were one to five cycles low.
+     - documentation only
+     - The formula gives the ratio as 1.25 / 0.6896, and the figures follow
+       it.
+     - the testbench computes ``RESERVE`` from the same formula and prints
+       it, equal to the worked figures at 128-word pages
+     - closed
+   * - 40
+     - A core or fch reset in the drain abandons open pages and staging
+       slots, and ``BLOCKS_DONE`` still counts blocks whose chunks were lost.
+     - documentation only
+     - The guarantee assumes no reset after the stop point, and
+       ``BLOCKS_DONE`` does not imply recovery while ``CHUNKS_LOST`` is not 0.
+     - the ``resets`` and ``lanes`` runs (resets in mid-traffic, lost chunks
+       counted); no run resets in the drain after a stop
+     - closed as documented
+
+The review found no fault in the other cases that it worked:
+
+* A stop at the first request leaves no block in flight, and the drain is the
+  flush alone, at most 4004 cycles against a ``RESERVE`` of 13,904 or more.
+* A stop while a reservation is held: the reserved block is counted in ``W``
+  and in the 2115 cycles, and a configuration is taken only when the dump is
+  done, so it never meets the reservation.
+* Raw mode by the ratio rule: samples are 16 blocks apart and at most eight
+  blocks are in flight, so at most one sample and one reservation are, and an
+  abandoned sample is the largest block that ``W`` already counts.
+* A stream can be abandoned no earlier than group 953, holding at most 507
+  words, and the 200-cycle time-out closes at most six chunks of it.
+* The time rule: ``A = C - RESERVE`` falls by the same amount for both of its
+  tests, and the stop test comes first, so ``A`` is never negative.
+* ``BLOCKS_STARTED`` exceeds ``BLOCKS_DONE`` by ``N_ENGINES + 2`` at the stop
+  point of the hold-up part and equals it when the dump is done.

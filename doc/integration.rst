@@ -213,6 +213,34 @@ and the inputs and outputs have 4 ns of the 10 ns cycle outside the block.
 The timing, the register map and the reset rules are given in
 *Sustenance-VDC interface*, section *Registers*.
 
+Hold-up settings
+----------------
+
+The host sets ``BUDGET`` to the hold-up time in core_clk cycles and
+``RESERVE`` to the stop reserve, and the block then finishes every block that
+it presents before ``C`` reaches 0. The reserve follows from the engine count,
+the page size, the targets in service, the program time, the poll interval
+and the memory controller's wait during hold-up, as *Sustenance-VDC
+interface*, section *Deadline monitor*, gives it:
+
+.. code-block:: text
+
+   RESERVE >= 2115 + M + 470 + ceil(2115 N_ENGINES / 16) + ceil(L * 1.25 / 0.6896)
+   L = 4 D + 141 P + (P + 1) w + (4 PAGE_WORDS + 17) + t_prog + POLL.interval + 13 TARGETS + 16
+   W = 1067 (N_ENGINES + 2) + 13 N_ENGINES,  D = ceil(W / 8),  P = ceil(D / (PAGE_WORDS - 31)) + 1
+   w = t_prog - (T_s - 1)(4 PAGE_WORDS + 4) + POLL.interval + 13  where t_prog > (T_s - 1)(4 PAGE_WORDS + 4), else 0
+
+With the built four engines, 16 KB pages (2048 words), eleven targets, a
+program time of 100 us (80000 fch_clk cycles), a poll interval of 1024 and a
+controller that takes requests at once (``M`` = 0), ``RESERVE`` is 171513
+cycles (118.3 us), and 211063 (145.6 us) if one target of a lane may retire.
+The rule of release 1.1 gave 162483 for the same settings and left out the
+drain of the blocks in flight. ``POLL.limit`` must then be at least 79, above
+the reset value of 16, or the lanes retire the target of the last page while
+it programs. A configuration committed during a dump takes effect when the
+dump is done, which can be before the hold-up ends, so it must clear ARM or
+move ``PAGE_BASE`` past the dump's pages.
+
 Test mode
 ---------
 

@@ -568,16 +568,131 @@ the request is presented, and ``N`` and ``S`` three cycles before it. Then:
   ``need_r <= A``: the compressed dump would miss the budget and the raw dump
   would not.
 
-``RESERVE`` must cover the longest block in flight, the staging slots (two
-slots of 32 words at 4 fch_clk cycles a word, about 470 core cycles), the
-flush with a full page of padding, the program time of the last pages and
-their status reads. Its value is the host's, computed from the page size and
-the program time. The longest block in flight is the one presented last. It
-may wait up to 59 cycles for its engine to free and 256 cycles for the load of
-the block ahead of it, besides the controller's wait for ``mc_req_ready``,
-before its own 1800 cycles of an abandoned block, 2115 cycles in all when no
-output is held. At a stop at most ``N_ENGINES + 2`` blocks are in flight: one
-on each engine and up to two reserved.
+Stop reserve
+~~~~~~~~~~~~
+
+After the stop point the dump ends once the blocks in flight have left their
+engines and crossed the lanes, every lane has written and confirmed its flush
+page, and every target's last program has been read as done. ``RESERVE`` must
+cover all of it, so that every block presented is on flash, programmed and
+checked before ``C`` reaches 0. Its value is the host's. In core_clk cycles,
+
+.. code-block:: text
+
+   RESERVE >= 2115 + M + 470 + ceil(2115 N_ENGINES / 16) + ceil(L * 1.25 / 0.6896)
+
+   L = 4 D + 141 P + (P + 1) w + (4 PAGE_WORDS + 17) + t_prog + POLL.interval
+       + 13 TARGETS + 16                            (fch_clk cycles of one lane)
+   W = 1067 (N_ENGINES + 2) + 13 N_ENGINES          (words still to cross the lanes)
+   D = ceil(W / 8)                                  (words for each of the eight lanes)
+   P = ceil(D / (PAGE_WORDS - 31)) + 1              (pages that they open)
+   w = t_prog - (T_s - 1)(4 PAGE_WORDS + 4) + POLL.interval + 13
+       where t_prog > (T_s - 1)(4 PAGE_WORDS + 4), else 0
+
+with ``t_prog`` the program time of a page in fch_clk cycles and ``T_s`` the
+fewest targets in service that the host allows for on a lane (``TARGETS``
+when none may retire). The terms are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Covers
+   * - 2115
+     - the engine time of the block presented last, from its presentation: up
+       to 59 cycles for its engine to free, 256 for the load of the block
+       ahead of it and 1800 of an abandoned block
+   * - ``M``
+     - the memory controller's wait for ``mc_req_ready`` on the reserved
+       requests, plus its first-beat latency beyond 59 cycles (0 for a
+       controller that takes every request at once and returns the first beat
+       within 59 cycles)
+   * - 470
+     - the two staging slots of a lane, 64 words at 4 fch_clk cycles a word
+   * - ``2115 N_ENGINES / 16``
+     - the time in which an engine waits for a slot while a lane is idle,
+       because both of that lane's slots are granted to chunks that are still
+       open
+   * - ``W``
+     - at most ``N_ENGINES + 2`` blocks in flight, each sending at most 1067
+       words with their tags: an abandoned stream of at most 512 words in at
+       most 24 chunks (16 full, up to 7 closed by the 200-cycle time-out and
+       the ABANDON chunk) and a raw stream of 514 words in 17; and a packer
+       fifo on each engine with up to 12 words of an earlier block and a tag
+   * - ``4 D``
+     - 4 fch_clk cycles a word, the chunks spread over the eight lanes by the
+       slot grants
+   * - ``141 P``
+     - on each page up to 31 words of padding (a record that does not fit
+       starts the next page), 4 command and address cycles and a status read
+       before reuse (13 cycles)
+   * - ``(P + 1) w``
+     - on each page, and on the flush page, the wait for a target whose last
+       program has not ended when the lane comes back to it
+   * - ``4 PAGE_WORDS + 17``
+     - the flush record with a full page of padding, its commands and a
+       status read
+   * - ``t_prog + POLL.interval + 13 TARGETS``
+     - the program of the flush page and the final status reads, one of them
+       after a busy sample
+   * - 16
+     - the crossings of the flush to the lanes and of the flush done back
+
+The engine terms and the lane terms add because an engine waits on its output
+only while no slot is free, that is while every lane is busy or holds a slot
+granted to an open chunk. The rule holds for any data. It assumes that all
+eight lanes are in service (with a lane whose targets are all retired, ``D``
+is ``ceil(W / 7)``), that ``POLL.limit`` is at least
+``1 + ceil((t_prog - 4) / (POLL.interval + 5))`` so that the flush page's
+target is not retired while it programs, and that no core or fch reset comes
+after the stop point. A reset in the drain abandons open pages and staging
+slots: ``CHUNKS_LOST`` then counts what was lost, and ``BLOCKS_DONE`` no
+longer implies that a block can be recovered.
+
+A dump that ends before ``C`` reaches 0 leaves hold-up time in which a
+configuration committed during the dump takes effect. Such a commit must
+clear ARM or move ``PAGE_BASE`` past the dump's pages, since a dump started
+from it writes from ``PAGE_BASE`` on target 0 again.
+
+.. list-table:: Worked figures for ``RESERVE`` (core_clk cycles, ``M`` = 0)
+   :header-rows: 1
+
+   * - Settings
+     - 3 engines
+     - 4 engines
+     - 5 engines
+     - 6 engines
+   * - 128-word pages, 4 targets, ``t_prog`` 1548, ``POLL`` 64 reads at
+       an interval of 64
+     - 13904
+     - 15526
+     - 16892
+     - 18515
+   * - the same with 2 targets (``w`` = 1109)
+     - 31949
+     - 37591
+     - 40968
+     - 46611
+   * - 2048-word pages, 11 targets, ``t_prog`` 80000 (100 us),
+       ``POLL.interval`` 1024 with ``POLL.limit`` at least 79
+     - 170402
+     - 171513
+     - 172624
+     - 173736
+   * - the same with one retirement allowed (``T_s`` = 10, ``w`` = 7273)
+     - 209952
+     - 211063
+     - 212174
+     - 213286
+   * - 2048-word pages with the reset value of 4 targets, ``t_prog`` 80000
+     - 477203
+     - 478314
+     - 479425
+     - 480537
+
+At 2048-word pages, a lane streams without waiting while
+``t_prog <= (T_s - 1)(4 PAGE_WORDS + 4)``, that is up to 24588 fch_clk cycles
+(30.7 us) with four targets and 81960 (102 us) with eleven.
 
 Registers
 ---------
@@ -645,7 +760,10 @@ in mgmt_clk. They take effect only when ``COMMIT`` is written.
      - RESERVE
      - RW
      - 0
-     - bits 23:0, stop reserve in core_clk cycles
+     - bits 23:0, stop reserve in core_clk cycles, at least the figure of
+       the stop reserve rule under Deadline monitor (15526 at four engines
+       with 128-word pages, 4 targets, a program time of 1548 fch_clk
+       cycles and a poll interval of 64)
    * - 0x020
      - PAGE_WORDS
      - RW
@@ -655,7 +773,9 @@ in mgmt_clk. They take effect only when ``COMMIT`` is written.
      - TARGETS
      - RW
      - 4
-     - bits 3:0, targets on each lane, 1 to 15 (0 counts as 1)
+     - bits 3:0, targets on each lane, 1 to 15 (0 counts as 1). The lane
+       streams while ``(TARGETS - 1)`` page transfers cover the program time,
+       and the stop reserve counts the wait otherwise
    * - 0x028
      - PAGE_BASE
      - RW
@@ -665,7 +785,9 @@ in mgmt_clk. They take effect only when ``COMMIT`` is written.
      - POLL
      - RW
      - 0x00100040
-     - bits 15:0 interval in fch_clk cycles, bits 31:16 limit of status reads
+     - bits 15:0 interval in fch_clk cycles, bits 31:16 limit of status
+       reads, at least ``1 + ceil((t_prog - 4) / (interval + 5))`` so that a
+       target is not retired while it programs
    * - 0x030
      - ENGINES
      - RW
