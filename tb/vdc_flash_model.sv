@@ -164,6 +164,7 @@ module vdc_flash_model #(
     page.dump = lane_dump[LANE];
     page.epoch = load_epoch;
     page.confirmed_at = $realtime;
+    page.programmed_at = $realtime + program_cycles[LANE] * fch_cycle_time;
     page.words = load_words;
     page.word_at = load_times;
     programs[load_target]++;
@@ -213,6 +214,11 @@ module vdc_flash_model #(
 
   // lane pins, sampled on the falling edge of the forwarded clock
   always @(negedge fwd) begin
+    if (ctl !== CTL_IDLE) begin
+      last_active_at[LANE] = $realtime;
+      if (holdup_end > 0 && $realtime > holdup_end)
+        late_lane_cycles[LANE]++;
+    end
     case (ctl)
       CTL_IDLE: begin
         idle_cycles[LANE]++;

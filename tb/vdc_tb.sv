@@ -112,6 +112,7 @@ module vdc_tb;
   end
 
   initial begin
+    fch_cycle_time = fch_period;
     #0.37;
     forever #(fch_period / 2.0) fch_clk = ~fch_clk;
   end
@@ -448,6 +449,35 @@ module vdc_tb;
              result.started, raw, abandoned, missing, result.lost, pages.size());
   endtask
 
+  // a dump started where the three clocks meet again in the same phase repeats the timing of an earlier dump started
+  // so, since the crossings then see the same edges. The periods are taken as the simulator runs them, in whole ps.
+  bit align_start = 0;
+
+  function automatic longint common_multiple(longint a, longint b);
+    longint x = a;
+    longint y = b;
+    while (y != 0) begin
+      longint t = x % y;
+      x = y;
+      y = t;
+    end
+    return a / x * b;
+  endfunction
+
+  task automatic wait_clocks_aligned();
+    realtime from;
+    longint core_ps;
+    longint step_ps;
+    realtime step;
+    @(posedge core_clk);
+    from = $realtime;
+    repeat (1000) @(posedge core_clk);
+    core_ps = longint'($realtime - from);
+    step_ps = common_multiple(common_multiple(core_ps, longint'(fch_period * 1000.0)), longint'(mgmt_period * 1000.0));
+    step = step_ps / 1000.0;
+    #(step - ($realtime - step * $floor($realtime / step)));
+  endtask
+
   task automatic run_dump(input dump_config_t c, input bit by_power, ref Outcome outcomes [$], output dump_result_t result,
                           input bit stopped = 0);
     int mark;
@@ -457,6 +487,8 @@ module vdc_tb;
     c.arm = by_power;
     commit(c);
     mark = requests.size();
+    if (align_start)
+      wait_clocks_aligned();
     if (by_power)
       power_fail();
     else
@@ -1166,6 +1198,9 @@ module vdc_tb;
     // raw block loaded behind a compressed one that waits on a full fifo
     if (engine_count > 3)
       deadline_raw_behind_held();
+
+    // stop point with the lanes holding the engines' output, and the hold-up ended at the budget
+    deadline_holdup();
   endtask
 
   // stop point while two engines hold reservations. Every target reads busy for a while, so the lanes back up and hold
@@ -1368,6 +1403,239 @@ module vdc_tb;
     expect_true(waiting == 2 && waiting_engines[0] != waiting_engines[1],
                 $sformatf("%0d blocks presented and not started at the stop point, on engines %s", waiting,
                           list_of(waiting_engines)));
+  endtask
+
+  // stop point while the lanes hold the engines' output, with the hold-up ended when C reaches 0. Blocks are rate block
+  // 12, kept at T = 4088 and soon free after group 959, so the engines make output faster than the lanes carry it and
+  // soon free engines take reservations. From the first block waiting at the stop point on, blocks are rate block 5,
+  // abandoned at group 1023, so both reserved blocks send an abandoned stream and a raw one. The dump is long enough
+  // that the time rule marks nothing raw, and no abandoned result reaches S before the stop point. The channels take
+  // nothing after C reaches 0, and a page counts only if its program has ended by then.
+  localparam int HOLDUP_KEPT_BLOCK = 12;
+  localparam int HOLDUP_ABANDONED_BLOCK = 5;
+  localparam int HOLDUP_REFERENCE_BLOCKS = 40;
+  localparam int HOLDUP_BLOCKS = 64;
+  localparam int HOLDUP_ATTEMPTS = 5;
+  localparam int HOLDUP_WINDOW = 32;
+  localparam int BLOCK_LANE_WORDS = 1067;
+  localparam int PACKER_WORDS = 13;
+  localparam int PAGE_COMMAND_CYCLES = 17;
+  localparam int STATUS_READ_CYCLES = 13;
+  localparam int CROSSING_CYCLES = 16;
+  localparam int HOLDUP_FEW_TARGETS = 2;
+  localparam int HOLDUP_FEW_TARGETS_STOP = 3000;
+
+  // RESERVE by the stated rule, or by the rule of release 1.1 where +old_reserve is given. The controller's term is 0
+  // here, since it takes every request at once and returns the first beat within 59 cycles.
+  function automatic int unsigned stated_reserve(dump_config_t c, bit old_rule);
+    int words;
+    int lane_words;
+    int pages;
+    int transfer = page_transfer_cycles(c.page_words);
+    int wait_cycles = 0;
+    longint lane_cycles;
+    if (old_rule)
+      return FLIGHT_BOUND + STAGING_CYCLES + int'($ceil((transfer + program_cycles[0] + 16) * fch_period / core_period));
+    words = (engine_count + 2) * BLOCK_LANE_WORDS + engine_count * PACKER_WORDS;
+    lane_words = (words + LANES - 1) / LANES;
+    pages = (lane_words + c.page_words - 32) / (c.page_words - 31) + 1;
+    if (program_cycles[0] > (c.targets - 1) * transfer)
+      wait_cycles = program_cycles[0] - (c.targets - 1) * transfer + c.poll[15:0] + STATUS_READ_CYCLES;
+    lane_cycles = 4 * lane_words + pages * (4 * 31 + PAGE_COMMAND_CYCLES) + (pages + 1) * wait_cycles
+                + transfer + STATUS_READ_CYCLES + program_cycles[0] + c.poll[15:0] + STATUS_READ_CYCLES * c.targets
+                + CROSSING_CYCLES;
+    return FLIGHT_BOUND + STAGING_CYCLES + (engine_count * FLIGHT_BOUND + 15) / 16
+         + int'($ceil(lane_cycles * fch_period / core_period));
+  endfunction
+
+  // the longest window after the first cycles in which two blocks wait on two engines, and its first waiting block
+  function automatic void holdup_window(input dump_result_t r, ref Outcome outcomes [$], input longint window_end,
+                                        output longint stop_offset, output longint longest, output int first_waiting);
+    longint first = requests[r.request_mark].presented;
+    longint settled = requests[r.request_mark + 2 * engine_count + 2].presented;
+    longint middle;
+    stop_offset = -1;
+    longest = 0;
+    first_waiting = -1;
+    find_waiting_windows(r, outcomes);
+    foreach (two_waiting_from[i]) begin
+      longint closed = i < two_waiting_to.size() ? two_waiting_to[i] : core_cycle;
+      if (closed - two_waiting_from[i] > longest && two_waiting_from[i] > settled && closed < window_end) begin
+        longest = closed - two_waiting_from[i];
+        stop_offset = two_waiting_from[i] + longest / 2 - first;
+      end
+    end
+    middle = first + stop_offset;
+    for (int k = 0; k < r.started && stop_offset >= 0; k++)
+      if (requests[r.request_mark + k].presented <= middle && requests[r.request_mark + k].last_beat - 255 > middle) begin
+        first_waiting = k;
+        break;
+      end
+  endfunction
+
+  // one stopped dump with the hold-up ended when C reaches 0, and the blocks waiting at its stop point
+  task automatic holdup_dump(input dump_config_t c, input longint stop_offset, input longint reference_offsets [$],
+                             ref Outcome outcomes [$], output dump_result_t r, output int waiting,
+                             output int waiting_engines [$]);
+    longint first;
+    longint stop_at;
+    realtime ended = 0;
+    realtime stop_time;
+    int dump = lane_dump[0];
+    int in_flight = 0;
+    int lost_pages = 0;
+    int late = 0;
+    int words_after = 0;
+    int words_bound;
+    c.budget = c.reserve + int'(stop_offset);
+    c.page_base = fresh_page_base();
+    foreach (late_lane_cycles[l]) begin
+      late_lane_cycles[l] = 0;
+      last_active_at[l] = 0;
+    end
+    fork
+      begin
+        int mark = requests.size();
+        while (requests.size() <= mark)
+          @(posedge core_clk);
+        holdup_end = requests[mark].seen_at + c.budget * core_period;
+      end
+    join_none
+    run_dump(c, 0, outcomes, r, 1);
+    first = requests[r.request_mark].presented;
+    stop_at = first + stop_offset;
+
+    // the channels took nothing after C reached 0, every page of the dump was programmed by then, and no target
+    // was retired or failed
+    foreach (late_lane_cycles[l]) begin
+      late += late_lane_cycles[l];
+      if (last_active_at[l] > ended)
+        ended = last_active_at[l];
+      expect_eq(seen_retired[l], 0, $sformatf("dump %0d: targets retired on lane %0d", dump, l));
+      expect_eq(seen_failures[l], 0, $sformatf("dump %0d: failures on lane %0d", dump, l));
+    end
+    foreach (pages[i])
+      lost_pages += pages[i].dump == dump && pages[i].programmed_at > holdup_end;
+    ended += 4 * fch_period;
+    expect_eq(late, 0, $sformatf("dump %0d: lane cycles after C reached 0", dump));
+    expect_eq(lost_pages, 0, $sformatf("dump %0d: pages whose program ended after C reached 0", dump));
+    expect_true(ended <= holdup_end, $sformatf("dump %0d: last status sample %0.1f ns after C reached 0", dump, ended - holdup_end));
+
+    // the dump repeats the reference's request timing up to its stop point
+    for (int k = 0; k < r.started && k < reference_offsets.size(); k++)
+      if (requests[r.request_mark + k].presented - first != reference_offsets[k]) begin
+        $display("hold-up dump %0d: request %0d came %0d cycles after the first, %0d in the reference dump", dump, k,
+                 requests[r.request_mark + k].presented - first, reference_offsets[k]);
+        break;
+      end
+
+    // blocks in flight and blocks waiting at the stop point
+    waiting = 0;
+    waiting_engines.delete();
+    for (int k = 0; k < r.started; k++) begin
+      Request request = requests[r.request_mark + k];
+      longint on_lanes = request.presented + cycles_of(outcomes[k].ended_at - request.seen_at);
+      expect_true(request.presented - first < stop_offset,
+                  $sformatf("dump %0d: request %0d presented %0d cycles after the first, with C at or below RESERVE", dump, k,
+                            request.presented - first));
+      in_flight += on_lanes > stop_at;
+      if (request.presented <= stop_at && request.last_beat - 255 > stop_at) begin
+        waiting++;
+        waiting_engines.push_back(outcomes[k].engine);
+      end
+    end
+
+    // words of records sent after the stop point, against the bound that the rule takes: the blocks in flight, the
+    // packer fifos and the staging slots
+    stop_time = requests[r.request_mark].seen_at + stop_offset * core_period;
+    foreach (pages[i]) begin
+      if (pages[i].dump != dump)
+        continue;
+      for (int at = 0; at < pages[i].words.size(); ) begin
+        logic [63:0] tag = pages[i].words[at];
+        int count;
+        if (tag == 64'd0 || tag[63:60] != 4'hA)
+          break;
+        count = 1 + int'(tag[44:40]);
+        if (!tag[52])
+          for (int j = at; j < at + count && j < pages[i].word_at.size(); j++)
+            words_after += pages[i].word_at[j] > stop_time;
+        at += count;
+      end
+    end
+    words_bound = (engine_count + 2) * BLOCK_LANE_WORDS + engine_count * PACKER_WORDS + LANES * 2 * 32;
+    expect_true(words_after <= words_bound, $sformatf("dump %0d: %0d words sent after the stop point, the rule takes %0d", dump,
+                                                      words_after, words_bound));
+    $display("hold-up dump %0d: %0d targets, %0d blocks, %0d in flight and %0d waiting on engines %s at the stop point, %0d words sent after it, last status sample %0d cycles after it, RESERVE %0d, margin %0d cycles",
+             dump, c.targets, r.started, in_flight, waiting, list_of(waiting_engines), words_after,
+             cycles_of(ended - requests[r.request_mark].seen_at) - stop_offset, c.reserve,
+             longint'(c.budget) - cycles_of(ended - requests[r.request_mark].seen_at));
+    holdup_end = 0;
+  endtask
+
+  task automatic deadline_holdup();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    longint stop_offset;
+    longint longest;
+    longint reference_offsets [$];
+    longint none [$];
+    int first_waiting;
+    int waiting = 0;
+    int waiting_engines [$];
+    bit old_rule = $test$plusargs("old_reserve");
+    string rule;
+    load_case("rate");
+    align_start = 1;
+    c = default_config();
+    foreach (program_cycles[l])
+      program_cycles[l] = 3 * page_transfer_cycles(c.page_words);
+
+    // reference dump of kept blocks with no budget
+    c.blocks = HOLDUP_REFERENCE_BLOCKS;
+    block_order = '{HOLDUP_KEPT_BLOCK};
+    run_dump(c, 0, outcomes, r);
+    holdup_window(r, outcomes, requests[r.request_mark + r.started - 1].presented, stop_offset, longest, first_waiting);
+    if (longest < HOLDUP_WINDOW) begin
+      fail($sformatf("hold-up: two blocks waited on two engines for at most %0d cycles in the reference dump", longest));
+      block_order.delete();
+      align_start = 0;
+      return;
+    end
+    for (int k = 0; k < r.started; k++)
+      reference_offsets.push_back(requests[r.request_mark + k].presented - requests[r.request_mark].presented);
+    c.reserve = stated_reserve(c, old_rule);
+    rule = old_rule ? "the rule of release 1.1" : "the stated rule";
+    $display("hold-up reference dump: two blocks from block %0d waiting on two engines for %0d cycles, RESERVE %0d by %s",
+             first_waiting, longest, c.reserve, rule);
+
+    // stopped dumps, with the stop point moved into a dump's own window where the lanes have moved it
+    c.blocks = HOLDUP_BLOCKS;
+    for (int attempt = 0; attempt < HOLDUP_ATTEMPTS && waiting < 2; attempt++) begin
+      block_order.delete();
+      for (int k = 0; k < c.blocks; k++)
+        block_order.push_back(k < first_waiting ? HOLDUP_KEPT_BLOCK : HOLDUP_ABANDONED_BLOCK);
+      holdup_dump(c, stop_offset, attempt == 0 ? reference_offsets : none, outcomes, r, waiting, waiting_engines);
+      if (waiting >= 2)
+        break;
+      holdup_window(r, outcomes, requests[r.request_mark].presented + stop_offset - TIMING_SLACK, stop_offset, longest,
+                    first_waiting);
+      if (longest < HOLDUP_WINDOW)
+        break;
+      $display("hold-up: two blocks from block %0d waiting on two engines for %0d cycles before the stop point", first_waiting,
+               longest);
+    end
+    expect_true(waiting == 2 && waiting_engines[0] != waiting_engines[1],
+                $sformatf("hold-up: %0d blocks presented and not started at the stop point, on engines %s", waiting,
+                          list_of(waiting_engines)));
+
+    // two targets a lane, too few to cover the program time, so that every page after the first round waits
+    c.targets = HOLDUP_FEW_TARGETS;
+    c.reserve = stated_reserve(c, old_rule);
+    holdup_dump(c, HOLDUP_FEW_TARGETS_STOP, none, outcomes, r, waiting, waiting_engines);
+    block_order.delete();
+    align_start = 0;
   endtask
 
   // raw block loaded on engine 3 while the compressed block ahead of it waits on a full packer fifo. With every target

@@ -154,6 +154,7 @@ package vdc_tb_pkg;
     int epoch;
     bit failed;
     realtime confirmed_at;
+    realtime programmed_at;
     logic [63:0] words [$];
     realtime word_at [$];
   endclass
@@ -182,6 +183,13 @@ package vdc_tb_pkg;
   int unsigned reload_base = 0;
   bit status_junk = 1;
   bit programs_held = 0;
+
+  // end of the hold-up, 0 while none is set: the channels then take nothing more, and a page whose program has not
+  // ended by then is lost
+  realtime holdup_end = 0;
+  realtime fch_cycle_time = 1.25;
+  longint late_lane_cycles [LANES];
+  realtime last_active_at [LANES];
 
   // what each channel model has seen
   int unsigned seen_failures [LANES];
@@ -541,6 +549,8 @@ package vdc_tb_pkg;
       foreach (pages[i]) begin
         Chunk found [$];
         if (pages[i].dump != dump)
+          continue;
+        if (holdup_end > 0 && pages[i].programmed_at > holdup_end)
           continue;
         parse_page(pages[i], found, words_per_page);
       if (verbose)
