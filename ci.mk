@@ -12,9 +12,9 @@ ci: ci-model ci-signoff ci-flow ci-early ci-checks ci-coverage
 ci-model:
 	$(PYTHON) -m pytest -q model
 
-# lock, design, testbench and mutants, as sign-off judges them
+# lock, design, testbench and mutants, as sign-off judges them, and the planted faults that the testbench must catch
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,faults -j $(CI_JOBS) --out $(CI_OUT)/signoff
 
 # the flow at full size through detailed routing to GDS, with the floorplan and scan targets, and the
 # final database held to its constraints, macros, supplies, wires, router markers and slack
