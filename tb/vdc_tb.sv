@@ -1851,6 +1851,32 @@ module vdc_tb;
       fail_flush[l] = 1;
     run_dump(c, 0, outcomes, r);
     lanes_failure_before_reset(c);
+
+    // every lane retires a target held busy, so that each lane's own count of status reads is seen to end
+    pulse_fch_reset();
+    for (int l = 0; l < LANES; l++) begin
+      hold_busy_target[l] = 1;
+      fail_flush[l] = 0;
+      fail_target[l] = -1;
+      program_cycles[l] = 3 * page_transfer_cycles(64);
+    end
+    hold_busy_after[0] = g_channel[0].u_channel.programs[1];
+    hold_busy_after[1] = g_channel[1].u_channel.programs[1];
+    hold_busy_after[2] = g_channel[2].u_channel.programs[1];
+    hold_busy_after[3] = g_channel[3].u_channel.programs[1];
+    hold_busy_after[4] = g_channel[4].u_channel.programs[1];
+    hold_busy_after[5] = g_channel[5].u_channel.programs[1];
+    hold_busy_after[6] = g_channel[6].u_channel.programs[1];
+    hold_busy_after[7] = g_channel[7].u_channel.programs[1];
+    c = default_config();
+    c.blocks = 16;
+    c.page_words = 64;
+    c.poll = {16'd24, 16'd32};
+    run_dump(c, 0, outcomes, r);
+    for (int l = 0; l < LANES; l++) begin
+      expect_eq(seen_retired[l], 15'b10, $sformatf("targets retired on lane %0d with target 1 held busy", l));
+      expect_eq(seen_failures[l], 1, $sformatf("failures reported on lane %0d with target 1 held busy", l));
+    end
   endtask
 
   // the page of each lane's flush record failed in the last dump, so that target's last program failed. after an fch
@@ -2269,6 +2295,32 @@ module vdc_tb;
     end
     #2100;
     check_cycles_left(c.budget, presented_start(previous));
+    wait_done(previous, 400_000, state);
+    check_dump(c, dump, mark, 0, 0, outcomes, r);
+
+    // core reset while every engine compresses, then the dump again from block 0
+    mc_latency = 8;
+    c = default_config();
+    c.blocks = 16;
+    c.arm = 1;
+    map_blocks(c.base, c.blocks);
+    mark = requests.size();
+    dump = lane_dump[0];
+    commit(c);
+    while (requests.size() < mark + engine_count + 2)
+      #100;
+    #(600 * core_period);
+    previous = requests.size();
+    pulse_core_reset();
+    begin
+      realtime give_up = $realtime + 50_000;
+      while (requests.size() <= previous && $realtime < give_up)
+        #50;
+    end
+    if (requests.size() > previous)
+      expect_eq(requests[previous].address, c.base, "first request after a core reset with every engine busy");
+    else
+      fail("the dump did not start again after a core reset with every engine busy");
     wait_done(previous, 400_000, state);
     check_dump(c, dump, mark, 0, 0, outcomes, r);
 
