@@ -594,6 +594,23 @@ gives it.
      - the ``resets`` and ``lanes`` runs (resets in mid-traffic, lost chunks
        counted); no run resets in the drain after a stop
      - closed as documented
+   * - 41
+     - Found by a testbench probe, not by the review. A configuration
+       committed during a dump can be taken by a lane before its own flush of
+       the running dump, at least while the lane has no record of that dump
+       yet: it writes the rest of the running dump from the new ``PAGE_BASE``, and
+       with a new ``PAGE_WORDS`` or ``TARGETS`` it would write those pages in
+       the new geometry, which recovery of the running dump does not expect.
+     - blocks a requirement
+     - In the RTL, a lane should hold a configuration from the core's dump
+       start to its flush, which is an RTL change for a later release. Until
+       then a configuration committed during a dump must keep
+       ``PAGE_WORDS``, ``TARGETS`` and ``POLL``, as the interface now states.
+     - the ``regs`` run with a check that a lane reloads its page index only
+       after its flush record, which fails at every lane at the commit that
+       waits at a stop point, and at five and six engines on five lanes at the
+       first commit during a dump (the check is not kept)
+     - open
 
 The review found no fault in the other cases that it worked:
 

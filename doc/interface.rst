@@ -859,7 +859,11 @@ The core and the lanes take a configuration only while no dump runs. One that
 arrives during a dump waits until the dump is done (``STATE`` reads 3), and
 then takes effect. A stopped dump is done once its blocks in flight, reserved
 ones included, are out and the lanes have flushed, so a configuration never
-meets a held reservation.
+meets a held reservation. A lane can still take such a configuration before its own flush of the
+running dump (at least while it has no record of that dump yet), and then
+writes the rest of the dump from the new ``PAGE_BASE``. A configuration
+committed during a dump must therefore keep ``PAGE_WORDS``, ``TARGETS`` and
+``POLL``.
 
 A dump starts when the core has a configuration with ARM set and the filtered
 power-fail input is low, or when a START arrives, provided the core has
