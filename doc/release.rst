@@ -6,6 +6,89 @@ routed to GDS on a die of 201.474 by 241.650 um at 1.45 GHz. A release is
 built from the committed files of its commit by ``make final`` and ``make
 handoff``, and judged by ``make signoff``.
 
+Release 1.2
+-----------
+
+Release 1.2 gives the host a stop reserve that covers the drain of the blocks
+in flight. The rule of release 1.1 counted the block in flight longest, the
+staging slots, a full flush page, the program time and the status reads, but
+not the words that up to ``N_ENGINES + 2`` blocks still send through the
+lanes after the stop point, which is what a stop with two reservations leaves
+when the lanes hold the engines' output. At the testbench's settings that
+stop takes 6630, 7114 and 7548 cycles to its last status read at four, five
+and six engines, against the 6356 cycles that the old rule gave. The rule in
+*Sustenance-VDC interface*, section *Deadline monitor*, now counts those
+words, the page padding and commands, a wait for a target still programming,
+the time an engine waits while a lane is idle and the memory controller's
+wait, and gives the conditions on ``POLL.limit``, ``TARGETS``, resets and a
+commit during a dump under which it holds. At the testbench's settings it
+gives 15,526 cycles at four engines, and 171,513 at 16 KB pages and 100 us.
+
+The RTL, the scripts and the layout are release 1.1's, and ``make final``
+rebuilds the release 1.1 database (digest 07a8053d89479ffb). The change was
+reviewed before it landed (*Sustenance-VDC design review*, rows 32 to 40,
+with row 22 closed) and is recorded in run record *Stop reserve*, with the
+other draws of DRC and mutants and the figures for planning.
+
+Testbench
+~~~~~~~~~
+
+- The ``deadline`` run gains a hold-up part. It stops a dump of blocks kept at
+  4088 bytes while two engines hold reservations of abandoned blocks, with
+  ``RESERVE`` by the stated rule, ends the hold-up when ``C`` reaches 0 and
+  requires every presented block to be recovered from pages programmed by
+  then. A second stop uses two targets a lane. It passes at four, five and six
+  engines, and fails at each with ``RESERVE`` by the rule of release 1.1.
+- Sign-off's fault check plants that old rule (``tests/faults/old_reserve.patch``)
+  and requires the deadline run to fail; CI runs it.
+- The ``lanes`` run ends with target 1 of every lane held busy until retired,
+  and the ``resets`` run takes a core reset while every engine compresses.
+- ``make bench-engines`` runs the deadline run at five and six engines on
+  copies of the RTL.
+
+Sign-off
+~~~~~~~~
+
+The release's sign-off is ``signoff run signoff/vdc.toml --only
+lock,design,bench,gatesim,coverage,mutants,faults`` from a clean checkout at
+731ff3b on the release 1.1 layout, rebuilt there by ``make final``. Every one
+of its seven checks passes (verdict PARTIAL, since the layout's checks are
+left out): the bench gives 12,800 bytes per 1000 cycles and ``block_cycles``
+1280, coverage is 99.7% of lines and 98.4% of branches, the default mutant
+draw catches 27 of 30 and 20 of 20, gate-level runs pass on both netlists, and
+the planted old rule fails the deadline run. The layout's figures are release
+1.1's.
+
+The other draws ran ``--only drc,mutants`` with seeds 2 and 3. Each DRC draw
+judges 105 of the die's 525 windows of 10 um, a fifth of the die, and finds
+no violation. The mutant draw with seed 3 catches 27 of 30 and 18 of 20. The
+draw with seed 2 catches 25 of 30, one below sign-off's bar, and 17 of 20.
+
+Sign-off's RTL check rests some compare points on 64 random runs of 20,000
+cycles: 363 of 59,859 in the release 1.1 record run, 305 of them the engines'
+CRC registers and 58 the deadline monitor's. The project's own equivalence
+proof compares outputs, macro pins and clock gate pins with registers free,
+so it proves what the CRC registers drive at the lanes but no CRC register as
+a point of its own.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The stop reserve is a bound for any data and holds with all eight lanes in
+  service, ``POLL.limit`` above the program time and no reset after the stop
+  point. It stops a dump about 9,200 cycles earlier than the old rule at four
+  engines and the testbench's settings. No run measures its term for an
+  engine that waits while a lane is idle, and its controller term is 0 in
+  every run.
+- A lane can take a configuration committed during a dump before its own
+  flush of that dump (design review row 41, open). Such a configuration must
+  keep ``PAGE_WORDS``, ``TARGETS`` and ``POLL``.
+- The ``deadline`` run still fails at five engines on its older stop point
+  with two reservations; its hold-up part reaches that stop at five engines.
+- Ten surviving mutants of the draws with seeds 2 and 3 have no better test
+  (``tb/README.rst``, *Mutants*).
+- The weaknesses of release 1.1 stand, since its layout is unchanged.
+
 Release 1.1
 -----------
 

@@ -33,3 +33,8 @@ final,1.6,0.0,6.2,0,0,,95322,03355e2,run E: the nearest branch climbs first and 
 sign-off,1.8,0.0,4.8,0,0,14404.1,86265,3a56ebf,"whole sign-off run of the release 1.1 layout with --record: SIGNOFF PASS with 28 checks passing and every own check passing; 124.1 mW on the workload (282.8 at release 1.0), VDD 1.10% and VSS 1.15%; mutants 27 of 30 and 20 of 20 (12_gated_macro_clocks)"
 sign-off,1.8,0.0,4.8,0,0,14404.1,86265,e9c4ad7,"make signoff with --record from a clean checkout: SIGNOFF PASS with 28 checks passing and every own check passing; figures equal to the earlier run of the same layout (12_gated_macro_clocks)"
 release,1.8,0.0,4.8,0,0,14404.1,86265,e9c4ad7,"signoff run --release after make final from a clean checkout: SIGNOFF PASS with 29 checks passing; release 1.1 (12_gated_macro_clocks)"
+synthesis,-175.0,,,,,32775,101419,8b9470f,"five engines, synthesis alone, for planning; 38 macros not counted in cells (13_stop_reserve)"
+synthesis,-276.1,,,,,38059,114978,8b9470f,"six engines, synthesis alone, for planning; 44 macros not counted in cells (13_stop_reserve)"
+sign-off,,,,,0,,,731ff3b,"release 1.2 sign-off on the release 1.1 layout rebuilt from a clean checkout (final database 07a8053d89479ffb): --only lock,design,bench,gatesim,coverage,mutants,faults, all 7 pass; mutants 27 of 30 and 20 of 20 (13_stop_reserve)"
+sign-off,,,,,0,,,731ff3b,"--only drc,mutants --seed 2: DRC 0 violations on 105 of 525 windows; mutants 25 of 30 (below the bar of 26) and 17 of 20 (13_stop_reserve)"
+sign-off,,,,,0,,,731ff3b,"--only drc,mutants --seed 3: DRC 0 violations on 105 of 525 windows; mutants 27 of 30 and 18 of 20 (13_stop_reserve)"
