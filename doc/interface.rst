@@ -737,10 +737,11 @@ in mgmt_clk. They take effect only when ``COMMIT`` is written.
      - COMMIT
      - WO, RO bits
      - 0
-     - writing sends the configuration to the core and the lanes. Reads bit 0
-       held (a configuration was committed since the mgmt reset), bit 1 the
-       core has taken the latest commit, bit 2 every lane has taken it. A
-       commit that waits for a running dump to end reads 0 in bits 1 and 2.
+     - writing sends the configuration to the core and then the lanes. Reads
+       bit 0 held (a configuration was committed since the mgmt reset), bit 1
+       the core has taken the latest commit, bit 2 every lane has taken it. A
+       commit that waits for a running dump to end reads 0 in bits 1 and 2,
+       and bit 2 reads 0 until the core has taken it.
    * - 0x010
      - DUMP_BASE
      - RW
@@ -852,23 +853,40 @@ Configuration
 ~~~~~~~~~~~~~
 
 A COMMIT write copies CTRL, DUMP_BASE, DUMP_BLOCKS, BUDGET, RESERVE and
-ENGINES to the core, and PAGE_WORDS, TARGETS, PAGE_BASE and POLL to every
-lane, as held data with a toggle. The first transfer of a commit to the lanes
-also tells them to load their page index from PAGE_BASE and start at target 0.
-The core and the lanes take a configuration only while no dump runs. One that
-arrives during a dump waits until the dump is done (``STATE`` reads 3), and
-then takes effect. A stopped dump is done once its blocks in flight, reserved
-ones included, are out and the lanes have flushed, so a configuration never
-meets a held reservation. A lane can still take such a configuration before its own flush of the
-running dump (at least while it has no record of that dump yet), and then
-writes the rest of the dump from the new ``PAGE_BASE``. A configuration
-committed during a dump must therefore keep ``PAGE_WORDS``, ``TARGETS`` and
-``POLL``.
+ENGINES (the core part) and PAGE_WORDS, TARGETS, PAGE_BASE and POLL (the lane
+part) into the held configuration. The core part is sent to the core as held
+data with a toggle. The core takes it only while no dump runs, so one that
+arrives during a dump waits until the dump is done (``STATE`` reads 3). A
+stopped dump is done once its blocks in flight, reserved ones included, are
+out and the lanes have flushed, so a configuration never meets a held
+reservation.
+
+The lane part is sent to every lane, as held data with a toggle, only after
+the core has acknowledged the core part of the same commit. The first such
+transfer of a commit also tells the lanes to load their page index from
+PAGE_BASE and start at target 0. A dump starts only while every lane holds the
+lane part of the configuration that the core holds. Each dump is therefore
+written wholly in the lane part of the commit that it started from, and a
+lane sees no later commit until the core's dump is done, which is after every
+lane has flushed it.
+
+The host may commit at any time, also during a dump and while a stop waits. A
+commit replaces the held configuration, and the dump after the running one
+is written in the latest commit. An earlier commit whose core part was already
+on its way to the core is taken by the core first, but no dump starts from
+it, since its lane part never reaches the lanes. ``COMMIT`` reads bit 1 once
+the core has taken the latest commit and bit 2 once every lane has taken it,
+so bit 2 never reads 1 before bit 1. A dump can start once it reads 7.
 
 A dump starts when the core has a configuration with ARM set and the filtered
 power-fail input is low, or when a START arrives, provided the core has
-received a configuration since its own reset and has not started a dump since
-it received one. A dump is thus run once for each configuration. The
+received a configuration since its own reset, has not started a dump since
+it received one, and the lanes hold its lane part. A dump is thus run once for
+each configuration. A START that arrives while the core has such a
+configuration but the lanes do not hold its lane part yet waits for them, and
+a START at any other time is ignored. The lanes hold the lane part of a commit
+within 16 mgmt_clk cycles of the COMMIT write's acknowledge when no dump runs
+and no reset comes. The
 power-fail input is synchronized and filtered: it counts as low after 8
 consecutive low samples on core_clk, and high again after 8 high ones.
 
@@ -897,7 +915,9 @@ everywhere.
      - Lanes abandon the pages that they were loading without a confirm and
        discard their staging slots. The register file withholds ``reg_ack``
        for START, COMMIT and the core status registers until the core is out
-       of reset, then sends the held configuration again if it has one.
+       of reset, then sends the held configuration again if it has one. The
+       lanes keep theirs, and get the held lane part once the core has taken
+       it if it is a later commit.
    * - ``fch_rst_n``
      - 8 fch_clk cycles
      - Lanes cleared, open pages abandoned, except each lane's round page
@@ -906,15 +926,20 @@ everywhere.
        engine with an open chunk on the lane closes it as lost. Each lost
        chunk counts in CHUNKS_LOST. No slot is granted on the lane until it
        has its configuration again, which the register file sends once the
-       lane is out of reset. ``reg_ack`` is withheld for COMMIT and the lane
-       status registers meanwhile.
+       lane is out of reset. That is the lane part that the lanes last
+       received, so during a dump it is the running dump's, and with no
+       pointer load unless that part's pointers were never loaded by every
+       lane. A later commit follows once the core has taken it. ``reg_ack`` is
+       withheld for COMMIT and the lane status registers meanwhile.
    * - ``mgmt_rst_n``
      - 8 mgmt_clk cycles
      - ``reg_ack`` low at once. Registers take their reset values, and the
        held configuration is forgotten.
      - A running dump goes on with the configuration that it started with.
        Nothing is sent to the core or the lanes until the host commits a new
-       configuration.
+       configuration. A configuration that the core and the lanes both held
+       before the reset can still start a dump. One whose core part was on its
+       way to the core is taken by it, but starts no dump.
 
 A core reset during a dump leaves the dump to start again from block 0 when
 the configuration is sent again and the power-fail input is still low. The
@@ -932,7 +957,17 @@ Where requests meet
      - Outcome
    * - A configuration register is written during a dump
      - Stored in mgmt_clk. It takes effect at the next COMMIT, and a COMMIT
-       during a dump takes effect when the dump ends.
+       during a dump takes effect when the dump ends, in the core first and
+       then in the lanes.
+   * - A COMMIT while the core holds a configuration from which no dump has
+       started, and a power fail or START comes at the same time
+     - The core decides alone. Either it takes the new configuration and the
+       dump starts from it once the lanes hold its lane part, or the dump
+       starts from the old one and runs wholly in it, and the new one takes
+       effect when that dump is done.
+   * - A START before the lanes hold the lane part of the core's
+       configuration
+     - Waits, and the dump starts once they hold it.
    * - A register read of the status during a dump
      - Returns the last snapshot, at most 2 us old.
    * - START or a power fail while a dump runs
