@@ -8,6 +8,7 @@ PLACED_NETLIST := $(CHECK_DIR)/netlist/placed.v
 EQUIV_THREADS ?= 3
 EQUIV_WALL ?= 300
 EQUIV_CLOCKS := core_clk fch_clk mgmt_clk
+EQUIV_STAGES = $(BUILD)/synth/stages
 
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_MACROS := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
@@ -35,7 +36,7 @@ define prove
 	  $(foreach lib,$(REFERENCE_LIBERTY),--lib $(lib)) $(3) -o $(2)/in/reference.v \
 	  --findings $(2)/in/reference.findings $(RTL_FILES),$(2)/reference.log)
 	@$(PYTHON) tools/equiv_job.py --work $$(readlink -f $(2)) --top $(DESIGN_NAME) --netlist $(1) \
-	  --stages $(BUILD)/synth/stages --findings $(2)/in/reference.findings --liberty $(EQUIV_LIBERTY) \
+	  --stages $(EQUIV_STAGES) --findings $(2)/in/reference.findings --liberty $(EQUIV_LIBERTY) \
 	  --clock $(EQUIV_CLOCKS) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) $(4)
 	@cd -P $(2) || exit 1; start=$$(date +%s); \
 	  $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
