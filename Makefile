@@ -120,6 +120,7 @@ include tools/equiv.mk
 # clock trees, routing, change and final stages, and the checks of their targets
 include flow/backend.mk
 include flow/handoff.mk
+include flow/functional.mk
 
 # the layout checks run on good and faulty inputs
 include tests/checks/checks.mk
@@ -151,9 +152,17 @@ signoff:
 # checks of every landing
 include ci.mk
 
-# the deadline run at five and six engines, on copies of the RTL with the engine count's default changed
+# the deadline run at three, five and six engines, on copies of the RTL with the engine count's default
+# changed, and the configuration commit of release 1.3 at four, five and six engines, which must pass on
+# the patched RTL and fail with the release RTL under the patched testbench
 .PHONY: bench-engines
-bench-engines:
-	status=0; for engines in 5 6; do \
+bench-engines: functional-src
+	status=0; for engines in 3 5 6; do \
 	  $(PYTHON) scripts/run_bench.py --engines $$engines --threads $(THREADS) --build build/bench$$engines deadline || status=1; \
+	done; \
+	for engines in 4 5 6; do \
+	  $(PYTHON) scripts/run_bench.py --design $(FUNCTIONAL_SRC)/design.json --engines $$engines --threads $(THREADS) \
+	    --build build/bench_functional$$engines regs || status=1; \
+	  $(PYTHON) scripts/run_bench.py --design $(FUNCTIONAL_SRC)/design.json --rtl rtl --engines $$engines \
+	    --threads $(THREADS) --build build/bench_release$$engines --expect-fail regs || status=1; \
 	done; exit $$status

@@ -55,14 +55,20 @@ def main():
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--extra", action="append", default=[], help="another plusarg for every run")
     parser.add_argument("--engines", type=int, help="build a copy of the RTL with this N_ENGINES default")
+    parser.add_argument("--design", default="design.json", help="the design file, from the project's root")
+    parser.add_argument("--rtl", help="a folder whose files stand in for the design's RTL files of the same names")
+    parser.add_argument("--expect-fail", action="store_true", help="pass only if every run fails")
     args = parser.parse_args()
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, args.design)) as handle:
         design = json.load(handle)
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     macros = [os.path.join(ROOT, "sim", "macros", name + ".sv") for name in design.get("macros") or []]
     rtl = expand(design["files"])
+    if args.rtl:
+        rtl = [os.path.join(ROOT, args.rtl, os.path.basename(path))
+               if os.path.isfile(os.path.join(ROOT, args.rtl, os.path.basename(path))) else path for path in rtl]
     if args.engines:
         rtl = engine_copy(rtl, args.engines, os.path.join(args.build, "rtl"))
     sources = rtl + macros + expand(["sim/cells/*.sv"]) + expand(bench["files"])
@@ -111,6 +117,9 @@ def main():
         failed += not good
     print(f"runs took {total:.1f} s")
     print(f"{passed} passed, {failed} failed")
+    if args.expect_fail:
+        print("every run failed, as expected" if not passed else "a run passed where a failure was expected")
+        return 1 if passed or not failed else 0
     return 1 if failed else 0
 
 

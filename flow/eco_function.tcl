@@ -1,0 +1,457 @@
+source $::env(FLOW_DIR)/corners.tcl
+set ::clock_tree_built 1
+open_stage $::env(START_DB)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(START_SPEF)
+}
+puts [format "eco_function: start, setup %.1f ps, hold %.1f ps" [worst_slack -max -corner slow] \
+  [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]]
+
+# the start as it is, to tell new, resized and moved cells and touched nets afterwards
+set start [dict create]
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+  dict set start_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+
+proc is_sequential {inst} {
+  return [regexp {^(DFF|SDF|ICG|DHL|DLL|fake)} [[$inst getMaster] getName]]
+}
+
+# a patch reference is a net of the patch, a port, or an old net found by name or by its driver
+proc patch_net {reference} {
+  set block [ord::get_db_block]
+  lassign [split $reference :] kind name driver
+  switch $kind {
+    new {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+      return $net
+    }
+    port {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "eco_function: no port $name"
+      }
+      return [$bterm getNet]
+    }
+    old {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        return $net
+      }
+      set slash [string last / $driver]
+      set inst [$block findInst [string range $driver 0 [expr {$slash - 1}]]]
+      if {$inst ne "NULL"} {
+        set net [[$inst findITerm [string range $driver [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL"} {
+          return $net
+        }
+      }
+      error "eco_function: old net $name and its driver $driver are not in the database"
+    }
+  }
+  error "eco_function: reference $reference not understood"
+}
+
+# the fan-in cone of a pin down to registers, macros and ports
+proc fanin_cone {iterm} {
+  set cone {}
+  set nets [list [$iterm getNet]]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [is_sequential [$driver getInst]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    lappend cone $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend nets [$input getNet]
+      }
+    }
+  }
+  return $cone
+}
+
+global_route -start_incremental
+
+# the patch
+set patch [open $::env(ECO_PATCH)]
+set edits [split [string trim [read $patch]] \n]
+close $patch
+
+# setup slack of the old drivers that the patch loads, taken before it adds any load
+set driver_slack [dict create]
+foreach reference [regexp -all -inline {old:[^ ]+} $edits] {
+  set driver [lindex [split $reference :] 2]
+  if {![dict exists $driver_slack $driver] && [$block findInst [file dirname $driver]] ne "NULL"} {
+    dict set driver_slack $driver [get_property [get_pins $driver] slack_max]
+  }
+}
+
+set added {}
+set cone {}
+set reconnected 0
+foreach edit $edits {
+  set fields [split $edit " "]
+  switch [lindex $fields 0] {
+    cell - register {
+      lassign $fields kind name master
+      set connections [lrange $fields [expr {$kind eq "cell" ? 3 : 4}] end]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      foreach connection $connections {
+        set equals [string first = $connection]
+        [$inst findITerm [string range $connection 0 [expr {$equals - 1}]]] connect \
+          [patch_net [string range $connection [expr {$equals + 1}] end]]
+      }
+      if {$kind eq "register"} {
+        set like [$block findInst [lindex $fields 3]]
+        [$inst findITerm CLK] connect [[$like findITerm CLK] getNet]
+      }
+      lappend added $inst
+    }
+    reconnect {
+      lassign $fields kind name pin reference
+      set iterm [[$block findInst $name] findITerm $pin]
+      lappend cone {*}[fanin_cone $iterm]
+      $iterm disconnect
+      $iterm connect [patch_net $reference]
+      incr reconnected
+    }
+    default {
+      error "eco_function: edit not understood: $edit"
+    }
+  }
+}
+puts "eco_function: [llength $added] cells added, $reconnected pins connected to new logic"
+
+# gates of the old cones that drive nothing now
+set removed {}
+set sweep 1
+while {$sweep} {
+  set sweep 0
+  set kept {}
+  foreach inst [lsort -unique $cone] {
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+          set loaded 1
+        }
+      }
+    }
+    if {$loaded} {
+      lappend kept $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    set sweep 1
+  }
+  set cone $kept
+}
+puts "eco_function: [llength $removed] gates of the old cones removed"
+
+# the new loads of an old net that times tightly go behind a buffer of their own, so that the old
+# paths keep their slack
+set isolated 0
+set loaded_nets {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loaded_nets [$iterm getNet]
+    }
+  }
+}
+foreach net [lsort -unique $loaded_nets] {
+  if {$net eq "NULL" || [string match eco_net* [$net getName]]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  if {![dict exists $driver_slack $driver_name] || [dict get $driver_slack $driver_name] >= $::env(ECO_ISOLATE_SLACK)} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $added [$iterm getInst]] >= 0} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $loads \
+    -buffer_name eco_isolate_$isolated -net_name eco_isolate_net_$isolated
+  incr isolated
+}
+puts "eco_function: $isolated old nets give their new loads a buffer"
+
+# new nets of high fanout get a level of buffers, each for a cluster of nearby loads
+set trees 0
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] <= $::env(ECO_FANOUT) + 1} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [[$load getInst] getLocation] x y
+        lappend loads [list $x $y [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $::env(ECO_FANOUT)} {
+      set group [lmap load [lrange $loads $first [expr {$first + $::env(ECO_FANOUT) - 1}]] {get_pins [lindex $load 2]}]
+      insert_buffer -buffer_cell $::env(ECO_FANOUT_BUFFER) -load_pins $group \
+        -buffer_name eco_fanout_$trees -net_name eco_fanout_net_$trees
+      incr trees
+    }
+  }
+}
+puts "eco_function: $trees buffers for the loads of new nets of high fanout"
+global_connect
+
+# each new cell goes to the run of fill nearest the pins that it connects to, and only the fill
+# under it is replaced, so that no other cell moves
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fill_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend fill_by_row $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName]]
+  }
+}
+dict for {y fills} $fill_by_row {
+  dict set fill_by_row $y [lsort -integer -index 0 $fills]
+}
+set row_orient [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  dict set row_orient $y [$row getOrient]
+}
+
+proc pin_centre {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer ne $inst && [$peer getPlacementStatus] ne "NONE"} {
+        lassign [$peer getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+proc nearer {target a b} {
+  return [expr {abs($a - $target) - abs($b - $target)}]
+}
+
+set fill_removed {}
+set fill_added {}
+proc place_on_fill {inst} {
+  global block fill_by_row row_orient site_width row_height fill_removed fill_added
+  set centre [pin_centre $inst]
+  if {$centre eq {}} {
+    error "eco_function: [$inst getName] connects to nothing placed"
+  }
+  lassign $centre target_x target_y
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  set best_cost {}
+  foreach y [lsort -integer -command [list nearer $target_y] [dict keys $fill_by_row]] {
+    set dy [expr {abs($y - $target_y)}]
+    if {$best_cost ne {} && $dy >= $best_cost} {
+      break
+    }
+
+    # runs of abutting fill near the target on this row
+    set fills [dict get $fill_by_row $y]
+    set at [lsearch -integer -sorted -bisect -index 0 $fills $target_x]
+    set window [lrange $fills [expr {max(0, $at - 60)}] [expr {$at + 60}]]
+    set run_start -1
+    set run_end -1
+    foreach fill [concat $window [list {-1 -1 {}}]] {
+      lassign $fill x0 x1
+      if {$x0 == $run_end} {
+        set run_end $x1
+        continue
+      }
+      if {$run_end - $run_start >= $width} {
+        set x [expr {min(max($target_x, $run_start), $run_end - $width)}]
+        set x [expr {$run_start + (($x - $run_start) / $site_width) * $site_width}]
+        set cost [expr {abs($x - $target_x) + $dy}]
+        if {$best_cost eq {} || $cost < $best_cost} {
+          set best [list $x $y]
+          set best_cost $cost
+        }
+      }
+      set run_start $x0
+      set run_end $x1
+    }
+  }
+  if {$best eq {}} {
+    error "eco_function: no fill wide enough near [$inst getName]"
+  }
+  lassign $best x y
+  $inst setOrient [dict get $row_orient $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+
+  # the fill under the cell goes, and the ends that it leaves are filled again in their own flavour
+  set kept {}
+  foreach fill [dict get $fill_by_row $y] {
+    lassign $fill x0 x1 name
+    if {$x1 <= $x || $x0 >= $x + $width} {
+      lappend kept $fill
+      continue
+    }
+    set master [[[$block findInst $name] getMaster] getName]
+    regexp {_ASAP7_75t_(\w+)$} $master -> flavour
+    odb::dbInst_destroy [$block findInst $name]
+    lappend fill_removed $name
+    foreach {from to} [list $x0 [expr {min($x1, $x)}] [expr {max($x0, $x + $width)}] $x1] {
+      for {set at $from} {$at < $to} {incr at $width_used} {
+        set sites [expr {($to - $at) / $site_width}]
+        set filler [expr {$sites >= 2 ? "FILLER_ASAP7_75t_$flavour" : "FILLERxp5_ASAP7_75t_$flavour"}]
+        set piece [odb::dbInst_create $block [[ord::get_db] findMaster $filler] eco_fill_[llength $fill_added]]
+        $piece setOrient [dict get $row_orient $y]
+        $piece setLocation $at $y
+        $piece setPlacementStatus PLACED
+        set width_used [[$piece getMaster] getWidth]
+        lappend fill_added [$piece getName]
+        lappend kept [list $at [expr {$at + $width_used}] [$piece getName]]
+      }
+    }
+  }
+  dict set fill_by_row $y [lsort -integer -index 0 $kept]
+}
+
+# cells that connect to placed cells first, so that chains of new cells find their places
+proc place_new {cells} {
+  set waiting $cells
+  while {[llength $waiting] > 0} {
+    set later {}
+    foreach inst $waiting {
+      if {[pin_centre $inst] eq {}} {
+        lappend later $inst
+      } else {
+        place_on_fill $inst
+      }
+    }
+    if {[llength $later] == [llength $waiting]} {
+      error "eco_function: [llength $later] new cells connect to nothing placed"
+    }
+    set waiting $later
+  }
+}
+
+set inserted {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]] && [lsearch -exact $added $inst] < 0} {
+    lappend inserted $inst
+  }
+}
+foreach inst [concat $added $inserted] {
+  $inst setPlacementStatus NONE
+}
+place_new [concat $added $inserted]
+check_placement
+puts "eco_function: [llength $fill_removed] fill cells replaced by [llength $fill_added] and the new cells"
+
+# the wires of every net whose pins changed are routed again
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq $pins} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+global_route -end_incremental
+puts "eco_function: [llength $rerouted] nets routed again"
+
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(ROUTE_DETAIL_ITERATIONS) -verbose 1
+check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
+check_placement
+save_stage vdc
+
+# what changed against the start, for the sign-off configuration's frozen table
+set report [open $::env(STAGE_DIR)/changes.rpt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name]} {
+    puts $report "added $name [[$inst getMaster] getName]"
+  } elseif {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+    puts $report "resized $name"
+  } elseif {[lindex [dict get $start $name] 1] ne [$inst getLocation]} {
+    puts $report "moved $name"
+  }
+}
+foreach name $removed {
+  puts $report "removed $name"
+}
+foreach name $fill_removed {
+  puts $report "fill_removed $name"
+}
+foreach name $rerouted {
+  puts $report "rerouted $name"
+}
+close $report
+
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/vdc.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(STAGE_DIR)/vdc.spef
+}
+puts [format "eco_function: routed, setup %.1f ps, hold %.1f ps" [worst_slack -max -corner slow] \
+  [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]]
+source $::env(FLOW_DIR)/report_stage.tcl

@@ -1,0 +1,121 @@
+# release 1.3: the functional change of eco/, made on the release 1.1 layout. The release RTL,
+# testbench and flow stay as they are, so that make final still rebuilds the release 1.1 database.
+FUNCTIONAL := $(BUILD)/functional
+FUNCTIONAL_SRC := $(FUNCTIONAL)/src
+FUNCTIONAL_PATCHES := eco/rtl.patch eco/bench.patch
+FUNCTIONAL_RTL = $(sort $(wildcard $(FUNCTIONAL_SRC)/rtl/*.sv))
+FUNCTIONAL_SYNTH := $(FUNCTIONAL)/synth/vdc.v
+FUNCTIONAL_EDITS := $(FUNCTIONAL)/patch/edits.txt
+FUNCTIONAL_DB := $(FUNCTIONAL)/change/vdc.odb
+FUNCTIONAL_FINAL := $(FUNCTIONAL)/final
+FUNCTIONAL_DEF := $(FUNCTIONAL_FINAL)/vdc.def
+FUNCTIONAL_SPEF := $(FUNCTIONAL_FINAL)/vdc.spef
+FUNCTIONAL_GDS := $(FUNCTIONAL_FINAL)/vdc.gds
+FUNCTIONAL_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* $(PLATFORM_DIR)/lib/NLDM/fake*.lib
+
+# functional change
+export ECO_ISOLATE_SLACK = 60
+export ECO_BUFFER = BUFx2_ASAP7_75t_SL
+export ECO_FANOUT = 16
+export ECO_FANOUT_BUFFER = BUFx4f_ASAP7_75t_SL
+
+.PHONY: functional-src functional-synth functional-eco
+
+# the patched copy of the RTL and the testbench
+functional-src: $(FUNCTIONAL_SRC)/design.json
+
+$(STAMPS)/functional_src: FORCE
+	@$(stamp) --files $(FUNCTIONAL_PATCHES) design.json scripts/eco_design.py $(wildcard rtl/*.sv tb/*)
+
+$(FUNCTIONAL_SRC)/design.json: $(STAMPS)/functional_src
+	rm -rf $(FUNCTIONAL_SRC) && mkdir -p $(FUNCTIONAL_SRC)
+	cp -r rtl tb design.json $(FUNCTIONAL_SRC)/
+	for patch in $(FUNCTIONAL_PATCHES); do patch -p1 -s -d $(FUNCTIONAL_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(FUNCTIONAL_SRC)
+
+# synthesis of the patched RTL with the release script
+functional-synth: $(FUNCTIONAL_SYNTH)
+
+$(STAMPS)/functional_synth: $(FUNCTIONAL_SRC)/design.json FORCE
+	@$(stamp) --sections design --files $(SYNTH_SCRIPT) $(FUNCTIONAL_RTL) $(SDC_FILE) \
+	  --values "N_ENGINES=$(N_ENGINES)" "tool=$(SYNTH_VERSION)"
+
+$(FUNCTIONAL_SYNTH): $(STAMPS)/functional_synth
+	@mkdir -p $(@D)
+	$(call run,env SYNTH_DIR=$(abspath $(@D)) SYNTH_TOP=$(DESIGN_NAME) SYNTH_RTL="$(FUNCTIONAL_RTL)" \
+	  SYNTH_SDC=$(SDC_FILE) $(SYNTH),$(@D)/synth.log)
+	@grep -E "^(cells|registers|area) " $(@D)/results.rpt
+
+# the changed registers' fan-in cones, copied down to nets that the release layout still has
+$(STAMPS)/functional_patch: $(SYNTH_NETLIST) $(FUNCTIONAL_SYNTH) $(FINAL_SPEF) FORCE
+	@$(backend_stamp) --files scripts/eco_cones.py $(SYNTH_NETLIST) $(FUNCTIONAL_SYNTH) $(BUILD)/final/vdc.v
+
+$(FUNCTIONAL_EDITS): $(STAMPS)/functional_patch
+	@mkdir -p $(@D)
+	$(call run,$(PYTHON) scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(FUNCTIONAL_SYNTH) \
+	  --layout $(BUILD)/final/vdc.v --liberty $(FUNCTIONAL_LIBERTY) --out $@ --report $(@D)/cones.rpt,$(@D)/cones.log)
+	@tail -n 1 $(@D)/cones.log
+
+# the change on the release database: new cells on the fill nearest their pins, the untouched cells
+# where they are, and only the changed nets routed again
+$(STAMPS)/functional_change: $(FUNCTIONAL_EDITS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ --config flow/functional.mk --sections "functional change" \
+	  --files $(BACKEND_COMMON) flow/backend.mk flow/eco_function.tcl $(FUNCTIONAL_EDITS) \
+	  $(BUILD)/final/vdc.odb $(FINAL_SPEF) $(SDC_FILE) --values "tool=$(PNR_VERSION)"
+
+$(FUNCTIONAL_DB): $(STAMPS)/functional_change
+	@mkdir -p $(@D)
+	$(call run,env STAGE_DIR=$(abspath $(@D)) START_DB=$(abspath $(BUILD)/final/vdc.odb) \
+	  START_SPEF=$(abspath $(FINAL_SPEF)) ECO_PATCH=$(abspath $(FUNCTIONAL_EDITS)) \
+	  $(PNR) flow/eco_function.tcl,$(@D)/change.log)
+	@grep "^eco_function:" $(@D)/change.log
+
+# final database, netlist, parasitics and GDS of release 1.3
+functional-eco: $(FUNCTIONAL_GDS)
+
+$(STAMPS)/functional_final: $(FUNCTIONAL_DB) FORCE
+	@$(backend_stamp) --files $(BACKEND_COMMON) flow/final.tcl flow/report_checks.tcl $(FUNCTIONAL_DB) $(SDC_FILE) \
+	  --values "tool=$(PNR_VERSION)"
+
+$(FUNCTIONAL_SPEF): $(STAMPS)/functional_final
+	@mkdir -p $(@D)
+	$(call run,env STAGE_DIR=$(abspath $(@D)) ROUTED_DB=$(abspath $(FUNCTIONAL_DB)) $(PNR) flow/final.tcl,$(@D)/final.log)
+
+$(FUNCTIONAL_DEF): $(FUNCTIONAL_SPEF) ;
+
+$(STAMPS)/functional_gds: $(FUNCTIONAL_DEF) FORCE
+	@$(backend_stamp) --files scripts/gds_merge.py $(FUNCTIONAL_DEF) --values "klayout=$(shell $(KLAYOUT_PYTHON) -c 'import klayout; print(klayout.__version__)' 2>/dev/null)"
+
+$(FUNCTIONAL_GDS): $(STAMPS)/functional_gds
+	$(call run,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(FUNCTIONAL_DEF) --top $(DESIGN_NAME) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --gds $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty 'fake.*' --out $@,$(@D)/gds.log)
+	@tail -n 1 $(@D)/gds.log
+
+# the changed layout's netlist against the patched RTL, with the patched synthesis' stages
+.PHONY: equiv-functional
+equiv-functional: private RTL_FILES = $(FUNCTIONAL_RTL)
+equiv-functional: private EQUIV_STAGES = $(FUNCTIONAL)/synth/stages
+equiv-functional: $(FUNCTIONAL_SPEF) $(FUNCTIONAL_SYNTH)
+	$(call prove,$(FUNCTIONAL_FINAL)/vdc.v,$(CHECK_DIR)/equiv/functional,$(SCAN_REFERENCE),$(SCAN_JOB))
+
+# the flow's and the own checks of the changed layout: the same targets, pointed at its final files
+FUNCTIONAL_LAYOUT = FINAL_DEF=$(FUNCTIONAL_DEF) FINAL_SPEF=$(FUNCTIONAL_SPEF) FINAL_GDS=$(FUNCTIONAL_GDS) \
+  CHECKS=$(FUNCTIONAL)/checks ROUTER_DRC=$(FUNCTIONAL)/change/drc.rpt
+
+.PHONY: check-flow-functional backend-checks-functional gate-enables-functional handoff-functional
+check-flow-functional backend-checks-functional gate-enables-functional: functional-eco
+	$(MAKE) $(patsubst %-functional,%,$@) $(FUNCTIONAL_LAYOUT)
+
+# hand-off views of release 1.3, from the changed layout
+handoff-functional: functional-eco
+	$(MAKE) handoff HANDOFF_FINAL=$(abspath $(FUNCTIONAL_FINAL)) HANDOFF_DIR=$(FUNCTIONAL)/handoff
+
+# scan shift through every chain and the four-state reset check on release 1.3's netlist
+.PHONY: scan-sim-functional xcheck-functional
+scan-sim-functional xcheck-functional: functional-eco
+	$(MAKE) $(patsubst %-functional,%,$@) LAYOUT_NETLIST=$(FUNCTIONAL_FINAL)/vdc.v CHECK_DIR=$(FUNCTIONAL)/checks
