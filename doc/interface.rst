@@ -865,7 +865,8 @@ The lane part is sent to every lane, as held data with a toggle, only after
 the core has acknowledged the core part of the same commit. The first such
 transfer of a commit also tells the lanes to load their page index from
 PAGE_BASE and start at target 0. A dump starts only while every lane holds the
-lane part of the configuration that the core holds. Each dump is therefore
+lane part of the configuration that the core holds, or has just been reset and
+gets that part again. Each dump is therefore
 written wholly in the lane part of the commit that it started from, and a
 lane sees no later commit until the core's dump is done, which is after every
 lane has flushed it.
@@ -938,8 +939,11 @@ everywhere.
      - A running dump goes on with the configuration that it started with.
        Nothing is sent to the core or the lanes until the host commits a new
        configuration. A configuration that the core and the lanes both held
-       before the reset can still start a dump. One whose core part was on its
-       way to the core is taken by it, but starts no dump.
+       before the reset, with no COMMIT written since, can still start a dump.
+       After a COMMIT whose parts had not reached both the core and every lane,
+       no dump starts until the host commits again. After a later lane reset
+       the register file still sends the lanes the lane part that they last
+       had.
 
 A core reset during a dump leaves the dump to start again from block 0 when
 the configuration is sent again and the power-fail input is still low. The
@@ -967,7 +971,9 @@ Where requests meet
        effect when that dump is done.
    * - A START before the lanes hold the lane part of the core's
        configuration
-     - Waits, and the dump starts once they hold it.
+     - Waits, and starts the dump from the configuration that the core holds
+       once the lanes hold its lane part, which is a later one if the host
+       commits again meanwhile. A core reset discards it.
    * - A register read of the status during a dump
      - Returns the last snapshot, at most 2 us old.
    * - START or a power fail while a dump runs

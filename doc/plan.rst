@@ -411,6 +411,8 @@ written in picoseconds and femtofarads.
      - held data qualified by a synchronized toggle
    * - status snapshots, core and fch to mgmt
      - held data qualified by a synchronized toggle
+   * - lanes hold the core's configuration (``lanes_current``), mgmt to core
+     - level, two-flop synchronizer
    * - ``pwr_fail_n`` to core and mgmt
      - two-flop synchronizer in each, then an 8-sample filter on core_clk
    * - reset state of each domain, to the other two
