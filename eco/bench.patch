@@ -12,7 +12,7 @@ index b80a296..c25a84d 100644
      ]
    },
 diff --git a/tb/vdc_flash_model.sv b/tb/vdc_flash_model.sv
-index a2b7bdd..27609b5 100644
+index a2b7bdd..a83a3dd 100644
 --- a/tb/vdc_flash_model.sv
 +++ b/tb/vdc_flash_model.sv
 @@ -95,6 +95,7 @@ module vdc_flash_model #(
@@ -23,6 +23,44 @@ index a2b7bdd..27609b5 100644
      if (loading) begin
        if (epoch == load_epoch && fch_resets == load_fch_resets)
          fail($sformatf("lane %0d: program setup on target %0d before the page on target %0d was confirmed", LANE, t, load_target));
+@@ -141,6 +142,29 @@ module vdc_flash_model #(
+     next_target = load_target + 1;
+   endtask
+ 
++  // a lane moves on in round order at the setup command, so a setup that an fch reset cuts before its address cycles
++  // still counts, and the lane goes on after it
++  task automatic take_cut_setup();
++    int unsigned index;
++    int t;
++    int unsigned reload_index;
++    int reload_target;
++    if (!loading || address_cycles == 2)
++      return;
++    round_position(next_index, next_target, index, t);
++    round_position(reload_base, 0, reload_index, reload_target);
++    if (reload_pending[LANE] && load_target == reload_target) begin
++      reload_pending[LANE] = 0;
++      index = reload_index;
++    end else if (!started || load_target != t) begin
++      return;
++    end
++    loading = 0;
++    started = 1;
++    next_index = index;
++    next_target = load_target + 1;
++  endtask
++
+   task automatic program_confirm(int t);
+     Page page;
+     if (!loading) begin
+@@ -335,6 +359,7 @@ module vdc_flash_model #(
+ 
+   // a lane reset clears all but the round position, and abandons the page in progress
+   always @(fch_resets) begin
++    take_cut_setup();
+     foreach (retired[t]) begin
+       if (unchecked[t])
+         unchecked_programs[LANE]--;
 diff --git a/tb/vdc_tb.sv b/tb/vdc_tb.sv
 index 43bd525..563a2b9 100644
 --- a/tb/vdc_tb.sv
@@ -83,10 +121,10 @@ index 43bd525..563a2b9 100644
  
 diff --git a/tb/vdc_tb_cfg_commit.svh b/tb/vdc_tb_cfg_commit.svh
 new file mode 100644
-index 0000000..d14c080
+index 0000000..19481ed
 --- /dev/null
 +++ b/tb/vdc_tb_cfg_commit.svh
-@@ -0,0 +1,524 @@
+@@ -0,0 +1,778 @@
 +  localparam int COMMIT_LATENCY_LIMIT = 16;
 +  localparam int POINT_BEFORE_RECORDS = 0;
 +  localparam int POINT_MID_DUMP = 1;
@@ -193,8 +231,12 @@ index 0000000..d14c080
 +  endfunction
 +
 +  // each lane starts the dump at PAGE_BASE on target 0 and writes pages of its own PAGE_WORDS on its own TARGETS
-+  // below the next configuration's PAGE_BASE
-+  task automatic check_dump_pages(dump_config_t c, int dump, int unsigned limit);
++  // below the next configuration's PAGE_BASE. A lane in reopened had a page open at an fch reset, which it abandons,
++  // so its first confirmed page may be the next one in round order.
++  task automatic check_dump_pages(dump_config_t c, int dump, int unsigned limit, bit [LANES-1:0] reopened = '0);
++    string start = $sformatf("page 0x%0h on target 0", c.page_base);
++    string after = c.targets > 1 ? $sformatf("page 0x%0h on target 1", c.page_base)
++                                 : $sformatf("page 0x%0h on target 0", c.page_base + 1);
 +    for (int l = 0; l < LANES; l++) begin
 +      int count = 0;
 +      int bad = 0;
@@ -202,10 +244,8 @@ index 0000000..d14c080
 +      foreach (pages[i]) begin
 +        if (pages[i].lane != l || pages[i].dump != dump)
 +          continue;
-+        if (count == 0) begin
++        if (count == 0)
 +          first = $sformatf("page 0x%0h on target %0d", pages[i].index, pages[i].target);
-+          bad += pages[i].index != c.page_base || pages[i].target != 0;
-+        end
 +        if (pages[i].words.size() != c.page_words || pages[i].target >= c.targets || pages[i].index < c.page_base
 +            || pages[i].index >= limit) begin
 +          if (bad == 0)
@@ -219,7 +259,7 @@ index 0000000..d14c080
 +      checks++;
 +      if (count == 0)
 +        fail($sformatf("dump %0d lane %0d wrote no page", dump, l));
-+      else if (first != $sformatf("page 0x%0h on target 0", c.page_base))
++      else if (first != start && !(reopened[l] && first == after))
 +        fail($sformatf("dump %0d lane %0d starts with %s, PAGE_BASE is 0x%0h", dump, l, first, c.page_base));
 +    end
 +  endtask
@@ -448,6 +488,245 @@ index 0000000..d14c080
 +             raised - released, which, dump, started, c.base, c.page_base);
 +  endtask
 +
++  // a mgmt reset and then an fch reset in one dump, with nothing committed between them. Engine 0 alone compresses a
++  // random block first, so the lanes lose records of its compressed copy at the fch reset and of no other block.
++  task automatic mgmt_then_fch_reset();
++    dump_config_t c = default_config();
++    Outcome outcomes [$];
++    dump_result_t r;
++    int dump = lane_dump[0];
++    int mark;
++    int resumed = 0;
++    bit [LANES-1:0] open_at_reset = '0;
++    realtime started_at;
++    realtime give_up;
++    c.base = 28'h070_0000;
++    c.blocks = 3;
++    c.engines = 32'h1;
++    c.page_words = 32;
++    c.targets = 6;
++    c.poll = 32'h0040_0020;
++    c.page_base = fresh_page_base() + 100;
++    block_order = '{0, 4, 7};
++    map_blocks(c.base, c.blocks);
++    block_order.delete();
++    commit_timed(c);
++    mark = requests.size();
++    start_by_register(0);
++    give_up = $realtime + 20_000;
++    while (requests.size() <= mark && $realtime < give_up)
++      @(posedge core_clk);
++    if (requests.size() <= mark) begin
++      fail("the dump for the mgmt and fch resets presented no request");
++      return;
++    end
++    started_at = requests[mark].seen_at;
++    pulse_mgmt_reset();
++
++    // three lanes with records of the abandoned block's compressed copy
++    give_up = $realtime + 5_000;
++    while (lanes_idle_since(started_at) > LANES - 3 && $realtime < give_up)
++      @(posedge core_clk);
++    foreach (open_at_reset[l])
++      open_at_reset[l] = last_active_at[l] >= started_at;
++    expect_true($countones(open_at_reset) >= 3, $sformatf("dump %0d: %0d lanes with a lane cycle at the fch reset, 3 wanted",
++                                                          dump, $countones(open_at_reset)));
++    pulse_fch_reset();
++
++    // the dump to its end, in its own configuration
++    wait_lanes_done(dump, 100_000);
++    check_dump_pages(c, dump, c.page_base + PAGE_BASE_STEP, open_at_reset);
++    check_dump(c, dump, mark, 0, 0, outcomes, r);
++    expect_eq(outcomes[0].kind, KIND_ABANDONED, $sformatf("dump %0d: outcome of the random block", dump));
++    foreach (pages[i])
++      if (pages[i].dump == dump && open_at_reset[pages[i].lane] && pages[i].confirmed_at > fch_reset_since
++          && pages[i].index == c.page_base && pages[i].target == 0)
++        fail($sformatf("dump %0d lane %0d: page 0x%0h on target 0 written after the fch reset", dump, pages[i].lane,
++                       pages[i].index));
++    foreach (open_at_reset[l]) begin
++      bit confirmed = 0;
++      foreach (pages[i])
++        confirmed |= pages[i].lane == l && pages[i].dump == dump && pages[i].confirmed_at < fch_reset_since;
++      resumed += open_at_reset[l] && !confirmed;
++    end
++    $display("cfg_commit: mgmt reset and then fch reset in dump %0d with %0d lanes writing, %0d of them with no page confirmed; %0d blocks recovered in PAGE_WORDS %0d from PAGE_BASE 0x%0h, %0d chunks lost",
++             dump, $countones(open_at_reset), resumed, r.started, c.page_words, c.page_base, r.lost);
++  endtask
++
++  // COMMIT read back to back across a core reset with a configuration held
++  logic [31:0] reset_reads [$];
++  realtime reset_reads_issued [$];
++  realtime reset_reads_acked [$];
++  bit reset_reading = 0;
++  bit reset_reader_done = 0;
++
++  task automatic read_commit_until_stopped();
++    while (reset_reading) begin
++      logic [31:0] value;
++      realtime at = $realtime;
++      reg_read(REG_COMMIT, value, 16);
++      reset_reads.push_back(value);
++      reset_reads_issued.push_back(at);
++      reset_reads_acked.push_back(u_host.last_ack_at);
++    end
++    reset_reader_done = 1;
++  endtask
++
++  task automatic commit_around_core_reset(dump_config_t c);
++    commit_timed(c);
++    for (int trial = 0; trial < 4; trial++) begin
++      int without_core = 0;
++      int last;
++      realtime reset_at;
++      realtime phase;
++      realtime released;
++      realtime give_up = $realtime + 5_000;
++      reset_reads.delete();
++      reset_reads_issued.delete();
++      reset_reads_acked.delete();
++      reset_reading = 1;
++      reset_reader_done = 0;
++      fork
++        read_commit_until_stopped();
++      join_none
++      while (reset_reads.size() < 2 && $realtime < give_up)
++        @(posedge mgmt_clk);
++      #(9.1 * trial);
++      reset_at = $realtime;
++      phase = reset_at - u_host.last_ack_at;
++      pulse_core_reset();
++      released = $realtime;
++      give_up = $realtime + 5_000;
++      while (!(reset_reads.size() > 0 && reset_reads_acked[$] > released && reset_reads[$][2:0] == 3'b111)
++             && $realtime < give_up)
++        @(posedge mgmt_clk);
++      reset_reading = 0;
++      while (!reset_reader_done)
++        @(posedge mgmt_clk);
++
++      last = reset_reads.size() - 1;
++      if (last < 0) begin
++        fail($sformatf("core reset %0d: no COMMIT read completed", trial));
++        continue;
++      end
++      foreach (reset_reads[i]) begin
++        checks++;
++        if (reset_reads[i][2] && !reset_reads[i][1])
++          fail($sformatf("core reset %0d: COMMIT reads 0x%0h %0.1f ns after the reset's start", trial, reset_reads[i],
++                         reset_reads_acked[i] - reset_at));
++        if (reset_reads_issued[i] >= reset_at && reset_reads_acked[i] <= released)
++          fail($sformatf("core reset %0d: COMMIT acknowledged %0.1f ns after the reset's start, while the core was in reset",
++                         trial, reset_reads_acked[i] - reset_at));
++        if (reset_reads_acked[i] > reset_at && !reset_reads[i][1])
++          without_core++;
++      end
++      expect_eq(reset_reads[last][2:0], 3'b111,
++                $sformatf("core reset %0d: COMMIT once the core has taken the configuration again", trial));
++      expect_true(without_core > 0, $sformatf("core reset %0d: no COMMIT read without bit 1 after the reset's start", trial));
++      $display("cfg_commit: core reset %0d, %0.1f ns after a read's acknowledge: %0d COMMIT reads, %0d without bit 1, 7 again %0d mgmt_clk cycles after the release",
++               trial, phase, reset_reads.size(), without_core,
++               int'($rtoi((reset_reads_acked[last] - released) / mgmt_period + 0.5)));
++    end
++  endtask
++
++  // a core reset in mid-dump with a commit held for after the dump
++  task automatic core_reset_with_commit_held();
++    dump_config_t c = default_config();
++    dump_config_t next;
++    Outcome outcomes [$];
++    dump_result_t r;
++    logic [31:0] value;
++    int dump = lane_dump[0];
++    int mark;
++    int next_mark = -1;
++    int requested;
++    int reads = 0;
++    int without_core = 0;
++    realtime started_at;
++    realtime released;
++    realtime give_up;
++    c.base = 28'h071_0000;
++    c.blocks = 12;
++    c.page_words = 96;
++    c.targets = 3;
++    c.poll = 32'h0040_0040;
++    c.page_base = fresh_page_base() + 100;
++    c.arm = 1;
++    next = chain_config(c, 18, 4, 1, 0);
++    next.arm = 1;
++    block_order = '{4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15};
++    map_blocks(c.base, c.blocks);
++    map_blocks(next.base, next.blocks);
++    block_order.delete();
++    commit_timed(c);
++    write_config(next);
++    mark = requests.size();
++    power_fail();
++    give_up = $realtime + 20_000;
++    while (requests.size() <= mark && $realtime < give_up)
++      @(posedge core_clk);
++    if (requests.size() <= mark) begin
++      fail("the dump for the core reset with a commit held presented no request");
++      power_back();
++      return;
++    end
++    started_at = requests[mark].seen_at;
++
++    // the commit once every lane has records, then the core reset
++    give_up = $realtime + 100_000;
++    while ((lanes_idle_since(started_at) > 0 || requests_of(mark, c) < c.blocks / 2) && $realtime < give_up)
++      @(posedge core_clk);
++    expect_lane_config(next, dump);
++    reg_write(REG_COMMIT, 32'd1);
++    reg_read(REG_COMMIT, value);
++    expect_eq(value[2:0], 3'b001, $sformatf("dump %0d: COMMIT with a commit held", dump));
++    requested = requests_of(mark, c);
++    expect_true(requested < c.blocks && lanes_idle_since(started_at) == 0,
++                $sformatf("dump %0d: %0d of %0d blocks requested and %0d lanes without a lane cycle at the core reset", dump,
++                          requested, c.blocks, lanes_idle_since(started_at)));
++    pulse_core_reset();
++    released = $realtime;
++
++    // the running dump ends here without a flush record, so the channel models take the held lane part from now on
++    #20;
++    foreach (lane_dump[l])
++      lane_dump[l]++;
++
++    // COMMIT up to 7
++    give_up = $realtime + 20_000;
++    do begin
++      reg_read(REG_COMMIT, value, 16);
++      reads++;
++      without_core += !value[1];
++      checks++;
++      if (value[2] && !value[1])
++        fail($sformatf("dump %0d: COMMIT reads 0x%0h %0.1f ns after the core reset's release", dump, value,
++                       u_host.last_ack_at - released));
++    end while (value[2:0] != 3'b111 && $realtime < give_up);
++    expect_eq(value[2:0], 3'b111, $sformatf("dump %0d: COMMIT after the core reset", dump));
++
++    // the dump from the held commit
++    give_up = $realtime + 20_000;
++    while (next_mark < 0 && $realtime < give_up) begin
++      for (int i = mark; i < requests.size() && next_mark < 0; i++)
++        if (requests[i].epoch == epoch)
++          next_mark = i;
++      if (next_mark < 0)
++        #50;
++    end
++    if (next_mark < 0) begin
++      fail($sformatf("dump %0d: no dump from the held commit within 20 us of the core reset's COMMIT reads", dump));
++      power_back();
++      return;
++    end
++    wait_lanes_done(dump + 1, 100_000);
++    check_dump_pages(next, dump + 1, next.page_base + PAGE_BASE_STEP);
++    check_dump(next, dump + 1, next_mark, 0, 0, outcomes, r);
++    power_back();
++    $display("cfg_commit: core reset in dump %0d after %0d of %0d requests with a commit held, COMMIT 7 after %0d reads (%0d without bit 1), dump %0d of %0d blocks from 0x%0h in PAGE_WORDS %0d from PAGE_BASE 0x%0h",
++             dump, requested, c.blocks, reads, without_core, dump + 1, r.started, next.base, next.page_words, next.page_base);
++  endtask
++
 +  task automatic test_cfg_commit();
 +    int points [8] = '{POINT_BEFORE_RECORDS, POINT_BEFORE_RECORDS, POINT_MID_DUMP, POINT_MID_DUMP, POINT_STOP, POINT_STOP,
 +                       POINT_LAST_CYCLES, POINT_LAST_CYCLES};
@@ -604,6 +883,19 @@ index 0000000..d14c080
 +    c.poll = 32'h0010_0040;
 +    c.arm = 0;
 +    commit_after_reset("mgmt", earlier, c);
++
++    // resets in a dump and around a held configuration, on the mixed case for its random blocks
++    $display("cfg_commit: resets around held configurations from %0.1f us", $realtime / 1000.0);
++    load_case("mixed");
++    mc_latency = 1;
++    mgmt_then_fch_reset();
++    c = default_config();
++    c.base = 28'h073_0000;
++    c.blocks = 1;
++    c.page_base = fresh_page_base() + 100;
++    map_blocks(c.base, c.blocks);
++    commit_around_core_reset(c);
++    core_reset_with_commit_held();
 +
 +    checks++;
 +    if (latency_samples == 0)
