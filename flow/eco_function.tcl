@@ -395,6 +395,7 @@ foreach inst [concat $added $inserted] {
   $inst setPlacementStatus NONE
 }
 place_new [concat $added $inserted]
+global_connect
 check_placement
 puts "eco_function: [llength $fill_removed] fill cells replaced by [llength $fill_added] and the new cells"
 
