@@ -602,15 +602,15 @@ gives it.
        with a new ``PAGE_WORDS`` or ``TARGETS`` it would write those pages in
        the new geometry, which recovery of the running dump does not expect.
      - blocks a requirement
-     - In the RTL, a lane should hold a configuration from the core's dump
-       start to its flush, which is an RTL change for a later release. Until
-       then a configuration committed during a dump must keep
-       ``PAGE_WORDS``, ``TARGETS`` and ``POLL``, as the interface now states.
-     - the ``regs`` run with a check that a lane reloads its page index only
-       after its flush record, which fails at every lane at the commit that
-       waits at a stop point, and at five and six engines on five lanes at the
-       first commit during a dump (the check is not kept)
-     - open
+     - Release 1.3: the register file sends a commit's lane part only once
+       the core has taken its core part, and a dump starts only while every
+       lane holds the lane part of the core's configuration, so the host may
+       commit at any time (the functional change of ``eco/``, reviewed in
+       rows 42 to 48).
+     - the ``cfg_commit`` part of the release 1.3 testbench, which passes on
+       the patched RTL and fails on the release RTL at four, five and six
+       engines (``make bench-engines``), and sign-off's fault ``release_rtl``
+     - closed in release 1.3
 
 The review found no fault in the other cases that it worked:
 
@@ -628,3 +628,116 @@ The review found no fault in the other cases that it worked:
   tests, and the stop test comes first, so ``A`` is never negative.
 * ``BLOCKS_STARTED`` exceeds ``BLOCKS_DONE`` by ``N_ENGINES + 2`` at the stop
   point of the hold-up part and equals it when the dump is done.
+
+Configuration commit review
+---------------------------
+
+A sixth review worked cases through the change of release 1.3, which sends a
+commit's lane part only after the core has taken its core part and lets a dump
+start only while the lanes hold the lane part of the core's configuration. It
+was given the interface, the plan and the RTL patch. It worked a commit one
+cycle before a dump starts and at its start, a commit at each lane before its
+first record, two commits in one dump, a commit while a stop waits, a dump
+that ends with the commit's toggle still in the synchronizer, each reset while
+a commit is held, and the host's reads of ``COMMIT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 9 30 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 42
+     - A core reset during a dump, taken to leave the lanes with their record
+       of the aborted dump, so that they would refuse every later lane part and
+       no dump would start again.
+     - none
+     - No change: a lane clears its record of a dump at a core reset, as it
+       abandons its open page and staging slots, and takes the held lane part
+       once the core has taken it.
+     - the ``cfg_commit`` part: a core reset in mid-dump with a commit held,
+       after which ``COMMIT`` reads 7 and the next dump runs from the held
+       commit
+     - closed
+   * - 43
+     - A mgmt reset during a dump, then an fch reset in the same dump: the mgmt
+       reset had forgotten that the lanes held a bundle, so none was sent
+       after the fch reset, no slot was granted and the dump never ended.
+     - blocks a requirement
+     - The register file keeps the lanes' last bundle, whether its pointers
+       were loaded, and a pending resend through a mgmt reset. Only a reset
+       of all three domains clears them.
+     - the ``cfg_commit`` part: both resets in one dump, which must end with
+       every block recovered and no pointer load (a copy of the RTL without
+       the fix hangs)
+     - closed
+   * - 44
+     - ``COMMIT`` read 5 for a few mgmt_clk cycles after a core reset, bit 2
+       without bit 1.
+     - degrades
+     - Bit 2 reads the lanes' state only with bit 1.
+     - the ``cfg_commit`` part: ``COMMIT`` read back to back across four core
+       resets
+     - closed
+   * - 45
+     - A START written while the core is in reset is acknowledged at the
+       release and can reach the core before the resent configuration, which
+       then ignores it.
+     - documentation only
+     - The interface states that a START at any time other than with a
+       configuration from which no dump has started is ignored; the host
+       writes START after ``COMMIT`` reads 7 again. This predates release
+       1.3.
+     - the ``cfg_commit`` part: a commit and a START in the first cycle after
+       each reset, which starts exactly one dump
+     - closed as documented
+   * - 46
+     - The mgmt reset row promised a dump from any configuration held before
+       the reset, but a commit whose parts had not reached both the core and
+       every lane starts none until the host commits again.
+     - documentation only
+     - The row states both cases.
+     - the ``cfg_commit`` part: a commit in the first cycle after a mgmt reset
+     - closed
+   * - 47
+     - A START that waits for the lanes carries over to a later commit, a
+       core reset discards it, and after an fch reset a dump can start for up
+       to 13 ns while the lanes are already in reset; the interface said none
+       of this, and the plan's crossings lacked the new level.
+     - documentation only
+     - The interface states the three cases, which need no change (the lanes
+       get the running dump's bundle again), and the plan lists the
+       crossing.
+     - the ``cfg_commit`` part: a START right after each commit, and an fch
+       reset in a dump with a commit waiting
+     - closed
+   * - 48
+     - Found by reading the lane, not by the review. After a core reset in
+       mid-dump, the lanes read back their last programs only on the targets
+       of the configuration that they then hold, so with a held commit of
+       fewer ``TARGETS`` a failure of a program on a higher target is not
+       reported.
+     - degrades
+     - None in release 1.3. A commit that lowers ``TARGETS`` should follow a
+       dump whose ``LANE_STATUS`` failures the host has read.
+     - not run: the ``cfg_commit`` part keeps ``TARGETS`` above the
+       interrupted dump's
+     - open
+
+The review found no fault in the other cases that it worked:
+
+* A commit one core cycle before a dump starts, at its start, and 3 cycles
+  before: the core decides alone, and the dump runs wholly in either the old
+  or the new configuration.
+* A commit at each lane before its first record, two commits in one dump, and
+  a commit while a stop waits: no lane part reaches the lanes before the dump
+  is done, and only the latest commit is written by the next dump.
+* A dump that ends while the commit's toggle is still in the synchronizer, and
+  START right after COMMIT: the START waits, and no START is lost.
+* The lanes hold the lane part of a commit 5 to 6 mgmt_clk cycles after it,
+  inside the 16 that the interface gives (the testbench measures at most 9).
+

@@ -969,6 +969,10 @@ Where requests meet
        dump starts from it once the lanes hold its lane part, or the dump
        starts from the old one and runs wholly in it, and the new one takes
        effect when that dump is done.
+   * - A START written while the core is in reset
+     - Acknowledged once the core is out of reset. It is ignored if it reaches
+       the core before the configuration that the register file sends again,
+       so the host writes START after ``COMMIT`` reads 7 again.
    * - A START before the lanes hold the lane part of the core's
        configuration
      - Waits, and starts the dump from the configuration that the core holds
