@@ -1102,12 +1102,12 @@ module vdc_tb;
     block_order.delete();
   endtask
 
-  // windows in which two blocks on two engines are presented and not yet started at the pins, from a dump's requests and
-  // the engines that its recovered blocks came from; a block starts at its last beat less 255
+  // windows in which blocks on least_waiting engines are presented and not yet started at the pins, from a dump's
+  // requests and the engines that its recovered blocks came from; a block starts at its last beat less 255
   longint two_waiting_from [$];
   longint two_waiting_to [$];
 
-  function automatic void find_waiting_windows(input dump_result_t r, ref Outcome outcomes [$]);
+  function automatic void find_waiting_windows(input dump_result_t r, ref Outcome outcomes [$], input int least_waiting = 2);
     longint first = requests[r.request_mark].presented;
     longint last = first;
     bit open = 0;
@@ -1123,10 +1123,10 @@ module vdc_tb;
         if (k < outcomes.size() && request.presented <= cycle && request.last_beat - 255 > cycle && outcomes[k].engine >= 0)
           engines[outcomes[k].engine] = 1'b1;
       end
-      if ($countones(engines) >= 2 && !open) begin
+      if ($countones(engines) >= least_waiting && !open) begin
         two_waiting_from.push_back(cycle);
         open = 1;
-      end else if ($countones(engines) < 2 && open) begin
+      end else if ($countones(engines) < least_waiting && open) begin
         two_waiting_to.push_back(cycle);
         open = 0;
       end
@@ -1412,6 +1412,9 @@ module vdc_tb;
   // that the time rule marks nothing raw, and no abandoned result reaches S before the stop point. The channels take
   // nothing after C reaches 0, and a page counts only if its program has ended by then.
   localparam int HOLDUP_KEPT_BLOCK = 12;
+  localparam int HOLDUP_MIXED_BLOCK = 2;
+  localparam int HOLDUP_MIXED_REFERENCE_BLOCKS = 60;
+  localparam int HOLDUP_SHORT_WINDOW = 16;
   localparam int HOLDUP_ABANDONED_BLOCK = 5;
   localparam int HOLDUP_REFERENCE_BLOCKS = 40;
   localparam int HOLDUP_BLOCKS = 64;
@@ -1448,16 +1451,18 @@ module vdc_tb;
          + int'($ceil(lane_cycles * fch_period / core_period));
   endfunction
 
-  // the longest window after the first cycles in which two blocks wait on two engines, and its first waiting block
+  // the longest window after the first cycles in which two blocks wait on two engines, or one block where waiting is 1,
+  // and its first waiting block
   function automatic void holdup_window(input dump_result_t r, ref Outcome outcomes [$], input longint window_end,
-                                        output longint stop_offset, output longint longest, output int first_waiting);
+                                        input int waiting, output longint stop_offset, output longint longest,
+                                        output int first_waiting);
     longint first = requests[r.request_mark].presented;
     longint settled = requests[r.request_mark + 2 * engine_count + 2].presented;
     longint middle;
     stop_offset = -1;
     longest = 0;
     first_waiting = -1;
-    find_waiting_windows(r, outcomes);
+    find_waiting_windows(r, outcomes, waiting);
     foreach (two_waiting_from[i]) begin
       longint closed = i < two_waiting_to.size() ? two_waiting_to[i] : core_cycle;
       if (closed - two_waiting_from[i] > longest && two_waiting_from[i] > settled && closed < window_end) begin
@@ -1573,6 +1578,12 @@ module vdc_tb;
     holdup_end = 0;
   endtask
 
+  function automatic string waiting_text(int reserved_ahead, int first_waiting);
+    if (reserved_ahead == 2)
+      return $sformatf("two blocks from block %0d waiting on two engines", first_waiting);
+    return $sformatf("block %0d waiting on its engine", first_waiting);
+  endfunction
+
   task automatic deadline_holdup();
     dump_config_t c;
     Outcome outcomes [$];
@@ -1584,6 +1595,9 @@ module vdc_tb;
     int first_waiting;
     int waiting = 0;
     int waiting_engines [$];
+    int reserved_ahead = 2;
+    int reference_order [$] = '{HOLDUP_KEPT_BLOCK};
+    int window = HOLDUP_WINDOW;
     bit old_rule = $test$plusargs("old_reserve");
     string rule;
     load_case("rate");
@@ -1594,11 +1608,34 @@ module vdc_tb;
 
     // reference dump of kept blocks with no budget
     c.blocks = HOLDUP_REFERENCE_BLOCKS;
-    block_order = '{HOLDUP_KEPT_BLOCK};
+    block_order = reference_order;
     run_dump(c, 0, outcomes, r);
-    holdup_window(r, outcomes, requests[r.request_mark + r.started - 1].presented, stop_offset, longest, first_waiting);
+    holdup_window(r, outcomes, requests[r.request_mark + r.started - 1].presented, 2, stop_offset, longest, first_waiting);
+
+    // second reference with every third block kept at T = 3364, since block 12 alone gives no such window at three
+    // engines. Its window is shorter, so it is taken from 16 cycles.
     if (longest < HOLDUP_WINDOW) begin
-      fail($sformatf("hold-up: two blocks waited on two engines for at most %0d cycles in the reference dump", longest));
+      $display("hold-up: two blocks waited on two engines for at most %0d cycles in the reference dump of block %0d",
+               longest, HOLDUP_KEPT_BLOCK);
+      reference_order = '{HOLDUP_KEPT_BLOCK, HOLDUP_KEPT_BLOCK, HOLDUP_MIXED_BLOCK};
+      window = HOLDUP_SHORT_WINDOW;
+      c.blocks = HOLDUP_MIXED_REFERENCE_BLOCKS;
+      c.page_base = fresh_page_base();
+      block_order = reference_order;
+      run_dump(c, 0, outcomes, r);
+      holdup_window(r, outcomes, requests[r.request_mark + r.started - 1].presented, 2, stop_offset, longest, first_waiting);
+    end
+
+    // with no such window the two-reservation case stays a failure, and the part goes on with the stop point while one
+    // block waits, so that the drain is still checked against RESERVE
+    if (longest < window) begin
+      fail($sformatf("hold-up: two blocks waited on two engines for at most %0d cycles in the reference dumps", longest));
+      reserved_ahead = 1;
+      window = HOLDUP_WINDOW;
+      holdup_window(r, outcomes, requests[r.request_mark + r.started - 1].presented, 1, stop_offset, longest, first_waiting);
+    end
+    if (longest < window) begin
+      fail($sformatf("hold-up: a block waited on its engine for at most %0d cycles in the reference dump", longest));
       block_order.delete();
       align_start = 0;
       return;
@@ -1607,28 +1644,31 @@ module vdc_tb;
       reference_offsets.push_back(requests[r.request_mark + k].presented - requests[r.request_mark].presented);
     c.reserve = stated_reserve(c, old_rule);
     rule = old_rule ? "the rule of release 1.1" : "the stated rule";
-    $display("hold-up reference dump: two blocks from block %0d waiting on two engines for %0d cycles, RESERVE %0d by %s",
-             first_waiting, longest, c.reserve, rule);
+    $display("hold-up reference dump: %s for %0d cycles, RESERVE %0d by %s", waiting_text(reserved_ahead, first_waiting),
+             longest, c.reserve, rule);
 
     // stopped dumps, with the stop point moved into a dump's own window where the lanes have moved it
     c.blocks = HOLDUP_BLOCKS;
-    for (int attempt = 0; attempt < HOLDUP_ATTEMPTS && waiting < 2; attempt++) begin
+    for (int attempt = 0; attempt < HOLDUP_ATTEMPTS && waiting < reserved_ahead; attempt++) begin
       block_order.delete();
       for (int k = 0; k < c.blocks; k++)
-        block_order.push_back(k < first_waiting ? HOLDUP_KEPT_BLOCK : HOLDUP_ABANDONED_BLOCK);
+        block_order.push_back(k < first_waiting ? reference_order[k % reference_order.size()] : HOLDUP_ABANDONED_BLOCK);
       holdup_dump(c, stop_offset, attempt == 0 ? reference_offsets : none, outcomes, r, waiting, waiting_engines);
-      if (waiting >= 2)
+      if (waiting >= reserved_ahead)
         break;
-      holdup_window(r, outcomes, requests[r.request_mark].presented + stop_offset - TIMING_SLACK, stop_offset, longest,
-                    first_waiting);
-      if (longest < HOLDUP_WINDOW)
+      holdup_window(r, outcomes, requests[r.request_mark].presented + stop_offset - TIMING_SLACK, reserved_ahead, stop_offset,
+                    longest, first_waiting);
+      if (longest < window)
         break;
-      $display("hold-up: two blocks from block %0d waiting on two engines for %0d cycles before the stop point", first_waiting,
-               longest);
+      $display("hold-up: %s for %0d cycles before the stop point", waiting_text(reserved_ahead, first_waiting), longest);
     end
-    expect_true(waiting == 2 && waiting_engines[0] != waiting_engines[1],
-                $sformatf("hold-up: %0d blocks presented and not started at the stop point, on engines %s", waiting,
-                          list_of(waiting_engines)));
+    if (reserved_ahead == 2)
+      expect_true(waiting == 2 && waiting_engines[0] != waiting_engines[1],
+                  $sformatf("hold-up: %0d blocks presented and not started at the stop point, on engines %s", waiting,
+                            list_of(waiting_engines)));
+    else
+      expect_true(waiting == 1, $sformatf("hold-up: %0d blocks presented and not started at the stop point, on engines %s, one expected",
+                                          waiting, list_of(waiting_engines)));
 
     // two targets a lane, too few to cover the program time, so that every page after the first round waits
     c.targets = HOLDUP_FEW_TARGETS;
