@@ -143,6 +143,7 @@ puts "eco_function: [llength $added] cells added, $reconnected pins connected to
 
 # gates of the old cones that drive nothing now
 set removed {}
+set holes {}
 set sweep 1
 while {$sweep} {
   set sweep 0
@@ -168,6 +169,9 @@ while {$sweep} {
         odb::dbNet_destroy $net
       }
     }
+    lassign [$inst getLocation] x y
+    regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour
+    lappend holes [list $x $y [[$inst getMaster] getWidth] [$inst getOrient] $flavour]
     lappend removed [$inst getName]
     odb::dbInst_destroy $inst
     set sweep 1
@@ -175,6 +179,23 @@ while {$sweep} {
   set cone $kept
 }
 puts "eco_function: [llength $removed] gates of the old cones removed"
+
+# their places are filled in their own threshold, since a gap in a row cuts the n-well off its taps
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set hole_fill 0
+foreach hole $holes {
+  lassign $hole x y width orient flavour
+  for {set at $x} {$at < $x + $width} {incr at [[$piece getMaster] getWidth]} {
+    set sites [expr {($x + $width - $at) / $site_width}]
+    set filler [expr {$sites >= 2 ? "FILLER_ASAP7_75t_$flavour" : "FILLERxp5_ASAP7_75t_$flavour"}]
+    set piece [odb::dbInst_create $block [[ord::get_db] findMaster $filler] eco_hole_fill_$hole_fill]
+    $piece setOrient $orient
+    $piece setLocation $at $y
+    $piece setPlacementStatus PLACED
+    incr hole_fill
+  }
+}
+puts "eco_function: $hole_fill fill cells where the old gates stood"
 
 # the new loads of an old net that times tightly go behind a buffer of their own, so that the old
 # paths keep their slack
@@ -240,7 +261,6 @@ global_connect
 
 # each new cell goes to the run of fill nearest the pins that it connects to, and only the fill
 # under it is replaced, so that no other cell moves
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set fill_by_row [dict create]
 foreach inst [$block getInsts] {
@@ -387,7 +407,8 @@ proc place_new {cells} {
 
 set inserted {}
 foreach inst [$block getInsts] {
-  if {![dict exists $start [$inst getName]] && [lsearch -exact $added $inst] < 0} {
+  if {![dict exists $start [$inst getName]] && [lsearch -exact $added $inst] < 0
+      && ![string match FILLER* [[$inst getMaster] getName]]} {
     lappend inserted $inst
   }
 }
