@@ -235,6 +235,53 @@ def misaligned_abandon(seed):
     raise RuntimeError("no abandoned block found with its open token two bytes into a group")
 
 
+def tail_bound_take(seed):
+    """Search for a kept block whose group 1020 takes a match from bank 0 with U after that group just above 4088.
+
+    Zeros come first and random bytes after them. Bytes 4080 to 4083 repeat bytes 4040 to 4043, so that group 1020
+    takes a match of 4 from its first position, and bytes 4088 to 4095 repeat bytes 4048 to 4055, which group 1022
+    takes later and brings T below U. The search keeps the first block whose group 1019 opens a literal token and whose
+    bounds after groups 959 and 1020 both lie above 4088, U after 1020 at most 4092.
+    """
+    noise = Prng(seed).octets(model.BLOCK_BYTES)
+    for head in range(150, 700):
+        data = bytearray(head) + bytearray(noise[:model.BLOCK_BYTES - head])
+        data[4080:4084] = data[4040:4044]
+        data[4088:4096] = data[4048:4056]
+        result = model.compress_block(bytes(data), trace=True)
+        taken = result.trace[model.BOUND_GROUP].taken
+        if result.abandoned or taken is None or taken.bank != 0 or taken.position != 4080:
+            continue
+        if (model.KEEP_LIMIT < result.bound <= model.KEEP_LIMIT + 4 and result.soon_bound > model.KEEP_LIMIT
+                and opens_token(result, model.BOUND_GROUP - 1)):
+            return bytes(data)
+    raise RuntimeError("no kept block found whose group 1020 takes a bank 0 match above the bound")
+
+
+def carry_over(record):
+    """Whether the cursor after the group lies past the next multiple of 16 above 4g + 4."""
+    end = max(record.cursor, 4 * record.group + 4)
+    return end // 16 > (4 * record.group + 4) // 16
+
+
+def tail_carry(seed):
+    """Search for a kept block of T = 4087 or 4088 whose last match runs to the block end from group 1021.
+
+    Bytes 4084 to 4095 repeat bytes 4060 to 4071 after zeros and random bytes, so the abandon bound of group 1021
+    equals T with the cursor past the next 16 bytes, and it would exceed 4088 if the bound left out that carry.
+    """
+    noise = Prng(seed).octets(model.BLOCK_BYTES)
+    for head in range(150, 700):
+        data = bytearray(head) + bytearray(noise[:model.BLOCK_BYTES - head])
+        data[4084:4096] = data[4060:4072]
+        result = model.compress_block(bytes(data), trace=True)
+        if result.abandoned or not model.KEEP_LIMIT - 1 <= result.length <= model.KEEP_LIMIT:
+            continue
+        if any(carry_over(record) and record.bound + 2 > model.KEEP_LIMIT for record in result.trace):
+            return bytes(data)
+    raise RuntimeError("no kept block found at the keep limit whose bound holds a carry")
+
+
 # the eight figures that the limits dump leaves in S, one byte over the ratio limit
 LIMITS_WINDOW = model.RATIO_LIMIT + 1
 LIMITS_FILLERS = 3
@@ -252,7 +299,7 @@ def limits_case():
     fillers = [near_limit(0x6D000000 + 0x100 * index, target, "random-first")
                for index, target in enumerate(targets)]
     below = near_limit(0x6D000000 + 0x100 * LIMITS_FILLERS, targets[-1] - 8, "random-first")
-    return keys + [edge] + fillers + [abandon, below]
+    return keys + [edge] + fillers + [abandon, below, tail_bound_take(0x7E100001), tail_carry(0x7E000000)]
 
 
 # cases
@@ -444,6 +491,9 @@ LIMITS_ROLES = [
     "abandoned, its open literal token starting two bytes into a group with the header "
     "byte at the start of a word",
     "filler 8 bytes below block 6, which brings the sum to 33744",
+    "group 1020 takes a match from bank 0 after a group that opens a literal token, with U at 4090 after "
+    "group 1020 and 4092 after group 959",
+    "T = 4087, the abandon bound at T in groups 1021 and 1022, whose match runs past the next 16 bytes",
 ]
 
 
@@ -479,7 +529,8 @@ def write_readme(path, figures, rate_results):
     text += "\n\nLimits blocks\n-------------\n\n"
     text += paragraph("The table lists every block of ``limits`` with its full token count "
                       "``T`` and its figure in ``S``. Blocks 0 to 7 add up to 33752, and with "
-                      "block 8 in place of block 6 to 33744.")
+                      "block 8 in place of block 6 to 33744. Blocks 9 and 10 follow a window of "
+                      "33744 and are not part of it.")
     text += table(["Block", "T", "Result", "S figure", "Built for"], limits_rows(dict(figures)["limits"]))
     text += "\n"
     with open(path, "w") as handle:
