@@ -110,6 +110,7 @@ module vdc_flash_model #(
         fail($sformatf("lane %0d: program setup on target %0d before the status of its last program was read", LANE, t));
     end
     loading = 1;
+    lane_in_dump[LANE] = 1;
     load_target = t;
     address_cycles = 0;
     load_index = 0;
@@ -128,6 +129,10 @@ module vdc_flash_model #(
     int reload_target;
     round_position(next_index, next_target, index, t);
     round_position(reload_base, 0, reload_index, reload_target);
+    if (reload_pending[LANE] && reload_after_flush[LANE] && load_index == reload_index && load_target == reload_target
+        && (load_index != index || load_target != t))
+      fail($sformatf("lane %0d: page 0x%0h on target %0d from the PAGE_BASE committed while the lane wrote a dump, before its flush",
+                     LANE, load_index, load_target));
     if (reload_pending[LANE] && load_index == reload_index && load_target == reload_target) begin
       reload_pending[LANE] = 0;
     end else if (started && (load_index != index || load_target != t)) begin
@@ -187,8 +192,11 @@ module vdc_flash_model #(
     for (int at = 0; at < load_words.size(); ) begin
       if (load_words[at] == 64'd0 || load_words[at][63:60] != 4'hA)
         break;
-      if (load_words[at][52])
+      if (load_words[at][52]) begin
         lane_dump[LANE]++;
+        lane_in_dump[LANE] = 0;
+        reload_after_flush[LANE] = 0;
+      end
       at += 1 + int'(load_words[at][44:40]);
     end
     if (fail_flush[LANE] && lane_dump[LANE] != page.dump) begin

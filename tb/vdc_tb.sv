@@ -123,9 +123,14 @@ module vdc_tb;
   end
 
   // reset bookkeeping for the models
+  // either reset ends each lane's part of the dump
   always @(negedge core_rst_n) begin
     epoch++;
     epoch_since = $realtime;
+    foreach (lane_in_dump[l]) begin
+      lane_in_dump[l] = 0;
+      reload_after_flush[l] = 0;
+    end
   end
 
   always @(negedge fch_rst_n) begin
@@ -135,6 +140,8 @@ module vdc_tb;
       seen_failures[l] = 0;
       seen_fail_word[l] = 0;
       seen_retired[l] = '0;
+      lane_in_dump[l] = 0;
+      reload_after_flush[l] = 0;
     end
   end
 
@@ -283,6 +290,9 @@ module vdc_tb;
   endtask
 
   task automatic expect_lane_config(dump_config_t c);
+    // a lane that has begun a record of the running dump takes no configuration until its flush
+    foreach (reload_after_flush[l])
+      reload_after_flush[l] = lane_in_dump[l] && !all_retired(l);
     page_words = c.page_words;
     targets = c.targets;
     poll_interval = c.poll[15:0];
@@ -313,6 +323,29 @@ module vdc_tb;
     reg_write(REG_COMMIT, 32'd1, ack_limit);
     if (wait_taken)
       wait_commit_bits(32'h7);
+  endtask
+
+  // a commit in mid-dump, once every lane has set up a page of it. The lanes must keep writing the running dump in its
+  // own configuration up to their flush, so the commit moves PAGE_BASE alone and leaves ARM clear.
+  task automatic commit_in_dump(dump_config_t c, int request_mark);
+    bit all_begun;
+    realtime give_up = $realtime + 200_000;
+    do begin
+      #100;
+      all_begun = requests.size() > request_mark;
+      foreach (lane_in_dump[l])
+        all_begun &= lane_in_dump[l];
+    end while (!all_begun && $realtime < give_up);
+    checks++;
+    if (!all_begun) begin
+      fail("the lanes did not all begin the dump, so no commit was made in it");
+      return;
+    end
+    c.page_base = fresh_page_base() + 1000;
+    c.arm = 0;
+    write_config(c);
+    expect_lane_config(c);
+    reg_write(REG_COMMIT, 32'd1);
   endtask
 
   task automatic start_by_register(bit arm);
@@ -1028,6 +1061,9 @@ module vdc_tb;
       else
         block_order.push_back(fillers[k % fillers.size()]);
     start_state_poll();
+    fork
+      commit_in_dump(c, requests.size());
+    join_none
     run_dump(c, 0, outcomes, r);
     state_poll_on = 0;
 
@@ -1075,16 +1111,24 @@ module vdc_tb;
       window += model_figure(order[k]);
     expect_eq(window, RATIO_LIMIT + 1, "figures of limits blocks 0 to 7 in S");
 
-    for (int pass = 0; pass <= engine_count; pass++) begin
-      bit below = pass == engine_count;
-      string what = below ? "with S at 33744" : $sformatf("on engine %0d", pass);
+    for (int pass = 0; pass < 2 * engine_count; pass++) begin
+      bit below = pass >= engine_count;
+      int engine = pass % engine_count;
+      string what = $sformatf("on engine %0d%s", engine, below ? " with S at 33744" : "");
       block_order.delete();
       foreach (order[k])
         block_order.push_back(below && order[k] == 6 ? 8 : order[k]);
+
+      // behind the window of 33744, block 9 of the case passes the bound after group 1020 only by a match, and block 10
+      // reaches the keep limit with a carry, each on every engine
+      if (below) begin
+        block_order.push_back(9);
+        block_order.push_back(10);
+      end
       c = default_config();
       c.base = 28'h040_0000 + 28'(64 * pass);
-      c.blocks = 10;
-      c.engines = below ? 32'h1 : 32'h1 << pass;
+      c.blocks = block_order.size();
+      c.engines = 32'h1 << engine;
       run_dump(c, 0, outcomes, r);
       for (int k = 0; k < 8; k++)
         expect_eq(outcomes[k].kind, expect_kind(block_order[k]) == 0 ? KIND_KEPT : KIND_ABANDONED,
@@ -1094,9 +1138,11 @@ module vdc_tb;
       // the history that it loaded
       void'(check_engine_timing(outcomes, r.request_mark, c.base, c.engines, period, ahead));
       expect_true(ahead[7], $sformatf("abandoned block 7 %s was not requested ahead of its engine's free", what));
-      if (below)
+      if (below) begin
         expect_eq(outcomes[9].kind, KIND_KEPT, $sformatf("kind of block 9 %s", what));
-      else
+        expect_eq(outcomes[10].kind, KIND_KEPT, $sformatf("kind of block 10, case block 9, %s", what));
+        expect_eq(outcomes[11].kind, KIND_KEPT, $sformatf("kind of block 11, case block 10, %s", what));
+      end else
         expect_eq(outcomes[9].kind, KIND_MARKED_RAW, $sformatf("kind of block 9 %s, with S at 33752", what));
     end
     block_order.delete();
@@ -1690,6 +1736,25 @@ module vdc_tb;
                             requests[r.request_mark + 3].last_beat, held_ended, hold_end));
     end
     $display("raw block behind a held compressed block: %0d cycles from the first request to the fourth", offset);
+
+    // the same hold on every other engine, which stops block 2 on its full fifo in its last groups
+    for (int e = 0; e < engine_count; e++) begin
+      if (e == 3)
+        continue;
+      c.engines = 32'h1 << e;
+      c.budget = BUDGET_NONE;
+      c.page_base = fresh_page_base();
+      hold_programs(requests.size(), -1);
+      run_dump(c, 0, outcomes, r);
+      foreach (outcomes[k])
+        expect_eq(outcomes[k].engine, e, $sformatf("engine of block %0d in the held dump on engine %0d", k, e));
+      begin
+        Request held = requests[r.request_mark + 2];
+        longint held_ended = held.presented + cycles_of(outcomes[2].ended_at - held.seen_at);
+        expect_true(held_ended > hold_end, $sformatf("block 2 on engine %0d ended on the lanes at cycle %0d, before the targets were released at cycle %0d",
+                                                     e, held_ended, hold_end));
+      end
+    end
     block_order.delete();
   endtask
 
@@ -1762,7 +1827,21 @@ module vdc_tb;
           c.reserve = 2000;
           c.budget = c.reserve + int'(delta) + 1400;
         end
+
+        // in the first pass a stray beat comes while the first request waits for mc_req_ready, when none is outstanding
+        if (pass == 0)
+          fork
+            begin
+              wait (mc_req_valid === 1'b1);
+              repeat (100) @(posedge core_clk);
+              mc_inject = 1;
+            end
+          join_none
         run_dump(c, 0, outcomes, r);
+        reg_read(REG_STATE, state);
+        expect_eq(state[6], pass == 0, $sformatf("STATE.port_error after pass %0d with ready held", pass));
+        if (pass == 0)
+          expect_eq(mc_inject, 0, "the beat sent while the first request waited transferred");
         void'(check_engine_timing(outcomes, r.request_mark, c.base, c.engines, period, ahead));
         written = first_write(r.request_mark, 0);
         expect_true(ahead[1], $sformatf("pass %0d with ready held: block 1 was not requested ahead of its engine's free", pass));
@@ -2385,7 +2464,18 @@ module vdc_tb;
     wait_done(mark, 200_000, state);
     expect_eq(state[14], 1, "STATE.power_fail");
     check_dump(c, dump, mark, 0, 0, outcomes, r);
+
+    // the register file's filter takes 8 high samples behind its synchronizer, so an access sampled at the ninth
+    // mgmt_clk edge after the input rises still reads the power fail, by which time the core's snapshot has cleared
+    @(posedge mgmt_clk);
+    #(mgmt_period / 4.0);
     power_back();
+    repeat (8) @(posedge mgmt_clk);
+    reg_read(REG_STATE, value);
+    expect_eq(value[14], 1, "STATE.power_fail in the access sampled 9 mgmt_clk edges after the input rose");
+    #2100;
+    reg_read(REG_STATE, value);
+    expect_eq(value[14], 0, "STATE.power_fail 2 us after the input rose");
   endtask
 
   // minimum-length resets, alone and together, swept over configuration transfers

@@ -180,6 +180,8 @@ package vdc_tb_pkg;
   int fail_program [LANES];
   bit fail_flush [LANES];
   bit reload_pending [LANES];
+  bit reload_after_flush [LANES];
+  bit lane_in_dump [LANES];
   int unsigned reload_base = 0;
   bit status_junk = 1;
   bit programs_held = 0;
