@@ -1092,6 +1092,28 @@ module vdc_tb;
              marked, raw_ahead, returned);
   endtask
 
+  // each engine's packer fifo position from the words of its streams since the power-on reset, and the entries that
+  // closed an abandoned stream, which takes the entry after its kept words
+  int fifo_at [MAX_ENGINES];
+
+  function automatic void fifo_words_seen(ref Outcome outcomes [$], ref bit [11:0] ends [MAX_ENGINES]);
+    foreach (outcomes[k]) begin
+      int e = outcomes[k].engine;
+      if (e < 0)
+        continue;
+      case (outcomes[k].kind)
+        KIND_KEPT:
+          fifo_at[e] += 2 + Recovery::words_for_tokens(outcomes[k].tokens);
+        KIND_ABANDONED: begin
+          ends[e][(fifo_at[e] + outcomes[k].abandoned_bytes / 8) % 12] = 1'b1;
+          fifo_at[e] += outcomes[k].abandoned_bytes / 8 + 515;
+        end
+        default:
+          fifo_at[e] += 514;
+      endcase
+    end
+  endfunction
+
   // blocks built at the rules' limits, on each engine alone. Once the abandoned block's result is in, S holds the
   // figures of blocks 0 to 7, one over the ratio limit, so block 9 must be marked raw. A last dump with 8 bytes
   // less in S must compress it.
@@ -1103,7 +1125,10 @@ module vdc_tb;
     int window = 0;
     int period [$];
     bit ahead [$];
-    watchdog_ns = 300_000;
+    bit [11:0] ends [MAX_ENGINES];
+    int walk_dumps [$];
+    int walk_marks [$];
+    watchdog_ns = 500_000;
     load_case("limits");
     power_on();
     mc_latency = 8;
@@ -1111,24 +1136,16 @@ module vdc_tb;
       window += model_figure(order[k]);
     expect_eq(window, RATIO_LIMIT + 1, "figures of limits blocks 0 to 7 in S");
 
-    for (int pass = 0; pass < 2 * engine_count; pass++) begin
-      bit below = pass >= engine_count;
-      int engine = pass % engine_count;
-      string what = $sformatf("on engine %0d%s", engine, below ? " with S at 33744" : "");
+    for (int pass = 0; pass <= engine_count; pass++) begin
+      bit below = pass == engine_count;
+      string what = below ? "with S at 33744" : $sformatf("on engine %0d", pass);
       block_order.delete();
       foreach (order[k])
         block_order.push_back(below && order[k] == 6 ? 8 : order[k]);
-
-      // behind the window of 33744, block 9 of the case passes the bound after group 1020 only by a match, and block 10
-      // reaches the keep limit with a carry, each on every engine
-      if (below) begin
-        block_order.push_back(9);
-        block_order.push_back(10);
-      end
       c = default_config();
       c.base = 28'h040_0000 + 28'(64 * pass);
-      c.blocks = block_order.size();
-      c.engines = 32'h1 << engine;
+      c.blocks = 10;
+      c.engines = below ? 32'h1 : 32'h1 << pass;
       run_dump(c, 0, outcomes, r);
       for (int k = 0; k < 8; k++)
         expect_eq(outcomes[k].kind, expect_kind(block_order[k]) == 0 ? KIND_KEPT : KIND_ABANDONED,
@@ -1138,13 +1155,80 @@ module vdc_tb;
       // the history that it loaded
       void'(check_engine_timing(outcomes, r.request_mark, c.base, c.engines, period, ahead));
       expect_true(ahead[7], $sformatf("abandoned block 7 %s was not requested ahead of its engine's free", what));
-      if (below) begin
+      if (below)
         expect_eq(outcomes[9].kind, KIND_KEPT, $sformatf("kind of block 9 %s", what));
-        expect_eq(outcomes[10].kind, KIND_KEPT, $sformatf("kind of block 10, case block 9, %s", what));
-        expect_eq(outcomes[11].kind, KIND_KEPT, $sformatf("kind of block 11, case block 10, %s", what));
-      end else
+      else
         expect_eq(outcomes[9].kind, KIND_MARKED_RAW, $sformatf("kind of block 9 %s, with S at 33752", what));
+      fifo_words_seen(outcomes, ends);
     end
+
+    // case block 9 passes the bound after group 1020 only by the match that it takes there, and case block 10, requested
+    // at its engine's free, reaches the keep limit with a carry, each on every engine
+    block_order = '{9, 10};
+    for (int e = 0; e < engine_count; e++) begin
+      c = default_config();
+      c.base = 28'h044_0000 + 28'(16 * e);
+      c.blocks = 2;
+      c.engines = 32'h1 << e;
+      run_dump(c, 0, outcomes, r);
+      foreach (outcomes[k])
+        expect_eq(outcomes[k].kind, KIND_KEPT, $sformatf("kind of block %0d, case block %0d, on engine %0d", k, 9 + k, e));
+      void'(check_engine_timing(outcomes, r.request_mark, c.base, c.engines, period, ahead));
+      fifo_words_seen(outcomes, ends);
+    end
+
+    // every engine closes an abandoned stream at each entry of its packer fifo. Block 7 keeps 505 words before it is
+    // abandoned, so its streams move its engine's fifo by 1021 words, one more than a multiple of 12, and twelve dumps
+    // of block 7 on every engine, whose results reach S only after the last request, walk every entry. Each dump's
+    // successor is committed while it runs, and its START follows once COMMIT shows the commit taken, that is once the
+    // dump is done.
+    block_order.delete();
+    for (int e = 0; e < engine_count; e++)
+      block_order.push_back(7);
+    foreach (program_cycles[l])
+      program_cycles[l] = 3 * page_transfer_cycles(32);
+    c = default_config();
+    c.blocks = engine_count;
+    c.page_words = 32;
+    for (int round = 0; round < 12; round++) begin
+      int mark = requests.size();
+      c.base = 28'h048_0000 + 28'(16 * round);
+      map_blocks(c.base, c.blocks);
+      if (round == 0) begin
+        commit(c);
+      end else begin
+        c.page_base = fresh_page_base() + 1000;
+        write_config(c);
+        expect_lane_config(c);
+        reg_write(REG_COMMIT, 32'd1);
+        wait_commit_bits(32'h7, 100_000);
+      end
+      walk_dumps.push_back(lane_dump[0]);
+      walk_marks.push_back(mark);
+      start_by_register(0);
+      while (requests.size() < mark + c.blocks)
+        #100;
+    end
+    begin
+      logic [31:0] state;
+      wait_done(walk_marks[11], 100_000, state);
+    end
+    #2100;
+    foreach (walk_dumps[round]) begin
+      int missing;
+      c.base = 28'h048_0000 + 28'(16 * round);
+      for (int k = 0; k < c.blocks; k++)
+        expect_eq(requests[walk_marks[round] + k].address, c.base + k, $sformatf("address of request %0d in round %0d", k, round));
+      expect_eq(requests.size() - walk_marks[round], c.blocks * (12 - round), $sformatf("requests from round %0d on", round));
+      Recovery::recover(walk_dumps[round], c.base, c.blocks, c.page_words, engine_mask, outcomes, missing);
+      foreach (outcomes[k]) begin
+        expect_eq(outcomes[k].kind, KIND_ABANDONED, $sformatf("kind of block %0d in round %0d of block 7", k, round));
+        expect_eq(outcomes[k].engine, k, $sformatf("engine of block %0d in round %0d of block 7", k, round));
+      end
+      fifo_words_seen(outcomes, ends);
+    end
+    for (int e = 0; e < engine_count; e++)
+      expect_eq(ends[e], 12'hFFF, $sformatf("fifo entries of engine %0d that closed an abandoned stream", e));
     block_order.delete();
   endtask
 
@@ -1751,8 +1835,10 @@ module vdc_tb;
       begin
         Request held = requests[r.request_mark + 2];
         longint held_ended = held.presented + cycles_of(outcomes[2].ended_at - held.seen_at);
-        expect_true(held_ended > hold_end, $sformatf("block 2 on engine %0d ended on the lanes at cycle %0d, before the targets were released at cycle %0d",
-                                                     e, held_ended, hold_end));
+        longint last_read = first_write(r.request_mark + 2, e) + 1278;
+        expect_true(last_read < hold_end && held_ended > hold_end,
+                    $sformatf("block 2 on engine %0d made its last history read at cycle %0d and ended on the lanes at cycle %0d, with the targets released at cycle %0d",
+                              e, last_read, held_ended, hold_end));
       end
     end
     block_order.delete();
