@@ -1180,8 +1180,8 @@ module vdc_tb;
     // every engine closes an abandoned stream at each entry of its packer fifo. Block 7 keeps 505 words before it is
     // abandoned, so its streams move its engine's fifo by 1021 words, one more than a multiple of 12, and twelve dumps
     // of block 7 on every engine, whose results reach S only after the last request, walk every entry. Each dump's
-    // successor is committed while it runs, and its START follows once COMMIT shows the commit taken, that is once the
-    // dump is done.
+    // successor is committed once every lane has written its flush record, and its START follows once COMMIT shows the
+    // commit taken, that is once the dump is done.
     block_order.delete();
     for (int e = 0; e < engine_count; e++)
       block_order.push_back(7);
@@ -1197,7 +1197,16 @@ module vdc_tb;
       if (round == 0) begin
         commit(c);
       end else begin
-        c.page_base = fresh_page_base() + 1000;
+        bit flushed;
+        realtime give_up = $realtime + 100_000;
+        do begin
+          #50;
+          flushed = 1;
+          foreach (lane_dump[l])
+            flushed &= lane_dump[l] > walk_dumps[round - 1];
+        end while (!flushed && $realtime < give_up);
+        expect_true(flushed, $sformatf("round %0d of block 7 has no flush record on every lane", round - 1));
+        c.page_base = fresh_page_base();
         write_config(c);
         expect_lane_config(c);
         reg_write(REG_COMMIT, 32'd1);
