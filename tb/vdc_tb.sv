@@ -123,9 +123,14 @@ module vdc_tb;
   end
 
   // reset bookkeeping for the models
+  // either reset ends each lane's part of the dump
   always @(negedge core_rst_n) begin
     epoch++;
     epoch_since = $realtime;
+    foreach (lane_in_dump[l]) begin
+      lane_in_dump[l] = 0;
+      reload_after_flush[l] = 0;
+    end
   end
 
   always @(negedge fch_rst_n) begin
@@ -135,6 +140,8 @@ module vdc_tb;
       seen_failures[l] = 0;
       seen_fail_word[l] = 0;
       seen_retired[l] = '0;
+      lane_in_dump[l] = 0;
+      reload_after_flush[l] = 0;
     end
   end
 
@@ -283,6 +290,9 @@ module vdc_tb;
   endtask
 
   task automatic expect_lane_config(dump_config_t c);
+    // a lane that has begun a record of the running dump takes no configuration until its flush
+    foreach (reload_after_flush[l])
+      reload_after_flush[l] = lane_in_dump[l] && !all_retired(l);
     page_words = c.page_words;
     targets = c.targets;
     poll_interval = c.poll[15:0];
@@ -313,6 +323,29 @@ module vdc_tb;
     reg_write(REG_COMMIT, 32'd1, ack_limit);
     if (wait_taken)
       wait_commit_bits(32'h7);
+  endtask
+
+  // a commit in mid-dump, once every lane has set up a page of it. The lanes must keep writing the running dump in its
+  // own configuration up to their flush, so the commit moves PAGE_BASE alone and leaves ARM clear.
+  task automatic commit_in_dump(dump_config_t c, int request_mark);
+    bit all_begun;
+    realtime give_up = $realtime + 200_000;
+    do begin
+      #100;
+      all_begun = requests.size() > request_mark;
+      foreach (lane_in_dump[l])
+        all_begun &= lane_in_dump[l];
+    end while (!all_begun && $realtime < give_up);
+    checks++;
+    if (!all_begun) begin
+      fail("the lanes did not all begin the dump, so no commit was made in it");
+      return;
+    end
+    c.page_base = fresh_page_base() + 1000;
+    c.arm = 0;
+    write_config(c);
+    expect_lane_config(c);
+    reg_write(REG_COMMIT, 32'd1);
   endtask
 
   task automatic start_by_register(bit arm);
@@ -1028,6 +1061,9 @@ module vdc_tb;
       else
         block_order.push_back(fillers[k % fillers.size()]);
     start_state_poll();
+    fork
+      commit_in_dump(c, requests.size());
+    join_none
     run_dump(c, 0, outcomes, r);
     state_poll_on = 0;
 
@@ -1056,6 +1092,28 @@ module vdc_tb;
              marked, raw_ahead, returned);
   endtask
 
+  // each engine's packer fifo position from the words of its streams since the power-on reset, and the entries that
+  // closed an abandoned stream, which takes the entry after its kept words
+  int fifo_at [MAX_ENGINES];
+
+  function automatic void fifo_words_seen(ref Outcome outcomes [$], ref bit [11:0] ends [MAX_ENGINES]);
+    foreach (outcomes[k]) begin
+      int e = outcomes[k].engine;
+      if (e < 0)
+        continue;
+      case (outcomes[k].kind)
+        KIND_KEPT:
+          fifo_at[e] += 2 + Recovery::words_for_tokens(outcomes[k].tokens);
+        KIND_ABANDONED: begin
+          ends[e][(fifo_at[e] + outcomes[k].abandoned_bytes / 8) % 12] = 1'b1;
+          fifo_at[e] += outcomes[k].abandoned_bytes / 8 + 515;
+        end
+        default:
+          fifo_at[e] += 514;
+      endcase
+    end
+  endfunction
+
   // blocks built at the rules' limits, on each engine alone. Once the abandoned block's result is in, S holds the
   // figures of blocks 0 to 7, one over the ratio limit, so block 9 must be marked raw. A last dump with 8 bytes
   // less in S must compress it.
@@ -1067,7 +1125,10 @@ module vdc_tb;
     int window = 0;
     int period [$];
     bit ahead [$];
-    watchdog_ns = 300_000;
+    bit [11:0] ends [MAX_ENGINES];
+    int walk_dumps [$];
+    int walk_marks [$];
+    watchdog_ns = 500_000;
     load_case("limits");
     power_on();
     mc_latency = 8;
@@ -1098,7 +1159,85 @@ module vdc_tb;
         expect_eq(outcomes[9].kind, KIND_KEPT, $sformatf("kind of block 9 %s", what));
       else
         expect_eq(outcomes[9].kind, KIND_MARKED_RAW, $sformatf("kind of block 9 %s, with S at 33752", what));
+      fifo_words_seen(outcomes, ends);
     end
+
+    // case block 9 passes the bound after group 1020 only by the match that it takes there, and case block 10, requested
+    // at its engine's free, reaches the keep limit with a carry, each on every engine
+    block_order = '{9, 10};
+    for (int e = 0; e < engine_count; e++) begin
+      c = default_config();
+      c.base = 28'h044_0000 + 28'(16 * e);
+      c.blocks = 2;
+      c.engines = 32'h1 << e;
+      run_dump(c, 0, outcomes, r);
+      foreach (outcomes[k])
+        expect_eq(outcomes[k].kind, KIND_KEPT, $sformatf("kind of block %0d, case block %0d, on engine %0d", k, 9 + k, e));
+      void'(check_engine_timing(outcomes, r.request_mark, c.base, c.engines, period, ahead));
+      fifo_words_seen(outcomes, ends);
+    end
+
+    // every engine closes an abandoned stream at each entry of its packer fifo. Block 7 keeps 505 words before it is
+    // abandoned, so its streams move its engine's fifo by 1021 words, one more than a multiple of 12, and twelve dumps
+    // of block 7 on every engine, whose results reach S only after the last request, walk every entry. Each dump's
+    // successor is committed once every lane has written its flush record, and its START follows once COMMIT shows the
+    // commit taken, that is once the dump is done.
+    block_order.delete();
+    for (int e = 0; e < engine_count; e++)
+      block_order.push_back(7);
+    foreach (program_cycles[l])
+      program_cycles[l] = 3 * page_transfer_cycles(32);
+    c = default_config();
+    c.blocks = engine_count;
+    c.page_words = 32;
+    for (int round = 0; round < 12; round++) begin
+      int mark = requests.size();
+      c.base = 28'h048_0000 + 28'(16 * round);
+      map_blocks(c.base, c.blocks);
+      if (round == 0) begin
+        commit(c);
+      end else begin
+        bit flushed;
+        realtime give_up = $realtime + 100_000;
+        do begin
+          #50;
+          flushed = 1;
+          foreach (lane_dump[l])
+            flushed &= lane_dump[l] > walk_dumps[round - 1];
+        end while (!flushed && $realtime < give_up);
+        expect_true(flushed, $sformatf("round %0d of block 7 has no flush record on every lane", round - 1));
+        c.page_base = fresh_page_base();
+        write_config(c);
+        expect_lane_config(c);
+        reg_write(REG_COMMIT, 32'd1);
+        wait_commit_bits(32'h7, 100_000);
+      end
+      walk_dumps.push_back(lane_dump[0]);
+      walk_marks.push_back(mark);
+      start_by_register(0);
+      while (requests.size() < mark + c.blocks)
+        #100;
+    end
+    begin
+      logic [31:0] state;
+      wait_done(walk_marks[11], 100_000, state);
+    end
+    #2100;
+    foreach (walk_dumps[round]) begin
+      int missing;
+      c.base = 28'h048_0000 + 28'(16 * round);
+      for (int k = 0; k < c.blocks; k++)
+        expect_eq(requests[walk_marks[round] + k].address, c.base + k, $sformatf("address of request %0d in round %0d", k, round));
+      expect_eq(requests.size() - walk_marks[round], c.blocks * (12 - round), $sformatf("requests from round %0d on", round));
+      Recovery::recover(walk_dumps[round], c.base, c.blocks, c.page_words, engine_mask, outcomes, missing);
+      foreach (outcomes[k]) begin
+        expect_eq(outcomes[k].kind, KIND_ABANDONED, $sformatf("kind of block %0d in round %0d of block 7", k, round));
+        expect_eq(outcomes[k].engine, k, $sformatf("engine of block %0d in round %0d of block 7", k, round));
+      end
+      fifo_words_seen(outcomes, ends);
+    end
+    for (int e = 0; e < engine_count; e++)
+      expect_eq(ends[e], 12'hFFF, $sformatf("fifo entries of engine %0d that closed an abandoned stream", e));
     block_order.delete();
   endtask
 
@@ -1730,6 +1869,27 @@ module vdc_tb;
                             requests[r.request_mark + 3].last_beat, held_ended, hold_end));
     end
     $display("raw block behind a held compressed block: %0d cycles from the first request to the fourth", offset);
+
+    // the same hold on every other engine, which stops block 2 on its full fifo in its last groups
+    for (int e = 0; e < engine_count; e++) begin
+      if (e == 3)
+        continue;
+      c.engines = 32'h1 << e;
+      c.budget = BUDGET_NONE;
+      c.page_base = fresh_page_base();
+      hold_programs(requests.size(), -1);
+      run_dump(c, 0, outcomes, r);
+      foreach (outcomes[k])
+        expect_eq(outcomes[k].engine, e, $sformatf("engine of block %0d in the held dump on engine %0d", k, e));
+      begin
+        Request held = requests[r.request_mark + 2];
+        longint held_ended = held.presented + cycles_of(outcomes[2].ended_at - held.seen_at);
+        longint last_read = first_write(r.request_mark + 2, e) + 1278;
+        expect_true(last_read < hold_end && held_ended > hold_end,
+                    $sformatf("block 2 on engine %0d made its last history read at cycle %0d and ended on the lanes at cycle %0d, with the targets released at cycle %0d",
+                              e, last_read, held_ended, hold_end));
+      end
+    end
     block_order.delete();
   endtask
 
@@ -1802,7 +1962,21 @@ module vdc_tb;
           c.reserve = 2000;
           c.budget = c.reserve + int'(delta) + 1400;
         end
+
+        // in the first pass a stray beat comes while the first request waits for mc_req_ready, when none is outstanding
+        if (pass == 0)
+          fork
+            begin
+              wait (mc_req_valid === 1'b1);
+              repeat (100) @(posedge core_clk);
+              mc_inject = 1;
+            end
+          join_none
         run_dump(c, 0, outcomes, r);
+        reg_read(REG_STATE, state);
+        expect_eq(state[6], pass == 0, $sformatf("STATE.port_error after pass %0d with ready held", pass));
+        if (pass == 0)
+          expect_eq(mc_inject, 0, "the beat sent while the first request waited transferred");
         void'(check_engine_timing(outcomes, r.request_mark, c.base, c.engines, period, ahead));
         written = first_write(r.request_mark, 0);
         expect_true(ahead[1], $sformatf("pass %0d with ready held: block 1 was not requested ahead of its engine's free", pass));
@@ -2425,7 +2599,18 @@ module vdc_tb;
     wait_done(mark, 200_000, state);
     expect_eq(state[14], 1, "STATE.power_fail");
     check_dump(c, dump, mark, 0, 0, outcomes, r);
+
+    // the register file's filter takes 8 high samples behind its synchronizer, so an access sampled at the ninth
+    // mgmt_clk edge after the input rises still reads the power fail, by which time the core's snapshot has cleared
+    @(posedge mgmt_clk);
+    #(mgmt_period / 4.0);
     power_back();
+    repeat (8) @(posedge mgmt_clk);
+    reg_read(REG_STATE, value);
+    expect_eq(value[14], 1, "STATE.power_fail in the access sampled 9 mgmt_clk edges after the input rose");
+    #2100;
+    reg_read(REG_STATE, value);
+    expect_eq(value[14], 0, "STATE.power_fail 2 us after the input rose");
   endtask
 
   // minimum-length resets, alone and together, swept over configuration transfers
