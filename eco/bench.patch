@@ -12,7 +12,7 @@ index b80a296..c25a84d 100644
      ]
    },
 diff --git a/tb/vdc_flash_model.sv b/tb/vdc_flash_model.sv
-index a2b7bdd..a83a3dd 100644
+index 438e89f..9a21183 100644
 --- a/tb/vdc_flash_model.sv
 +++ b/tb/vdc_flash_model.sv
 @@ -95,6 +95,7 @@ module vdc_flash_model #(
@@ -23,7 +23,7 @@ index a2b7bdd..a83a3dd 100644
      if (loading) begin
        if (epoch == load_epoch && fch_resets == load_fch_resets)
          fail($sformatf("lane %0d: program setup on target %0d before the page on target %0d was confirmed", LANE, t, load_target));
-@@ -141,6 +142,29 @@ module vdc_flash_model #(
+@@ -146,6 +147,29 @@ module vdc_flash_model #(
      next_target = load_target + 1;
    endtask
  
@@ -53,7 +53,7 @@ index a2b7bdd..a83a3dd 100644
    task automatic program_confirm(int t);
      Page page;
      if (!loading) begin
-@@ -335,6 +359,7 @@ module vdc_flash_model #(
+@@ -343,6 +367,7 @@ module vdc_flash_model #(
  
    // a lane reset clears all but the round position, and abandons the page in progress
    always @(fch_resets) begin
@@ -62,14 +62,17 @@ index a2b7bdd..a83a3dd 100644
        if (unchecked[t])
          unchecked_programs[LANE]--;
 diff --git a/tb/vdc_tb.sv b/tb/vdc_tb.sv
-index 43bd525..563a2b9 100644
+index 4f810dd..9f9001a 100644
 --- a/tb/vdc_tb.sv
 +++ b/tb/vdc_tb.sv
-@@ -282,14 +282,9 @@ module vdc_tb;
+@@ -289,17 +289,9 @@ module vdc_tb;
      reg_write(REG_CTRL, {31'd0, c.arm});
    endtask
  
 -  task automatic expect_lane_config(dump_config_t c);
+-    // a lane that has begun a record of the running dump takes no configuration until its flush
+-    foreach (reload_after_flush[l])
+-      reload_after_flush[l] = lane_in_dump[l] && !all_retired(l);
 -    page_words = c.page_words;
 -    targets = c.targets;
 -    poll_interval = c.poll[15:0];
@@ -83,7 +86,7 @@ index 43bd525..563a2b9 100644
    endtask
  
    task automatic wait_commit_bits(logic [31:0] mask, realtime limit = 20_000);
-@@ -2060,7 +2055,7 @@ module vdc_tb;
+@@ -2274,7 +2266,7 @@ module vdc_tb;
      next.page_base = fresh_page_base() + 1000;
      map_blocks(next.base, next.blocks);
      write_config(next);
@@ -92,7 +95,7 @@ index 43bd525..563a2b9 100644
      reg_write(REG_COMMIT, 32'd1);
      begin
        realtime give_up = $realtime + 200_000;
-@@ -2147,7 +2142,7 @@ module vdc_tb;
+@@ -2361,7 +2353,7 @@ module vdc_tb;
        end
        stop_cycle = requests[mark].presented + stop_offset;
        write_config(next);
@@ -101,7 +104,7 @@ index 43bd525..563a2b9 100644
        reg_write(REG_COMMIT, 32'd1);
        expect_true(core_cycle < stop_cycle, "the commit was written after the stop point");
        while (core_cycle < stop_cycle)
-@@ -2217,6 +2212,8 @@ module vdc_tb;
+@@ -2431,6 +2423,8 @@ module vdc_tb;
      end
    endtask
  
@@ -110,7 +113,7 @@ index 43bd525..563a2b9 100644
    // each reset alone in mid-traffic, with an access in the first cycle after it
    task automatic wait_beat(int beat);
      realtime give_up = $realtime + 100_000;
-@@ -2566,6 +2563,8 @@ module vdc_tb;
+@@ -2791,6 +2785,8 @@ module vdc_tb;
    initial
      if (chosen_test() == "regs") begin
        test_regs();
@@ -904,10 +907,10 @@ index 0000000..19481ed
 +             latency_worst, latency_samples, latency_worst_below, COMMIT_LATENCY_LIMIT);
 +  endtask
 diff --git a/tb/vdc_tb_pkg.sv b/tb/vdc_tb_pkg.sv
-index 3ef0cb1..0b3a381 100644
+index 865c294..e14cc49 100644
 --- a/tb/vdc_tb_pkg.sv
 +++ b/tb/vdc_tb_pkg.sv
-@@ -184,6 +184,51 @@ package vdc_tb_pkg;
+@@ -186,6 +186,51 @@ package vdc_tb_pkg;
    bit status_junk = 1;
    bit programs_held = 0;
  
