@@ -60,5 +60,8 @@ equiv-placed: $(PLACED_NETLIST)
 
 # a copy of the layout netlist with one gate swapped for its dual, which passes only where the
 # proof ends in a difference (exit 1)
+# its difference took 104 s alone and ran out of 300 s beside three sign-off runs, so it gets a longer budget;
+# only exit 1 passes, so the budget never turns a miss into a pass
+equiv-bad: private EQUIV_WALL = 900
 equiv-bad: $(LAYOUT_NETLIST)
 	$(call prove,$(LAYOUT_NETLIST),$(CHECK_DIR)/equiv/bad,$(SCAN_REFERENCE),$(SCAN_JOB) --break-gate,1)
