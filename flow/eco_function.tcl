@@ -41,6 +41,14 @@ proc patch_net {reference} {
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "eco_function: no port $name"
       }
+
+      # an input port's logic hangs behind its port buffer
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          return [[$inst findITerm Y] getNet]
+        }
+      }
       return [$bterm getNet]
     }
     old {
@@ -114,7 +122,8 @@ foreach edit $edits {
     cell - register {
       lassign $fields kind name master
       set connections [lrange $fields [expr {$kind eq "cell" ? 3 : 4}] end]
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      # bus brackets in an instance name are escaped, as in the rest of the database
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
       foreach connection $connections {
         set equals [string first = $connection]
         [$inst findITerm [string range $connection 0 [expr {$equals - 1}]]] connect \

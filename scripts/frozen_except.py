@@ -22,6 +22,7 @@ args = parser.parse_args()
 removed, registers = [], []
 for line in pathlib.Path(args.changes).read_text().splitlines():
     kind, name = line.split()[:2]
+    name = name.replace("\\", "")
     if kind in ("resized", "moved"):
         sys.exit(f"frozen_except: {name} was {kind}, which the change must not do")
     if kind == "removed":
