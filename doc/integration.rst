@@ -8,7 +8,10 @@ data to eight flash channels on its east edge, and is configured over a
 register port on its south edge. The ports and their behaviour are specified
 in *Sustenance-VDC interface*. The figures below come from the final layout
 of release 1.1 (see *Sustenance-VDC releases*), unless another run is
-named.
+named. Release 1.3 changes that layout only by its functional change (376
+cells added, 311 removed, no other cell moved, and the changed nets routed
+again), and its pins, outline, clock trees, lane skew table and worst slacks
+are release 1.1's.
 
 Pins
 ----
@@ -239,7 +242,10 @@ drain of the blocks in flight. ``POLL.limit`` must then be at least 79, above
 the reset value of 16, or the lanes retire the target of the last page while
 it programs. A configuration committed during a dump takes effect when the
 dump is done, which can be before the hold-up ends, so it must clear ARM or
-move ``PAGE_BASE`` past the dump's pages.
+move ``PAGE_BASE`` past the dump's pages. From release 1.3 on the host may commit at any time: a
+commit takes effect in the core and then the lanes only once no dump runs, and
+the next dump starts once ``COMMIT`` reads 7, within 16 mgmt_clk cycles of the
+commit when no dump runs.
 
 Test mode
 ---------
@@ -280,7 +286,9 @@ through the SRAMs are estimates, since the SRAM views are typical only.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layout and checks it:
+``make handoff`` builds every view from the final layout and checks it, and
+``make handoff-functional`` builds the same views of release 1.3 from its
+changed layout into ``build/flow/functional/handoff``:
 the GDS merged with the kit's cells, the LEF abstract, the netlists with and
 without physical cells, the SPEF, the timing models at SS and FF, the
 stand-alone SDCs for func and shift, and the lane skew table. The views, the

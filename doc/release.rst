@@ -4,7 +4,72 @@ Sustenance-VDC releases
 Each release of Sustenance-VDC is the four-engine block with 32 SRAM macros,
 routed to GDS on a die of 201.474 by 241.650 um at 1.45 GHz. A release is
 built from the committed files of its commit by ``make final`` and ``make
-handoff``, and judged by ``make signoff``.
+handoff``, and judged by ``make signoff``. Release 1.3 is a functional change
+on release 1.1's layout, built by ``make functional-eco`` and ``make
+handoff-functional`` and judged by ``make signoff-functional``.
+
+Release 1.3
+-----------
+
+Release 1.3 lets the host commit a configuration at any time. In releases up
+to 1.2 a lane took a configuration committed during a dump as soon as it was
+idle with no record of that dump, and wrote the rest of the dump from the new
+``PAGE_BASE`` or in a new geometry (design review row 41). Now the register
+file sends a commit's lane part only once the core has taken its core part,
+which the core does only while no dump runs, and the core starts a dump only
+while every lane holds the lane part of its configuration. Each dump is
+therefore written wholly in the commit that it started from, a START that
+comes before the lanes hold the lane part waits for them, and after a lane
+reset the lanes get their last bundle again (*Sustenance-VDC interface*,
+section *Configuration*). The change was reviewed from the interface, the
+plan and the patch before it landed (*Sustenance-VDC design review*, rows 42
+to 48), and two of the review's findings changed the patch.
+
+Release 1.3 is a functional change on the release 1.1 layout. The release RTL,
+testbench and flow stay as they are, and ``make final`` still rebuilds the
+release 1.1 database (digest 07a8053d89479ffb, seen again from a clean
+checkout at f60f576). ``eco/rtl.patch`` and ``eco/bench.patch`` are applied to
+a copy by ``make functional-src``, and ``make functional-eco`` synthesizes the
+patched RTL, copies the changed registers' fan-in cones into the release 1.1
+final database, places the new cells on fill with every start cell where it
+is, routes only the changed nets and writes the final database, netlist,
+parasitics and GDS of release 1.3 (run record *Configuration commit*). The
+testbench patch adds the ``cfg_commit`` part to the ``regs`` run, which passes
+on the patched RTL and fails on the release RTL at four, five and six engines.
+
+The release 1.3 testbench passes all twelve runs on the patched RTL, and the
+release testbench all twelve on the release RTL. ``make bench-engines`` runs
+the configuration commit at four, five and six engines on both RTLs and the
+deadline run at three, five and six engines; the deadline run's hold-up part
+passes at each count, and its older two-reservation part fails at three and
+five, as listed. With the better tests for the surviving mutants, the draws
+with seeds 2, 3 and 4 catch 26, 29 and 24 of 30 over all modules and 20, 19
+and 17 of 20 in control logic; seed 4, against which no test was written, is
+below the bar.
+
+Sign-off
+~~~~~~~~
+
+Release 1.3 is not signed off. The whole run of ``signoff/vdc_eco.toml`` from
+a clean checkout at f60f576 passed lock, size, structure, design, placement,
+crossings, frozen, grid, LVS, bench, slack, corners, equiv and coverage, and
+failed on electrical (12 register-port inputs meeting new gates ahead of their
+port buffers) and on the parasitics of five nets of the two new synchronizer
+stages, whose names the stage had not escaped. Commit 1ce24f3 fixes both in
+the stage; the checks run again on the fixed layout are given in run record
+*Configuration commit*. No release run (``--release``) was made, since it
+needs the record of a passing whole run.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Design review row 48: after a core reset in mid-dump with a held commit of
+  fewer ``TARGETS``, the lanes read back their last programs only on the new
+  targets, so a failure on a higher target is not reported.
+- The six new registers are on no scan chain.
+- The older two-reservation stop of the ``deadline`` run fails at three and
+  five engines; the draw with seed 4 is below the mutant bar.
+- The weaknesses of release 1.1 stand where the change does not reach.
 
 Release 1.2
 -----------
