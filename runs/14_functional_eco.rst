@@ -120,7 +120,7 @@ target over the final files of release 1.3:
 
   check_flow: PASS macros 32, illegal_macros 0, unconnected_supply_pins 0, ... unrouted_nets 0,
     setup_slack_ps func fast 12.38, hold_slack_ps func fast 6.21
-  check_clocks: all 14 figures within their limits
+  check_clocks: all 14 figures within their limits (core_clk skew 18.2 ps, insertion 250.7 ps at SS)
   lane_skew: every pin within +-40 ps of its forwarded clock (the table equal to doc/handoff/lane_skew.csv)
   check_slvt: 5246 SLVT of 96551 cells, 5.43% against 25%
   check_clock_slew: every clock pin within its clock-path limit, 123702 pins judged
@@ -162,3 +162,76 @@ frozen (ports, pins, pin order, outline, placement and clock tree, with the
 (42 items), corners, equiv and coverage passed; antenna and rebuilt have
 nothing to judge. LVS had failed at the commit before (an n-well cut off its
 taps by the gaps of the removed gates, fixed by the fill of commit f60f576).
+
+On the fixed layout (commit 1ce24f3), ``signoff run signoff/vdc_eco.toml
+--only lock,frozen,lvs,parasitics,electrical,slack`` passed lock, frozen and
+LVS; its parasitics, electrical and slack checks had not ended when this
+record was written. The whole run at f60f576 was also still running for its
+other checks (gatesim, mutants, power, IR, routing, macros, DRC, clocks and
+the SDC audits).
+
+Before and after
+----------------
+
+Release 1.1 is its whole sign-off run at e9c4ad7 and its own checks; release
+1.3 is the own checks on the final layout of 1ce24f3 (clock, lane, SLVT, slew
+and gate figures were taken on the layout of f60f576, whose cells and clock
+trees are the same) and the flow's stage reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+   * - Synthesized cells (the release script)
+     - 86,297
+     - 86,318
+   * - Cells in the final database, without fill
+     - 95,322
+     - 95,441 (376 added and 54 buffers, 311 removed)
+   * - Worst setup and hold at the flow's last stage, SS and FF
+     - +1.6 ps, +6.2 ps
+     - +0.5 ps, +6.3 ps
+   * - Sign-off setup and hold, every mode and corner
+     - +1.8 ps, +4.8 ps
+     - slack check passed in the whole run at f60f576 (42 items); its
+       figures were not yet written
+   * - core_clk skew and insertion, SS
+     - 18.3 ps, 250.2 ps
+     - 18.2 ps, 250.7 ps
+   * - fch_clk lane spread, insertion to forwarded-clock pins, forwarded
+       spread, SS
+     - 8.8 ps, 335.5 ps, 21.1 ps
+     - 8.8 ps, 335.5 ps, 21.1 ps
+   * - Lane data and control pins against their forwarded clock
+     - every pin within 40 ps
+     - the same table
+   * - Clock-path slew, worst, SS
+     - 43.4 ps
+     - 44.2 ps (within 50 ps on 123,702 pins)
+   * - SLVT share
+     - 5.39%
+     - 5.43%
+   * - Gate enables, setup SS and hold FF
+     - +73.3 ps, +88.6 ps
+     - +73.3 ps, +88.5 ps
+   * - Router markers
+     - 0
+     - 0
+   * - Power on the workload, drop on each rail, DRC windows
+     - 124.1 mW, 1.10% VDD and 1.15% VSS, 105 windows with no violation
+     - not measured yet
+
+What was not checked
+--------------------
+
+- The whole sign-off run on the final layout, and the release run with
+  ``--release``, which needs that run's record.
+- Power, IR drop and DRC of the changed layout, and gate-level simulation of
+  its netlist, by the end of these records.
+- The hand-off views of release 1.3 (``make handoff-functional``) were not
+  built in this session.
+- The six new registers are on no scan chain, so scan does not reach them.
+- A lane's read-back after a core reset with a held commit of fewer
+  ``TARGETS`` (design review row 48).

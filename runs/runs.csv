@@ -38,3 +38,8 @@ synthesis,-276.1,,,,,38059,114978,8b9470f,"six engines, synthesis alone, for pla
 sign-off,,,,,0,,,731ff3b,"release 1.2 sign-off on the release 1.1 layout rebuilt from a clean checkout (final database 07a8053d89479ffb): --only lock,design,bench,gatesim,coverage,mutants,faults, all 7 pass; mutants 27 of 30 and 20 of 20 (13_stop_reserve)"
 sign-off,,,,,0,,,731ff3b,"--only drc,mutants --seed 2: DRC 0 violations on 105 of 525 windows; mutants 25 of 30 (below the bar of 26) and 17 of 20 (13_stop_reserve)"
 sign-off,,,,,0,,,731ff3b,"--only drc,mutants --seed 3: DRC 0 violations on 105 of 525 windows; mutants 27 of 30 and 18 of 20 (13_stop_reserve)"
+synthesis,,,,,,27245,86318,a0f2d59,"release 1.3 patched RTL with the release script: 86318 cells and 18690 registers against 86297 and 18684 (14_functional_eco)"
+eco,1.6,0.0,6.2,0,0,,95441,f60f576,"functional change on the release 1.1 database: 376 cells added (370 gates and 6 registers), 311 old gates removed, 18 isolation and 36 fanout buffers, 1046 nets routed again, 0 router markers; no start cell moved (14_functional_eco)"
+sign-off,,,,,,,,f60f576,"whole run of signoff/vdc_eco.toml with --record from a clean checkout: 14 checks passed (lock, size, structure, design, placement, crossings, frozen, grid, lvs, bench, slack, corners, equiv, coverage); electrical (port buffers) and parasitics (5 nets of the new synchronizer) failed; the run was not finished when these records were written (14_functional_eco)"
+eco,0.5,0.0,6.3,0,0,,95441,1ce24f3,"the change with new logic behind the port buffers and escaped register names; frozen and lvs pass in signoff --only (14_functional_eco)"
+sign-off,,,,,,,,a0f2d59,"--only mutants --seed 2: 26 of 30 (the bar) and 20 of 20; --seed 3: 29 of 30 and 19 of 20; --seed 4 (no test written against it): 24 of 30 (below the bar) and 17 of 20 (14_functional_eco)"
