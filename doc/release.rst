@@ -56,8 +56,10 @@ crossings, frozen, grid, LVS, bench, slack, corners, equiv and coverage, and
 failed on electrical (12 register-port inputs meeting new gates ahead of their
 port buffers) and on the parasitics of five nets of the two new synchronizer
 stages, whose names the stage had not escaped. Commit 1ce24f3 fixes both in
-the stage; the checks run again on the fixed layout are given in run record
-*Configuration commit*. No release run (``--release``) was made, since it
+the stage. On the fixed layout ``signoff run signoff/vdc_eco.toml --only
+lock,frozen,lvs,parasitics,electrical,slack`` passes all six (setup +1.8 ps,
+hold +5.0 ps), and the flow check and the equivalence proof pass; no whole
+run of the fixed layout was made (run record *Configuration commit*). No release run (``--release``) was made, since it
 needs the record of a passing whole run.
 
 Known weaknesses

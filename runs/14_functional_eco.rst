@@ -164,11 +164,24 @@ nothing to judge. LVS had failed at the commit before (an n-well cut off its
 taps by the gaps of the removed gates, fixed by the fill of commit f60f576).
 
 On the fixed layout (commit 1ce24f3), ``signoff run signoff/vdc_eco.toml
---only lock,frozen,lvs,parasitics,electrical,slack`` passed lock, frozen and
-LVS; its parasitics, electrical and slack checks had not ended when this
-record was written. The whole run at f60f576 was also still running for its
-other checks (gatesim, mutants, power, IR, routing, macros, DRC, clocks and
-the SDC audits).
+--only lock,frozen,lvs,parasitics,electrical,slack -j 4`` passed all six
+checks in 1121 s:
+
+::
+
+  PASS  frozen       7 of 7 items passed, 448 s
+  PASS  lvs          7 of 7 items passed, 526 s
+  PASS  electrical   13 of 13 items passed, 1102 s
+  PASS  parasitics   3 of 3 items passed, 1106 s
+  PASS  slack        42 of 42 items passed, 1110 s
+  figures: period_ns=0.6896 setup_slack_ns=0.001772 hold_slack_ns=0.004986
+  SIGNOFF PARTIAL vdc_eco (not signed off): 6 passed
+
+The flow check and the equivalence proof pass on it too (``check_flow: PASS``,
+setup 0.85 ps at SS and hold 6.32 ps at FF in the flow's own timing;
+equivalence exit 0 after 42 s). The whole run at f60f576 was still running
+for its other checks (gatesim, mutants, power, IR, routing, macros, DRC,
+clocks and the SDC audits) when this record was written.
 
 Before and after
 ----------------
@@ -195,8 +208,7 @@ trees are the same) and the flow's stage reports.
      - +0.5 ps, +6.3 ps
    * - Sign-off setup and hold, every mode and corner
      - +1.8 ps, +4.8 ps
-     - slack check passed in the whole run at f60f576 (42 items); its
-       figures were not yet written
+     - +1.8 ps, +5.0 ps (``--only`` run on 1ce24f3)
    * - core_clk skew and insertion, SS
      - 18.3 ps, 250.2 ps
      - 18.2 ps, 250.7 ps
