@@ -415,6 +415,7 @@ def check_chains(design, direction, chains, config):
         return None, inverted
 
     flops = {name for name, (master, _, _) in design["components"].items() if re.match(r"^SDF[HL]x", master)}
+    every_flop = {name: master for name, (master, _, _) in design["components"].items() if re.match(r"^(DFF|SDF)", master)}
     domains = {name: source(net_of.get((name, "CLK"))) for name in flops}
     listed = [cell for chain in chains for cell in chain["cells"]]
     broken = []
@@ -440,6 +441,12 @@ def check_chains(design, direction, chains, config):
     check(len(chains) == SCAN_CHAINS and int(config["SCAN_CHAINS"]) == SCAN_CHAINS,
           f"{len(chains)} scan chains")
     check(sorted(listed) == sorted(flops), f"every scan flop on exactly one chain ({len(listed)} of {len(flops)})")
+
+    # only flops with an asynchronous set and reset, which have no scan twin, may stay off the chains
+    off = sorted(name for name in every_flop if name not in set(listed))
+    plain = [name for name in off if not every_flop[name].startswith("DFFASR")]
+    check(not plain, f"every flop on a chain but the {len(off) - len(plain)} with asynchronous set and reset "
+          f"({len(every_flop)} flops" + (f", {len(plain)} plain flops off the chains: {', '.join(plain[:6])})" if plain else ")"))
     check(not broken, "chains connected from scan_in through SI and QN to scan_out" +
           (f" (broken: {', '.join(broken[:4])})" if broken else ""))
     check(not mixed, "no chain mixes clocks" + (f" (mixed: {mixed})" if mixed else ""))
@@ -452,10 +459,13 @@ def check_chains(design, direction, chains, config):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True)
-    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--floorplan")
     parser.add_argument("--config", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--chains-only", action="store_true", help="only the scan chains, as on a changed layout")
     args = parser.parse_args()
+    if not args.chains_only and not args.floorplan:
+        parser.error("--floorplan is needed unless --chains-only is given")
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, name) for name in (
@@ -463,9 +473,16 @@ def main():
         "fakeram_256x64.lef", "fakeregfile_128x64.lef", "fakeregfile_64x64.lef")]
     size, direction, kind, pin_side = read_lefs(lefs)
     config = read_config(args.config)
-    start = read_def(args.floorplan)
     placed = read_def(args.placed)
     chains = json.load(open(args.chains))["chains"]
+    if args.chains_only:
+        check_chains(placed, direction, chains, config)
+        if failures:
+            print(f"check-chains: {len(failures)} failed")
+            sys.exit(1)
+        print("check-chains: all passed")
+        return
+    start = read_def(args.floorplan)
 
     check_outline(placed, config)
     check_utilization(start, placed, size, kind, config)

@@ -366,6 +366,13 @@ def make_floorplan(args):
 
     faults["lanes_renamed.def"] = text.replace("g_lane\\[", "g_lanes\\[")
 
+    components = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
+    if not components:
+        fail(f"{args.def_file} has no COMPONENTS section")
+    flop = f"    - plain_flop DFFHQNx1_ASAP7_75t_L + PLACED ( {cell.group(2)} {cell.group(3).split()[0]} ) N ;\n"
+    faults["flop_off_chains.def"] = (text[:components.start()] + f"COMPONENTS {int(components.group(1)) + 1} ;\n"
+                                     + flop + text[components.end():])
+
     for name, faulty in faults.items():
         with open(os.path.join(args.out, name), "w") as handle:
             handle.write(faulty)

@@ -128,6 +128,8 @@ def cases(args):
          r"^FAIL  every signal pin placed \(unplaced: fch_dq\[0\]\)"),
         ("floorplan", "lane cells renamed", floorplan(faulty("lanes_renamed.def")), False,
          r"^FAIL  lane cells east of their staging buffers and level with them \(0 cells\)"),
+        ("floorplan", "a plain flop off the chains", floorplan(faulty("flop_off_chains.def")), False,
+         r"^FAIL  every flop on a chain but the \d+ with asynchronous set .*1 plain flops off the chains: plain_flop\)"),
 
         ("flow", "good reports", flow(), True, r"^check_flow: PASS macros 32"),
         ("flow", "negative setup listed as pending", flow(timing={("func", "slow"): "timing_negative.json"},
