@@ -122,6 +122,9 @@ foreach edit $edits {
     cell - register {
       lassign $fields kind name master
       set connections [lrange $fields [expr {$kind eq "cell" ? 3 : 4}] end]
+      # new registers are scan flops, as the release flow makes every flop with a scan twin
+      regsub {^DFF([HL])QN(x\d+_ASAP7_75t_\w+)$} $master {SDF\1\2} master
+
       # bus brackets in an instance name are escaped, as in the rest of the database
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
       foreach connection $connections {
@@ -425,6 +428,87 @@ foreach inst [concat $added $inserted] {
   $inst setPlacementStatus NONE
 }
 place_new [concat $added $inserted]
+
+# scan: each new flop splits the nearest link of its clock net's chain whose two flops share that
+# net, so that the shift path keeps the skew of the link that it splits and the chain's end stays
+proc chain_source {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+set chain_file [open $::env(SCAN_CHAINS_START)]
+set chain_text [read $chain_file]
+close $chain_file
+set stitched {}
+foreach inst $added {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  lassign [$inst getLocation] x y
+  set best {}
+  set best_cost {}
+  foreach iterm [$clock getITerms] {
+    set next [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDF* [[$next getMaster] getName]]
+        || [lsearch -exact $added $next] >= 0} {
+      continue
+    }
+    set previous [chain_source [[$next findITerm SI] getNet]]
+    if {$previous eq "NULL" || [[$previous findITerm CLK] getNet] ne $clock || [lsearch -exact $added $previous] >= 0} {
+      continue
+    }
+    lassign [$next getLocation] next_x next_y
+    lassign [$previous getLocation] previous_x previous_y
+    set cost [expr {abs($next_x - $x) + abs($next_y - $y) + abs($previous_x - $x) + abs($previous_y - $y)}]
+    if {$best_cost eq {} || $cost < $best_cost} {
+      set best [list $previous $next]
+      set best_cost $cost
+    }
+  }
+  if {$best eq {}} {
+    error "eco_function: no chain link on the clock net of [plain_name $inst]"
+  }
+  lassign $best previous next
+  set link [[$next findITerm SI] getNet]
+  [$next findITerm SI] disconnect
+  [$inst findITerm SI] connect $link
+  [$next findITerm SI] connect [[$inst findITerm QN] getNet]
+
+  # the scan enable tree is kept from repair, so its leaf takes the new load by hand
+  set enable [[$next findITerm SE] getNet]
+  set kept [$enable isDoNotTouch]
+  $enable setDoNotTouch 0
+  [$inst findITerm SE] connect $enable
+  $enable setDoNotTouch $kept
+
+  set quoted "\"[plain_name $next]\""
+  set first [string first $quoted $chain_text]
+  if {$first < 0 || [string first $quoted $chain_text [expr {$first + 1}]] >= 0} {
+    error "eco_function: [plain_name $next] is not on the chains exactly once"
+  }
+  set chain_text [string map [list $quoted "\"[plain_name $inst]\", $quoted"] $chain_text]
+  lappend stitched [plain_name $inst]
+  puts [format "eco_function: scan %s between %s and %s, %.1f um of links" [plain_name $inst] \
+    [plain_name $previous] [plain_name $next] [um $best_cost]]
+}
+set chain_file [open $::env(STAGE_DIR)/scan_chains.json w]
+puts -nonewline $chain_file $chain_text
+close $chain_file
+puts "eco_function: [llength $stitched] new flops stitched into the chains"
 global_connect
 check_placement
 puts "eco_function: [llength $fill_removed] fill cells replaced by [llength $fill_added] and the new cells"

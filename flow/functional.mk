@@ -7,6 +7,7 @@ FUNCTIONAL_RTL = $(sort $(wildcard $(FUNCTIONAL_SRC)/rtl/*.sv))
 FUNCTIONAL_SYNTH := $(FUNCTIONAL)/synth/vdc.v
 FUNCTIONAL_EDITS := $(FUNCTIONAL)/patch/edits.txt
 FUNCTIONAL_DB := $(FUNCTIONAL)/change/vdc.odb
+FUNCTIONAL_CHAINS := $(FUNCTIONAL)/change/scan_chains.json
 FUNCTIONAL_FINAL := $(FUNCTIONAL)/final
 FUNCTIONAL_DEF := $(FUNCTIONAL_FINAL)/vdc.def
 FUNCTIONAL_SPEF := $(FUNCTIONAL_FINAL)/vdc.spef
@@ -61,14 +62,16 @@ $(FUNCTIONAL_EDITS): $(STAMPS)/functional_patch
 $(STAMPS)/functional_change: $(FUNCTIONAL_EDITS) FORCE
 	@$(PYTHON) scripts/stamp.py $@ --config flow/functional.mk --sections "functional change" \
 	  --files $(BACKEND_COMMON) flow/backend.mk flow/eco_function.tcl $(FUNCTIONAL_EDITS) \
-	  $(BUILD)/final/vdc.odb $(FINAL_SPEF) $(SDC_FILE) --values "tool=$(PNR_VERSION)"
+	  $(BUILD)/final/vdc.odb $(FINAL_SPEF) $(SDC_FILE) $(BUILD)/place/scan_chains.json --values "tool=$(PNR_VERSION)"
 
 $(FUNCTIONAL_DB): $(STAMPS)/functional_change
 	@mkdir -p $(@D)
 	$(call run,env STAGE_DIR=$(abspath $(@D)) START_DB=$(abspath $(BUILD)/final/vdc.odb) \
 	  START_SPEF=$(abspath $(FINAL_SPEF)) ECO_PATCH=$(abspath $(FUNCTIONAL_EDITS)) \
-	  $(PNR) flow/eco_function.tcl,$(@D)/change.log)
+	  SCAN_CHAINS_START=$(abspath $(BUILD)/place/scan_chains.json) $(PNR) flow/eco_function.tcl,$(@D)/change.log)
 	@grep "^eco_function:" $(@D)/change.log
+
+$(FUNCTIONAL_CHAINS): $(FUNCTIONAL_DB) ;
 
 # final database, netlist, parasitics and GDS of release 1.3
 functional-eco: $(FUNCTIONAL_GDS)
@@ -114,10 +117,12 @@ FUNCTIONAL_GATE_REPORTS := $(foreach corner,slow typical fast,$(foreach mode,fun
   $(FUNCTIONAL_CHECKS)/gates_$(corner)_$(mode).txt))
 
 .PHONY: check-flow-functional backend-checks-functional gate-enables-functional
-check-flow-functional: $(FUNCTIONAL_SPEF) $(FUNCTIONAL_ALL_REPORTS)
+check-flow-functional: $(FUNCTIONAL_SPEF) $(FUNCTIONAL_CHAINS) $(FUNCTIONAL_ALL_REPORTS)
 	$(PYTHON) scripts/check_flow.py --checks $(FUNCTIONAL_FINAL)/flow_checks.rpt \
 	  --check-setup $(FUNCTIONAL_FINAL)/check_setup.rpt --logs $(FUNCTIONAL_FINAL)/final.log \
 	  --drc $(FUNCTIONAL)/change/drc.rpt --pending signoff/pending --macros 32 --timing $(FUNCTIONAL_ALL_REPORTS)
+	$(PYTHON) scripts/check_floorplan.py --chains-only --def $(FUNCTIONAL_DEF) --config flow/config.mk \
+	  --chains $(FUNCTIONAL_CHAINS)
 
 $(FUNCTIONAL_CHECKS)/clocks_%.json: $(FUNCTIONAL_DEF) $(FUNCTIONAL_SPEF) scripts/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC)
 	@mkdir -p $(@D)
@@ -130,6 +135,20 @@ $(FUNCTIONAL_CHECKS)/gates_%.txt: $(FUNCTIONAL_DEF) $(FUNCTIONAL_SPEF) scripts/g
 	$(call run,env CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
 	  CHECK_SDC=constraints/vdc_$(word 2,$(subst _, ,$*)).sdc CHECK_DEF=$(FUNCTIONAL_DEF) CHECK_SPEF=$(FUNCTIONAL_SPEF) \
 	  CHECK_GATES=$(MACRO_GATES) CHECK_OUT=$@ $(TIMER) scripts/gate_enables.tcl,$(@D)/gates_$*.log)
+
+# shift-mode slack of the chain links that the change split, at both corners
+FUNCTIONAL_LINK_REPORTS := $(FUNCTIONAL_CHECKS)/scan_links_slow.txt $(FUNCTIONAL_CHECKS)/scan_links_fast.txt
+
+$(FUNCTIONAL_CHECKS)/scan_links_%.txt: $(FUNCTIONAL_DEF) $(FUNCTIONAL_SPEF) scripts/scan_links.tcl $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	$(call run,env CHECK_CORNER=$* CHECK_SDC=$(SHIFT_SDC) CHECK_DEF=$(FUNCTIONAL_DEF) CHECK_SPEF=$(FUNCTIONAL_SPEF) \
+	  CHECK_FLOPS="$$(awk '$$1 == "added" && $$3 ~ /^SDF/ {print $$2}' $(FUNCTIONAL)/change/changes.rpt)" \
+	  CHECK_OUT=$@ $(TIMER) scripts/scan_links.tcl,$(@D)/scan_links_$*.log)
+
+.PHONY: scan-links-functional
+scan-links-functional: $(FUNCTIONAL_LINK_REPORTS)
+	@cat $^
+	@! grep -h "worst" $^ | awk '$$4 < 0 || $$7 < 0' | grep .
 
 gate-enables-functional: $(FUNCTIONAL_GATE_REPORTS)
 	@for report in $^; do sed -n '1,/^Startpoint/p' $$report | grep -v '^Startpoint'; done
@@ -151,7 +170,8 @@ handoff-functional: functional-eco
 # scan shift through every chain and the four-state reset check on release 1.3's netlist
 .PHONY: scan-sim-functional xcheck-functional
 scan-sim-functional xcheck-functional: functional-eco
-	$(MAKE) $(patsubst %-functional,%,$@) LAYOUT_NETLIST=$(FUNCTIONAL_FINAL)/vdc.v CHECK_DIR=$(FUNCTIONAL)/checks
+	$(MAKE) $(patsubst %-functional,%,$@) LAYOUT_NETLIST=$(FUNCTIONAL_FINAL)/vdc.v CHECK_DIR=$(FUNCTIONAL)/checks \
+	  SCAN_CHAIN_LIST=$(FUNCTIONAL_CHAINS)
 
 # the changed layout
 picture-functional: doc/figures/functional.png
@@ -167,7 +187,7 @@ doc/figures/functional.png: $(FUNCTIONAL_DEF) flow/picture.tcl scripts/png_comme
 # layout and its whole sign-off; a failed check does not stop the others
 SIGNOFF_FUNCTIONAL_OUT ?= build/signoff/functional
 OWN_CHECKS_FUNCTIONAL := check-flow-functional backend-checks-functional equiv-functional scan-sim-functional \
-  xcheck-functional
+  scan-links-functional xcheck-functional
 
 .PHONY: signoff-functional
 signoff-functional:
