@@ -1,41 +1,79 @@
-# the checks that .ci/run makes on every landing, in order
+# the checks that .ci/run makes on every landing
 CI_OUT := build/ci
 SIGNOFF_CONFIG := signoff/vdc.toml
 CI_JOBS ?= 8
+CI_SIGNOFF_JOBS ?= 6
 
-.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-checks ci-coverage
+# start and end of each step, for the run's time
+ci_mark = @echo "ci: $(1) $@ $$(date -u +%H:%M:%S)"
 
-ci: ci-model ci-signoff ci-flow ci-early ci-checks ci-coverage
+.PHONY: ci ci-model ci-src ci-judged ci-layout ci-signoff ci-flow ci-early ci-checks ci-coverage ci-faults
+
+# the testbench's checks and the layout beside each other, each on its own pinned thread count; the
+# planted faults copy the project and its build, so they wait until the layout has stopped writing
+ci: ci-model ci-src
+	$(call ci_mark,start)
+	$(MAKE) -j 2 ci-judged ci-layout
+	$(MAKE) ci-faults
+	$(call ci_mark,end)
 	@echo "ci: every check passed"
 
 # reference model and its generated cases
 ci-model:
+	$(call ci_mark,start)
 	$(PYTHON) -m pytest -q model
+	$(call ci_mark,end)
 
-# lock, design, testbench and mutants, as sign-off judges them, and the planted faults that the testbench must catch;
-# then lock, design, testbench and faults of release 1.3, on the patched copy of the RTL and testbench
+# the patched copy of release 1.3, made once ahead of the steps that read it
+ci-src:
+	$(MAKE) -j1 functional-src
+
+# lock, design, testbench and mutants as sign-off judges them, for release 1.1 and for release 1.3 on the
+# patched copy of the RTL and testbench; then coverage
+ci-judged: ci-signoff ci-coverage
+
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,faults -j $(CI_JOBS) --out $(CI_OUT)/signoff
-	$(MAKE) functional-src
-	signoff run signoff/vdc_eco.toml --only lock,design,bench,faults -j $(CI_JOBS) --out $(CI_OUT)/signoff_eco
+	$(call ci_mark,start)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_OUT)/signoff
+	signoff run signoff/vdc_eco.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out $(CI_OUT)/signoff_eco
+	$(call ci_mark,end)
+
+# line and branch coverage of the RTL
+ci-coverage: ci-signoff
+	$(call ci_mark,start)
+	$(MAKE) -j1 coverage THREADS=$(CI_SIGNOFF_JOBS)
+	$(call ci_mark,end)
+
+# the flow at full size, then the checks of its results
+ci-layout: ci-flow ci-early ci-checks
 
 # the flow at full size through detailed routing to GDS, with the floorplan and scan targets, and the
 # final database held to its constraints, macros, supplies, wires, router markers and slack; then the
 # functional change of release 1.3 on that database, held to the same
 ci-flow:
-	$(MAKE) final check-floorplan check-flow THREADS=$(CI_JOBS)
-	$(MAKE) functional-eco check-flow-functional THREADS=$(CI_JOBS)
+	$(call ci_mark,start)
+	$(MAKE) -j1 final check-floorplan check-flow THREADS=$(CI_JOBS)
+	@sha256sum $(BUILD)/final/vdc.odb | cut -c1-16 | sed 's/^/ci: release 1.1 final database digest /'
+	$(MAKE) -j1 functional-eco check-flow-functional THREADS=$(CI_JOBS)
+	$(call ci_mark,end)
 
 # constraints and taps on the placed design
 ci-early: ci-flow
+	$(call ci_mark,start)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CI_JOBS) --out $(CI_OUT)/early
+	$(call ci_mark,end)
 
 # equivalence of the synthesized and final netlists with the RTL, and of release 1.3's with its patched RTL, scan shift and four-state reset
 # checks on the final netlist, the clock, lane skew and SLVT targets, and each check on faulty inputs
-ci-checks: ci-flow
-	$(MAKE) equiv equiv-bad equiv-functional scan-sim xcheck scan-sim-bad xcheck-bad xcheck-gate-bad check-selftest THREADS=$(CI_JOBS)
+ci-checks: ci-early
+	$(call ci_mark,start)
+	$(MAKE) -j1 equiv equiv-bad equiv-functional scan-sim xcheck scan-sim-bad xcheck-bad xcheck-gate-bad check-selftest THREADS=$(CI_JOBS)
 	$(MAKE) -j 2 backend-checks THREADS=4
+	$(call ci_mark,end)
 
-# line and branch coverage of the RTL
-ci-coverage:
-	$(MAKE) coverage THREADS=$(CI_JOBS)
+# the planted faults that the testbench must catch, for both releases
+ci-faults:
+	$(call ci_mark,start)
+	signoff run $(SIGNOFF_CONFIG) --only faults -j $(CI_JOBS) --out $(CI_OUT)/faults
+	signoff run signoff/vdc_eco.toml --only faults -j $(CI_JOBS) --out $(CI_OUT)/faults_eco
+	$(call ci_mark,end)
