@@ -165,7 +165,7 @@ backend-checks-functional: $(FUNCTIONAL_SLEW_REPORTS) $(FUNCTIONAL_DEF)
 
 # hand-off views of release 1.3, from the changed layout
 handoff-functional: functional-eco
-	$(MAKE) handoff HANDOFF_FINAL=$(abspath $(FUNCTIONAL_FINAL)) HANDOFF_DIR=$(FUNCTIONAL)/handoff
+	$(MAKE) handoff handoff-compare HANDOFF_FINAL=$(abspath $(FUNCTIONAL_FINAL)) HANDOFF_DIR=$(FUNCTIONAL)/handoff
 
 # scan shift through every chain and the four-state reset check on release 1.3's netlist
 .PHONY: scan-sim-functional xcheck-functional
