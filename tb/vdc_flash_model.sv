@@ -69,6 +69,18 @@ module vdc_flash_model #(
     return targets == 0 ? 1 : targets;
   endfunction
 
+  // a lane takes a commit made during its dump only after its flush and last status reads, so until then it retires a
+  // target at the POLL.limit of the dump
+  int dump_poll_limit = 16;
+  bit final_reads = 0;
+
+  function automatic int lane_poll_limit();
+    return lane_in_dump[LANE] || final_reads ? dump_poll_limit : poll_limit;
+  endfunction
+
+  always @(epoch or fch_resets)
+    final_reads = 0;
+
   function automatic bit target_ready(int t, longint at);
     if (hold_busy_target[LANE] == t && programs[t] > hold_busy_after[LANE])
       return 0;
@@ -110,6 +122,9 @@ module vdc_flash_model #(
         fail($sformatf("lane %0d: program setup on target %0d before the status of its last program was read", LANE, t));
     end
     loading = 1;
+    if (!lane_in_dump[LANE])
+      dump_poll_limit = poll_limit;
+    final_reads = 0;
     lane_in_dump[LANE] = 1;
     load_target = t;
     address_cycles = 0;
@@ -194,6 +209,7 @@ module vdc_flash_model #(
         break;
       if (load_words[at][52]) begin
         lane_dump[LANE]++;
+        final_reads = lane_in_dump[LANE];
         lane_in_dump[LANE] = 0;
         reload_after_flush[LANE] = 0;
       end
@@ -209,7 +225,7 @@ module vdc_flash_model #(
     if (t >= target_count())
       fail($sformatf("lane %0d: status read of target %0d of %0d", LANE, t, target_count()));
     else if (retired[t])
-      fail($sformatf("lane %0d: status of target %0d read after its %0d reads of POLL.limit", LANE, t, poll_limit));
+      fail($sformatf("lane %0d: status of target %0d read after its %0d reads of POLL.limit", LANE, t, lane_poll_limit()));
     if (not_ready_sample[t] >= 0) begin
       if (cycle - not_ready_sample[t] < poll_interval || cycle - not_ready_sample[t] > poll_interval + 8)
         fail($sformatf("lane %0d: status of target %0d read again %0d cycles after a busy sample, POLL.interval is %0d",
@@ -315,8 +331,9 @@ module vdc_flash_model #(
         end
       end else begin
         polls[t]++;
+        held_busy_reads[LANE] += hold_busy_target[LANE] == t;
         not_ready_sample[t] = cycle;
-        if (polls[t] >= poll_limit && !retired[t]) begin
+        if (polls[t] >= lane_poll_limit() && !retired[t]) begin
           retired[t] = 1;
           seen_retired[LANE][t] = 1'b1;
           not_ready_sample[t] = -1;

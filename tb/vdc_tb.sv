@@ -939,6 +939,55 @@ module vdc_tb;
     $display("%0d requests made ahead, mc_rd_ready low for %0d cycles", made_ahead, mc_ready_low);
     $display("FIGURE block_cycles %0d", worst);
     $display("kept blocks that are not soon free:%s", held.len() > 0 ? held.substr(0, held.len() - 2) : " none");
+    rate_time_rule();
+  endtask
+
+  // time rule with S above 16384, where (N S) >> 6 sets need_c. On one engine the last of three blocks is requested
+  // ahead, before the second block's last history read, so S then holds the first block's result and seven starting
+  // shares. A is set one cycle below need_c and at need_c.
+  localparam int TIME_RULE_BLOCKS [3] = '{13, 0, 8};
+
+  task automatic rate_time_rule();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    int s;
+    int need_c;
+    longint delta;
+    longint ahead_of_end;
+    block_order.delete();
+    foreach (TIME_RULE_BLOCKS[k])
+      block_order.push_back(TIME_RULE_BLOCKS[k]);
+    s = 7 * 2048 + model_figure(TIME_RULE_BLOCKS[0]);
+    need_c = (s >> 6 > 256 ? s >> 6 : 256) + 1280;
+    c = default_config();
+    c.base = 28'h030_0000;
+    c.blocks = 3;
+    c.engines = 32'h01;
+    run_dump(c, 0, outcomes, r);
+    delta = requests[r.request_mark + 2].presented - requests[r.request_mark].presented;
+    ahead_of_end = requests[r.request_mark + 2].presented - first_write(r.request_mark + 1, 0);
+    expect_true(ahead_of_end < 1278, $sformatf("time rule: block 2 presented %0d cycles after the first history write of block 1, so block 1's result may be in S",
+                                               ahead_of_end));
+    expect_true(outcomes[0].kind == KIND_KEPT && outcomes[0].ended_at < requests[r.request_mark + 2].seen_at - 4 * core_actual,
+                "time rule: block 0 was not kept and on the lane pins before block 2 was decided, so S is not known");
+    for (int a = need_c - 1; a <= need_c; a++) begin
+      c.budget = int'(delta) + a;
+      c.page_base = fresh_page_base();
+      run_dump(c, 0, outcomes, r);
+      if (requests[r.request_mark + 2].presented - requests[r.request_mark].presented != delta) begin
+        fail("time rule: request timing differs from the reference dump, so S and A are not known");
+        continue;
+      end
+      for (int k = 0; k < 2; k++)
+        expect_true(outcomes[k].kind == KIND_KEPT, $sformatf("time rule with S = %0d, A = %0d: block %0d not kept", s, a, k));
+      if (a < need_c)
+        expect_eq(outcomes[2].kind, KIND_MARKED_RAW, $sformatf("time rule with S = %0d, A = %0d: block 2 kind, raw by the time rule", s, a));
+      else
+        expect_eq(outcomes[2].kind, KIND_KEPT, $sformatf("time rule with S = %0d, A = %0d: block 2 kind", s, a));
+    end
+    block_order.delete();
+    $display("time rule: S %0d, need_c %0d, block 2 presented %0d cycles after the first request", s, need_c, delta);
   endtask
 
   // random data: every block abandoned, or marked raw once the ratio rule is in force, with every 16th a sample
@@ -2091,6 +2140,233 @@ module vdc_tb;
       expect_eq(seen_retired[l], 15'b10, $sformatf("targets retired on lane %0d with target 1 held busy", l));
       expect_eq(seen_failures[l], 1, $sformatf("failures reported on lane %0d with target 1 held busy", l));
     end
+
+    lanes_poll_commit();
+    lanes_geometry();
+    lanes_retired_reset();
+  endtask
+
+  // the dump before it again with 24 blocks after an fch reset, with target 1 held from its second program on, and a
+  // commit in mid-dump with POLL.limit of 40 before any lane has read that target busy. Every lane keeps the limit of 24
+  // of its dump up to its flush.
+  task automatic lanes_poll_commit();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    pulse_fch_reset();
+    hold_busy_after[0] = g_channel[0].u_channel.programs[1] + 1;
+    hold_busy_after[1] = g_channel[1].u_channel.programs[1] + 1;
+    hold_busy_after[2] = g_channel[2].u_channel.programs[1] + 1;
+    hold_busy_after[3] = g_channel[3].u_channel.programs[1] + 1;
+    hold_busy_after[4] = g_channel[4].u_channel.programs[1] + 1;
+    hold_busy_after[5] = g_channel[5].u_channel.programs[1] + 1;
+    hold_busy_after[6] = g_channel[6].u_channel.programs[1] + 1;
+    hold_busy_after[7] = g_channel[7].u_channel.programs[1] + 1;
+    foreach (held_busy_reads[l])
+      held_busy_reads[l] = 0;
+    c = default_config();
+    c.blocks = 24;
+    c.page_words = 64;
+    c.poll = {16'd24, 16'd32};
+    fork
+      commit_poll_limit(c, requests.size());
+    join_none
+    run_dump(c, 0, outcomes, r);
+    for (int l = 0; l < LANES; l++) begin
+      expect_eq(seen_retired[l], 15'b10, $sformatf("targets retired on lane %0d with a commit in mid-dump", l));
+      expect_eq(seen_failures[l], 1, $sformatf("failures reported on lane %0d with a commit in mid-dump", l));
+    end
+  endtask
+
+  // the registers are written ahead, and the commit is made once every lane has set up a page of the dump
+  task automatic commit_poll_limit(dump_config_t c, int request_mark);
+    bit all_begun;
+    realtime give_up = $realtime + 200_000;
+    c.poll = {16'd40, 16'd32};
+    c.page_base = fresh_page_base() + 1000;
+    c.arm = 0;
+    while (requests.size() <= request_mark && $realtime < give_up)
+      #100;
+    write_config(c);
+    do begin
+      #20;
+      all_begun = 1;
+      foreach (lane_in_dump[l])
+        all_begun &= lane_in_dump[l];
+    end while (!all_begun && $realtime < give_up);
+    checks++;
+    if (!all_begun) begin
+      fail("the lanes did not all begin the dump, so no commit was made in it");
+      return;
+    end
+    expect_lane_config(c);
+    reg_write(REG_COMMIT, 32'd1);
+    #100;
+    foreach (held_busy_reads[l])
+      expect_eq(held_busy_reads[l], 0, $sformatf("lane %0d: busy reads of its held target before the commit in mid-dump", l));
+  endtask
+
+  // fifteen targets and pages of 33 words: each lane reads target 14 at its flush, unchecked since the fch reset, and
+  // every page takes 132 data cycles
+  task automatic lanes_geometry();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    logic [31:0] state;
+    int mark;
+    int dump;
+    pulse_fch_reset();
+    foreach (hold_busy_target[l])
+      hold_busy_target[l] = -1;
+    c = default_config();
+    c.blocks = 8;
+    c.page_words = 33;
+    c.targets = 15;
+    map_blocks(c.base, c.blocks);
+    commit(c);
+    mark = requests.size();
+    dump = lane_dump[0];
+    start_by_register(0);
+    wait_done(mark, 20_000, state);
+
+    // a lane that never ends its flush leaves nothing more to check
+    if (state[2:0] != 3'd3)
+      finish_run();
+    check_dump(c, dump, mark, 0, 0, outcomes, r);
+  endtask
+
+  // round robin of a lane that is the only one to grant: between two chunks of one engine, every other engine whose
+  // stream goes on after them takes a chunk, because it asks for a slot again as soon as its last chunk closes and the
+  // lane cannot keep up with the engines. Returns the pairs of chunks judged.
+  function automatic int check_round_robin(ref Chunk chunks [$]);
+    int judged = 0;
+    for (int i = 0; i < chunks.size(); i++) begin
+      int j = -1;
+      for (int k = i - 1; k >= 0 && j < 0; k--)
+        if (chunks[k].engine == chunks[i].engine)
+          j = k;
+      if (j < 0)
+        continue;
+      for (int f = 0; f < MAX_ENGINES; f++) begin
+        int next = -1;
+        bit between = 0;
+        if (f == chunks[i].engine)
+          continue;
+        for (int k = j + 1; k < i; k++)
+          between |= chunks[k].engine == f;
+        for (int k = i + 1; k < chunks.size() && next < 0; k++)
+          if (chunks[k].engine == f)
+            next = k;
+        if (next < 0 || chunks[next].sequence_number == 0)
+          continue;
+        judged++;
+        if (!between)
+          fail($sformatf("lane %0d alone gave engine %0d chunks %0d and %0d of block %0d in turn while chunk %0d of block %0d waited on engine %0d",
+                         chunks[i].lane, chunks[i].engine, chunks[j].sequence_number, chunks[i].sequence_number,
+                         chunks[i].block, chunks[next].sequence_number, chunks[next].block, f));
+      end
+    end
+    return judged;
+  endfunction
+
+  // one target a lane, held busy from its next program until retired, so that every lane retires its last target in
+  // mid-dump while it selects a target for its next page. Lane 6 is held ten programs later and grants alone for a
+  // while. An fch reset then clears the retired targets, and the lanes get the dump's configuration again without a
+  // pointer load, so each writes the rest of the dump from the round position at which it stopped, which the channel
+  // models check
+  localparam int ALONE_LANE = 6;
+
+  task automatic lanes_retired_reset();
+    dump_config_t c;
+    Outcome outcomes [$];
+    dump_result_t r;
+    logic [31:0] state;
+    int mark;
+    int dump;
+    bit retired_all;
+    realtime give_up;
+    realtime reset_at;
+    realtime alone_from = 0;
+    int after [LANES];
+    Chunk alone [$];
+    int skipped = 0;
+    foreach (program_cycles[l]) begin
+      program_cycles[l] = 100;
+      hold_busy_target[l] = 0;
+    end
+    hold_busy_after[0] = g_channel[0].u_channel.programs[0];
+    hold_busy_after[1] = g_channel[1].u_channel.programs[0];
+    hold_busy_after[2] = g_channel[2].u_channel.programs[0];
+    hold_busy_after[3] = g_channel[3].u_channel.programs[0];
+    hold_busy_after[4] = g_channel[4].u_channel.programs[0];
+    hold_busy_after[5] = g_channel[5].u_channel.programs[0];
+    hold_busy_after[6] = g_channel[6].u_channel.programs[0] + 10;
+    hold_busy_after[7] = g_channel[7].u_channel.programs[0];
+    c = default_config();
+    c.blocks = 16;
+    c.page_words = 64;
+    c.targets = 1;
+    c.poll = {16'd8, 16'd32};
+    map_blocks(c.base, c.blocks);
+    commit(c);
+    mark = requests.size();
+    dump = lane_dump[0];
+    start_by_register(0);
+    give_up = $realtime + 100_000;
+    do begin
+      bit others = 1;
+      #20;
+      retired_all = 1;
+      foreach (seen_retired[l]) begin
+        retired_all &= seen_retired[l][0];
+        if (l != ALONE_LANE)
+          others &= seen_retired[l][0];
+      end
+      if (others && alone_from == 0)
+        alone_from = $realtime;
+    end while (!retired_all && $realtime < give_up);
+    checks++;
+    if (!retired_all) begin
+      fail("not every lane retired its held target");
+      return;
+    end
+    foreach (lane_dump[l])
+      expect_eq(lane_dump[l], dump, $sformatf("flush records on lane %0d when every lane had retired its target", l));
+
+    // the hold ends with the reset, and the failed pages still count as injected
+    #200;
+    foreach (hold_busy_after[l])
+      hold_busy_after[l] = 32'h7FFF_FFFF;
+    reset_at = $realtime;
+    pulse_fch_reset();
+    wait_done(mark, 100_000, state);
+    check_dump(c, dump, mark, 1, 0, outcomes, r);
+    foreach (pages[i])
+      if (pages[i].confirmed_at > reset_at)
+        after[pages[i].lane]++;
+    foreach (after[l])
+      expect_true(after[l] > 0, $sformatf("lane %0d wrote no page after the fch reset", l));
+
+    // the slots and the open chunk of the lane were granted before it was alone
+    foreach (pages[i])
+      if (pages[i].lane == ALONE_LANE && pages[i].confirmed_at > alone_from && pages[i].confirmed_at < reset_at) begin
+        Chunk found [$];
+        Recovery::parse_page(pages[i], found, c.page_words);
+        foreach (found[k])
+          if (!found[k].flush && found[k].pins_at > alone_from) begin
+            if (skipped >= 3)
+              alone.push_back(found[k]);
+            skipped++;
+          end
+      end
+    begin
+      string order = "";
+      foreach (alone[k])
+        order = {order, $sformatf(" %0d:%0d.%0d", alone[k].engine, alone[k].block, alone[k].sequence_number)};
+      $display("lane %0d alone, engine:block.chunk of each chunk:%s", ALONE_LANE, order);
+    end
+    expect_true(check_round_robin(alone) > 0, $sformatf("lane %0d took %0d chunks alone, and no stream went on across two chunks of one engine",
+                                                       ALONE_LANE, alone.size()));
   endtask
 
   // the page of each lane's flush record failed in the last dump, so that target's last program failed. after an fch

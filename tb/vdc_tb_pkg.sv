@@ -199,6 +199,7 @@ package vdc_tb_pkg;
   bit [14:0] seen_retired [LANES];
   int unchecked_programs [LANES];
   int stale_fail_reads [LANES];
+  int held_busy_reads [LANES];
   longint idle_cycles [LANES];
   longint data_cycles [LANES];
   int unsigned highest_page = 0;
