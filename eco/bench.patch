@@ -62,7 +62,7 @@ index 438e89f..9a21183 100644
        if (unchecked[t])
          unchecked_programs[LANE]--;
 diff --git a/tb/vdc_tb.sv b/tb/vdc_tb.sv
-index 4f810dd..9f9001a 100644
+index 44e7f82..8bc9e4c 100644
 --- a/tb/vdc_tb.sv
 +++ b/tb/vdc_tb.sv
 @@ -289,17 +289,9 @@ module vdc_tb;
@@ -86,7 +86,7 @@ index 4f810dd..9f9001a 100644
    endtask
  
    task automatic wait_commit_bits(logic [31:0] mask, realtime limit = 20_000);
-@@ -2274,7 +2266,7 @@ module vdc_tb;
+@@ -2306,7 +2298,7 @@ module vdc_tb;
      next.page_base = fresh_page_base() + 1000;
      map_blocks(next.base, next.blocks);
      write_config(next);
@@ -95,7 +95,7 @@ index 4f810dd..9f9001a 100644
      reg_write(REG_COMMIT, 32'd1);
      begin
        realtime give_up = $realtime + 200_000;
-@@ -2361,7 +2353,7 @@ module vdc_tb;
+@@ -2393,7 +2385,7 @@ module vdc_tb;
        end
        stop_cycle = requests[mark].presented + stop_offset;
        write_config(next);
@@ -104,7 +104,7 @@ index 4f810dd..9f9001a 100644
        reg_write(REG_COMMIT, 32'd1);
        expect_true(core_cycle < stop_cycle, "the commit was written after the stop point");
        while (core_cycle < stop_cycle)
-@@ -2431,6 +2423,8 @@ module vdc_tb;
+@@ -2463,6 +2455,8 @@ module vdc_tb;
      end
    endtask
  
@@ -113,7 +113,7 @@ index 4f810dd..9f9001a 100644
    // each reset alone in mid-traffic, with an access in the first cycle after it
    task automatic wait_beat(int beat);
      realtime give_up = $realtime + 100_000;
-@@ -2791,6 +2785,8 @@ module vdc_tb;
+@@ -2823,6 +2817,8 @@ module vdc_tb;
    initial
      if (chosen_test() == "regs") begin
        test_regs();

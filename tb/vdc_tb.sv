@@ -1441,6 +1441,30 @@ module vdc_tb;
                                                             dump, end_offset, c.budget));
   endtask
 
+  // the state poll starts 200 ns after the dump's first request. A read in flight at the START write would move the
+  // start off the aligned edge, and until the status snapshot has crossed after the start, BLOCKS_STARTED can still read
+  // the last dump's count while BLOCKS_DONE reads the new one.
+  task automatic poll_from_first_request();
+    int mark = requests.size();
+    fork
+      begin
+        while (requests.size() <= mark)
+          @(posedge core_clk);
+        #200;
+        start_state_poll();
+      end
+    join_none
+  endtask
+
+  // blocks presented after the targets were released and not yet started at the pins in a cycle of a dump
+  function automatic int released_waiting(dump_result_t r, longint cycle);
+    int count = 0;
+    for (int k = 0; k < r.started; k++)
+      count += requests[r.request_mark + k].presented >= hold_end && requests[r.request_mark + k].presented <= cycle
+             && requests[r.request_mark + k].last_beat - 255 > cycle;
+    return count;
+  endfunction
+
   task automatic deadline_two_reserved();
     dump_config_t c;
     Outcome outcomes [$];
@@ -1449,7 +1473,7 @@ module vdc_tb;
     longint stop_offset = -1;
     longint longest = 0;
     longint first;
-    longint holds [4][2] = '{'{1500, 3000}, '{1500, 4500}, '{2500, 3000}, '{2500, 4500}};
+    longint holds [6][2] = '{'{1500, 3000}, '{1500, 4500}, '{2500, 3000}, '{2500, 4500}, '{3500, 3000}, '{3500, 4500}};
     int dump;
     int waiting = 0;
     int waiting_engines [$];
@@ -1460,13 +1484,15 @@ module vdc_tb;
     c.poll = {16'd2000, 16'd4};
     foreach (program_cycles[l])
       program_cycles[l] = 16;
+    align_start = 1;
 
     // reserve from its stated terms: the longest block in flight, two staging slots, the flush page at 4 fch_clk cycles
     // a word, the program time of the last page and a status read
     c.reserve = FLIGHT_BOUND + STAGING_CYCLES
               + int'($ceil((page_transfer_cycles(c.page_words) + program_cycles[0] + 16) * fch_period / core_period));
 
-    // reference dumps, until one has two blocks waiting on two engines for 16 cycles or more
+    // reference dumps, until one has two blocks waiting on two engines for 16 cycles or more, both presented after the
+    // targets were released, since only those are judged
     foreach (holds[h]) begin
       hold_from = holds[h][0];
       hold_cycles = holds[h][1];
@@ -1477,7 +1503,8 @@ module vdc_tb;
       find_waiting_windows(r, outcomes);
       foreach (two_waiting_from[i]) begin
         longint ended = i < two_waiting_to.size() ? two_waiting_to[i] : core_cycle;
-        if (ended - two_waiting_from[i] > longest && two_waiting_from[i] > first) begin
+        if (ended - two_waiting_from[i] > longest && two_waiting_from[i] > first
+            && released_waiting(r, (two_waiting_from[i] + ended) / 2) >= 2) begin
           longest = ended - two_waiting_from[i];
           stop_offset = two_waiting_from[i] + longest / 2 - first;
         end
@@ -1488,6 +1515,7 @@ module vdc_tb;
     if (longest < 16) begin
       fail($sformatf("two blocks waited on two engines for at most %0d cycles in the reference dumps, so no stop point can be placed",
                      longest));
+      align_start = 0;
       return;
     end
     for (int k = 0; k < r.started; k++)
@@ -1495,19 +1523,21 @@ module vdc_tb;
     $display("reference dump with every target busy for %0d cycles from %0d: two blocks waiting for %0d cycles up to %0d",
              hold_cycles, hold_from, longest, stop_offset + longest / 2);
 
-    // stopped dumps. The lanes move the request timing by some cycles from dump to dump, so a dump in which the window
-    // has moved off the stop point is run again, up to five times, with the stop point in the middle of the dump's own
-    // window where it shows one before its stop point, and that dump's requests as the reference.
+    // stopped dumps. Like the reference, each starts where the three clocks meet in the same phase, so that it repeats
+    // the reference's request timing. A dump in which the window has still moved off the stop point is run again, up to
+    // five times, with the stop point in the middle of the dump's own window where it shows one before its stop point,
+    // and that dump's requests as the reference.
     for (int attempt = 0; attempt < 5 && waiting < 2; attempt++) begin
       c.budget = c.reserve + int'(stop_offset);
       c.page_base = fresh_page_base();
       dump = lane_dump[0];
       hold_programs(requests.size(), stop_offset);
-      start_state_poll();
+      poll_from_first_request();
       run_dump(c, 0, outcomes, r, 1);
       state_poll_on = 0;
       if (stop_cycle < 0) begin
         fail("the stopped dump presented no request");
+        align_start = 0;
         return;
       end
       check_stop(c, r, outcomes, offsets, stop_offset, dump);
@@ -1530,7 +1560,8 @@ module vdc_tb;
       find_waiting_windows(r, outcomes);
       foreach (two_waiting_from[i]) begin
         longint ended = i < two_waiting_to.size() ? two_waiting_to[i] : core_cycle;
-        if (ended - two_waiting_from[i] >= 16 && ended + TIMING_SLACK < stop_cycle && two_waiting_from[i] > first) begin
+        if (ended - two_waiting_from[i] >= 16 && ended + TIMING_SLACK < stop_cycle && two_waiting_from[i] > first
+            && released_waiting(r, (two_waiting_from[i] + ended) / 2) >= 2) begin
           stop_offset = two_waiting_from[i] + (ended - two_waiting_from[i]) / 2 - first;
           offsets.delete();
           for (int k = 0; k < r.started; k++)
@@ -1542,6 +1573,7 @@ module vdc_tb;
     expect_true(waiting == 2 && waiting_engines[0] != waiting_engines[1],
                 $sformatf("%0d blocks presented and not started at the stop point, on engines %s", waiting,
                           list_of(waiting_engines)));
+    align_start = 0;
   endtask
 
   // stop point while the lanes hold the engines' output, with the hold-up ended when C reaches 0. Blocks are rate block
