@@ -152,17 +152,22 @@ signoff:
 # checks of every landing
 include ci.mk
 
-# the deadline run at three, five and six engines, on copies of the RTL with the engine count's default
-# changed, and the configuration commit of release 1.3 at four, five and six engines, which must pass on
-# the patched RTL and fail with the release RTL under the patched testbench
+# every bench run at three to six engines, on copies of the RTL with the engine count's default changed: the release
+# testbench on the release RTL, the patched testbench on the patched RTL, and the patched regs run, which must fail with
+# the release RTL. Each build has a folder of its own under BENCH_BUILD.
+BENCH_ENGINES := 3 4 5 6
+BENCH_BUILD ?= $(BUILD)/bench
+
 .PHONY: bench-engines
 bench-engines: functional-src
-	status=0; for engines in 3 5 6; do \
-	  $(PYTHON) scripts/run_bench.py --engines $$engines --threads $(THREADS) --build build/bench$$engines deadline || status=1; \
-	done; \
-	for engines in 4 5 6; do \
+	@status=0; for engines in $(BENCH_ENGINES); do \
+	  echo "bench-engines: release RTL and testbench, $$engines engines"; \
+	  $(PYTHON) scripts/run_bench.py --engines $$engines --threads $(THREADS) --build $(BENCH_BUILD)/release$$engines \
+	    || status=1; \
+	  echo "bench-engines: patched RTL and testbench, $$engines engines"; \
 	  $(PYTHON) scripts/run_bench.py --design $(FUNCTIONAL_SRC)/design.json --engines $$engines --threads $(THREADS) \
-	    --build build/bench_functional$$engines regs || status=1; \
+	    --build $(BENCH_BUILD)/functional$$engines || status=1; \
+	  echo "bench-engines: patched testbench on the release RTL, $$engines engines, regs must fail"; \
 	  $(PYTHON) scripts/run_bench.py --design $(FUNCTIONAL_SRC)/design.json --rtl rtl --engines $$engines \
-	    --threads $(THREADS) --build build/bench_release$$engines --expect-fail regs || status=1; \
+	    --threads $(THREADS) --build $(BENCH_BUILD)/functional_release_rtl$$engines --expect-fail regs || status=1; \
 	done; exit $$status
