@@ -43,3 +43,4 @@ eco,1.6,0.0,6.2,0,0,,95441,f60f576,"functional change on the release 1.1 databas
 sign-off,,,,,,,,f60f576,"whole run of signoff/vdc_eco.toml with --record from a clean checkout: 14 checks passed (lock, size, structure, design, placement, crossings, frozen, grid, lvs, bench, slack, corners, equiv, coverage); electrical (port buffers) and parasitics (5 nets of the new synchronizer) failed; the run was not finished when these records were written (14_functional_eco)"
 eco,0.5,0.0,6.3,0,0,,95441,1ce24f3,"the change with new logic behind the port buffers and escaped register names; frozen and lvs pass in signoff --only (14_functional_eco)"
 sign-off,,,,,,,,a0f2d59,"--only mutants --seed 2: 26 of 30 (the bar) and 20 of 20; --seed 3: 29 of 30 and 19 of 20; --seed 4 (no test written against it): 24 of 30 (below the bar) and 17 of 20 (14_functional_eco)"
+sign-off,,,,,,,,1b0f09e,"--only mutants with the tests for the draw with seed 4: --seed 4 27 of 30 and 20 of 20; --seed 2 26 of 30 (the bar) and 20 of 20; --seed 3 29 of 30 and 19 of 20; default 27 of 30 and 20 of 20; --seed 5 (no test written against it) 23 of 30 (below the bar) and 19 of 20 (tb/README.rst, Other draws)"
