@@ -39,13 +39,17 @@ on the patched RTL and fails on the release RTL at four, five and six engines.
 
 The release 1.3 testbench passes all twelve runs on the patched RTL, and the
 release testbench all twelve on the release RTL. ``make bench-engines`` runs
-the configuration commit at four, five and six engines on both RTLs and the
-deadline run at three, five and six engines; the deadline run's hold-up part
-passes at each count, and its older two-reservation part fails at three and
-five, as listed. With the better tests for the surviving mutants, the draws
-with seeds 2, 3 and 4 catch 26, 29 and 24 of 30 over all modules and 20, 19
-and 17 of 20 in control logic; seed 4, against which no test was written, is
-below the bar.
+all twelve at three, four, five and six engines, the release testbench on the
+release RTL and the patched one on the patched RTL, and requires the patched
+``regs`` run to fail on the release RTL. At 98d306a every run passes at every
+count except the patched ``regs`` run at three engines, whose ``cfg_commit``
+part cannot commit in the middle of a dump there (*Top-level testbench*,
+section *Misses*), and the patched ``regs`` run fails on the release RTL at
+every count. The deadline run places both of its stop points with two
+reservations at each count. With the better tests for the surviving mutants,
+the draws with seeds 2, 3 and 4 catch 26, 29 and 24 of 30 over all modules and
+20, 19 and 17 of 20 in control logic; seed 4, against which no test was
+written, is below the bar.
 
 Sign-off
 ~~~~~~~~
