@@ -8,10 +8,12 @@ data to eight flash channels on its east edge, and is configured over a
 register port on its south edge. The ports and their behaviour are specified
 in *Sustenance-VDC interface*. The figures below come from the final layout
 of release 1.1 (see *Sustenance-VDC releases*), unless another run is
-named. Release 1.3 changes that layout only by its functional change (376
-cells added, 311 removed, no other cell moved, and the changed nets routed
-again), and its pins, outline, clock trees, lane skew table and worst slacks
-are release 1.1's.
+named. Release 1.3 changes that layout only by its functional change (430
+cells added, 311 removed, no other cell moved, the six new flops stitched into
+three of the scan chains, and the changed nets routed again). Its pins,
+outline, clock trees, lane skew table, power and drop are release 1.1's, and
+its worst slacks over every mode and corner are +1.8 ps in setup and +5.0 ps
+in hold (release 1.1: +1.8 ps and +4.8 ps).
 
 Pins
 ----
@@ -258,6 +260,14 @@ The scan flops' output is inverted, so a chain's data appears inverted at
 every other flop, and the chip's test program must follow the chain order,
 which the hand-off netlist gives. ``scan_out`` reads 0 in functional mode.
 
+In release 1.1 chains 0 to 10 (core_clk) hold 1301 or 1302 flops, chains 11
+to 13 (fch_clk) 1000 each and chains 14 and 15 (mgmt_clk) 676 each. Release
+1.3 puts its six new flops on the chains of their clocks, so chain 4 holds
+1305 flops, chain 14 holds 678 and chain 15 holds 677, and the test program
+of release 1.3 must take its chain order from release 1.3's netlist. The 16
+flops of the eight reset synchronizers, which have an asynchronous set and
+reset, are on no chain in either release.
+
 Constraints and timing views
 ----------------------------
 
@@ -278,7 +288,10 @@ flat layout*, and ``make handoff-compare`` on the release 1.1 layout). They
 are pessimistic by 17 to 26 ps on the lane outputs, which lose the clock path
 that the data share with their forwarded clock, so the lane skew table and not
 the models is the reference for the lane window. The register port inputs
-read up to 16 ps pessimistic in hold, and the west inputs up to 11 ps. The models leave out the lane multicycle paths, the
+read up to 16 ps pessimistic in hold, and the west inputs up to 11 ps. The
+models of release 1.3 agree with its flat layout by the same margins (0.47 ps,
+26.35 ps on a lane output, 16.24 ps on a register port input's hold and
+10.76 ps on a west input's hold). The models leave out the lane multicycle paths, the
 false paths to ``scan_out`` and the bounds on the asynchronous inputs and the
 clock crossings, which the top's SDC must carry from the hand-off SDC. Paths
 through the SRAMs are estimates, since the SRAM views are typical only.
@@ -288,7 +301,8 @@ Hand-off views
 
 ``make handoff`` builds every view from the final layout and checks it, and
 ``make handoff-functional`` builds the same views of release 1.3 from its
-changed layout into ``build/flow/functional/handoff``:
+changed layout into ``build/flow/functional/handoff``, with the comparison of
+its timing models against the flat layout:
 the GDS merged with the kit's cells, the LEF abstract, the netlists with and
 without physical cells, the SPEF, the timing models at SS and FF, the
 stand-alone SDCs for func and shift, and the lane skew table. The views, the

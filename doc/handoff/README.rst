@@ -15,6 +15,24 @@ folder and from the commit at which ``make handoff`` is run. The target writes
 folder, the digest of the final database, and the size and digest of every
 view.
 
+The views of release 1.3 were built by ``make handoff-functional THREADS=4``
+(``make handoff handoff-compare`` on ``build/flow/functional/final``) at
+commit 3476d4b, with only documents uncommitted, from the changed layout of
+commit a3fb417, whose final database has the sha256 digest e875af35703f265f
+(the same in the clean checkout of its sign-off run). All 15 views were
+written and checked in 39 minutes, each hand-off SDC read cleanly and was
+written back unchanged, and the timing models differ from the flat layout by
+at most 26.35 ps, on a lane output, as in release 1.1. Against release 1.1's
+views, the lane outputs' flat slacks and the lane skew table are unchanged.
+The register port's flat slacks moved by up to 197 ps (``reg_ack`` setup at
+SS, 5399.68 ps against 5596.35 ps) and the model's difference from the flat
+layout there is at most 16.24 ps, because the change rebuilt the logic behind
+``reg_addr`` and ``reg_wdata``. Every other port moved by less than 1 ps, since
+the port budgets count from the mean clock arrival and the change added six
+flops to the trees. The LEF differs from release 1.1's only in the
+obstructions over the new cells' places, and the netlists in the change's
+cells and the three split scan chains.
+
 The views of release 1.1 were built by ``make handoff handoff-compare
 THREADS=3`` at commit e9c4ad7 in the clean checkout of its record run (run
 record *Gated macro clocks*), whose final database has the sha256 digest
