@@ -2,18 +2,21 @@
 CI_OUT := build/ci
 SIGNOFF_CONFIG := signoff/vdc.toml
 CI_JOBS ?= 8
-CI_SIGNOFF_JOBS ?= 6
+CI_SIGNOFF_JOBS ?= 5
+CI_ECO_JOBS ?= 3
 
 # start and end of each step, for the run's time
 ci_mark = @echo "ci: $(1) $@ $$(date -u +%H:%M:%S)"
 
-.PHONY: ci ci-model ci-src ci-judged ci-layout ci-signoff ci-flow ci-early ci-checks ci-coverage ci-faults
+.PHONY: ci ci-model ci-src ci-judged ci-layout ci-signoff ci-signoff-eco ci-flow ci-early ci-checks ci-coverage \
+  ci-faults
 
-# the testbench's checks and the layout beside each other, each on its own pinned thread count; the
-# planted faults copy the project and its build, so they wait until the layout has stopped writing
+# the two configurations' testbench checks and the layout beside each other, each on its own pinned
+# thread count; the planted faults copy the project and its build, so they wait until the layout has
+# stopped writing
 ci: ci-model ci-src
 	$(call ci_mark,start)
-	$(MAKE) -j 2 ci-judged ci-layout
+	$(MAKE) -j 3 ci-judged ci-layout
 	$(MAKE) ci-faults
 	$(call ci_mark,end)
 	@echo "ci: every check passed"
@@ -28,18 +31,22 @@ ci-model:
 ci-src:
 	$(MAKE) -j1 functional-src
 
-# lock, design, testbench and mutants as sign-off judges them, for release 1.1 and for release 1.3 on the
-# patched copy of the RTL and testbench; then coverage
-ci-judged: ci-signoff ci-coverage
+# lock, design, testbench and mutants as sign-off judges them, for release 1.1, and lock, design and
+# testbench for release 1.3 on the patched copy of the RTL and testbench; then coverage
+ci-judged: ci-signoff ci-signoff-eco ci-coverage
 
 ci-signoff:
 	$(call ci_mark,start)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_OUT)/signoff
-	signoff run signoff/vdc_eco.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out $(CI_OUT)/signoff_eco
+	$(call ci_mark,end)
+
+ci-signoff-eco:
+	$(call ci_mark,start)
+	signoff run signoff/vdc_eco.toml --only lock,design,bench -j $(CI_ECO_JOBS) --out $(CI_OUT)/signoff_eco
 	$(call ci_mark,end)
 
 # line and branch coverage of the RTL
-ci-coverage: ci-signoff
+ci-coverage: ci-signoff ci-signoff-eco
 	$(call ci_mark,start)
 	$(MAKE) -j1 coverage THREADS=$(CI_SIGNOFF_JOBS)
 	$(call ci_mark,end)
