@@ -124,10 +124,10 @@ index 44e7f82..8bc9e4c 100644
  
 diff --git a/tb/vdc_tb_cfg_commit.svh b/tb/vdc_tb_cfg_commit.svh
 new file mode 100644
-index 0000000..19481ed
+index 0000000..65437bc
 --- /dev/null
 +++ b/tb/vdc_tb_cfg_commit.svh
-@@ -0,0 +1,778 @@
+@@ -0,0 +1,780 @@
 +  localparam int COMMIT_LATENCY_LIMIT = 16;
 +  localparam int POINT_BEFORE_RECORDS = 0;
 +  localparam int POINT_MID_DUMP = 1;
@@ -733,7 +733,9 @@ index 0000000..19481ed
 +  task automatic test_cfg_commit();
 +    int points [8] = '{POINT_BEFORE_RECORDS, POINT_BEFORE_RECORDS, POINT_MID_DUMP, POINT_MID_DUMP, POINT_STOP, POINT_STOP,
 +                       POINT_LAST_CYCLES, POINT_LAST_CYCLES};
-+    int blocks [9] = '{4, 3, 10, 10, 12, 12, 2, 2, 2};
++    // with three engines the last lane sends its first cycle only after 9 or 10 requests, so the dumps with a commit
++    // in mid-dump hold 14 blocks to leave some unrequested at the commit
++    int blocks [9] = '{4, 3, 14, 14, 12, 12, 2, 2, 2};
 +    // the next dump starts by power fail with ARM as soon as the running one is done, else by START after its checks
 +    bit by_power [9] = '{1, 1, 1, 1, 1, 0, 1, 1, 1};
 +    dump_config_t plan [9];
