@@ -35,18 +35,18 @@ final database, places the new cells on fill with every start cell where it
 is, routes only the changed nets and writes the final database, netlist,
 parasitics and GDS of release 1.3 (run record *Configuration commit*). The
 testbench patch adds the ``cfg_commit`` part to the ``regs`` run, which passes
-on the patched RTL and fails on the release RTL at four, five and six engines.
+on the patched RTL and fails on the release RTL at three to six engines.
 
 The release 1.3 testbench passes all twelve runs on the patched RTL, and the
 release testbench all twelve on the release RTL. ``make bench-engines`` runs
 all twelve at three, four, five and six engines, the release testbench on the
 release RTL and the patched one on the patched RTL, and requires the patched
-``regs`` run to fail on the release RTL. At 98d306a every run passes at every
-count except the patched ``regs`` run at three engines, whose ``cfg_commit``
-part cannot commit in the middle of a dump there (*Top-level testbench*,
-section *Misses*), and the patched ``regs`` run fails on the release RTL at
-every count. The deadline run places both of its stop points with two
-reservations at each count. With the better tests for the surviving mutants,
+``regs`` run to fail on the release RTL. At 38b63ff every run passes at every
+count, and the patched ``regs`` run fails on the release RTL at every count.
+Its ``cfg_commit`` part reaches the middle of a dump at three engines only
+because the two dumps with a commit there hold 14 blocks (*Top-level
+testbench*, section *Misses*). The deadline run places both of its stop points
+with two reservations at each count. With the better tests for the surviving mutants,
 the draws with seeds 2, 3 and 4 catch 26, 29 and 24 of 30 over all modules and
 20, 19 and 17 of 20 in control logic; seed 4, against which no test was
 written, is below the bar.
