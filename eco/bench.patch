@@ -12,10 +12,10 @@ index b80a296..c25a84d 100644
      ]
    },
 diff --git a/tb/vdc_flash_model.sv b/tb/vdc_flash_model.sv
-index 438e89f..9a21183 100644
+index 54bfbb5..fa9dd4b 100644
 --- a/tb/vdc_flash_model.sv
 +++ b/tb/vdc_flash_model.sv
-@@ -95,6 +95,7 @@ module vdc_flash_model #(
+@@ -107,6 +107,7 @@ module vdc_flash_model #(
    endfunction
  
    task automatic program_setup(int t);
@@ -23,7 +23,7 @@ index 438e89f..9a21183 100644
      if (loading) begin
        if (epoch == load_epoch && fch_resets == load_fch_resets)
          fail($sformatf("lane %0d: program setup on target %0d before the page on target %0d was confirmed", LANE, t, load_target));
-@@ -146,6 +147,29 @@ module vdc_flash_model #(
+@@ -161,6 +162,29 @@ module vdc_flash_model #(
      next_target = load_target + 1;
    endtask
  
@@ -53,7 +53,7 @@ index 438e89f..9a21183 100644
    task automatic program_confirm(int t);
      Page page;
      if (!loading) begin
-@@ -343,6 +367,7 @@ module vdc_flash_model #(
+@@ -360,6 +384,7 @@ module vdc_flash_model #(
  
    // a lane reset clears all but the round position, and abandons the page in progress
    always @(fch_resets) begin
@@ -62,7 +62,7 @@ index 438e89f..9a21183 100644
        if (unchecked[t])
          unchecked_programs[LANE]--;
 diff --git a/tb/vdc_tb.sv b/tb/vdc_tb.sv
-index 44e7f82..8bc9e4c 100644
+index 5d87f7b..12e0ade 100644
 --- a/tb/vdc_tb.sv
 +++ b/tb/vdc_tb.sv
 @@ -289,17 +289,9 @@ module vdc_tb;
@@ -86,7 +86,7 @@ index 44e7f82..8bc9e4c 100644
    endtask
  
    task automatic wait_commit_bits(logic [31:0] mask, realtime limit = 20_000);
-@@ -2306,7 +2298,7 @@ module vdc_tb;
+@@ -2582,7 +2574,7 @@ module vdc_tb;
      next.page_base = fresh_page_base() + 1000;
      map_blocks(next.base, next.blocks);
      write_config(next);
@@ -95,7 +95,7 @@ index 44e7f82..8bc9e4c 100644
      reg_write(REG_COMMIT, 32'd1);
      begin
        realtime give_up = $realtime + 200_000;
-@@ -2393,7 +2385,7 @@ module vdc_tb;
+@@ -2669,7 +2661,7 @@ module vdc_tb;
        end
        stop_cycle = requests[mark].presented + stop_offset;
        write_config(next);
@@ -104,7 +104,7 @@ index 44e7f82..8bc9e4c 100644
        reg_write(REG_COMMIT, 32'd1);
        expect_true(core_cycle < stop_cycle, "the commit was written after the stop point");
        while (core_cycle < stop_cycle)
-@@ -2463,6 +2455,8 @@ module vdc_tb;
+@@ -2739,6 +2731,8 @@ module vdc_tb;
      end
    endtask
  
@@ -113,7 +113,7 @@ index 44e7f82..8bc9e4c 100644
    // each reset alone in mid-traffic, with an access in the first cycle after it
    task automatic wait_beat(int beat);
      realtime give_up = $realtime + 100_000;
-@@ -2823,6 +2817,8 @@ module vdc_tb;
+@@ -3099,6 +3093,8 @@ module vdc_tb;
    initial
      if (chosen_test() == "regs") begin
        test_regs();
@@ -909,7 +909,7 @@ index 0000000..65437bc
 +             latency_worst, latency_samples, latency_worst_below, COMMIT_LATENCY_LIMIT);
 +  endtask
 diff --git a/tb/vdc_tb_pkg.sv b/tb/vdc_tb_pkg.sv
-index 865c294..e14cc49 100644
+index d07b34f..48fece7 100644
 --- a/tb/vdc_tb_pkg.sv
 +++ b/tb/vdc_tb_pkg.sv
 @@ -186,6 +186,51 @@ package vdc_tb_pkg;
