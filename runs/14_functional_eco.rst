@@ -129,8 +129,94 @@ target over the final files of release 1.3:
   xcheck: 63700 samples of mc_req_valid, mc_rd_ready, fch_ctl, fch_fwd and reg_ack and of 48 macro
     clock pins, 0 unknown values
 
-The six new registers are plain flops on no scan chain, so the chains and
-their lengths are release 1.1's, and scan does not reach the new state.
+Scan of the new registers
+-------------------------
+
+Up to commit 1ce24f3 the six new registers were plain flops on no chain, and
+the chain check counted only scan flops, so it passed. The check now counts
+every flop and lets only the 16 with an asynchronous set and reset, which have
+no scan twin, stay off the chains. On the final layout of 1ce24f3 it fails
+(``scripts/check_floorplan.py --chains-only`` with the release chains):
+
+::
+
+  pass  every scan flop on exactly one chain (18668 of 18668)
+  FAIL  every flop on a chain but the 16 with asynchronous set and reset (18690 flops,
+        6 plain flops off the chains: u_dist.start_held$_DFFE_PP_, u_dist.u_lanes_sync.sync_stage[0]$_DFF_P_, ...)
+
+The check's self-test plants a plain flop in the placed layout and requires
+the same failure. The change stage now creates each new register as the scan
+twin of its synthesized cell (SDFHx1 for DFFHQNx1), places it on fill as
+before, and splits the nearest chain link whose two flops share the new flop's
+clock net, so that the shift path keeps the skew of the link it splits and no
+chain's end changes. Only the split links and the scan enable leaves gain a
+pin, and those nets are routed again with the rest. The stage writes the new
+chain list, which the chain check, scan shift and the hand-off netlist use.
+
+::
+
+  eco_function: scan u_dist.start_held$_DFFE_PP_ between u_dist.stat_core[0]$_DFFE_PP_ and u_dist.stat_core[187]$_DFFE_PP_, 1.0 um of links
+  eco_function: scan u_dist.u_lanes_sync.sync_stage[0]$_DFF_P_ between u_dist.stat_core[59]$_DFFE_PP_ and u_dist.stat_core[60]$_DFFE_PP_, 0.8 um of links
+  eco_function: scan u_dist.u_lanes_sync.sync_stage[1]$_DFF_P_ between u_dist.stat_core[60]$_DFFE_PP_ and u_dist.chunks_lost[26]$_DFF_P_, 0.5 um of links
+  eco_function: scan u_regs.lane_again$_DFFE_PP_ between u_regs.lane_snap[284]$_DFFE_PP_ and u_regs.lane_snap[177]$_DFFE_PP_, 3.2 um of links
+  eco_function: scan u_regs.lane_valid$_DFFE_PP_ between u_regs.lane_snap[265]$_DFFE_PP_ and u_regs.lane_snap[185]$_DFFE_PP_, 4.5 um of links
+  eco_function: scan u_regs.lanes_current$_DFFE_PP_ between u_regs.lane_snap[178]$_DFFE_PP_ and u_regs.lane_snap[212]$_DFFE_PP_, 3.1 um of links
+  eco_function: 1056 nets routed again
+  eco_function: routed, setup 0.4 ps, hold 6.4 ps
+
+Before the run the step was estimated at no new cell, two changed nets for
+each flop, and at most two delay cells for each should a link miss shift
+hold, 12 cells in all. With the patch's 376 that gives 388, from which the
+frozen goals were set by the same rules as before: at most 776 cells added,
+376 removed, none resized or moved, and 1552 nets routed again. No delay
+cell was needed.
+
+The three core_clk flops went to chain 4 and the three mgmt_clk flops to
+chains 14 (two) and 15 (one), so the synchronizer's first stage sits inside
+chain 4 and no chain mixes clocks. The chain lengths are now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Release 1.1
+     - Release 1.3
+   * - 0, 1, 3, 5, 7, 9
+     - core_clk
+     - 1301 each
+     - 1301 each
+   * - 2, 6, 8, 10
+     - core_clk
+     - 1302 each
+     - 1302 each
+   * - 4
+     - core_clk
+     - 1302
+     - 1305
+   * - 11 to 13
+     - fch_clk
+     - 1000 each
+     - 1000 each
+   * - 14, 15
+     - mgmt_clk
+     - 676, 676
+     - 678, 677
+
+``make scan-sim-functional`` shifts every chain of the final netlist with the
+new list (``SCAN PASS: 16 chains flushed``, no flop wrong), ``make
+check-flow-functional`` now also runs the chain check (``check-chains: all
+passed``, 18,674 scan flops of 18,690), and ``make scan-links-functional``
+times the six new flops' scan inputs and those of the flops after them in
+shift mode, one corner a session:
+
+::
+
+  slow worst setup 9840.13 ps hold 41.26 ps
+  fast worst setup 9902.70 ps hold 15.55 ps
+
+The equivalence proof of the final netlist against the patched RTL still
+passes with ``scan_en`` held at 0 (exit 0 after 60 s).
 
 Sign-off
 --------
@@ -177,19 +263,134 @@ checks in 1121 s:
   figures: period_ns=0.6896 setup_slack_ns=0.001772 hold_slack_ns=0.004986
   SIGNOFF PARTIAL vdc_eco (not signed off): 6 passed
 
-The flow check and the equivalence proof pass on it too (``check_flow: PASS``,
-setup 0.85 ps at SS and hold 6.32 ps at FF in the flow's own timing;
-equivalence exit 0 after 42 s). The whole run at f60f576 was still running
-for its other checks (gatesim, mutants, power, IR, routing, macros, DRC,
-clocks and the SDC audits) when this record was written.
+The flow check and the equivalence proof passed on it too (``check_flow:
+PASS``, setup 0.85 ps at SS and hold 6.32 ps at FF in the flow's own timing;
+equivalence exit 0 after 42 s).
+
+The whole run of the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final layout, with the new flops on scan (stage of commit a3fb417), was
+built by ``make signoff-functional THREADS=8 SIGNOFF_JOBS=5
+SIGNOFF_FLAGS=--record`` from a clean checkout at 4e54e61, on a copy of the
+release 1.1 build without its functional folder, so the patched synthesis,
+the cone copy, the change, the final stage and the GDS were made afresh. The
+release 1.1 stages were up to date by content, with the final database's
+digest 07a8053d89479ffb. The change and final databases came out equal to
+those of the working build (sha256 4ef8dde5b0d72008 and e875af35703f265f).
+The target's own checks passed: the flow check with the chain check, the
+clock, lane skew, SLVT and clock-slew checks, the equivalence proof (exit 0
+after 39 s), scan shift through all 16 chains, the scan links and the
+four-state reset check. The sign-off step of the target was then started by
+hand with the same arguments, ``signoff run signoff/vdc_eco.toml -j 5 --out
+build/signoff/functional --record``, while the last two own checks ran beside
+it, and the target's own sign-off step was not run. It gave SIGNOFF PASS in
+2 h 10 min:
+
+::
+
+  PASS  frozen       7 of 7 items passed, 633 s
+  PASS  lvs          7 of 7 items passed, 933 s
+  PASS  bench        17 of 17 items passed, 1548 s
+  PASS  slack        42 of 42 items passed, 3506 s
+  PASS  power        5 of 5 items passed, 3508 s
+  PASS  ir           2 of 2 items passed, 4501 s
+  PASS  gatesim      24 of 24 items passed, 5186 s
+  PASS  drc          3 of 3 items passed, 5922 s
+  PASS  mutants      2 of 2 items passed, 6678 s
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  figures: ... power_mw=124.12 period_ns=0.6896 setup_slack_ns=0.001772 hold_slack_ns=0.00499 ...
+  SIGNOFF PASS vdc_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The frozen table holds every kept item against the release 1.1 final DEF:
+
+::
+
+  pass ports : 0 changes
+  pass pins : 0 changes
+  pass pin_order : 0 changes
+  pass outline : 0 changes
+  pass placement : 0 changes          (note: frozen.except allows 311 changes)
+  pass clock_tree : 0 changes         (note: frozen.except allows 6 changes)
+  pass listed : 0 frozen.except names that match no change
+
+and the goals on the change's size:
+
+::
+
+  pass cells_added : 430 (at most 776)
+  pass cells_removed : 311 (at most 376)
+  pass cells_resized : 0 (at most 0)
+  pass cells_moved : 0 (at most 0)
+  pass nets_rerouted : 1506 (at most 1552)
+
+Sign-off counts 1506 nets routed again where the stage counts 1056, because
+it also counts the neighbours whose wires the detailed router moved. That is
+two more than the goal of 1504 that the patch alone gave, so the goal set
+from the estimate with the scan step is the one that holds it. The two
+planted faults fail the bench as they must (``old_reserve`` in the deadline
+run, ``release_rtl`` in the regs run with ``cfg_commit``), and the default
+mutant draw on the patched RTL and testbench catches 28 of 30 and 20 of 20.
+The run's 16 figures are the ``vdc_eco`` rows of ``runs/signoff.csv``
+(commit 01a8197).
+
+The release run
+~~~~~~~~~~~~~~~
+
+With the record committed, ``signoff run signoff/vdc_eco.toml --release -j 5
+--out build/signoff/functional-release`` was run in the same clean checkout,
+brought to 01a8197 (only the record and documents had changed, and ``make
+functional-eco`` found every stage up to date). It gave SIGNOFF PASS with 31
+checks in 2 h 28 min, the frozen table and every goal as in the whole run,
+and the record check found all 16 figures equal to ``runs/signoff.csv``:
+
+::
+
+  PASS  frozen       7 of 7 items passed, 661 s
+  PASS  lvs          7 of 7 items passed, 1450 s
+  PASS  bench        17 of 17 items passed, 2435 s
+  PASS  slack        42 of 42 items passed, 3011 s
+  PASS  power        5 of 5 items passed, 3897 s
+  PASS  ir           2 of 2 items passed, 4495 s
+  PASS  gatesim      24 of 24 items passed, 6051 s
+  PASS  drc          3 of 3 items passed, 7012 s
+  PASS  mutants      2 of 2 items passed, 7595 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 1208 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... power_mw=124.12 period_ns=0.6896 setup_slack_ns=0.001772 hold_slack_ns=0.00499 ...
+  SIGNOFF PASS vdc_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Release 1.3 is commit 01a8197.
+
+Hand-off views
+--------------
+
+``make handoff-functional THREADS=4`` built the 15 views of release 1.3 from
+the final database e875af35703f265f in 39 minutes, and compared the timing
+models with the flat layout:
+
+::
+
+  handoff_check_sdc: build/flow/functional/handoff/vdc_func_SS.sdc: 1574 commands, read clean,
+    written back unchanged, 72 slacks equal to the original's, 8 unconstrained endpoints
+  handoff_compare: 1684 port checks compared, largest difference 26.35 ps
+  handoff_views: 15 views, 517 ports in the LEF and every model
+
+Against release 1.1's views, the lane outputs' flat slacks and the lane skew
+table are unchanged, the LEF differs only in its obstructions, and the
+register port's slacks moved with the logic that the change rebuilt behind
+it (by up to 197 ps, in ``reg_ack`` setup at SS, which keeps 5.4 ns). Every other port moved by less than 1 ps, since the port budgets
+count from the mean clock arrival, which the six new flops move slightly.
 
 Before and after
 ----------------
 
-Release 1.1 is its whole sign-off run at e9c4ad7 and its own checks; release
-1.3 is the own checks on the final layout of 1ce24f3 (clock, lane, SLVT, slew
-and gate figures were taken on the layout of f60f576, whose cells and clock
-trees are the same) and the flow's stage reports.
+Release 1.1 is its whole sign-off run at e9c4ad7 and its own checks (run
+record *Gated macro clocks*, with its worst paths in *Release 1.1 timing
+paths*). Release 1.3 is the whole run above on the layout of a3fb417 and the
+own checks of the same build.
 
 .. list-table::
    :header-rows: 1
@@ -197,21 +398,45 @@ trees are the same) and the flow's stage reports.
    * - Figure
      - Release 1.1
      - Release 1.3
-   * - Synthesized cells (the release script)
-     - 86,297
-     - 86,318
+   * - Synthesized cells (the release script; sign-off's count)
+     - 86,297 (86,265)
+     - 86,318 (86,286)
    * - Cells in the final database, without fill
      - 95,322
-     - 95,441 (376 added and 54 buffers, 311 removed)
-   * - Worst setup and hold at the flow's last stage, SS and FF
-     - +1.6 ps, +6.2 ps
-     - +0.5 ps, +6.3 ps
-   * - Sign-off setup and hold, every mode and corner
-     - +1.8 ps, +4.8 ps
-     - +1.8 ps, +5.0 ps (``--only`` run on 1ce24f3)
+     - 95,441 (430 added, 311 removed)
+   * - Setup, func, SS, TT and FF
+     - +1.8, +9.0, +12.3 ps
+     - +1.8, +9.0, +12.3 ps
+   * - Hold, func, SS, TT and FF
+     - +8.0, +13.3, +4.8 ps
+     - +8.0, +13.3, +5.0 ps
+   * - Setup, shift, SS, TT and FF
+     - +160.6, +311.9, +394.0 ps
+     - +153.9, +307.6, +390.9 ps
+   * - Hold, shift, SS, TT and FF
+     - +23.3, +13.3, +4.8 ps
+     - +23.3, +13.3, +5.0 ps
+   * - Power on the workload, TT
+     - 124.1 mW, 77.6 mW of it in the macros
+     - 124.1 mW, 77.6 mW of it in the macros
+   * - Static drop, VDD and VSS
+     - 1.10%, 1.15%
+     - 1.10% (7.72 mV), 1.15% (8.08 mV)
+   * - DRC, default draw
+     - 105 of 525 windows, no violation
+     - 105 of 525 windows, no violation (77,475 markers of the 16 rules
+       that stock blocks break, not judged)
+   * - Gate-level simulation, synthesized and final netlists
+     - every run from three random starts and from all ones
+     - every run from three random starts and from all ones, the regs
+       run with ``cfg_commit``
+   * - Scan chains (flops)
+     - 11 on core_clk (1301 or 1302), 3 on fch_clk (1000), 2 on mgmt_clk
+       (676)
+     - the same, with chain 4 at 1305 and chains 14 and 15 at 678 and 677
    * - core_clk skew and insertion, SS
      - 18.3 ps, 250.2 ps
-     - 18.2 ps, 250.7 ps
+     - 18.2 ps, 250.6 ps
    * - fch_clk lane spread, insertion to forwarded-clock pins, forwarded
        spread, SS
      - 8.8 ps, 335.5 ps, 21.1 ps
@@ -221,29 +446,33 @@ trees are the same) and the flow's stage reports.
      - the same table
    * - Clock-path slew, worst, SS
      - 43.4 ps
-     - 44.2 ps (within 50 ps on 123,702 pins)
+     - 44.1 ps (within 50 ps on 123,702 pins)
    * - SLVT share
      - 5.39%
      - 5.43%
    * - Gate enables, setup SS and hold FF
      - +73.3 ps, +88.6 ps
-     - +73.3 ps, +88.5 ps
-   * - Router markers
-     - 0
-     - 0
-   * - Power on the workload, drop on each rail, DRC windows
-     - 124.1 mW, 1.10% VDD and 1.15% VSS, 105 windows with no violation
-     - not measured yet
+     - +73.3 ps, +88.4 ps
+   * - Router markers, LVS
+     - 0, pass
+     - 0, pass
+   * - Mutants, default draw
+     - 27 of 30, 20 of 20
+     - 28 of 30, 20 of 20 (patched RTL and testbench)
 
 What was not checked
 --------------------
 
-- The whole sign-off run on the final layout, and the release run with
-  ``--release``, which needs that run's record.
-- Power, IR drop and DRC of the changed layout, and gate-level simulation of
-  its netlist, by the end of these records.
-- The hand-off views of release 1.3 (``make handoff-functional``) were not
-  built in this session.
-- The six new registers are on no scan chain, so scan does not reach them.
+- DRC was judged on the default draw of 105 of the die's 525 windows only;
+  no other draw was run on the changed layout.
+- Scan is checked by flushing every chain in simulation (``make
+  scan-sim-functional``) and by timing the split links; no test pattern set
+  was generated for the new flops.
+- The target's own sign-off step was replaced by the same command started by
+  hand, as described above, so that it could begin while the last two own
+  checks ran.
 - A lane's read-back after a core reset with a held commit of fewer
-  ``TARGETS`` (design review row 48).
+  ``TARGETS`` (design review row 48) stays open under the interface's rule
+  for the host.
+- The SRAM views are typical only, so paths through the macros and their
+  power are estimates, as in release 1.1.

@@ -43,4 +43,9 @@ eco,1.6,0.0,6.2,0,0,,95441,f60f576,"functional change on the release 1.1 databas
 sign-off,,,,,,,,f60f576,"whole run of signoff/vdc_eco.toml with --record from a clean checkout: 14 checks passed (lock, size, structure, design, placement, crossings, frozen, grid, lvs, bench, slack, corners, equiv, coverage); electrical (port buffers) and parasitics (5 nets of the new synchronizer) failed; the run was not finished when these records were written (14_functional_eco)"
 eco,0.5,0.0,6.3,0,0,,95441,1ce24f3,"the change with new logic behind the port buffers and escaped register names; frozen and lvs pass in signoff --only (14_functional_eco)"
 sign-off,,,,,,,,a0f2d59,"--only mutants --seed 2: 26 of 30 (the bar) and 20 of 20; --seed 3: 29 of 30 and 19 of 20; --seed 4 (no test written against it): 24 of 30 (below the bar) and 17 of 20 (14_functional_eco)"
+eco,0.4,0.0,6.4,0,0,,95441,a3fb417,"the change with the six new registers as scan flops, each stitched into the nearest link of its clock's chain (chains 4, 14 and 15), 1056 nets routed again, 0 router markers; scan shift passes through all 16 chains and the split links keep 15.5 ps of shift hold at FF (14_functional_eco)"
+sign-off,1.8,0.0,5.0,0,0,14417.9,86286,01a8197,"release 1.3 whole run of signoff/vdc_eco.toml --record, layout built by make signoff-functional from a clean checkout at 4e54e61: SIGNOFF PASS with 30 checks; frozen 0 changes, 430 cells added, 311 removed, 1506 nets routed again; 124.1 mW, drop 1.10% VDD and 1.15% VSS, DRC 0 on 105 windows, mutants 28 of 30 and 20 of 20 (14_functional_eco)"
+hand-off,,,,,,,,3476d4b,"release 1.3 views by make handoff-functional from the final database e875af35703f265f: 15 views checked, models within 26.35 ps of the flat layout (lane outputs), register port input hold 16.24 ps, elsewhere 0.47 ps (14_functional_eco)"
 sign-off,,,,,,,,1b0f09e,"--only mutants with the tests for the draw with seed 4: --seed 4 27 of 30 and 20 of 20; --seed 2 26 of 30 (the bar) and 20 of 20; --seed 3 29 of 30 and 19 of 20; default 27 of 30 and 20 of 20; --seed 5 (no test written against it) 23 of 30 (below the bar) and 19 of 20 (tb/README.rst, Other draws)"
+bench,,,,,,,,38b63ff,"make bench-engines THREADS=4: all twelve runs pass at three, four, five and six engines, the release testbench on the release RTL and the patched testbench on the patched RTL, and the patched regs run fails on the release RTL at every count, 80 minutes (tb/README.rst)"
+release,1.8,0.0,5.0,0,0,14417.9,86286,01a8197,"signoff run signoff/vdc_eco.toml --release on the record of the whole run, in its clean checkout brought to 01a8197: SIGNOFF PASS with 31 checks passing, the record check finding all 16 figures equal to runs/signoff.csv; release 1.3 (14_functional_eco)"
