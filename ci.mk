@@ -9,7 +9,7 @@ CI_ECO_JOBS ?= 3
 ci_mark = @echo "ci: $(1) $@ $$(date -u +%H:%M:%S)"
 
 .PHONY: ci ci-model ci-src ci-judged ci-layout ci-signoff ci-signoff-eco ci-flow ci-early ci-checks ci-coverage \
-  ci-faults
+  ci-faults ci-faults-release ci-faults-eco
 
 # the two configurations' testbench checks and the layout beside each other, each on its own pinned
 # thread count; the planted faults copy the project and its build, so they wait until the layout has
@@ -56,12 +56,15 @@ ci-layout: ci-flow ci-early ci-checks
 
 # the flow at full size through detailed routing to GDS, with the floorplan and scan targets, and the
 # final database held to its constraints, macros, supplies, wires, router markers and slack; then the
-# functional change of release 1.3 on that database, held to the same
+# functional change of release 1.3 on that database, held to the same. The timer sessions of the checks
+# spend most of their time reading the parasitics on one thread, so four of them run at once
 ci-flow:
 	$(call ci_mark,start)
-	$(MAKE) -j1 final check-floorplan check-flow THREADS=$(CI_JOBS)
+	$(MAKE) -j1 final THREADS=$(CI_JOBS)
 	@sha256sum $(BUILD)/final/vdc.odb | cut -c1-16 | sed 's/^/ci: release 1.1 final database digest /'
-	$(MAKE) -j1 functional-eco check-flow-functional THREADS=$(CI_JOBS)
+	$(MAKE) -j 4 check-floorplan check-flow THREADS=2
+	$(MAKE) -j1 functional-eco THREADS=$(CI_JOBS)
+	$(MAKE) -j 4 check-flow-functional THREADS=2
 	$(call ci_mark,end)
 
 # constraints and taps on the placed design
@@ -75,12 +78,17 @@ ci-early: ci-flow
 ci-checks: ci-early
 	$(call ci_mark,start)
 	$(MAKE) -j1 equiv equiv-bad equiv-functional scan-sim xcheck scan-sim-bad xcheck-bad xcheck-gate-bad check-selftest THREADS=$(CI_JOBS)
-	$(MAKE) -j 2 backend-checks THREADS=4
+	$(MAKE) -j 4 backend-checks THREADS=2
 	$(call ci_mark,end)
 
-# the planted faults that the testbench must catch, for both releases
+# the planted faults that the testbench must catch, for both releases at once
 ci-faults:
 	$(call ci_mark,start)
-	signoff run $(SIGNOFF_CONFIG) --only faults -j $(CI_JOBS) --out $(CI_OUT)/faults
-	signoff run signoff/vdc_eco.toml --only faults -j $(CI_JOBS) --out $(CI_OUT)/faults_eco
+	$(MAKE) -j 2 ci-faults-release ci-faults-eco
 	$(call ci_mark,end)
+
+ci-faults-release:
+	signoff run $(SIGNOFF_CONFIG) --only faults -j 4 --out $(CI_OUT)/faults
+
+ci-faults-eco:
+	signoff run signoff/vdc_eco.toml --only faults -j 4 --out $(CI_OUT)/faults_eco
