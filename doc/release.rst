@@ -32,39 +32,86 @@ checkout at f60f576). ``eco/rtl.patch`` and ``eco/bench.patch`` are applied to
 a copy by ``make functional-src``, and ``make functional-eco`` synthesizes the
 patched RTL, copies the changed registers' fan-in cones into the release 1.1
 final database, places the new cells on fill with every start cell where it
-is, routes only the changed nets and writes the final database, netlist,
-parasitics and GDS of release 1.3 (run record *Configuration commit*). The
+is, stitches the six new registers, made as scan flops, into the nearest link
+of their clocks' chains, routes only the changed nets and writes the final
+database, netlist, parasitics, chain list and GDS of release 1.3 (run record
+*Configuration commit*). The
 testbench patch adds the ``cfg_commit`` part to the ``regs`` run, which passes
 on the patched RTL and fails on the release RTL at three to six engines.
 
-The release 1.3 testbench passes all twelve runs on the patched RTL, and the
-release testbench all twelve on the release RTL. ``make bench-engines`` runs
+At release 1.3 the patched testbench passes all twelve runs on the patched
+RTL, and the release testbench all twelve on the release RTL. The commits
+after the release bring the testbench to every engine count for the next
+release, with the RTL and the layout unchanged. ``make bench-engines`` runs
 all twelve at three, four, five and six engines, the release testbench on the
 release RTL and the patched one on the patched RTL, and requires the patched
 ``regs`` run to fail on the release RTL. At 38b63ff every run passes at every
 count, and the patched ``regs`` run fails on the release RTL at every count.
-Its ``cfg_commit`` part reaches the middle of a dump at three engines only
-because the two dumps with a commit there hold 14 blocks (*Top-level
-testbench*, section *Misses*). The deadline run places both of its stop points
-with two reservations at each count. With the better tests for the surviving mutants,
-the draws with seeds 2, 3 and 4 catch 26, 29 and 24 of 30 over all modules and
-20, 19 and 17 of 20 in control logic; seed 4, against which no test was
-written, is below the bar.
+The ``cfg_commit`` part reaches the middle of a dump at three engines because
+its two dumps with a commit there hold 14 blocks, and the deadline run places
+both of its stop points with two reservations at each count (*Top-level
+testbench*, sections on the runs and *Misses*). Every survivor of the mutant
+draw with seed 4 has a better test or a written argument. At 1b0f09e the draws
+with seeds 2, 3 and 4 and the default draw catch 26, 29, 27 and 27 of 30 over
+all modules and 20, 19, 20 and 20 of 20 in control logic, each at or above
+the bar, and the draw with seed 5, against which no test was written, catches
+23 of 30 and 19 of 20, below the bar.
 
 Sign-off
 ~~~~~~~~
 
-Release 1.3 is not signed off. The whole run of ``signoff/vdc_eco.toml`` from
-a clean checkout at f60f576 passed lock, size, structure, design, placement,
-crossings, frozen, grid, LVS, bench, slack, corners, equiv and coverage, and
-failed on electrical (12 register-port inputs meeting new gates ahead of their
-port buffers) and on the parasitics of five nets of the two new synchronizer
-stages, whose names the stage had not escaped. Commit 1ce24f3 fixes both in
-the stage. On the fixed layout ``signoff run signoff/vdc_eco.toml --only
-lock,frozen,lvs,parasitics,electrical,slack`` passes all six (setup +1.8 ps,
-hold +5.0 ps), and the flow check and the equivalence proof pass; no whole
-run of the fixed layout was made (run record *Configuration commit*). No release run (``--release``) was made, since it
-needs the record of a passing whole run.
+Release 1.3 is commit 01a8197. From a clean checkout at 4e54e61 (the same
+layout, with only the CI's order changed since the change stage's commit
+a3fb417), ``make signoff-functional`` built the release 1.1 database (up to
+date by content, digest 07a8053d89479ffb) and the change on it (final
+database e875af35703f265f, the same as in the working build), and every own
+check passed. Its sign-off step, started by hand with the same arguments
+while the last two own checks ran, gave SIGNOFF PASS with 30 checks, the
+frozen table unchanged against release 1.1 and every goal met, and wrote the
+``vdc_eco`` rows of ``runs/signoff.csv`` (commit 01a8197). The release run,
+``signoff run signoff/vdc_eco.toml --release`` in the same checkout brought
+to 01a8197, gave SIGNOFF PASS with 31 checks, the record check finding all 16
+figures equal to the record. The test command, ``bash .ci/run``, passed alone
+from a clean clone at dffdd35 in 72 minutes, rebuilding the release 1.1
+database to its digest 07a8053d89479ffb (run record *Configuration commit*,
+section *CI time*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+   * - Setup and hold, every mode and corner
+     - +1.8 ps, +4.8 ps
+     - +1.8 ps, +5.0 ps
+   * - Power on the workload, TT
+     - 124.1 mW
+     - 124.1 mW
+   * - Static drop, VDD and VSS
+     - 1.10%, 1.15%
+     - 1.10%, 1.15%
+   * - DRC, 105 of 525 windows
+     - no violation
+     - no violation
+   * - Gate-level runs, synthesized and final netlists
+     - pass
+     - pass
+   * - Scan chains on core_clk, fch_clk and mgmt_clk (flops)
+     - 11 (1301 to 1302), 3 (1000), 2 (676)
+     - 11 (1301 to 1305), 3 (1000), 2 (677 and 678)
+   * - Cells added, removed, resized, moved against release 1.1
+     - none
+     - 430, 311, 0, 0 (goals 776, 376, 0, 0)
+   * - Nets routed again against release 1.1
+     - none
+     - 1506 (goal 1552)
+
+The hand-off views of release 1.3 are built by ``make handoff-functional``
+from the changed layout. Their timing models differ from the flat layout by
+at most 26.35 ps, on a lane output, as release 1.1's, the lane skew table is
+release 1.1's, and the register port's slacks moved with the changed logic
+behind it (*Hand-off*, in ``doc/handoff``).
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -72,9 +119,6 @@ Known weaknesses
 - Design review row 48: after a core reset in mid-dump with a held commit of
   fewer ``TARGETS``, the lanes read back their last programs only on the new
   targets, so a failure on a higher target is not reported.
-- The six new registers are on no scan chain.
-- The older two-reservation stop of the ``deadline`` run fails at three and
-  five engines; the draw with seed 4 is below the mutant bar.
 - The weaknesses of release 1.1 stand where the change does not reach.
 
 Release 1.2

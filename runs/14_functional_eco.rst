@@ -384,6 +384,72 @@ register port's slacks moved with the logic that the change rebuilt behind
 it (by up to 197 ps, in ``reg_ack`` setup at SS, which keeps 5.4 ns). Every other port moved by less than 1 ps, since the port budgets
 count from the mean clock arrival, which the six new flops move slightly.
 
+CI time
+-------
+
+``.ci/run`` now runs the two configurations' testbench checks and the flow
+lane side by side, each at a pinned thread count, and the planted faults after
+them. It was measured alone, from a clean clone at dffdd35 with an empty
+``HOME`` (``time bash .ci/run``), and passed in 72 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - From
+     - To
+     - Minutes
+   * - model tests
+     - 1
+     - 11:25:35
+     - 11:26:35
+     - 1.0
+   * - release 1.3 lock, design, bench
+     - 3 jobs
+     - 11:26:36
+     - 11:35:05
+     - 8.5
+   * - release 1.1 lock, design, bench, mutants
+     - 5 jobs
+     - 11:26:36
+     - 11:57:59
+     - 31.4
+   * - coverage
+     - 5
+     - 11:57:59
+     - 12:03:28
+     - 5.5
+   * - flow to GDS, release 1.3 change, flow and chain checks
+     - 8, checks four at once at 2
+     - 11:26:36
+     - 11:56:37
+     - 30.0
+   * - early sign-off on the placed layout
+     - 8 jobs
+     - 11:56:37
+     - 12:04:54
+     - 8.3
+   * - proofs, scan and reset simulations, self-test, clock checks
+     - 8, clock checks four at once at 2
+     - 12:04:54
+     - 12:17:56
+     - 13.0
+   * - planted faults of both configurations, side by side
+     - 4 jobs each
+     - 12:17:56
+     - 12:37:34
+     - 19.6
+
+The flow step rebuilt the release 1.1 database from the sources to its digest
+(``ci: release 1.1 final database digest 07a8053d89479ffb``). The flow lane
+(51 minutes) and the faults (20 minutes, most of it in copying the project
+and building the bench twice) set the time, so the aim of 30 minutes is not
+met. A first run at e97cb4e, with the timer sessions one after another, took
+about 29 minutes of its flow step to the end of the release flow check, and
+was stopped after 30 minutes, in the release 1.3 flow check, for the change
+above.
+
 Before and after
 ----------------
 
