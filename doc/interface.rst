@@ -225,7 +225,7 @@ that ends cycle ``n+4``). Bit 0 is READY (the target is not programming) and
 bit 1 is FAIL (the target's last program failed). The other bits are not used.
 
 Page order. A lane writes its targets in turn, one page each, starting at
-target 0: round ``k`` writes page ``PAGE_BASE + k`` on targets 0,
+target 0: round ``k`` writes page ``PAGE_BASE + k`` modulo 2^32 on targets 0,
 1, ..., ``TARGETS-1`` that are not retired. The page index and the target are
 advanced when the program setup is sent, so a page that is abandoned before
 its confirm (by a reset) is skipped and never written again.
@@ -300,8 +300,9 @@ record through its staging buffer, writes it (opening a page if none is
 open), pads and confirms its page, and then reads the status of every target
 that has an unchecked program until each is READY or retired. Only then does
 the lane report that its flush is done, and the dump is done when every lane
-has. The flush never overtakes a data chunk, because it is sent only after the
-engines are idle.
+has. A lane reset before the dump is done clears that lane's flush. The lane
+gets the flush record again and repeats the steps above. The flush never
+overtakes a data chunk, because it is sent only after the engines are idle.
 
 Block streams
 -------------
@@ -474,8 +475,8 @@ Distributor and timing seen at the ports
 ----------------------------------------
 
 A dump sends blocks ``0`` to ``DUMP_BLOCKS - 1``, block ``k`` at block address
-``DUMP_BASE + k``, in order. Each request is presented only with an engine
-reserved for it. An engine is free when it is idle, or when its current
+``DUMP_BASE + k`` modulo 2^28, in order. Each request is presented only with an
+engine reserved for it. An engine is free when it is idle, or when its current
 compressed block has passed the end-of-block bound or the early bound. It is
 soon free while its current block has passed the early bound and its free has
 not yet come. The reserved engine is the lowest-numbered engine that is
@@ -543,9 +544,10 @@ stops starting blocks.
 
 ``C``, the cycles left, equals ``BUDGET`` in the cycle in which the dump's
 first request is presented and falls by one in every later cycle, stopping at
-0. ``N`` is the number of blocks not yet presented. ``S`` is the sum of the
-output bytes of the last eight compression results: a kept block counts
-``T`` rounded up to a multiple of 8, plus 16; an abandoned block counts the
+0. A dump of no blocks, or with ``ENGINES`` 0, leaves ``C`` as it was. ``N`` is
+the number of blocks not yet presented. ``S`` is the sum of the output bytes
+of the last eight compression results: a kept block counts ``T`` rounded up
+to a multiple of 8, plus 16; an abandoned block counts the
 8 times the words of its abandoned stream (header included) plus 4112. ``S`` starts each dump at 16384 (2:1
 assumed) and takes each result in the third cycle after its engine reports it,
 results of one cycle in engine order. An engine reports a kept block when its
@@ -704,10 +706,11 @@ until ``reg_ack`` falls. The host drops ``reg_req``, and the block then drops
 ``reg_ack``. The host raises ``reg_req`` again only after ``reg_ack`` is low.
 ``reg_ack`` follows ``reg_req`` by at most 4 mgmt_clk cycles, and falls at
 most 4 cycles after ``reg_req`` falls, except where it is withheld as stated
-below. It is forced low from the instant ``mgmt_rst_n`` falls, and for an
-access that starts in the first cycles after the mgmt reset ends, the 4 cycles
-count from the second edge after the release, when the reset synchronizer
-lets go.
+below. An access withheld while the core or the lanes are in reset is
+acknowledged at most 8 mgmt_clk cycles after that reset ends. It is forced low
+from the instant ``mgmt_rst_n`` falls, and for an access that starts in the
+first cycles after the mgmt reset ends, the 4 cycles count from the second
+edge after the release, when the reset synchronizer lets go.
 
 Addresses are byte addresses of 32-bit registers. A read of an unmapped
 address returns 0, and a write to it or to a read-only register is
@@ -794,14 +797,17 @@ in mgmt_clk. They take effect only when ``COMMIT`` is written.
      - RW
      - all engines
      - bit ``e`` enables engine ``e``. Bits at and above ``N_ENGINES`` read 0
-       and cannot be set, so the reset value is 0x0F with four engines.
+       and cannot be set, so the reset value is 0x0F with four engines. With
+       0, a dump presents no request and goes on to its flush.
    * - 0x040
      - STATE
      - RO
      - 0
-     - bits 2:0 dump state (0 idle, 1 dumping, 2 flushing, 3 done), bit 4
-       raw mode (ratio rule in force), bit 5 stopped, bit 6 port_error, bit 12
-       core in reset, bit 13 lanes in reset, bit 14 power fail seen
+     - bits 2:0 dump state (0 idle, 1 dumping, 2 flushing, 3 done). Bit 4 raw
+       mode, the ratio rule in force, 1 only while dumping. Bit 5 stopped. Bit
+       6 port_error, cleared at a dump's start and by a core reset. Bit 12 core
+       in reset, bit 13 lanes in reset. Bit 14 power fail, the filtered
+       power-fail input is low.
    * - 0x044
      - BLOCKS_STARTED
      - RO
@@ -828,7 +834,8 @@ in mgmt_clk. They take effect only when ``COMMIT`` is written.
      - CHUNKS_LOST
      - RO
      - 0
-     - chunks lost to lane resets
+     - chunks lost to lane resets. BLOCKS_STARTED to CHUNKS_LOST count within
+       the current or last dump. A dump's start and a core reset clear them.
    * - 0x058
      - CYCLES_LEFT
      - RO
@@ -931,7 +938,8 @@ everywhere.
        received, so during a dump it is the running dump's, and with no
        pointer load unless that part's pointers were never loaded by every
        lane. A later commit follows once the core has taken it. ``reg_ack`` is
-       withheld for COMMIT and the lane status registers meanwhile.
+       withheld for COMMIT and the lane status registers while the lanes are
+       in reset.
    * - ``mgmt_rst_n``
      - 8 mgmt_clk cycles
      - ``reg_ack`` low at once. Registers take their reset values, and the

@@ -199,16 +199,19 @@ Signals between ``u_xbar`` and lane ``l`` (arrays of 8):
    * - ``flush_done[l]``
      - in
      - fch_clk
-     - level, set when the lane's flush is done, cleared when a dump starts;
-       synchronized in the distributor
+     - level, set when the lane's flush is done, cleared when the lane takes
+       the first record of a dump and by an fch reset; synchronized in the
+       distributor
 
 ``flush_req`` from the distributor asks the crossbar to write one flush record
 (the tag alone, count 0) into a slot of every lane; ``flush_sent`` answers
 when all eight are written. ``fch_rst_core_n`` is fch_rst_n through a
 ``vdc_rst_sync`` on core_clk: while it is low, every lane's write pointer is
-held at 0, grants are cancelled and open chunks are lost. The lane likewise
-holds its read pointer at 0 while ``core_rst_fch_n`` (core_rst_n through a
-``vdc_rst_sync`` on fch_clk) is low, and abandons its open page.
+held at 0, grants are cancelled, open chunks are lost and the flush records
+already written are forgotten, so that each lane gets its flush record again
+once it is ready. The lane likewise holds its read pointer at 0 while
+``core_rst_fch_n`` (core_rst_n through a ``vdc_rst_sync`` on fch_clk) is low,
+and abandons its open page.
 
 Lane
 ----
