@@ -24,6 +24,29 @@ proc is_sequential {inst} {
   return [regexp {^(DFF|SDF|ICG|DHL|DLL|fake)} [[$inst getMaster] getName]]
 }
 
+# an instance by its name in the patch, whose bus brackets the database keeps escaped
+proc find_inst {name} {
+  global block
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  return $inst
+}
+
+# new gates take the fastest threshold of their footprint, since nothing sizes them after the patch; flops keep
+# theirs, for the hold of the short paths between them
+proc fast_master {name} {
+  if {[regexp {^(DFF|SDF|ICG)} $name]} {
+    return $name
+  }
+  regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} fast
+  if {[[ord::get_db] findMaster $fast] ne "NULL"} {
+    return $fast
+  }
+  return $name
+}
+
 # a patch reference is a net of the patch, a port, or an old net found by name or by its driver
 proc patch_net {reference} {
   set block [ord::get_db_block]
@@ -57,7 +80,7 @@ proc patch_net {reference} {
         return $net
       }
       set slash [string last / $driver]
-      set inst [$block findInst [string range $driver 0 [expr {$slash - 1}]]]
+      set inst [find_inst [string range $driver 0 [expr {$slash - 1}]]]
       if {$inst ne "NULL"} {
         set net [[$inst findITerm [string range $driver [expr {$slash + 1}] end]] getNet]
         if {$net ne "NULL"} {
@@ -104,12 +127,19 @@ set patch [open $::env(ECO_PATCH)]
 set edits [split [string trim [read $patch]] \n]
 close $patch
 
-# setup slack of the old drivers that the patch loads, taken before it adds any load
+# setup slack of the old drivers that the patch loads, taken before it adds any load, at the pin that drives
+# the net in the database, which may be a buffer that timing repair put behind the old driver
 set driver_slack [dict create]
-foreach reference [regexp -all -inline {old:[^ ]+} $edits] {
-  set driver [lindex [split $reference :] 2]
-  if {![dict exists $driver_slack $driver] && [$block findInst [file dirname $driver]] ne "NULL"} {
-    dict set driver_slack $driver [get_property [get_pins $driver] slack_max]
+foreach reference [lsort -unique [regexp -all -inline {old:[^ ]+} $edits]] {
+  set net [patch_net $reference]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set pin [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  if {![dict exists $driver_slack $pin]} {
+    set sta_pin [[$driver getInst] getName]/[string map {[ \\[ ] \\]} [[$driver getMTerm] getName]]
+    dict set driver_slack $pin [get_property [get_pins $sta_pin] slack_max]
   }
 }
 
@@ -124,6 +154,7 @@ foreach edit $edits {
       set connections [lrange $fields [expr {$kind eq "cell" ? 3 : 4}] end]
       # new registers are scan flops, as the release flow makes every flop with a scan twin
       regsub {^DFF([HL])QN(x\d+_ASAP7_75t_\w+)$} $master {SDF\1\2} master
+      set master [fast_master $master]
 
       # bus brackets in an instance name are escaped, as in the rest of the database
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
@@ -133,14 +164,37 @@ foreach edit $edits {
           [patch_net [string range $connection [expr {$equals + 1}] end]]
       }
       if {$kind eq "register"} {
-        set like [$block findInst [lindex $fields 3]]
+        set like [find_inst [lindex $fields 3]]
         [$inst findITerm CLK] connect [[$like findITerm CLK] getNet]
+      }
+      lappend added $inst
+    }
+    splice {
+      # the new cell goes between an old output pin and its net, so that every load of the net follows it
+      lassign $fields kind name master like source
+      regsub {^DFF([HL])QN(x\d+_ASAP7_75t_\w+)$} $master {SDF\1\2} master
+      set master [fast_master $master]
+      set slash [string last / $source]
+      set source_inst [find_inst [string range $source 0 [expr {$slash - 1}]]]
+      set source_pin [$source_inst findITerm [string range $source [expr {$slash + 1}] end]]
+      set net [$source_pin getNet]
+      set feed [odb::dbNet_create $block eco_net_splice_[llength $added]]
+      $source_pin disconnect
+      $source_pin connect $feed
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
+      if {[string match SDF* $master]} {
+        [$inst findITerm D] connect $feed
+        [$inst findITerm QN] connect $net
+        [$inst findITerm CLK] connect [[[find_inst $like] findITerm CLK] getNet]
+      } else {
+        [$inst findITerm A] connect $feed
+        [$inst findITerm Y] connect $net
       }
       lappend added $inst
     }
     reconnect {
       lassign $fields kind name pin reference
-      set iterm [[$block findInst $name] findITerm $pin]
+      set iterm [[find_inst $name] findITerm $pin]
       lappend cone {*}[fanin_cone $iterm]
       $iterm disconnect
       $iterm connect [patch_net $reference]
@@ -210,7 +264,7 @@ foreach hole $holes {
 puts "eco_function: $hole_fill fill cells where the old gates stood"
 
 # the new loads of an old net that times tightly go behind a buffer of their own, so that the old
-# paths keep their slack
+# paths keep their slack, and so do those of an old net that gets many new loads, a buffer for each group
 set isolated 0
 set loaded_nets {}
 foreach inst $added {
@@ -228,21 +282,29 @@ foreach net [lsort -unique $loaded_nets] {
   if {$driver eq "NULL"} {
     continue
   }
-  set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-  if {![dict exists $driver_slack $driver_name] || [dict get $driver_slack $driver_name] >= $::env(ECO_ISOLATE_SLACK)} {
-    continue
-  }
   set loads {}
+  set load_iterms {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [lsearch -exact $added [$iterm getInst]] >= 0} {
       lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend load_iterms $iterm
     }
   }
-  insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $loads \
-    -buffer_name eco_isolate_$isolated -net_name eco_isolate_net_$isolated
-  incr isolated
+  set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  set tight [expr {[dict exists $driver_slack $driver_name] && [dict get $driver_slack $driver_name] < $::env(ECO_ISOLATE_SLACK)}]
+  if {[llength $loads] > $::env(ECO_FANOUT)} {
+    # one pin more on the old net, and the buffers for the groups follow below as on any new net of high fanout
+    insert_buffer -buffer_cell $::env(ECO_FANOUT_BUFFER) -load_pins $loads \
+      -buffer_name eco_isolate_$isolated -net_name eco_isolate_net_$isolated
+    lappend added [[driver_of [[lindex $load_iterms 0] getNet]] getInst]
+    incr isolated
+  } elseif {$tight} {
+    insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $loads \
+      -buffer_name eco_isolate_$isolated -net_name eco_isolate_net_$isolated
+    incr isolated
+  }
 }
-puts "eco_function: $isolated old nets give their new loads a buffer"
+puts "eco_function: $isolated buffers for the new loads of old nets"
 
 # new nets of high fanout get a level of buffers, each for a cluster of nearby loads
 set trees 0
@@ -291,6 +353,13 @@ foreach row [$block getRows] {
 }
 
 proc pin_centre {inst} {
+  # a buffer that isolates new loads stands beside the old driver, so that the old net gains the least wire
+  if {[string match eco_isolate_* [$inst getName]]} {
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] ne "NONE"} {
+      return [[$driver getInst] getLocation]
+    }
+  }
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
@@ -449,6 +518,18 @@ proc chain_source {net} {
   return NULL
 }
 
+# the net at the top of a clock net's buffers
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 set chain_file [open $::env(SCAN_CHAINS_START)]
 set chain_text [read $chain_file]
 close $chain_file
@@ -479,8 +560,34 @@ foreach inst $added {
       set best_cost $cost
     }
   }
+  # else the nearest link on another leaf of the same clock tree, whose leaf the new flop then takes
   if {$best eq {}} {
-    error "eco_function: no chain link on the clock net of [plain_name $inst]"
+    set root [clock_root $clock]
+    foreach next [$block getInsts] {
+      if {![string match SDF* [[$next getMaster] getName]] || [lsearch -exact $added $next] >= 0} {
+        continue
+      }
+      set leaf [[$next findITerm CLK] getNet]
+      if {$leaf eq "NULL" || [$leaf isDoNotTouch] || [clock_root $leaf] ne $root} {
+        continue
+      }
+      set previous [chain_source [[$next findITerm SI] getNet]]
+      if {$previous eq "NULL" || [[$previous findITerm CLK] getNet] ne $leaf || [lsearch -exact $added $previous] >= 0} {
+        continue
+      }
+      lassign [$next getLocation] next_x next_y
+      lassign [$previous getLocation] previous_x previous_y
+      set cost [expr {abs($next_x - $x) + abs($next_y - $y) + abs($previous_x - $x) + abs($previous_y - $y)}]
+      if {$best_cost eq {} || $cost < $best_cost} {
+        set best [list $previous $next]
+        set best_cost $cost
+      }
+    }
+    if {$best eq {}} {
+      error "eco_function: no chain link on the clock tree of [plain_name $inst]"
+    }
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect [[[lindex $best 1] findITerm CLK] getNet]
   }
   lassign $best previous next
   set link [[$next findITerm SI] getNet]
@@ -512,6 +619,62 @@ puts "eco_function: [llength $stitched] new flops stitched into the chains"
 global_connect
 check_placement
 puts "eco_function: [llength $fill_removed] fill cells replaced by [llength $fill_added] and the new cells"
+
+# the new gates are sized against the placement's estimate, with every start cell held as it is, and each gate
+# that changes size leaves fill where it stood and goes to the fill nearest its pins again
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set new_cells [concat $added $inserted]
+set masters [dict create]
+foreach inst $new_cells {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
+}
+estimate_parasitics -placement
+repair_timing -setup -sequence size,vt_swap -skip_placing_again -setup_margin $::env(ECO_SETUP_MARGIN)
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+
+proc leave_fill {inst width} {
+  global block fill_by_row fill_added site_width
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour
+  set kept [dict get $fill_by_row $y]
+  for {set at $x} {$at < $x + $width} {incr at $used} {
+    set sites [expr {($x + $width - $at) / $site_width}]
+    set filler [expr {$sites >= 2 ? "FILLER_ASAP7_75t_$flavour" : "FILLERxp5_ASAP7_75t_$flavour"}]
+    set piece [odb::dbInst_create $block [[ord::get_db] findMaster $filler] eco_fill_[llength $fill_added]]
+    $piece setOrient $orient
+    $piece setLocation $at $y
+    $piece setPlacementStatus PLACED
+    set used [[$piece getMaster] getWidth]
+    lappend fill_added [$piece getName]
+    lappend kept [list $at [expr {$at + $used}] [$piece getName]]
+  }
+  dict set fill_by_row $y [lsort -integer -index 0 $kept]
+}
+
+set resized 0
+foreach inst $new_cells {
+  lassign [dict get $masters [$inst getName]] master width
+  if {[[$inst getMaster] getName] eq $master} {
+    continue
+  }
+  if {[[$inst getMaster] getWidth] != $width} {
+    leave_fill $inst $width
+    $inst setPlacementStatus NONE
+    place_on_fill $inst
+  }
+  incr resized
+}
+check_placement
+puts "eco_function: $resized new gates sized for setup"
 
 # the wires of every net whose pins changed are routed again
 set rerouted {}

@@ -19,6 +19,7 @@ export ECO_ISOLATE_SLACK = 60
 export ECO_BUFFER = BUFx2_ASAP7_75t_SL
 export ECO_FANOUT = 16
 export ECO_FANOUT_BUFFER = BUFx4f_ASAP7_75t_SL
+export ECO_SETUP_MARGIN = 15
 
 .PHONY: functional-src functional-synth functional-eco
 
@@ -47,14 +48,19 @@ $(FUNCTIONAL_SYNTH): $(STAMPS)/functional_synth
 	  SYNTH_SDC=$(SDC_FILE) $(SYNTH),$(@D)/synth.log)
 	@grep -E "^(cells|registers|area) " $(@D)/results.rpt
 
-# the changed registers' fan-in cones, copied down to nets that the release layout still has
+# the changed registers' fan-in cones, copied down to nets that the release layout still has, and the flags that
+# take another domain's reset on the receiving clock, spliced in after the reset synchronizers that fed its loads
+FUNCTIONAL_SPLICE := 'u_fch_rst_core_flag.*' 'u_core_rst_fch_flag.*' 'core_rst_mgmt_flag_n*' 'fch_rst_mgmt_flag_n*'
+
 $(STAMPS)/functional_patch: $(SYNTH_NETLIST) $(FUNCTIONAL_SYNTH) $(FINAL_SPEF) FORCE
-	@$(backend_stamp) --files scripts/eco_cones.py $(SYNTH_NETLIST) $(FUNCTIONAL_SYNTH) $(BUILD)/final/vdc.v
+	@$(backend_stamp) --files scripts/eco_cones.py $(SYNTH_NETLIST) $(FUNCTIONAL_SYNTH) $(BUILD)/final/vdc.v \
+	  --values "splice=$(FUNCTIONAL_SPLICE)"
 
 $(FUNCTIONAL_EDITS): $(STAMPS)/functional_patch
 	@mkdir -p $(@D)
 	$(call run,$(PYTHON) scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(FUNCTIONAL_SYNTH) \
-	  --layout $(BUILD)/final/vdc.v --liberty $(FUNCTIONAL_LIBERTY) --out $@ --report $(@D)/cones.rpt,$(@D)/cones.log)
+	  --layout $(BUILD)/final/vdc.v --liberty $(FUNCTIONAL_LIBERTY) --splice $(FUNCTIONAL_SPLICE) \
+	  --out $@ --report $(@D)/cones.rpt,$(@D)/cones.log)
 	@tail -n 1 $(@D)/cones.log
 
 # the change on the release database: new cells on the fill nearest their pins, the untouched cells

@@ -11,6 +11,7 @@ is only as good as the simulation, so the patched database must be proved
 equal to the new RTL afterwards.
 """
 import argparse
+import fnmatch
 import glob
 import gzip
 import hashlib
@@ -25,6 +26,7 @@ WIDTH = 65536
 MASK = (1 << WIDTH) - 1
 DENSITIES = [0.5, 0.5, 0.25, 0.75, 0.05, 0.95, 0.01, 0.99]
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fake)")
+INVERTER = "INVx2_ASAP7_75t_L"
 
 
 def liberty_cells(paths):
@@ -232,6 +234,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--salt", default="", help="another draw of the patterns")
     parser.add_argument("--layout", required=True, help="netlist of the database, whose nets the patch may use")
+    parser.add_argument("--splice", nargs="*", default=[],
+                        help="new registers that retime an old register's output for all its loads")
     args = parser.parse_args()
     global SALT
     SALT = args.salt
@@ -241,15 +245,60 @@ def main():
     old = Netlist(args.old, cells)
     new = Netlist(args.new, cells)
 
+    # a spliced register goes into the layout between an old register's output and that net's loads, so in
+    # the comparison it stands as the inverter from D to QN, and the loads' cones are not copied
+    spliced = {}
+    for name, (master, pins) in list(new.instances.items()):
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.splice):
+            if not SEQUENTIAL.match(master) or set(pins) != {"CLK", "D", "QN"}:
+                raise SystemExit(f"eco_cones: {name} ({master}) is not a register that can be spliced")
+            spliced[name] = (master, pins)
+    if args.splice and not spliced:
+        raise SystemExit("eco_cones: no register matches the splice patterns")
+    for name, (master, pins) in spliced.items():
+        new.instances[name] = (INVERTER, {"A": pins["D"], "Y": pins["QN"]})
+        new.driver[clean(pins["QN"])] = (name, "Y", 0)
+
+    # each spliced register's source, an old register's output reached through inverters, buffers and
+    # the spliced registers before it, and its place in that chain
+    def splice_source(name):
+        depth = 0
+        net = clean(spliced[name][1]["D"])
+        while True:
+            if net not in new.driver:
+                raise SystemExit(f"eco_cones: spliced {name} is fed by no register")
+            driver, pin, _ = new.driver[net]
+            master, pins = new.instances[driver]
+            if driver in spliced:
+                depth += 1
+                net = clean(pins["A"])
+            elif SEQUENTIAL.match(master):
+                return driver, pin, depth
+            elif re.match(r"^(INV|BUF|HB)", master):
+                net = clean(next(n for q, n in pins.items() if q not in new.outputs(master)))
+            else:
+                raise SystemExit(f"eco_cones: spliced {name} is fed through {driver} ({master})")
+
+    chains = {}
+    for name in spliced:
+        source, pin, depth = splice_source(name)
+        chains.setdefault((source, pin), []).append((depth, name))
+
     layout = Netlist(args.layout, cells)
 
-    # an old net serves only where the database still has its driver on it and the net still carries
-    # the same function, since timing repair may have turned its polarity
+    old.loads = {}
+    for name, (master, pins) in old.instances.items():
+        for pin, connection in pins.items():
+            if pin not in old.outputs(master):
+                for bit in split_bits(connection):
+                    old.loads.setdefault(clean(bit), []).append((name, (master, pins)))
+
+    # an old net serves only where the database still drives it and it still carries the same function,
+    # since timing repair may have turned its polarity or put a buffer between it and its old driver
     def in_layout(net):
         if net not in old.driver:
             return net in layout.ports
-        name, pin, _ = old.driver[net]
-        if name not in layout.instances or clean(layout.instances[name][1].get(pin, "")) != net:
+        if net not in layout.driver:
             return False
         return layout.value(net) == old.value(net)
 
@@ -308,10 +357,53 @@ def main():
     cells_added = {}
     net_refs = {}
 
+    # a net behind a spliced chain is the old net of the same function behind the chain's source, which the
+    # splice delays in the layout, so that the new loads join that net's tree
+    def splice_alias(net):
+        passed = False
+        top = net
+        for _ in range(16):
+            if top not in new.driver:
+                return None
+            driver, pin, _ = new.driver[top]
+            master, pins = new.instances[driver]
+            if driver in spliced:
+                passed = True
+                top = clean(pins["A"])
+            elif passed and SEQUENTIAL.match(master):
+                break
+            elif re.match(r"^(INV|BUF|HB)", master):
+                top = clean(next(n for q, n in pins.items() if q not in new.outputs(master)))
+            else:
+                return None
+        else:
+            return None
+        value = new.value(net)
+        frontier = [top]
+        seen = set()
+        for _ in range(8):
+            following = []
+            for candidate in frontier:
+                if candidate in seen:
+                    continue
+                seen.add(candidate)
+                if candidate in old.driver and in_layout(candidate) and old.value(candidate) == value:
+                    name, pin, _ = old.driver[candidate]
+                    return f"old:{candidate}:{name}/{pin}"
+                for other, (master, pins) in old.loads.get(candidate, []):
+                    if re.match(r"^(INV|BUF|HB)", master):
+                        following.extend(clean(n) for q, n in pins.items() if q in old.outputs(master))
+            frontier = following
+        return None
+
     def reference(net):
         net = clean(net)
         if net in net_refs:
             return net_refs[net]
+        alias = splice_alias(net) if spliced else None
+        if alias:
+            net_refs[net] = alias
+            return alias
         shape = new.shape(net, table)
         if net in new.driver and new.driver[net][0] in added_registers:
             net_refs[net] = "new:eco_net" + net
@@ -319,13 +411,22 @@ def main():
         if shape in by_shape:
             match = by_shape[shape][0]
             if match in old.driver:
-                name, pin, _ = old.driver[match]
+                name, pin, bit = old.driver[match]
+                if len(split_bits(old.instances[name][1][pin])) > 1:
+                    pin = f"{pin}[{bit}]"
                 net_refs[net] = f"old:{match}:{name}/{pin}"
             else:
                 net_refs[net] = f"port:{match}"
             return net_refs[net]
         if re.match(r"^\d+'[bh]", net):
             raise SystemExit(f"eco_cones: constant net {net} has no tie in the old netlist")
+        # a register whose output net timing repair renamed or turned is taken at its pin
+        if new.is_leaf(net) and net in new.driver and new.driver[net][0] in layout.instances:
+            name, pin, bit = new.driver[net]
+            if len(split_bits(new.instances[name][1][pin])) > 1:
+                pin = f"{pin}[{bit}]"
+            net_refs[net] = f"old:-:{name}/{pin}"
+            return net_refs[net]
         if new.is_leaf(net):
             raise SystemExit(f"eco_cones: leaf {new.leaf_name(net)} not found in the old netlist")
         name, pin, _ = new.driver[net]
@@ -342,7 +443,43 @@ def main():
             cells_added[name] = (master, connections)
         return net_refs[net]
 
+    registers = {p[0] for p in new_points if p[0] in new.instances}
+
+    # a new register takes the clock net of a changed register of its unit, else of the register that feeds it
+    def like_register(name):
+        clock = clean(new.instances[name][1]["CLK"])
+        same_clock = lambda r: clean(new.instances[r][1].get("CLK", "")) == clock
+        found = [p[0] for p in changed if p[0].split(".")[0] == name.split(".")[0] and same_clock(p[0])]
+        if found:
+            return found[0]
+        stack = [clean(new.instances[name][1]["D"])]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net not in new.driver:
+                continue
+            seen.add(net)
+            driver = new.driver[net][0]
+            if driver in registers and same_clock(driver):
+                return like_register(driver) if driver in added_registers else driver
+            if driver not in registers and not new.is_leaf(net):
+                master, pins = new.instances[driver]
+                stack.extend(clean(n) for q, n in pins.items() if q not in new.outputs(master))
+        raise SystemExit(f"eco_cones: no register of the clock of {name} to take its clock net from")
+
     edits = []
+
+    # a chain goes in from its last register back to the source, each spliced at the source's pin, and an
+    # odd chain of flops with inverted outputs gets an inverter at its end
+    for (source, pin), stages in sorted(chains.items()):
+        stages.sort()
+        if [depth for depth, _ in stages] != list(range(len(stages))):
+            raise SystemExit(f"eco_cones: the registers spliced after {source} are not one chain")
+        if len(stages) % 2:
+            edits.append(("splice", f"splice_inverter_{len(edits)}", INVERTER, "-", f"{source}/{pin}"))
+        for _, name in reversed(stages):
+            edits.append(("splice", name, spliced[name][0], source, f"{source}/{pin}"))
+
     for name in added_registers:
         master, pins = new.instances[name]
         connections = []
@@ -350,10 +487,7 @@ def main():
             if p == "CLK":
                 continue
             connections.append((p, "new:eco_net" + clean(n) if p in new.outputs(master) else reference(n)))
-        clock = clean(pins["CLK"])
-        like = next(p[0] for p in changed if p[0].split(".")[0] == name.split(".")[0]
-                    and clean(new.instances[p[0]][1].get("CLK", "")) == clock)
-        edits.append(("register", name, master, like, connections))
+        edits.append(("register", name, master, like_register(name), connections))
     for point in changed:
         edits.append(("reconnect", point[0], point[1], reference(new_points[point])))
 
@@ -362,7 +496,9 @@ def main():
             master, connections = entry
             out.write(f"cell eco_{name} {master} " + " ".join(f"{p}={r}" for p, r in connections) + "\n")
         for edit in edits:
-            if edit[0] == "register":
+            if edit[0] == "splice":
+                out.write(" ".join(edit) + "\n")
+            elif edit[0] == "register":
                 _, name, master, like, connections = edit
                 out.write(f"register {name} {master} {like} " + " ".join(f"{p}={r}" for p, r in connections) + "\n")
             else:
@@ -370,13 +506,15 @@ def main():
 
     with open(args.report, "w") as report:
         report.write(f"endpoints {len(new_points)}\nchanged {len(changed)}\nregisters_added {len(added_registers)}\n"
-                     f"cells_added {len(cells_added)}\n")
+                     f"cells_added {len(cells_added)}\nspliced {len(spliced)}\n")
+        for name in sorted(spliced):
+            report.write(f"splice {name}\n")
         for name in added_registers:
             report.write(f"register {name}\n")
         for point in changed:
             report.write(f"changed {point[0]} {point[1]}\n")
     print(f"eco_cones: {len(changed)} changed endpoints, {len(added_registers)} new registers, "
-          f"{len(cells_added)} new gates")
+          f"{len(cells_added)} new gates, {len(spliced)} spliced registers")
 
 
 if __name__ == "__main__":
