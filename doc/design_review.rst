@@ -720,13 +720,17 @@ a commit is held, and the host's reads of ``COMMIT``.
        mid-dump, the lanes read back their last programs only on the targets
        of the configuration that they then hold, so with a held commit of
        fewer ``TARGETS`` a failure of a program on a higher target is not
-       reported.
+       reported, and with as many the failure took its page from round
+       pointers that the held commit's pointer load had replaced.
      - degrades
-     - None in release 1.3. A commit that lowers ``TARGETS`` should follow a
-       dump whose ``LANE_STATUS`` failures the host has read.
-     - not run: the ``cfg_commit`` part keeps ``TARGETS`` above the
-       interrupted dump's
-     - open
+     - After a core reset each lane reads back every target below
+       ``TARGETS`` that has an unchecked program at once, while its round
+       pointers still give the pages, and takes no configuration or slot
+       before (the functional change after release 1.3).
+     - the ``cfg_commit`` part: a core reset with a commit of 2 and of 7
+       targets held, in a dump whose every program fails; release 1.3's RTL
+       fails both
+     - closed
 
 The review found no fault in the other cases that it worked:
 
@@ -740,4 +744,102 @@ The review found no fault in the other cases that it worked:
   START right after COMMIT: the START waits, and no START is lost.
 * The lanes hold the lane part of a commit 5 to 6 mgmt_clk cycles after it,
   inside the 16 that the interface gives (the testbench measures at most 9).
+
+Reset faults of release 1.3
+---------------------------
+
+Four faults of release 1.3 broke rules of the interface on legal input, and
+row 48 above was one of them. They are mended in the functional change that
+follows release 1.3, on the release 1.1 layout. Rows 53 and 54 were found by
+probes while the interface was brought up to date, and row 55 by reasoning
+about the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 9 30 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 49
+     - A mgmt reset after a commit that the core and every lane held, then an
+       fch reset: the mgmt reset had cleared what the register file sent, so
+       ``lanes_current`` never rose again after the resend, and neither START
+       nor a power fail started a dump.
+     - blocks a requirement
+     - The register file keeps, through a mgmt reset, that the core and every
+       lane held the latest commit, cleared by a COMMIT or a core reset, and
+       makes the lanes current again once the resend has reached every lane.
+     - the ``cfg_commit`` part: both resets after a commit, then START, and
+       then ARM with a power fail; release 1.3's RTL makes no request
+     - closed
+   * - 50
+     - ``CHUNKS_LOST`` counted only the chunks open on the lanes at an fch
+       reset (2 to 4 where 19 to 28 were lost), not the closed chunks in the
+       discarded slots nor the records of the abandoned pages.
+     - degrades
+     - Each lane counts the records of its open page through the reset and
+       sends one toggle for each to the crossbar, every 8 fch_clk cycles,
+       before it takes a slot again; the crossbar counts the closed chunks in
+       the slots from its write side held at the reset.
+     - the ``resets`` run: three dumps with an fch reset after 8, 5 and 12
+       requests, against the records and chunks seen at the pins
+     - closed
+   * - 51
+     - Another domain's reset, asynchronously cleared in its synchronizer,
+       was logic in a running domain: a core_clk edge could clear a lane's
+       ``open`` flag and miss the engine's lost report, which hung the dump;
+       the lanes and the register file had the same pattern.
+     - blocks a requirement
+     - Each domain takes another domain's reset on its own clock in a flag
+       before any use. A lane's configuration toggle counts only once seen
+       low after the lane's reset, since the register file now clears it up
+       to two mgmt_clk cycles later.
+     - the ``resets`` run's fch resets, each of which must end its dump with
+       a flush within 20 us; with the planted race of
+       ``tests/faults/reset_race.patch`` on release 1.3's RTL it fails
+     - closed
+   * - 52
+     - With the flags of row 51, an access acknowledged at the first two
+       mgmt_clk edges after a core or fch reset begins is handled as if the
+       reset had not begun, where release 1.3 withheld it at the first.
+     - documentation only
+     - The interface states it under *Registers*.
+     - the ``cfg_commit`` part's COMMIT reads around a core reset, which
+       allow the state from before the reset at those two edges only
+     - closed as documented
+   * - 53
+     - A dump in which no lane takes a data record (no blocks, ``ENGINES``
+       0, or a stop before the first request), after a completed dump, with
+       an fch reset at the start of its flush: the core can take a lane's
+       stale flush done as this dump's and end the dump during the reset, so
+       no lane writes its flush page.
+     - degrades
+     - None yet. The interface states the rule that the lane gets the flush
+       record again.
+     - not run in the testbench; a probe outside it ended the dump during the
+       reset at 49 of 80 reset offsets on release 1.3's RTL, and was not
+       repeated on the mended RTL
+     - open
+   * - 54
+     - A status read that starts before the first mgmt_clk edge of a core or
+       fch reset is acknowledged with the snapshot from before the reset.
+     - documentation only
+     - Row 52's statement in the interface covers it.
+     - a probe outside the testbench, on release 1.3's RTL
+     - closed as documented
+   * - 55
+     - The lane sees a core reset up to three fch_clk edges after the
+       crossbar has cleared its write pointer, so it can start one record
+       from a stale slot and put at most one data cycle on the pins of the
+       page that the same reset abandons.
+     - documentation only
+     - None: the page is never confirmed, and a three-stage pointer
+       synchronizer that would close it moved the timing that the
+       ``deadline`` run's stop points depend on.
+     - reasoning only; no run shows it
+     - open
 

@@ -249,6 +249,13 @@ earlier program is not reported, and a target that stays busy is retired
 without a report. A failure whose check an fch reset cut off is therefore
 found only by recovery, which sees the page's chunks missing or broken.
 
+A core reset leaves the lane's targets as they are. As soon as the lane sees
+the reset, it reads the status of every target below ``TARGETS`` that has an
+unchecked program, in target order and as at a dump's end, and reports each
+failure with the page of its program. It takes a configuration or a slot only
+after these reads, so a later pointer load cannot change the pages reported.
+This read-back is not a flush, and the lane reports no flush done for it.
+
 The lane streams without a gap while ``(TARGETS - 1)`` page transfers cover
 the program time. A page of ``PAGE_WORDS`` words takes ``4 * PAGE_WORDS + 4``
 fch_clk cycles at least. The design assumes a program time of at most 100 us,
@@ -707,7 +714,10 @@ until ``reg_ack`` falls. The host drops ``reg_req``, and the block then drops
 ``reg_ack`` follows ``reg_req`` by at most 4 mgmt_clk cycles, and falls at
 most 4 cycles after ``reg_req`` falls, except where it is withheld as stated
 below. An access withheld while the core or the lanes are in reset is
-acknowledged at most 8 mgmt_clk cycles after that reset ends. It is forced low
+acknowledged at most 8 mgmt_clk cycles after that reset ends. An access
+acknowledged at one of the first two mgmt_clk edges after a core or fch reset
+begins is handled as if that reset had not begun, and the withholding starts
+from the next edge. ``reg_ack`` is forced low
 from the instant ``mgmt_rst_n`` falls, and for an access that starts in the
 first cycles after the mgmt reset ends, the 4 cycles count from the second
 edge after the release, when the reset synchronizer lets go.
@@ -834,7 +844,9 @@ in mgmt_clk. They take effect only when ``COMMIT`` is written.
      - CHUNKS_LOST
      - RO
      - 0
-     - chunks lost to lane resets. BLOCKS_STARTED to CHUNKS_LOST count within
+     - chunks lost to lane resets: those open on the lanes, the closed ones in
+       the staging slots that the crossbar discards, and the records on the
+       pages that the lanes abandon. BLOCKS_STARTED to CHUNKS_LOST count within
        the current or last dump. A dump's start and a core reset clear them.
    * - 0x058
      - CYCLES_LEFT
@@ -904,9 +916,11 @@ Resets
 Each domain has its own active-low reset, asserted asynchronously and released
 through a synchronizer. The table gives the minimum length of each and its
 effect on the other domains. Each minimum covers the domain's own reset
-synchronizer and pipelines. The other domains see a reset through their own
-reset synchronizers, which assert at once, so a reset of any length is seen
-everywhere.
+synchronizer and pipelines. The other domains catch a reset of any length at
+once in their own reset synchronizers, so it is seen everywhere. Each takes it
+on its own clock before any use, and acts on it from the second or third edge
+after the reset begins (the first or second in mgmt_clk), in the same cycle in
+every register.
 
 .. list-table::
    :header-rows: 1
@@ -921,9 +935,10 @@ everywhere.
        held reservations, input buffer, crossbar, distributor and monitor
        cleared, configuration lost.
      - Lanes abandon the pages that they were loading without a confirm and
-       discard their staging slots. The register file withholds ``reg_ack``
-       for START, COMMIT and the core status registers until the core is out
-       of reset, then sends the held configuration again if it has one. The
+       discard their staging slots, then read back their unchecked programs
+       (section *Flash lanes*). The register file withholds ``reg_ack`` for
+       START, COMMIT and the core status registers until the core is out of
+       reset, then sends the held configuration again if it has one. The
        lanes keep theirs, and get the held lane part once the core has taken
        it if it is a later commit.
    * - ``fch_rst_n``
@@ -932,9 +947,12 @@ everywhere.
        index and target, which no reset clears. Configuration lost.
      - The crossbar cancels the lane's grants and discards its slots. An
        engine with an open chunk on the lane closes it as lost. Each lost
-       chunk counts in CHUNKS_LOST. No slot is granted on the lane until it
-       has its configuration again, which the register file sends once the
-       lane is out of reset. That is the lane part that the lanes last
+       chunk counts in CHUNKS_LOST: the open chunks, the closed chunks in the
+       slots, and the records of the page that the lane was loading, which
+       the lane sends to the core after the reset, one every 8 fch_clk cycles.
+       No slot is granted on the lane until it has sent them and has its
+       configuration again, which the register file sends once the lane is
+       out of reset. That is the lane part that the lanes last
        received, so during a dump it is the running dump's, and with no
        pointer load unless that part's pointers were never loaded by every
        lane. A later commit follows once the core has taken it. ``reg_ack`` is
@@ -951,7 +969,8 @@ everywhere.
        After a COMMIT whose parts had not reached both the core and every lane,
        no dump starts until the host commits again. After a later lane reset
        the register file still sends the lanes the lane part that they last
-       had.
+       had, and once every lane has it again the held configuration can start
+       a dump.
 
 A core reset during a dump leaves the dump to start again from block 0 when
 the configuration is sent again and the power-fail input is still low. The

@@ -416,7 +416,9 @@ written in picoseconds and femtofarads.
    * - ``pwr_fail_n`` to core and mgmt
      - two-flop synchronizer in each, then an 8-sample filter on core_clk
    * - reset state of each domain, to the other two
-     - reset synchronizer
+     - reset synchronizer, then a flag on the receiving clock
+   * - lost records of a lane's abandoned page, fch to core
+     - one toggle each, every 8 fch_clk cycles, two-flop synchronizer
    * - each raw reset
      - reset synchronizer
 
@@ -432,9 +434,16 @@ reset of its domain, because no ASAP7 scan flop has an asynchronous reset. The
 handshake outputs ``mc_req_valid``, ``mc_rd_ready`` and ``reg_ack`` are gated
 by the asynchronously asserted reset, so that no port accepts a transfer
 while the logic behind it is in reset. A reset from another domain clears
-only the handshake flops of a crossing, never held configuration. Each
-reset's minimum length and its effect on the other domains are given in
-*Sustenance-VDC interface*, section *Resets*.
+only the handshake flops of a crossing, never held configuration. That domain
+catches the reset in a ``vdc_rst_sync`` of its own and takes the result on its
+own clock in a flag (two flops in core_clk and fch_clk, ``u_*_flag``, and one
+in mgmt_clk, ``*_flag_n``) before any logic uses it, so that every register of
+the running domain sees it in the same cycle. A receiver of a configuration
+toggle counts it only once it has seen it low after its own reset, since the
+register file clears the toggle some cycles later. Each lane keeps its slot
+read pointer and the count of the records in its open page through an fch
+reset, for ``CHUNKS_LOST``. Each reset's minimum length and its effect on the
+other domains are given in *Sustenance-VDC interface*, section *Resets*.
 
 Floorplan
 ---------
