@@ -673,6 +673,7 @@ foreach inst $new_cells {
   }
   incr resized
 }
+global_connect
 check_placement
 puts "eco_function: $resized new gates sized for setup"
 
