@@ -149,6 +149,21 @@ The effect of each reset on the other domains is given in *Sustenance-VDC
 interface*, section *Resets*. ``pwr_fail_n`` is asynchronous and is
 synchronized and filtered inside the block.
 
+From the functional change that mends the reset faults of release 1.3, each
+domain acts on another domain's reset from the second or third edge of its own
+clock after the reset begins. A register access that the host sees
+acknowledged at the first two mgmt_clk edges after a core or fch reset begins
+was handled as if the reset had not begun, so after a core reset the host reads
+``COMMIT`` again later than that before it writes START. After an fch reset
+each lane sends the core one toggle every 8 fch_clk cycles for each record of
+the page that it abandoned, and takes no slot until it has, so ``CHUNKS_LOST``
+reaches its final count and the lane its full rate within about 8 fch_clk
+cycles a record (a few microseconds for the pages of the testbench). After a
+core reset each lane reads back the programs that it had not checked before it
+takes a configuration, which can hold a commit back from the lanes for a
+status read of each target, or for the rest of a program that is still
+running.
+
 Memory controller and core reset
 --------------------------------
 
@@ -264,9 +279,13 @@ In release 1.1 chains 0 to 10 (core_clk) hold 1301 or 1302 flops, chains 11
 to 13 (fch_clk) 1000 each and chains 14 and 15 (mgmt_clk) 676 each. Release
 1.3 puts its six new flops on the chains of their clocks, so chain 4 holds
 1305 flops, chain 14 holds 678 and chain 15 holds 677, and the test program
-of release 1.3 must take its chain order from release 1.3's netlist. The 16
-flops of the eight reset synchronizers, which have an asynchronous set and
-reset, are on no chain in either release.
+of release 1.3 must take its chain order from release 1.3's netlist. The
+functional change that mends the reset faults puts its 326 new flops on the
+chains of their clocks: chains 0 to 10 then hold 1301 to 1355 flops, chains 11
+to 13 hold 1025, 1123 and 1054, and chains 14 and 15 hold 682 and 676. Its test
+program takes the chain order from its own netlist. The 16 flops of the eight
+reset synchronizers, which have an asynchronous set and reset, are on no chain
+in any release.
 
 Constraints and timing views
 ----------------------------
