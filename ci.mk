@@ -27,12 +27,12 @@ ci-model:
 	$(PYTHON) -m pytest -q model
 	$(call ci_mark,end)
 
-# the patched copy of release 1.3, made once ahead of the steps that read it
+# the patched copy of the functional change, made once ahead of the steps that read it
 ci-src:
 	$(MAKE) -j1 functional-src
 
 # lock, design, testbench and mutants as sign-off judges them, for release 1.1, and lock, design and
-# testbench for release 1.3 on the patched copy of the RTL and testbench; then coverage
+# testbench for the functional change on the patched copy of the RTL and testbench; then coverage
 ci-judged: ci-signoff ci-signoff-eco ci-coverage
 
 ci-signoff:
@@ -56,7 +56,7 @@ ci-layout: ci-flow ci-early ci-checks
 
 # the flow at full size through detailed routing to GDS, with the floorplan and scan targets, and the
 # final database held to its constraints, macros, supplies, wires, router markers and slack; then the
-# functional change of release 1.3 on that database, held to the same. The timer sessions of the checks
+# functional change on that database, held to the same. The timer sessions of the checks
 # spend most of their time reading the parasitics on one thread, so four of them run at once
 ci-flow:
 	$(call ci_mark,start)
@@ -73,7 +73,7 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CI_JOBS) --out $(CI_OUT)/early
 	$(call ci_mark,end)
 
-# equivalence of the synthesized and final netlists with the RTL, and of release 1.3's with its patched RTL, scan shift and four-state reset
+# equivalence of the synthesized and final netlists with the RTL, and of the functional change's with its patched RTL, scan shift and four-state reset
 # checks on the final netlist, the clock, lane skew and SLVT targets, and each check on faulty inputs
 ci-checks: ci-early
 	$(call ci_mark,start)
@@ -81,7 +81,7 @@ ci-checks: ci-early
 	$(MAKE) -j 4 backend-checks THREADS=2
 	$(call ci_mark,end)
 
-# the planted faults that the testbench must catch, for both releases at once
+# the planted faults that the testbench must catch, for both configurations at once
 ci-faults:
 	$(call ci_mark,start)
 	$(MAKE) -j 2 ci-faults-release ci-faults-eco
