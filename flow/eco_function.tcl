@@ -183,6 +183,9 @@ foreach edit $edits {
       $source_pin connect $feed
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
       if {[string match SDF* $master]} {
+        # a flag that now drives the old tree of another domain's reset takes a strong, fast flop
+        set inst_master [[ord::get_db] findMaster $::env(ECO_SPLICE_FLOP)]
+        $inst swapMaster $inst_master
         [$inst findITerm D] connect $feed
         [$inst findITerm QN] connect $net
         [$inst findITerm CLK] connect [[[find_inst $like] findITerm CLK] getNet]
@@ -275,7 +278,8 @@ foreach inst $added {
   }
 }
 foreach net [lsort -unique $loaded_nets] {
-  if {$net eq "NULL" || [string match eco_net* [$net getName]]} {
+  # clock and scan enable nets keep their trees, which take the new flops by hand
+  if {$net eq "NULL" || [string match eco_net* [$net getName]] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
     continue
   }
   set driver [driver_of $net]
@@ -624,9 +628,16 @@ puts "eco_function: [llength $fill_removed] fill cells replaced by [llength $fil
 # that changes size leaves fill where it stood and goes to the fill nearest its pins again
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch] && ![string match FILLER* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
     lappend held $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $start_pins [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
   }
 }
 set new_cells [concat $added $inserted]
@@ -635,10 +646,20 @@ foreach inst $new_cells {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
 }
 estimate_parasitics -placement
-repair_timing -setup -sequence size,vt_swap -skip_placing_again -setup_margin $::env(ECO_SETUP_MARGIN)
-foreach inst $held {
-  $inst setDoNotTouch 0
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+# buffers that the repair added go to fill like the other new cells
+set repair_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]] && ![dict exists $masters [$inst getName]]
+      && ![string match FILLER* [[$inst getMaster] getName]] && ![string match eco_*fill_* [$inst getName]]} {
+    $inst setPlacementStatus NONE
+    lappend repair_cells $inst
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
+  }
 }
+place_new $repair_cells
+set new_cells [concat $new_cells $repair_cells]
 
 proc leave_fill {inst width} {
   global block fill_by_row fill_added site_width
@@ -660,22 +681,35 @@ proc leave_fill {inst width} {
   dict set fill_by_row $y [lsort -integer -index 0 $kept]
 }
 
-set resized 0
-foreach inst $new_cells {
-  lassign [dict get $masters [$inst getName]] master width
-  if {[[$inst getMaster] getName] eq $master} {
-    continue
+# three passes of sizing, each against the placement as it then stands
+set resized {}
+foreach pass {1 2 3} {
+  estimate_parasitics -placement
+  repair_timing -setup -sequence size,vt_swap -skip_placing_again -setup_margin $::env(ECO_SETUP_MARGIN)
+  foreach inst $new_cells {
+    lassign [dict get $masters [$inst getName]] master width
+    if {[[$inst getMaster] getName] eq $master} {
+      continue
+    }
+    if {[[$inst getMaster] getWidth] != $width} {
+      leave_fill $inst $width
+      $inst setPlacementStatus NONE
+      place_on_fill $inst
+    }
+    lappend resized [$inst getName]
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
   }
-  if {[[$inst getMaster] getWidth] != $width} {
-    leave_fill $inst $width
-    $inst setPlacementStatus NONE
-    place_on_fill $inst
-  }
-  incr resized
+}
+set resized [llength [lsort -unique $resized]]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 global_connect
 check_placement
-puts "eco_function: $resized new gates sized for setup"
+puts "eco_function: $resized new gates sized for setup, [llength $repair_cells] buffers for slew and load"
 
 # the wires of every net whose pins changed are routed again
 set rerouted {}

@@ -20,6 +20,8 @@ export ECO_BUFFER = BUFx2_ASAP7_75t_SL
 export ECO_FANOUT = 16
 export ECO_FANOUT_BUFFER = BUFx4f_ASAP7_75t_SL
 export ECO_SETUP_MARGIN = 15
+export ECO_SLEW_MARGIN = 10
+export ECO_SPLICE_FLOP = SDFHx4_ASAP7_75t_SL
 
 .PHONY: functional-src functional-synth functional-eco
 

@@ -260,9 +260,12 @@ def main():
         new.driver[clean(pins["QN"])] = (name, "Y", 0)
 
     # each spliced register's source, an old register's output reached through inverters, buffers and
-    # the spliced registers before it, and its place in that chain
+    # the spliced registers before it, its place in that chain, and whether an odd number of inverters stands
+    # between it and the element before it
     def splice_source(name):
         depth = 0
+        inverted = None
+        flips = 0
         net = clean(spliced[name][1]["D"])
         while True:
             if net not in new.driver:
@@ -270,19 +273,22 @@ def main():
             driver, pin, _ = new.driver[net]
             master, pins = new.instances[driver]
             if driver in spliced:
+                inverted = flips % 2 == 1 if inverted is None else inverted
                 depth += 1
                 net = clean(pins["A"])
             elif SEQUENTIAL.match(master):
-                return driver, pin, depth
+                inverted = flips % 2 == 1 if inverted is None else inverted
+                return driver, pin, depth, inverted
             elif re.match(r"^(INV|BUF|HB)", master):
+                flips += master.startswith("INV")
                 net = clean(next(n for q, n in pins.items() if q not in new.outputs(master)))
             else:
                 raise SystemExit(f"eco_cones: spliced {name} is fed through {driver} ({master})")
 
     chains = {}
     for name in spliced:
-        source, pin, depth = splice_source(name)
-        chains.setdefault((source, pin), []).append((depth, name))
+        source, pin, depth, inverted = splice_source(name)
+        chains.setdefault((source, pin), []).append((depth, name, inverted))
 
     layout = Netlist(args.layout, cells)
 
@@ -469,16 +475,19 @@ def main():
 
     edits = []
 
-    # a chain goes in from its last register back to the source, each spliced at the source's pin, and an
-    # odd chain of flops with inverted outputs gets an inverter at its end
+    # a chain goes in from its end back to the source, each cell spliced at the source's pin: each register
+    # with the inverter before it that synthesis gave it, so that it holds the value of the synthesized one,
+    # and an inverter at the end where the chain turns the source's polarity
     for (source, pin), stages in sorted(chains.items()):
         stages.sort()
-        if [depth for depth, _ in stages] != list(range(len(stages))):
+        if [depth for depth, _, _ in stages] != list(range(len(stages))):
             raise SystemExit(f"eco_cones: the registers spliced after {source} are not one chain")
-        if len(stages) % 2:
+        if sum(1 + inverted for _, _, inverted in stages) % 2:
             edits.append(("splice", f"splice_inverter_{len(edits)}", INVERTER, "-", f"{source}/{pin}"))
-        for _, name in reversed(stages):
+        for _, name, inverted in reversed(stages):
             edits.append(("splice", name, spliced[name][0], source, f"{source}/{pin}"))
+            if inverted:
+                edits.append(("splice", f"splice_inverter_{len(edits)}", INVERTER, "-", f"{source}/{pin}"))
 
     for name in added_registers:
         master, pins = new.instances[name]
