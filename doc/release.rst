@@ -4,9 +4,51 @@ Sustenance-VDC releases
 Each release of Sustenance-VDC is the four-engine block with 32 SRAM macros,
 routed to GDS on a die of 201.474 by 241.650 um at 1.45 GHz. A release is
 built from the committed files of its commit by ``make final`` and ``make
-handoff``, and judged by ``make signoff``. Release 1.3 is a functional change
-on release 1.1's layout, built by ``make functional-eco`` and ``make
-handoff-functional`` and judged by ``make signoff-functional``.
+handoff``, and judged by ``make signoff``. Release 1.3 and the change that
+follows it are functional changes on release 1.1's layout, built by ``make
+functional-eco`` and ``make handoff-functional`` and judged by ``make
+signoff-functional``, each from its own commit.
+
+Reset mends after release 1.3
+-----------------------------
+
+The functional change that follows release 1.3, to be release 1.4, mends four
+of its reset faults (*Sustenance-VDC design review*, rows 48 to 51):
+
+- a configuration that the core and every lane held before a mgmt reset now
+  starts a dump after a later lane reset, once the lanes have their lane part
+  again;
+- ``CHUNKS_LOST`` counts every chunk that a lane reset loses: those open on the
+  lane, the closed ones in the slots that the crossbar discards, and the
+  records of the page that the lane abandons, which the lane sends to the core
+  after the reset before it takes a slot again;
+- after a core reset each lane reads back every program that it has not
+  checked at once, before it takes a configuration, and reports each failure
+  with the page of its program;
+- another domain's reset reaches the logic of a running domain only through a
+  flag on that domain's clock, so every register acts on it in the same cycle,
+  from the second or third edge after the reset begins.
+
+The interface states the new rules, among them that a register access
+acknowledged at the first two mgmt_clk edges of a core or fch reset is handled
+as if the reset had not begun. The patched testbench has a test of each fault,
+which fails on release 1.3's RTL (``eco/release_1.3/rtl.patch``) and passes on
+the mended RTL at three to six engines, and the planted fault
+``tests/faults/reset_race.patch`` shows that the fch reset run catches the race
+of release 1.3. ``make functional-eco`` builds the change on the release 1.1
+database with no start cell moved or resized (run record *Reset faults of
+release 1.3*).
+
+The change is not signed off yet, so it is not a release. A first whole
+sign-off run, at commit 9a46958, failed its electrical check (24 new pins over
+the 320 ps slew limit at SS) and its equivalence check (the spliced flags held
+the complement of the synthesized flops). With the change stage mended for
+both, sign-off's equivalence, frozen and slack checks pass on the layout that
+it now builds (setup +1.8 ps, hold +5.1 ps over every mode and corner), its
+electrical check finds 5 pins over the slew limit, and the project's
+four-state reset check finds control outputs unknown after reset, on the
+synthesized netlist as well. Those two, the whole run and the release run are
+open (run record *Reset faults of release 1.3*).
 
 Release 1.3
 -----------

@@ -49,3 +49,7 @@ hand-off,,,,,,,,3476d4b,"release 1.3 views by make handoff-functional from the f
 sign-off,,,,,,,,1b0f09e,"--only mutants with the tests for the draw with seed 4: --seed 4 27 of 30 and 20 of 20; --seed 2 26 of 30 (the bar) and 20 of 20; --seed 3 29 of 30 and 19 of 20; default 27 of 30 and 20 of 20; --seed 5 (no test written against it) 23 of 30 (below the bar) and 19 of 20 (tb/README.rst, Other draws)"
 bench,,,,,,,,38b63ff,"make bench-engines THREADS=4: all twelve runs pass at three, four, five and six engines, the release testbench on the release RTL and the patched testbench on the patched RTL, and the patched regs run fails on the release RTL at every count, 80 minutes (tb/README.rst)"
 release,1.8,0.0,5.0,0,0,14417.9,86286,01a8197,"signoff run signoff/vdc_eco.toml --release on the record of the whole run, in its clean checkout brought to 01a8197: SIGNOFF PASS with 31 checks passing, the record check finding all 16 figures equal to runs/signoff.csv; release 1.3 (14_functional_eco)"
+bench,,,,,,,,d224121,"scripts/run_bench.py with the patched testbench: every run passes on the mended RTL at three, four, five and six engines; on release 1.3's RTL regs and resets fail at each count, and resets with the planted reset race; on the release RTL regs fails at four engines (16_reset_faults)"
+sign-off,,,,,,,,9a46958,"signoff run signoff/vdc_eco.toml --record -j 7 on the change of 9a46958, stopped after 17 minutes: electrical failed with 24 new pins over 320 ps slew at SS and equiv with 1160 registers whose next states differ, from spliced flags that held the complement of the synthesized flops (16_reset_faults)"
+change,-0.2,-0.2,6.4,,0,,,1b703b1,"make functional-eco THREADS=14: 3047 cells added by the patch (2715 gates, 320 registers, 6 spliced flags and their inverters), 827 gates removed, 326 flops stitched, 102 buffers for slew, 6002 nets routed again, no router violation (16_reset_faults)"
+sign-off,1.8,,5.1,,,,,1b703b1,"signoff run signoff/vdc_eco.toml --only equiv,electrical,slack,frozen on that change: equiv, frozen and slack pass (setup +1.765 ps, hold +5.088 ps), electrical fails with 5 pins over 320 ps slew at SS; make xcheck-functional fails, on the synthesized netlist too (16_reset_faults)"

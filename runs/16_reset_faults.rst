@@ -1,0 +1,201 @@
+Reset faults of release 1.3, a functional change on the release 1.1 layout
+=========================================================================
+
+Four faults of release 1.3 broke rules of the interface on legal input
+(*Sustenance-VDC design review*, rows 48 to 51). Each is mended in the RTL
+patch of the functional change, each has a testbench test that fails on
+release 1.3 and passes on the mended RTL at three to six engines, and the
+change is built once, for all four, by the change stage on the release 1.1
+database, as release 1.3 was.
+
+The faults and their mends
+--------------------------
+
+A mgmt reset cleared what the register file had sent, and ``lanes_current``,
+which a later fch reset clears, rose again only when the core took a commit
+that the register file had sent since. After a mgmt reset and then a lane
+reset, a configuration that the core and every lane had held could therefore
+start no dump. The register file now keeps, through a mgmt reset, that the
+core and every lane held the latest commit (cleared by a COMMIT or a core
+reset), and makes the lanes current again once the resend after the lane
+reset has reached every lane.
+
+``CHUNKS_LOST`` counted only the chunks open on a lane at an fch reset. Each
+lane now counts the records of its open page through the reset, in a 16-bit
+LFSR stepped forward for a record and back for a loss, so that neither step
+needs a carry chain. Once reset, it sends one toggle for each to the crossbar
+every eighth fch_clk cycle and takes no slot until it has sent them all. The
+crossbar counts the closed chunks in the slots that the reset discards from
+its write side, held as it stood when the reset came, and the read pointer
+that the lane now keeps through the reset. It serves the lanes' counts into
+the core's lost count one chunk a cycle. A lane with no configuration discards
+slots until its kept read pointer meets the crossbar's cleared write pointer.
+
+After a core reset the lanes read back their unchecked programs only at the
+end of the next dump, on the targets of the configuration that they then held,
+and took the page of a checked program from round pointers that a held
+commit's pointer load could have replaced. A lane now reads back every target
+below ``TARGETS`` with an unchecked program as soon as it sees the core reset,
+and takes no configuration or slot before, so the pages are those of the round
+pointers that wrote them.
+
+Another domain's reset, the output of an asynchronously cleared reset
+synchronizer, was logic in a running domain: in the crossbar, the lanes and the
+register file, one clock edge could act on it in one register and not in
+another. Each domain now takes another domain's reset on its own clock in a
+flag before any use, two flops in core_clk and fch_clk and one in mgmt_clk,
+where the 10 ns cycle gives a sampled edge the time to settle. The register
+file then clears a lane's configuration toggle a cycle or two later than a
+lane can leave its reset, so a lane counts the toggle only once it has seen it
+low after its reset, as the core already did.
+
+The tests
+---------
+
+The ``regs`` run's ``cfg_commit`` part starts a dump by START and by ARM with a
+power fail from a configuration held across a mgmt and an fch reset, and
+resets the core with a commit of 2 and of 7 targets held in a dump whose every
+program fails. The ``resets`` run resets the lanes in three dumps of 16 blocks
+after 8, 5 and 12 requests, and checks ``CHUNKS_LOST`` against the records on
+abandoned pages and the chunks that reached no lane at the pins, and that each
+dump ends with its flush within 20 us. The planted fault
+``tests/faults/reset_race.patch`` makes release 1.3's crossbar see the fch reset
+in its lost report one edge after its ``open`` flags, as its hardware can, and
+the ``resets`` run hangs on it. On release 1.3 at four engines:
+
+::
+
+  dump 2, fch reset after 8 requests: CHUNKS_LOST 3 with 18 records on abandoned pages and 4 chunks that reached no lane
+  dump 22, core reset with a commit of 2 targets held: lane 0 holds 4 unchecked programs when STATE reads 0x4003
+  LANE_FAIL_PAGE[0]: expected 0x6001cf3c, seen 0x600355db
+  dump 26, held configuration after a mgmt and an fch reset, started by START: no request within 20 us, STATE 0x3
+  the dump was not done 20000 ns after the reset, STATE 0x4001, 0 lanes with a flush record   (with the race)
+
+The testbench's rules moved with the mend in two places, each stated in
+*Top-level testbench*. A COMMIT read acknowledged at the first two mgmt_clk
+edges after a core reset may return the state from before it, since the
+register file now acts on the reset from its flag. A status sample taken in
+the 8 fch_clk cycles before a core reset, or of a command sent in its first 8
+cycles, may be one that the lane did not take, and the lane reads that target
+again in its read-back; the channel model then takes the later read.
+
+The change stage
+----------------
+
+The first patch of the mends copied 11,862 gates of new cones into the
+database. Putting the flags into the RTL changed the cones of every register
+that used another domain's reset, and moving a lane's read-back into its idle
+state changed the enables of every configuration register of the lanes. The
+change stage now splices the flags into the database between the old reset
+synchronizers and the nets that they drove (``FUNCTIONAL_SPLICE`` in
+``flow/functional.mk``), so the cones behind them stay as they are, and the
+read-back starts from the core reset itself. The count of lost records first
+stood in the crossbar, where its gates found fill only far from their pins:
+the router left 708 violations after 32 rounds in one run and about 1,500 in
+the next, all in the crossbar's region. In the lanes, spread over the die, the
+route closes with none.
+
+The copied gates are not sized by any later stage, and the routed changes
+missed setup by up to 731 ps on the new counting paths. New gates now take
+the fastest threshold of their footprint, and the stage sizes them against the
+placement's estimate with every start cell held (``repair_timing -sequence
+size,vt_swap``); a gate that grows goes to the fill nearest its pins again. The
+new loads of an old net beyond the fanout limit go behind one buffer, which
+took the last miss, an old path through the core reset's tree, from -16.8 ps
+to -0.2 ps, and a buffer that isolates new loads now stands beside the old
+driver, which closed it.
+
+::
+
+  eco_function: start, setup 1.6 ps, hold 6.2 ps
+  eco_function: 3043 cells added, 375 pins connected to new logic
+  eco_function: 827 gates of the old cones removed
+  eco_function: 33 buffers for the new loads of old nets
+  eco_function: 134 buffers for the loads of new nets of high fanout
+  eco_function: 326 new flops stitched into the chains
+  eco_function: 2699 new gates sized for setup
+  eco_function: 5992 nets routed again
+  eco_function: routed, setup 1.5 ps, hold 6.2 ps
+
+A first whole sign-off run of the change, started at commit 9a46958, was
+stopped after 17 minutes, once two of its checks had failed:
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 917 s
+        fail slew/func/SS: 24 pins over; worst eco__119489_/B 0.4099 ns (at most 0.32), eco__143871_/B 0.3978 ns (at most 0.32)
+  FAIL  equiv        5 of 6 items passed, 934 s
+        fail registers: 1160 of 19066 registers' next states differ from the synthesised netlist: core_rst_mgmt_flag_n, ...
+
+The splice had put each flag's first flop straight on the synchronizer's
+inverted output, so that it held the complement of the synthesized flop, and
+the loads behind it took the reset in the right polarity but from registers of
+other values. The project's clock-slew check failed on the same layout, with
+74 clock pins over 50 ps behind buffers that the stage had put on clock leaf
+nets for the new flops. Each spliced flop now takes the inverter before it
+that synthesis gave it, clock and scan enable nets keep their trees, the new
+nets are repaired for slew and load before the sizing, and the sizing runs in
+three passes, each against the placement as it then stands. The flags, which
+now drive the old trees of another domain's reset, are strong SL scan flops
+(``ECO_SPLICE_FLOP``).
+
+The stage's report on the layout as it now stands:
+
+::
+
+  eco_function: 3047 cells added, 375 pins connected to new logic
+  eco_function: 827 gates of the old cones removed
+  eco_function: 24 buffers for the new loads of old nets
+  eco_function: 111 buffers for the loads of new nets of high fanout
+  eco_function: 326 new flops stitched into the chains
+  eco_function: 2792 new gates sized for setup, 102 buffers for slew and load
+  eco_function: 6002 nets routed again
+  eco_function: routed, setup -0.2 ps, hold 6.4 ps
+
+The patched RTL synthesizes to 87,235 cells and 19,010 registers, against
+86,297 and 18,684 for the release RTL. The cone report counts 375 changed
+registers, 320 new registers, 2,715 new gates and the 6 spliced flags, each
+after the inverter that synthesis gave it (6 more inverters).
+
+Sign-off on that layout
+-----------------------
+
+``signoff run signoff/vdc_eco.toml --only equiv,electrical,slack,frozen`` on
+the layout built at commit 1b703b1 (with 14 threads):
+
+::
+
+  PASS  equiv        6 of 6 items passed, 132 s
+  PASS  frozen       7 of 7 items passed, 203 s
+  FAIL  electrical   11 of 13 items passed, 600 s
+        fail slew/func/SS: 5 pins over; worst load_slew13172/A 0.3574 ns (at most 0.32), load_slew13171/A 0.348 ns (at most 0.32)
+  PASS  slack        42 of 42 items passed, 602 s
+  figures: period_ns=0.6896 setup_slack_ns=0.001765 hold_slack_ns=0.005088
+
+The 5 pins are inputs of buffers that the slew repair added and that found
+fill far from the gate that drives them. The project's own checks on the same
+layout: the flow and chain check, the clock, lane skew, SLVT and clock-slew
+checks, the equivalence proof (``make equiv-functional``, exit 0) and scan
+shift through all 16 chains pass. The four-state reset check
+(``make xcheck-functional``) fails: ``mc_req_valid`` is unknown from 11.4 ns,
+``COMMIT`` reads bit 0 unknown, and all 48 macro clock pins are unknown after
+reset. It fails the same way on the patched RTL's synthesized netlist, so the
+cause is in the RTL patch, where registers of the mends have no reset and
+another domain's reset now acts through a flag that is itself unknown until
+its first clock edge; it is not found yet.
+
+What was not run
+----------------
+
+- The whole sign-off run and the release run of the layout as it now stands,
+  and so the record of its figures, the mutant draws on the mended RTL, the
+  gate-level runs, power, drop, DRC and the planted faults in sign-off.
+- ``make bench-engines`` as one target: each of its configurations was run
+  with ``scripts/run_bench.py`` on this testbench, at three to six engines for
+  the mended RTL (every run passes) and for release 1.3 with and without the
+  race (``regs`` and ``resets`` fail, and ``resets`` with the race), and at four
+  engines for the release RTL (``regs`` fails).
+- The hand-off views of the change (``make handoff-functional``).
+- The shift timing of the split chain links (``make scan-links-functional``)
+  finished on no final layout of this commit.
+- The CI's time with the larger change stage.
