@@ -152,6 +152,9 @@ The stage's report on the layout as it now stands:
   eco_function: 6002 nets routed again
   eco_function: routed, setup -0.2 ps, hold 6.4 ps
 
+The change database has digest 04012f5078622445 and the final database
+c1eff4e8eb77c71e, the same with 8 threads, as CI builds it, as with 14.
+
 The patched RTL synthesizes to 87,235 cells and 19,010 registers, against
 86,297 and 18,684 for the release RTL. The cone report counts 375 changed
 registers, 320 new registers, 2,715 new gates and the 6 spliced flags, each
@@ -197,5 +200,6 @@ What was not run
   engines for the release RTL (``regs`` fails).
 - The hand-off views of the change (``make handoff-functional``).
 - The shift timing of the split chain links (``make scan-links-functional``)
-  finished on no final layout of this commit.
+  finished on no final layout of this commit. ``make check-flow-functional``
+  passed again on the layout built with 8 threads.
 - The CI's time with the larger change stage.
