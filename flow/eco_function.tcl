@@ -184,7 +184,7 @@ foreach edit $edits {
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
       if {[string match SDF* $master]} {
         # a flag that now drives the old tree of another domain's reset takes a strong, fast flop
-        set inst_master [[ord::get_db] findMaster $::env(ECO_SPLICE_FLOP)]
+        set inst_master [[ord::get_db] findMaster $::env(CHANGE_SPLICE_FLOP)]
         $inst swapMaster $inst_master
         [$inst findITerm D] connect $feed
         [$inst findITerm QN] connect $net
@@ -295,15 +295,15 @@ foreach net [lsort -unique $loaded_nets] {
     }
   }
   set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-  set tight [expr {[dict exists $driver_slack $driver_name] && [dict get $driver_slack $driver_name] < $::env(ECO_ISOLATE_SLACK)}]
-  if {[llength $loads] > $::env(ECO_FANOUT)} {
+  set tight [expr {[dict exists $driver_slack $driver_name] && [dict get $driver_slack $driver_name] < $::env(CHANGE_ISOLATE_SLACK)}]
+  if {[llength $loads] > $::env(CHANGE_FANOUT)} {
     # one pin more on the old net, and the buffers for the groups follow below as on any new net of high fanout
-    insert_buffer -buffer_cell $::env(ECO_FANOUT_BUFFER) -load_pins $loads \
+    insert_buffer -buffer_cell $::env(CHANGE_FANOUT_BUFFER) -load_pins $loads \
       -buffer_name eco_isolate_$isolated -net_name eco_isolate_net_$isolated
     lappend added [[driver_of [[lindex $load_iterms 0] getNet]] getInst]
     incr isolated
   } elseif {$tight} {
-    insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $loads \
+    insert_buffer -buffer_cell $::env(CHANGE_BUFFER) -load_pins $loads \
       -buffer_name eco_isolate_$isolated -net_name eco_isolate_net_$isolated
     incr isolated
   }
@@ -315,7 +315,7 @@ set trees 0
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] <= $::env(ECO_FANOUT) + 1} {
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] <= $::env(CHANGE_FANOUT) + 1} {
       continue
     }
     set loads {}
@@ -326,9 +326,9 @@ foreach inst $added {
       }
     }
     set loads [lsort -integer -index 0 $loads]
-    for {set first 0} {$first < [llength $loads]} {incr first $::env(ECO_FANOUT)} {
-      set group [lmap load [lrange $loads $first [expr {$first + $::env(ECO_FANOUT) - 1}]] {get_pins [lindex $load 2]}]
-      insert_buffer -buffer_cell $::env(ECO_FANOUT_BUFFER) -load_pins $group \
+    for {set first 0} {$first < [llength $loads]} {incr first $::env(CHANGE_FANOUT)} {
+      set group [lmap load [lrange $loads $first [expr {$first + $::env(CHANGE_FANOUT) - 1}]] {get_pins [lindex $load 2]}]
+      insert_buffer -buffer_cell $::env(CHANGE_FANOUT_BUFFER) -load_pins $group \
         -buffer_name eco_fanout_$trees -net_name eco_fanout_net_$trees
       incr trees
     }
@@ -646,7 +646,7 @@ foreach inst $new_cells {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
 }
 estimate_parasitics -placement
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_design -slew_margin $::env(CHANGE_SLEW_MARGIN) -cap_margin $::env(CHANGE_SLEW_MARGIN)
 
 # buffers that the repair added go to fill like the other new cells
 set repair_cells {}
@@ -685,7 +685,7 @@ proc leave_fill {inst width} {
 set resized {}
 foreach pass {1 2 3} {
   estimate_parasitics -placement
-  repair_timing -setup -sequence size,vt_swap -skip_placing_again -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -setup -sequence size,vt_swap -skip_placing_again -setup_margin $::env(CHANGE_SETUP_MARGIN)
   foreach inst $new_cells {
     lassign [dict get $masters [$inst getName]] master width
     if {[[$inst getMaster] getName] eq $master} {

@@ -14,14 +14,15 @@ FUNCTIONAL_SPEF := $(FUNCTIONAL_FINAL)/vdc.spef
 FUNCTIONAL_GDS := $(FUNCTIONAL_FINAL)/vdc.gds
 FUNCTIONAL_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* $(PLATFORM_DIR)/lib/NLDM/fake*.lib
 
-# functional change
-export ECO_ISOLATE_SLACK = 60
-export ECO_BUFFER = BUFx2_ASAP7_75t_SL
-export ECO_FANOUT = 16
-export ECO_FANOUT_BUFFER = BUFx4f_ASAP7_75t_SL
-export ECO_SETUP_MARGIN = 15
-export ECO_SLEW_MARGIN = 10
-export ECO_SPLICE_FLOP = SDFHx4_ASAP7_75t_SL
+# functional change. Make's variables are global, so these names must differ from the release flow's ECO_*:
+# an ECO_SETUP_MARGIN here gave the release ECO stage this stage's margin and another final database
+export CHANGE_ISOLATE_SLACK = 60
+export CHANGE_BUFFER = BUFx2_ASAP7_75t_SL
+export CHANGE_FANOUT = 16
+export CHANGE_FANOUT_BUFFER = BUFx4f_ASAP7_75t_SL
+export CHANGE_SETUP_MARGIN = 15
+export CHANGE_SLEW_MARGIN = 10
+export CHANGE_SPLICE_FLOP = SDFHx4_ASAP7_75t_SL
 
 .PHONY: functional-src functional-synth functional-eco
 

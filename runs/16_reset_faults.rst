@@ -137,7 +137,7 @@ that synthesis gave it, clock and scan enable nets keep their trees, the new
 nets are repaired for slew and load before the sizing, and the sizing runs in
 three passes, each against the placement as it then stands. The flags, which
 now drive the old trees of another domain's reset, are strong SL scan flops
-(``ECO_SPLICE_FLOP``).
+(``CHANGE_SPLICE_FLOP``).
 
 The stage's report on the layout as it now stands:
 
