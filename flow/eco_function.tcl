@@ -356,7 +356,14 @@ foreach row [$block getRows] {
   dict set row_orient $y [$row getOrient]
 }
 
+# a buffer that the repair of slew and load added goes to the fill nearest the place that the repair chose for it
+set repair_target [dict create]
+
 proc pin_centre {inst} {
+  global repair_target
+  if {[dict exists $repair_target [$inst getName]]} {
+    return [dict get $repair_target [$inst getName]]
+  }
   # a buffer that isolates new loads stands beside the old driver, so that the old net gains the least wire
   if {[string match eco_isolate_* [$inst getName]]} {
     set driver [driver_of [[$inst findITerm A] getNet]]
@@ -645,20 +652,26 @@ set masters [dict create]
 foreach inst $new_cells {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
 }
-estimate_parasitics -placement
-repair_design -slew_margin $::env(CHANGE_SLEW_MARGIN) -cap_margin $::env(CHANGE_SLEW_MARGIN)
-
-# buffers that the repair added go to fill like the other new cells
+# buffers that the repair added go to the fill nearest the place that the repair gave them. A second round
+# repairs what that move left: a buffer that lands further from its driver than the repair assumed
 set repair_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $start [$inst getName]] && ![dict exists $masters [$inst getName]]
-      && ![string match FILLER* [[$inst getMaster] getName]] && ![string match eco_*fill_* [$inst getName]]} {
-    $inst setPlacementStatus NONE
-    lappend repair_cells $inst
-    dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
+foreach round {1 2} {
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(CHANGE_SLEW_MARGIN) -cap_margin $::env(CHANGE_SLEW_MARGIN)
+  set round_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]] && ![dict exists $masters [$inst getName]]
+        && ![string match FILLER* [[$inst getMaster] getName]] && ![string match eco_*fill_* [$inst getName]]} {
+      dict set repair_target [$inst getName] [$inst getLocation]
+      $inst setPlacementStatus NONE
+      lappend round_cells $inst
+      dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
+    }
   }
+  puts "eco_function: repair round $round, [llength $round_cells] buffers for slew and load"
+  place_new $round_cells
+  set repair_cells [concat $repair_cells $round_cells]
 }
-place_new $repair_cells
 set new_cells [concat $new_cells $repair_cells]
 
 proc leave_fill {inst width} {
