@@ -14,8 +14,10 @@ FUNCTIONAL_SPEF := $(FUNCTIONAL_FINAL)/vdc.spef
 FUNCTIONAL_GDS := $(FUNCTIONAL_FINAL)/vdc.gds
 FUNCTIONAL_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* $(PLATFORM_DIR)/lib/NLDM/fake*.lib
 
-# functional change. Make's variables are global, so these names must differ from the release flow's ECO_*:
-# an ECO_SETUP_MARGIN here gave the release ECO stage this stage's margin and another final database
+# Make's variables are global, so these names differ from the release flow's ECO_*: an ECO_SETUP_MARGIN
+# here gave the release ECO stage this stage's margin and another final database
+
+# functional change
 export CHANGE_ISOLATE_SLACK = 60
 export CHANGE_BUFFER = BUFx2_ASAP7_75t_SL
 export CHANGE_FANOUT = 16
