@@ -752,7 +752,8 @@ Four faults of release 1.3 broke rules of the interface on legal input, and
 row 48 above was one of them. They are mended in the functional change that
 follows release 1.3, on the release 1.1 layout. Rows 53 and 54 were found by
 probes while the interface was brought up to date, and row 55 by reasoning
-about the mend.
+about the mend. Row 56 was found by the four-state reset check on the mended
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -842,4 +843,25 @@ about the mend.
        ``deadline`` run's stop points depend on.
      - reasoning only; no run shows it
      - open
+   * - 56
+     - A core reset of the minimum length (8 core_clk cycles, under one
+       mgmt_clk cycle) ends before the register file has cleared the
+       configuration and start toggles, ``lanes_current`` and the status
+       acknowledge that it sends the core, so the core leaves reset reading
+       them as they were: unknown at power-on, stale after a reset in use.
+       Release 1.3 cleared them at the first mgmt_clk edge of the reset,
+       which can also come after such a reset ends; the flags of row 51 made
+       it the second, after every such reset. The four-state reset check
+       then found ``mc_req_valid``, ``COMMIT`` bit 0 and the 48 macro clock
+       pins unknown after reset.
+     - blocks a requirement
+     - Each of those signals passes an AND with the core reset's mgmt_clk
+       synchronizer and its flag on its way to the core, so the core reads it
+       low from the start of its reset until the register file has cleared
+       it.
+     - ``make xcheck-functional`` (the four-state reset check on the changed
+       layout's netlist); it failed on the patched RTL's synthesized netlist
+       before the gate and passes after it, and passed before with the core
+       reset held 64 core_clk cycles
+     - closed
 

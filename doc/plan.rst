@@ -438,9 +438,16 @@ only the handshake flops of a crossing, never held configuration. That domain
 catches the reset in a ``vdc_rst_sync`` of its own and takes the result on its
 own clock in a flag (two flops in core_clk and fch_clk, ``u_*_flag``, and one
 in mgmt_clk, ``*_flag_n``) before any logic uses it, so that every register of
-the running domain sees it in the same cycle. A receiver of a configuration
-toggle counts it only once it has seen it low after its own reset, since the
-register file clears the toggle some cycles later. Each lane keeps its slot
+the running domain sees it in the same cycle. The register file clears what
+it sends at the second mgmt_clk edge of another domain's reset at the
+latest, which can be after a minimum-length core or fch reset has ended. A
+lane therefore counts its configuration toggle only once it has seen it low
+after its own reset. What goes to the core (the configuration and start
+toggles, ``lanes_current`` and the status acknowledge) passes an AND with the
+core reset's mgmt_clk synchronizer and its flag, so the core reads it low from
+the start of its reset until the register file has cleared it; the gate
+changes nothing that a running core sees, since the signals are already low
+when the flag rises. Each lane keeps its slot
 read pointer and the count of the records in its open page through an fch
 reset, for ``CHUNKS_LOST``. Each reset's minimum length and its effect on the
 other domains are given in *Sustenance-VDC interface*, section *Resets*.

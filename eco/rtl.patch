@@ -1,5 +1,5 @@
 diff --git a/rtl/vdc.sv b/rtl/vdc.sv
-index cf7fa02..cfe7bbc 100644
+index cf7fa02..6407767 100644
 --- a/rtl/vdc.sv
 +++ b/rtl/vdc.sv
 @@ -47,6 +47,10 @@ module vdc #(
@@ -30,7 +30,7 @@ index cf7fa02..cfe7bbc 100644
    logic [199:0]     stat_core;
    logic             stat_core_tgl;
    logic             stat_core_ack_tgl;
-@@ -160,27 +167,55 @@ module vdc #(
+@@ -160,27 +167,70 @@ module vdc #(
    vdc_rst_sync u_fch_rst_core (
      .clk       (core_clk),
      .arst_n    (fch_rst_n),
@@ -87,18 +87,43 @@ index cf7fa02..cfe7bbc 100644
 +  assign core_rst_mgmt_n = core_rst_mgmt_flag_n;
 +  assign fch_rst_mgmt_n  = fch_rst_mgmt_flag_n;
 +
++  // a core reset shorter than two mgmt_clk cycles can end before the register file has cleared what it sends the
++  // core, so the core reads each of those signals low from the start of its reset until the flag has risen again:
++  // the register file clears them at every edge that the flag is low, and they are low when it rises
++  logic core_from_mgmt_n;
++  logic cfg_core_tgl_core;
++  logic start_tgl_core;
++  logic lanes_current_core;
++  logic stat_core_ack_tgl_core;
++
++  assign core_from_mgmt_n       = core_rst_mgmt_async_n & core_rst_mgmt_flag_n;
++  assign cfg_core_tgl_core      = cfg_core_tgl & core_from_mgmt_n;
++  assign start_tgl_core         = start_tgl & core_from_mgmt_n;
++  assign lanes_current_core     = lanes_current & core_from_mgmt_n;
++  assign stat_core_ack_tgl_core = stat_core_ack_tgl & core_from_mgmt_n;
++
    // read port
    vdc_ingress #(.N_ENGINES(N_ENGINES)) u_ingress (
      .clk          (core_clk),
-@@ -237,6 +272,7 @@ module vdc #(
+@@ -233,13 +283,14 @@ module vdc #(
+     .clk               (core_clk),
+     .rst_n             (core_rst_sync_n),
+     .cfg_core          (cfg_core),
+-    .cfg_core_tgl      (cfg_core_tgl),
++    .cfg_core_tgl      (cfg_core_tgl_core),
      .cfg_core_ack_tgl  (cfg_core_ack_tgl),
-     .start_tgl         (start_tgl),
+-    .start_tgl         (start_tgl),
++    .start_tgl         (start_tgl_core),
      .start_ack_tgl     (start_ack_tgl),
-+    .lanes_current     (lanes_current),
++    .lanes_current     (lanes_current_core),
      .stat_core         (stat_core),
      .stat_core_tgl     (stat_core_tgl),
-     .stat_core_ack_tgl (stat_core_ack_tgl),
-@@ -247,6 +283,7 @@ module vdc #(
+-    .stat_core_ack_tgl (stat_core_ack_tgl),
++    .stat_core_ack_tgl (stat_core_ack_tgl_core),
+     .pwr_fail_n        (pwr_fail_n),
+     .free              (free),
+     .soon              (soon),
+@@ -247,6 +298,7 @@ module vdc #(
      .done_valid        (done_valid),
      .done_kind         (done_kind),
      .lost_pulse        (lost_pulse),
@@ -106,7 +131,7 @@ index cf7fa02..cfe7bbc 100644
      .rsv_valid         (rsv_valid),
      .rsv_block         (rsv_block),
      .rsv_raw           (rsv_raw),
-@@ -336,10 +373,12 @@ module vdc #(
+@@ -336,10 +388,12 @@ module vdc #(
      .st_wdata       (st_wdata),
      .wr_ptr         (wr_ptr),
      .rd_ptr         (rd_ptr),
@@ -120,7 +145,7 @@ index cf7fa02..cfe7bbc 100644
    );
  
    // flash lanes, lane 0 north-most
-@@ -354,6 +393,7 @@ module vdc #(
+@@ -354,6 +408,7 @@ module vdc #(
        .st_wdata          (st_wdata[l]),
        .wr_ptr            (wr_ptr[l]),
        .rd_ptr            (rd_ptr[l]),
@@ -128,7 +153,7 @@ index cf7fa02..cfe7bbc 100644
        .lane_ready        (lane_ready[l]),
        .flush_done        (flush_done[l]),
        .dq                (fch_dq[16*l +: 16]),
-@@ -391,6 +431,7 @@ module vdc #(
+@@ -391,6 +446,7 @@ module vdc #(
      .cfg_lane_ack_tgl  (cfg_lane_ack_tgl),
      .start_tgl         (start_tgl),
      .start_ack_tgl     (start_ack_tgl),
