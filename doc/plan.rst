@@ -442,7 +442,8 @@ the running domain sees it in the same cycle. The register file clears what
 it sends at the second mgmt_clk edge of another domain's reset at the
 latest, which can be after a minimum-length core or fch reset has ended. A
 lane therefore counts its configuration toggle only once it has seen it low
-after its own reset. What goes to the core (the configuration and start
+after its own reset, through a second synchronizer of the toggle, so that
+each synchronizer's first stage feeds only its second. What goes to the core (the configuration and start
 toggles, ``lanes_current`` and the status acknowledge) passes an AND with the
 core reset's mgmt_clk synchronizer and its flag, so the core reads it low from
 the start of its reset until the register file has cleared it; the gate

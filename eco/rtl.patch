@@ -565,10 +565,10 @@ index 9f03b30..de4059a 100644
  
 diff --git a/rtl/vdc_sync_armed.sv b/rtl/vdc_sync_armed.sv
 new file mode 100644
-index 0000000..10ca8e5
+index 0000000..dceb298
 --- /dev/null
 +++ b/rtl/vdc_sync_armed.sv
-@@ -0,0 +1,30 @@
+@@ -0,0 +1,34 @@
 +module vdc_sync_armed (
 +  input  logic clk,
 +  input  logic rst_n,
@@ -577,20 +577,24 @@ index 0000000..10ca8e5
 +);
 +
 +  logic [1:0] sync_stage;
++  logic [1:0] arm_sync_stage;
 +  logic [1:0] fill;
 +  logic       armed;
 +
 +  // the sender clears its toggle some of its cycles after this side's reset, which can be after this side is out
-+  // of reset, so the output stays low until the toggle has been seen low once through the full synchronizer
++  // of reset, so the output stays low until the toggle has been seen low once. A synchronizer of its own sees it,
++  // so that each first stage feeds only its second
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      sync_stage <= '0;
-+      fill       <= '0;
-+      armed      <= 1'b0;
++      sync_stage     <= '0;
++      arm_sync_stage <= '0;
++      fill           <= '0;
++      armed          <= 1'b0;
 +    end else begin
-+      sync_stage <= {sync_stage[0] & armed, d};
-+      fill       <= {fill[0], 1'b1};
-+      if (fill[1] && !sync_stage[0]) begin
++      sync_stage     <= {sync_stage[0] & armed, d};
++      arm_sync_stage <= {arm_sync_stage[0], d};
++      fill           <= {fill[0], 1'b1};
++      if (fill[1] && !arm_sync_stage[1]) begin
 +        armed <= 1'b1;
 +      end
 +    end
