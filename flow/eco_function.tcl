@@ -509,6 +509,42 @@ foreach inst [concat $added $inserted] {
 }
 place_new [concat $added $inserted]
 
+# an old driver keeps the nets that it drove: where a new load has landed far from it, its new loads go behind
+# a buffer of their own beside it, since the old net is held through the repairs and the new one is not
+set far 0
+foreach net [lsort -unique $loaded_nets] {
+  if {$net eq "NULL" || [string match eco_* [$net getName]] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![dict exists $start [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set loads {}
+  set load_iterms {}
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $start [[$iterm getInst] getName]]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend load_iterms $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+  }
+  if {[llength $loads] == 0 || $reach <= $::env(CHANGE_ISOLATE_REACH) * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(CHANGE_BUFFER) -load_pins $loads \
+    -buffer_name eco_isolate_far_$far -net_name eco_isolate_far_net_$far
+  set buffer [[driver_of [[lindex $load_iterms 0] getNet]] getInst]
+  $buffer setPlacementStatus NONE
+  place_on_fill $buffer
+  lappend inserted $buffer
+  incr far
+}
+puts "eco_function: $far buffers for new loads far from their old driver"
+
 # scan: each new flop splits the nearest link of its clock net's chain whose two flops share that
 # net, so that the shift path keeps the skew of the link that it splits and the chain's end stays
 proc chain_source {net} {
@@ -743,9 +779,79 @@ foreach net [$block getNets] {
 global_route -end_incremental
 puts "eco_function: [llength $rerouted] nets routed again"
 
-detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(ROUTE_DETAIL_ITERATIONS) -verbose 1
+proc route_detail {} {
+  detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(ROUTE_DETAIL_ITERATIONS) -verbose 1
+}
+
+proc read_routed_parasitics {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::env(STAGE_DIR)/vdc.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(STAGE_DIR)/vdc.spef
+  }
+}
+route_detail
+
+# the last setup misses are mended on the routed database: the new gates are sized against the extracted
+# wires with every start cell and net held, a gate that grows goes to fill again, and the nets of the gates
+# that changed are routed again
+read_routed_parasitics
+puts [format "eco_function: routed once, setup %.1f ps" [worst_slack -max -corner slow]]
+if {[worst_slack -max -corner slow] < $::env(CHANGE_ROUTED_MARGIN)} {
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
+  global_route -start_incremental
+  repair_timing -setup -sequence size,vt_swap -skip_placing_again -setup_margin $::env(CHANGE_ROUTED_MARGIN)
+  set routed_sized {}
+  foreach inst $new_cells {
+    lassign [dict get $masters [$inst getName]] master width
+    if {[[$inst getMaster] getName] eq $master} {
+      continue
+    }
+    if {[[$inst getMaster] getWidth] != $width} {
+      leave_fill $inst $width
+      $inst setPlacementStatus NONE
+      place_on_fill $inst
+    }
+    lappend routed_sized $inst
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  global_connect
+  check_placement
+  set touched {}
+  foreach inst $routed_sized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+  }
+  set rerouted [lsort -unique $rerouted]
+  global_route -end_incremental
+  puts "eco_function: [llength $routed_sized] new gates sized on the routed database, [llength [lsort -unique $touched]] nets routed again"
+  if {[llength $routed_sized] > 0} {
+    route_detail
+  }
+}
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 check_placement
 save_stage vdc
@@ -773,11 +879,7 @@ foreach name $rerouted {
 }
 close $report
 
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/vdc.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(STAGE_DIR)/vdc.spef
-}
+read_routed_parasitics
 puts [format "eco_function: routed, setup %.1f ps, hold %.1f ps" [worst_slack -max -corner slow] \
   [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]]
 source $::env(FLOW_DIR)/report_stage.tcl

@@ -19,11 +19,13 @@ FUNCTIONAL_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* $(PL
 
 # functional change
 export CHANGE_ISOLATE_SLACK = 60
+export CHANGE_ISOLATE_REACH = 30
 export CHANGE_BUFFER = BUFx2_ASAP7_75t_SL
 export CHANGE_FANOUT = 16
 export CHANGE_FANOUT_BUFFER = BUFx4f_ASAP7_75t_SL
 export CHANGE_SETUP_MARGIN = 15
-export CHANGE_SLEW_MARGIN = 10
+export CHANGE_ROUTED_MARGIN = 3
+export CHANGE_SLEW_MARGIN = 25
 export CHANGE_SPLICE_FLOP = SDFHx4_ASAP7_75t_SL
 
 .PHONY: functional-src functional-synth functional-eco
