@@ -796,9 +796,10 @@ RTL.
        the lanes and the register file had the same pattern.
      - blocks a requirement
      - Each domain takes another domain's reset on its own clock in a flag
-       before any use. A lane's configuration toggle counts only once seen
-       low after the lane's reset, since the register file now clears it up
-       to two mgmt_clk cycles later.
+       before any use. A lane's configuration toggle counts only once a
+       second synchronizer of it has seen it low after the lane's reset,
+       since the register file now clears it up to two mgmt_clk cycles
+       later.
      - the ``resets`` run's fch resets, each of which must end its dump with
        a flush within 20 us; with the planted race of
        ``tests/faults/reset_race.patch`` on release 1.3's RTL it fails

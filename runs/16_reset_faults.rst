@@ -45,9 +45,13 @@ register file, one clock edge could act on it in one register and not in
 another. Each domain now takes another domain's reset on its own clock in a
 flag before any use, two flops in core_clk and fch_clk and one in mgmt_clk,
 where the 10 ns cycle gives a sampled edge the time to settle. The register
-file then clears a lane's configuration toggle a cycle or two later than a
-lane can leave its reset, so a lane counts the toggle only once it has seen it
-low after its reset, as the core already did.
+file then clears what it sends a cycle or two later than a lane or the core
+can leave a minimum-length reset. A lane counts its configuration toggle only
+once a second synchronizer of it has seen it low after the lane's reset, and
+what the register file sends the core passes an AND with the core reset's
+mgmt_clk synchronizer and its flag, so that the core reads it low from the
+start of its reset until the register file has cleared it (the last two were
+found after the first layout, below).
 
 The tests
 ---------

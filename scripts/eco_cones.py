@@ -402,19 +402,39 @@ def main():
             frontier = following
         return None
 
+    # a net ahead of a spliced chain, between the chain's source register and its first spliced register, holds
+    # the source's value undelayed: the source is taken at its pin, which the splice leaves on the chain's feed,
+    # and the gates between are copied, since the old nets of the same function now follow the chain
+    upstream = set()
+    for name in spliced:
+        net = clean(spliced[name][1]["D"])
+        while net in new.driver:
+            driver, pin, _ = new.driver[net]
+            master, pins = new.instances[driver]
+            if driver in spliced:
+                break
+            upstream.add(net)
+            if SEQUENTIAL.match(master):
+                break
+            net = clean(next(n for q, n in pins.items() if q not in new.outputs(master)))
+
     def reference(net):
         net = clean(net)
         if net in net_refs:
             return net_refs[net]
-        alias = splice_alias(net) if spliced else None
+        if net in upstream and SEQUENTIAL.match(new.instances[new.driver[net][0]][0]):
+            name, pin, bit = new.driver[net]
+            net_refs[net] = f"old:-:{name}/{pin}"
+            return net_refs[net]
+        alias = splice_alias(net) if spliced and net not in upstream else None
         if alias:
             net_refs[net] = alias
             return alias
-        shape = new.shape(net, table)
+        shape = None if net in upstream else new.shape(net, table)
         if net in new.driver and new.driver[net][0] in added_registers:
             net_refs[net] = "new:eco_net" + net
             return net_refs[net]
-        if shape in by_shape:
+        if shape is not None and shape in by_shape:
             match = by_shape[shape][0]
             if match in old.driver:
                 name, pin, bit = old.driver[match]
@@ -500,13 +520,17 @@ def main():
     for point in changed:
         edits.append(("reconnect", point[0], point[1], reference(new_points[point])))
 
+    # the splices go first, so that a source pin that a new cell takes already stands on its chain's feed
     with open(args.out, "w") as out:
+        for edit in edits:
+            if edit[0] == "splice":
+                out.write(" ".join(edit) + "\n")
         for name, entry in sorted(cells_added.items()):
             master, connections = entry
             out.write(f"cell eco_{name} {master} " + " ".join(f"{p}={r}" for p, r in connections) + "\n")
         for edit in edits:
             if edit[0] == "splice":
-                out.write(" ".join(edit) + "\n")
+                continue
             elif edit[0] == "register":
                 _, name, master, like, connections = edit
                 out.write(f"register {name} {master} {like} " + " ".join(f"{p}={r}" for p, r in connections) + "\n")
