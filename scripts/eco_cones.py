@@ -361,7 +361,7 @@ def main():
 
     # copy the new cones down to nets that the old netlist has
     cells_added = {}
-    net_refs = {}
+    ahead_refs = {}
 
     # a net behind a spliced chain is the old net of the same function behind the chain's source, which the
     # splice delays in the layout, so that the new loads join that net's tree
@@ -418,19 +418,25 @@ def main():
                 break
             net = clean(next(n for q, n in pins.items() if q not in new.outputs(master)))
 
-    def reference(net):
+    # the copy of a spliced register that no old net stands for is an inverter behind the old net of its
+    # input's function, which the splice has put behind the chain's source, and so is all that it reads
+    plain_refs = {}
+
+    def reference(net, plain=False):
         net = clean(net)
+        net_refs = plain_refs if plain else ahead_refs
         if net in net_refs:
             return net_refs[net]
-        if net in upstream and SEQUENTIAL.match(new.instances[new.driver[net][0]][0]):
+        ahead = net in upstream and not plain
+        if ahead and SEQUENTIAL.match(new.instances[new.driver[net][0]][0]):
             name, pin, bit = new.driver[net]
             net_refs[net] = f"old:-:{name}/{pin}"
             return net_refs[net]
-        alias = splice_alias(net) if spliced and net not in upstream else None
+        alias = splice_alias(net) if spliced and not ahead else None
         if alias:
             net_refs[net] = alias
             return alias
-        shape = None if net in upstream else new.shape(net, table)
+        shape = None if ahead else new.shape(net, table)
         if net in new.driver and new.driver[net][0] in added_registers:
             net_refs[net] = "new:eco_net" + net
             return net_refs[net]
@@ -465,7 +471,7 @@ def main():
                 if p in new.outputs(master):
                     connections.append((p, "new:eco_net" + clean(n)))
                 else:
-                    connections.append((p, reference(n)))
+                    connections.append((p, reference(n, plain or name in spliced)))
             cells_added[name] = (master, connections)
         return net_refs[net]
 
