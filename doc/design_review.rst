@@ -861,8 +861,8 @@ RTL.
        low from the start of its reset until the register file has cleared
        it.
      - ``make xcheck-functional`` (the four-state reset check on the changed
-       layout's netlist); it failed on the patched RTL's synthesized netlist
-       before the gate and passes after it, and passed before with the core
-       reset held 64 core_clk cycles
+       layout's netlist), which passes; without the gate it failed on the
+       changed layout and on the patched RTL's synthesized netlist, and passed
+       there only with the core reset held 64 core_clk cycles
      - closed
 

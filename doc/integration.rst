@@ -284,9 +284,9 @@ to 13 (fch_clk) 1000 each and chains 14 and 15 (mgmt_clk) 676 each. Release
 1.3 puts its six new flops on the chains of their clocks, so chain 4 holds
 1305 flops, chain 14 holds 678 and chain 15 holds 677, and the test program
 of release 1.3 must take its chain order from release 1.3's netlist. The
-functional change that mends the reset faults puts its 326 new flops on the
-chains of their clocks: chains 0 to 10 then hold 1301 to 1355 flops, chains 11
-to 13 hold 1025, 1123 and 1054, and chains 14 and 15 hold 682 and 676. Its test
+functional change that mends the reset faults puts its 342 new flops on the
+chains of their clocks: chains 0 to 10 then hold 1301 to 1400 flops, chains 11
+to 13 hold 1075, 1063 and 1080, and chains 14 and 15 hold 682 and 676. Its test
 program takes the chain order from its own netlist. The 16 flops of the eight
 reset synchronizers, which have an asynchronous set and reset, are on no chain
 in any release.
