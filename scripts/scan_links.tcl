@@ -35,12 +35,22 @@ foreach name [regexp -all -inline {\S+} $::env(CHECK_FLOPS)] {
   if {[llength $flop] != 1} {
     error "scan_links: no flop $name"
   }
-  set next_pins [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/QN]] -filter "direction == input"]
+  # the link from QN to the next flop's SI, also where a repair put buffers on QN's net
   set pins [list [get_pins $name/SI]]
-  foreach pin $next_pins {
-    if {[get_property $pin lib_pin_name] eq "SI"} {
-      lappend pins $pin
+  set nets [get_nets -of_objects [get_pins $name/QN]]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set following {}
+    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+      set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+      if {[get_property $pin lib_pin_name] eq "SI"} {
+        lappend pins $pin
+      } elseif {[regexp {^(BUF|HB)} $cell_name]} {
+        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+          lappend following [get_nets -of_objects $output]
+        }
+      }
     }
+    set nets $following
   }
   if {[llength $pins] != 2} {
     error "scan_links: $name drives [expr {[llength $pins] - 1}] scan inputs"
