@@ -14,10 +14,10 @@ three of the scan chains, and the changed nets routed again). Its pins,
 outline, clock trees, lane skew table, power and drop are release 1.1's, and
 its worst slacks over every mode and corner are +1.8 ps in setup and +5.0 ps
 in hold (release 1.1: +1.8 ps and +4.8 ps). The functional change that mends
-the reset faults of release 1.3 is larger (3047 cells added by its patch, 827
-removed, no start cell moved and 326 new flops on the chains) and is not signed
-off yet: its slacks are +1.8 ps and +5.1 ps in sign-off's slack check, and its
-open items are listed in the README.
+the reset faults of release 1.3 is larger (3090 cells added by its patch, 832
+removed, no start cell moved and 342 new flops on the chains): its slacks are
++1.7 ps and +5.1 ps in sign-off's slack check, and its sign-off state is given
+in the README.
 
 Pins
 ----

@@ -13,7 +13,8 @@ Reset mends after release 1.3
 -----------------------------
 
 The functional change that follows release 1.3, to be release 1.4, mends four
-of its reset faults (*Sustenance-VDC design review*, rows 48 to 51):
+of its reset faults (*Sustenance-VDC design review*, rows 48 to 51) and one
+that the four-state reset check found in the mend (row 56):
 
 - a configuration that the core and every lane held before a mgmt reset now
   starts a dump after a later lane reset, once the lanes have their lane part
@@ -27,7 +28,11 @@ of its reset faults (*Sustenance-VDC design review*, rows 48 to 51):
   with the page of its program;
 - another domain's reset reaches the logic of a running domain only through a
   flag on that domain's clock, so every register acts on it in the same cycle,
-  from the second or third edge after the reset begins.
+  from the second or third edge after the reset begins;
+- what the register file sends the core reads low from the start of a core
+  reset until the register file has cleared it, so a core reset of the
+  minimum length no longer lets the core leave reset with the register file's
+  values from before it (unknown at power-on).
 
 The interface states the new rules, among them that a register access
 acknowledged at the first two mgmt_clk edges of a core or fch reset is handled
@@ -39,16 +44,13 @@ of release 1.3. ``make functional-eco`` builds the change on the release 1.1
 database with no start cell moved or resized (run record *Reset faults of
 release 1.3*).
 
-The change is not signed off yet, so it is not a release. A first whole
-sign-off run, at commit 9a46958, failed its electrical check (24 new pins over
-the 320 ps slew limit at SS) and its equivalence check (the spliced flags held
-the complement of the synthesized flops). With the change stage mended for
-both, sign-off's equivalence, frozen and slack checks pass on the layout that
-it now builds (setup +1.8 ps, hold +5.1 ps over every mode and corner), its
-electrical check finds 5 pins over the slew limit, and the project's
-four-state reset check finds control outputs unknown after reset, on the
-synthesized netlist as well. Those two, the whole run and the release run are
-open (run record *Reset faults of release 1.3*).
+The change is not signed off yet, so it is not a release. On its layout,
+sign-off's equivalence, crossing, frozen, placement, electrical, slack, power,
+routing and exception checks pass (setup +1.71 ps, hold +5.05 ps over every
+mode and corner, 124.8 mW), and so does every own check of the project, the
+four-state reset check among them. The whole run and the release run were
+started at e52777c and are not recorded here yet (run record *Reset faults of
+release 1.3*).
 
 Release 1.3
 -----------

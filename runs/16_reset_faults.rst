@@ -143,7 +143,7 @@ three passes, each against the placement as it then stands. The flags, which
 now drive the old trees of another domain's reset, are strong SL scan flops
 (``CHANGE_SPLICE_FLOP``).
 
-The stage's report on the layout as it now stands:
+The stage's report on the layout of commit 1b703b1:
 
 ::
 
@@ -189,21 +189,171 @@ shift through all 16 chains pass. The four-state reset check
 reset. It fails the same way on the patched RTL's synthesized netlist, so the
 cause is in the RTL patch, where registers of the mends have no reset and
 another domain's reset now acts through a flag that is itself unknown until
-its first clock edge; it is not found yet.
+its first clock edge; the cause is found below, in *The four-state reset
+check*.
+
+CI at a8db11d
+-------------
+
+CI failed on commit a8db11d after 1377 s, in its flow step: the change stage
+ended at setup -17.0 ps, and the flow check of the change failed at -11.5 ps
+in func at the slow corner. A clean clone built the same. The release flow's
+ECO stage there had made another final database (2d8280ee2ae98af4 where
+release 1.1 is 07a8053d89479ffb), and the change had started from it at
+setup 0.4 ps. ``flow/functional.mk`` exported ``ECO_SETUP_MARGIN = 15`` for
+the change stage, and make's variables are global, so the release ECO stage
+took 15 ps in place of its own 5; the working build had kept its release
+stages from before that line. The change stage's settings are now named
+``CHANGE_*``, and a clean clone builds 07a8053d89479ffb again.
+
+The four-state reset check
+--------------------------
+
+A probe printed every register of the patched RTL's synthesized netlist that
+was unknown at 11.0, 11.5, 30 and 200 ns of the four-state reset run. At 11 ns
+the distributor's state, its synchronizers of the register file's start
+toggle and ``lanes_current``, its configuration flag and the register file's
+toggles were unknown: the core leaves its 8-cycle reset at 5.5 ns, and the
+register file clears what it sends the core only at the second mgmt_clk edge
+after its flag has seen the reset (15 ns on hardware, 25 ns in the simulation,
+whose synchronizer holds an unknown until its first edge). With the core
+reset held 64 core_clk cycles the check passed. Release 1.3 cleared the same
+signals at the first mgmt_clk edge, which an 8-cycle core reset can also end
+before. What the register file sends the core now passes an AND with the core
+reset's mgmt_clk synchronizer and its flag (design review row 56); the check
+passes on the synthesized netlist, and every bench run passes at three to six
+engines.
+
+The crossing check
+------------------
+
+Sign-off's crossing check, run on the layout of commit bf6c553, failed twice.
+The lane's toggle synchronizer of row 51 took its arming condition from its
+first stage, which must feed only the second; a second synchronizer of the
+toggle now arms it (every bench run passes at three to six engines again). The
+core's gate was an unlisted crossing; it is listed, and the arming flop is a
+listed enable of the lane synchronizer's second stage.
+
+The change stage, again
+-----------------------
+
+The first build with the gate had 53 pins over the 320 ps slew limit in the
+stage's report, up to 425 ps, most on old nets whose new loads had landed up
+to 100 um from an old driver, which the stage holds through its repairs. Such
+loads now go behind a buffer beside the old driver when one lands over 30 um
+away (``CHANGE_ISOLATE_REACH``). One new 2-pin net then ended 10% over its
+load limit at a repair margin of 10%; the margin is 25%. The stage also sizes
+the new gates once more on the routed database when setup is under 3 ps, with
+every start cell held, and routes the nets of any gate that changes.
+
+Sign-off's equivalence check then found, first, the core's four gated
+synchronizer stages differing: the patch had taken the core reset's
+undelayed copy at the old net of the same function, which the splice puts
+behind the flag. The patch now takes a net ahead of a spliced chain at the
+source register's pin, and the splices go in before the new cells. Applied
+to every reference, that rule also fed the copies of the spliced flags that
+no old net stands for, which then lost the flag's delay, and 355 lane
+registers differed; only the other new logic takes the undelayed copy now,
+and the patch differs from the one before the gate by the gate's inverter
+and input alone.
+
+The stage's report on the layout of commit ee5dc4c, which later commits
+change only in the sign-off configuration and the documents:
+
+::
+
+  eco_function: start, setup 1.6 ps, hold 6.2 ps
+  eco_function: 3090 cells added, 378 pins connected to new logic
+  eco_function: 832 gates of the old cones removed
+  eco_function: 24 buffers for the new loads of old nets
+  eco_function: 106 buffers for the loads of new nets of high fanout
+  eco_function: 307 buffers for new loads far from their old driver
+  eco_function: 342 new flops stitched into the chains
+  eco_function: repair round 1, 115 buffers for slew and load
+  eco_function: repair round 2, 0 buffers for slew and load
+  eco_function: 3166 new gates sized for setup, 115 buffers for slew and load
+  eco_function: 6355 nets routed again
+  eco_function: routed once, setup 1.6 ps
+  eco_function: 0 new gates sized on the routed database, 0 nets routed again
+  eco_function: routed, setup 1.6 ps, hold 6.4 ps
+
+The stage's own slew and load report lists no pin. The patched RTL
+synthesizes to 86,741 cells and 19,026 registers; the cone report counts 378
+changed registers, 336 new registers, 2,742 new gates and the 6 spliced flags
+with their 6 inverters. The change database has digest fb47eca5783f5b42 and
+the final database 29f0c338aa6b2f10, built with 8 threads in the working
+tree and with 4 threads from a clean clone, where ``make final`` gave
+07a8053d89479ffb again.
+
+The project's own checks on that layout: ``make check-flow-functional``
+passes (setup +1.58 ps and hold +7.73 ps in func at SS, the chain check with
+all 19,010 scan flops on the 16 chains), ``make equiv-functional`` proves the
+final netlist equal to the patched RTL (exit 0 after 34 s; on the layout of
+d1874b2 the same proof ran out of its 300 s budget, inconclusive, where
+sign-off found 355 registers differing), ``make scan-sim-functional`` flushes
+all 16 chains, and ``make xcheck-functional`` passes with no unknown value.
+``make backend-checks-functional`` passes: core_clk skew 16.2 ps and
+insertion 251.5 ps at SS, the west port flops within 1.3 ps of their mean,
+the lane flops within 14.7 ps, 335.8 ps to the forwarded-clock pins, the
+forwarded clocks within 21.2 ps, every lane pin within 40 ps of its forwarded
+clock (the table differs from release 1.1's by at most 0.3 ps), the clock-path slew at most 44.8 ps, and 5.56% SLVT cells. The
+48 macro clock gates' enables keep +73.3 ps of setup at SS and +88.1 ps of
+hold at FF (``make gate-enables-functional``). ``make scan-links-functional``
+first stopped on ``u_xbar.fch_rst_seen[2]``, whose link to the next flop's
+scan input the slew repair had put behind a buffer; the check now follows
+buffers from QN to SI (a flop that reaches no SI still stops it), and every
+new link keeps +22.9 ps of shift hold at SS and +8.1 ps at FF.
+
+Gate-level runs
+---------------
+
+A whole sign-off run started at commit 10abf71 failed its gate-level check:
+the ``regs`` run with ``cfg_commit``, with every register started at a random
+value and seed 3, stopped on the synthesized and the final netlist at
+144,282.9 ns with ``lane 5: program setup on target 0 before the page on
+target 0 was confirmed``, in the dump that a core reset cuts with a commit of
+2 targets held. The RTL in Verilator fails the same way with the same seed
+and random start, and passes with seeds 1 and 2. The lane takes a core reset
+through its synchronizer and flag and acts on it up to 4 fch_clk cycles after
+it begins, as the testbench notes already said for status reads, but the
+channel model let a page that the reset cuts begin only in the first 2. It
+now allows 4; the run passes with seeds 1, 2 and 3 and a random start, and
+the whole run was started again.
+
+Sign-off checks of the layout
+-----------------------------
+
+On the layout of ee5dc4c, from clean clones at later commits whose build
+folder holds that layout (the same digests as a clean build), sign-off's
+checks pass in four ``--only`` runs with ``--record`` (the crossing check
+with the configuration of 10abf71):
+
+::
+
+  PASS  size         2 of 2 items passed
+  PASS  frozen       7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  power        5 of 5 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  crossings    12 of 12 items passed
+  figures: synth_cells=86709 wire_length_um=9.3209e+05 power_mw=124.77 period_ns=0.6896 setup_slack_ns=0.001706 hold_slack_ns=0.005051 exceptions=16 excepted_endpoints=6712
+  figures: die_area_um2=48686 core_area_um2=46791 cell_area_um2=14762
+
+Those figures are the ``vdc_eco`` rows of ``runs/signoff.csv`` at 0b294fc,
+with which a release run compares its own.
 
 What was not run
 ----------------
 
-- The whole sign-off run and the release run of the layout as it now stands,
-  and so the record of its figures, the mutant draws on the mended RTL, the
-  gate-level runs, power, drop, DRC and the planted faults in sign-off.
-- ``make bench-engines`` as one target: each of its configurations was run
-  with ``scripts/run_bench.py`` on this testbench, at three to six engines for
-  the mended RTL (every run passes) and for release 1.3 with and without the
-  race (``regs`` and ``resets`` fail, and ``resets`` with the race), and at four
-  engines for the release RTL (``regs`` fails).
+- The whole sign-off run and the release run of the present commit, started
+  at e52777c, whose results are not recorded here.
+- ``make bench-engines`` as one target: its configurations were run with
+  ``scripts/run_bench.py``. On the RTL and testbench of e52777c every run
+  passes at three to six engines; release 1.3's RTL with this testbench was
+  run at four engines.
 - The hand-off views of the change (``make handoff-functional``).
-- The shift timing of the split chain links (``make scan-links-functional``)
-  finished on no final layout of this commit. ``make check-flow-functional``
-  passed again on the layout built with 8 threads.
 - The CI's time with the larger change stage.

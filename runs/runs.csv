@@ -53,3 +53,7 @@ bench,,,,,,,,d224121,"scripts/run_bench.py with the patched testbench: every run
 sign-off,,,,,,,,9a46958,"signoff run signoff/vdc_eco.toml --record -j 7 on the change of 9a46958, stopped after 17 minutes: electrical failed with 24 new pins over 320 ps slew at SS and equiv with 1160 registers whose next states differ, from spliced flags that held the complement of the synthesized flops (16_reset_faults)"
 change,-0.2,-0.2,6.4,,0,,,1b703b1,"make functional-eco THREADS=14: 3047 cells added by the patch (2715 gates, 320 registers, 6 spliced flags and their inverters), 827 gates removed, 326 flops stitched, 102 buffers for slew, 6002 nets routed again, no router violation (16_reset_faults)"
 sign-off,1.8,,5.1,,,,,1b703b1,"signoff run signoff/vdc_eco.toml --only equiv,electrical,slack,frozen on that change: equiv, frozen and slack pass (setup +1.765 ps, hold +5.088 ps), electrical fails with 5 pins over 320 ps slew at SS; make xcheck-functional fails, on the synthesized netlist too (16_reset_faults)"
+ci,,,,,,,,a8db11d,"CI failed after 1377 s: the change stage ended at setup -17.0 ps and check-flow-functional at -11.5 ps, since the change's ECO_SETUP_MARGIN overrode the release ECO stage's and a clean build made release final database 2d8280ee2ae98af4 (16_reset_faults)"
+change,1.6,0.0,6.4,,0,,,ee5dc4c,"make functional-eco THREADS=8 in the working tree and THREADS=4 from a clean clone, the same digests (change fb47eca5783f5b42, final 29f0c338aa6b2f10, release final 07a8053d89479ffb): 3090 cells added by the patch, 832 removed, 342 flops stitched, 307 buffers for far new loads, 115 for slew, 6355 nets routed again, no slew or load miss in the stage's report (16_reset_faults)"
+sign-off,1.7,,5.1,,,14761.6,86709,ee5dc4c,"signoff run signoff/vdc_eco.toml --only with --record on that layout in clean clones: size, frozen, equiv, electrical, slack, routing, power (124.77 mW), exceptions, placement and crossings pass (16_reset_faults)"
+sign-off,,,,,,,,10abf71,"whole run on that layout, stopped after gatesim failed regs with cfg_commit at seed 3 with a random start on both netlists (the channel model's core reset window), with lock to drc otherwise passing (16_reset_faults)"
