@@ -29,5 +29,5 @@ vdc_eco,period_ns,0.6896
 vdc_eco,power_mw,124.765
 vdc_eco,setup_slack_ns,0.001706
 vdc_eco,synth_cells,86709
-vdc_eco,timed_endpoints,80160
+vdc_eco,timed_endpoints,81504
 vdc_eco,wire_length_um,932087
