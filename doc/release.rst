@@ -12,7 +12,7 @@ signoff-functional``, each from its own commit.
 Reset mends after release 1.3
 -----------------------------
 
-The functional change that follows release 1.3, to be release 1.4, mends four
+Release 1.4, the functional change that follows release 1.3, mends four
 of its reset faults (*Sustenance-VDC design review*, rows 48 to 51) and one
 that the four-state reset check found in the mend (row 56):
 
@@ -44,13 +44,18 @@ of release 1.3. ``make functional-eco`` builds the change on the release 1.1
 database with no start cell moved or resized (run record *Reset faults of
 release 1.3*).
 
-The change is not signed off yet, so it is not a release. On its layout,
-sign-off's equivalence, crossing, frozen, placement, electrical, slack, power,
-routing and exception checks pass (setup +1.71 ps, hold +5.05 ps over every
-mode and corner, 124.8 mW), and so does every own check of the project, the
-four-state reset check among them. The whole run and the release run were
-started at e52777c and are not recorded here yet (run record *Reset faults of
-release 1.3*).
+Release 1.4 is commit bf616b4. From clean clones at e52777c whose build
+folder holds the layout of ee5dc4c (the release 1.1 database 07a8053d89479ffb
+and the change's final database 29f0c338aa6b2f10, the same from a clean
+build), the whole sign-off run of ``signoff/vdc_eco.toml`` with ``--record``
+gives SIGNOFF PASS with 30 checks, and the release run beside it SIGNOFF PASS
+with 31, its record check finding all 18 figures within 2% of the figures that
+sign-off had recorded on the same layout at 0b294fc. Setup and hold keep +1.7
+ps and +5.1 ps over every mode and corner, power is 124.8 mW, the frozen table
+excepts only the 832 removed gates and 342 new flops, and every goal is met.
+Every own check of the project passes on that layout, the four-state reset
+check among them. Its hand-off views were not built (run record *Reset faults
+of release 1.3*).
 
 Release 1.3
 -----------

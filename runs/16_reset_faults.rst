@@ -346,14 +346,54 @@ with the configuration of 10abf71):
 Those figures are the ``vdc_eco`` rows of ``runs/signoff.csv`` at 0b294fc,
 with which a release run compares its own.
 
+Whole run and release run
+-------------------------
+
+``signoff run signoff/vdc_eco.toml --record -j 7`` in one clean clone and
+``signoff run signoff/vdc_eco.toml --release -j 6`` in another, both at
+e52777c with a build folder holding the layout of ee5dc4c, ran side by side
+from 06:33 and ended at 08:15 and 08:19. The release run compared its figures
+with the ``vdc_eco`` rows of ``runs/signoff.csv`` at 0b294fc, which sign-off
+had recorded on that layout, and the whole run renewed them at bf616b4 with
+only ``timed_endpoints`` new (81,504 for 80,160):
+
+::
+
+  whole run:   PASS  frozen       7 of 7 items passed, 419 s
+               PASS  crossings    12 of 12 items passed, 1134 s
+               PASS  coverage     3 of 3 items passed, 1276 s     (99.70% lines, 98.66% branches)
+               PASS  bench        17 of 17 items passed, 1665 s
+               PASS  slack        42 of 42 items passed, 2399 s
+               PASS  ir           2 of 2 items passed, 2836 s     (1.38% VDD, 1.33% VSS)
+               PASS  gatesim      24 of 24 items passed, 3802 s
+               PASS  drc          3 of 3 items passed, 3990 s
+               PASS  mutants      2 of 2 items passed, 4586 s     (28 of 30, 20 of 20)
+               PASS  goals        9 of 9 items passed, 0 s
+               PASS  faults       3 of 3 items passed, 1078 s
+               N/A   record       16 figures were written to runs/signoff.csv, not compared
+               figures: ... cell_area_um2=14762 wire_length_um=9.3209e+05 power_mw=124.77 period_ns=0.6896 setup_slack_ns=0.001706 hold_slack_ns=0.005051 timed_endpoints=81504 ...
+               SIGNOFF PASS vdc_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+  release run: PASS  faults       3 of 3 items passed, 1058 s
+               PASS  record       18 of 18 items passed, 0 s
+               SIGNOFF PASS vdc_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The goals: 3642 cells added (at most 7524), 832 removed (at most 3090), none
+resized or moved, 8664 nets routed again (at most 15,048), 124.77 mW (at most
+141). The faults: release 1.3's RTL fails the ``resets`` run (``CHUNKS_LOST
+3`` with 18 records on abandoned pages), the release 1.1 stop reserve rule
+the ``deadline`` run, and the release RTL the ``regs`` run with
+``cfg_commit``. The mutant survivors are ``rec_tokens[52]`` stuck at 1 and
+``age[4]`` inverted, both in engine 0. Release 1.4 is commit bf616b4.
+
 What was not run
 ----------------
 
-- The whole sign-off run and the release run of the present commit, started
-  at e52777c, whose results are not recorded here.
 - ``make bench-engines`` as one target: its configurations were run with
   ``scripts/run_bench.py``. On the RTL and testbench of e52777c every run
   passes at three to six engines; release 1.3's RTL with this testbench was
-  run at four engines.
-- The hand-off views of the change (``make handoff-functional``).
+  run at four engines, where ``regs`` and ``resets`` fail, and sign-off's
+  fault check runs it again.
+- ``make signoff-functional`` as one target: its own checks and the two
+  sign-off runs above were run one by one.
+- The hand-off views of release 1.4 (``make handoff-functional``).
 - The CI's time with the larger change stage.

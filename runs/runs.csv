@@ -57,3 +57,5 @@ ci,,,,,,,,a8db11d,"CI failed after 1377 s: the change stage ended at setup -17.0
 change,1.6,0.0,6.4,,0,,,ee5dc4c,"make functional-eco THREADS=8 in the working tree and THREADS=4 from a clean clone, the same digests (change fb47eca5783f5b42, final 29f0c338aa6b2f10, release final 07a8053d89479ffb): 3090 cells added by the patch, 832 removed, 342 flops stitched, 307 buffers for far new loads, 115 for slew, 6355 nets routed again, no slew or load miss in the stage's report (16_reset_faults)"
 sign-off,1.7,,5.1,,,14761.6,86709,ee5dc4c,"signoff run signoff/vdc_eco.toml --only with --record on that layout in clean clones: size, frozen, equiv, electrical, slack, routing, power (124.77 mW), exceptions, placement and crossings pass (16_reset_faults)"
 sign-off,,,,,,,,10abf71,"whole run on that layout, stopped after gatesim failed regs with cfg_commit at seed 3 with a random start on both netlists (the channel model's core reset window), with lock to drc otherwise passing (16_reset_faults)"
+sign-off,1.7,,5.1,,0,14761.6,86709,e52777c,"signoff run signoff/vdc_eco.toml --record -j 7 in a clean clone with the layout of ee5dc4c: SIGNOFF PASS with 30 checks, recorded at bf616b4 (16_reset_faults)"
+release,1.7,,5.1,,0,14761.6,86709,e52777c,"signoff run signoff/vdc_eco.toml --release -j 6 beside it in another clean clone: SIGNOFF PASS with 31 checks, record 18 of 18 against the figures of 0b294fc; release 1.4 is bf616b4 (16_reset_faults)"
