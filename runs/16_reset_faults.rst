@@ -390,9 +390,9 @@ What was not run
 
 - ``make bench-engines`` as one target: its configurations were run with
   ``scripts/run_bench.py``. On the RTL and testbench of e52777c every run
-  passes at three to six engines; release 1.3's RTL with this testbench was
-  run at four engines, where ``regs`` and ``resets`` fail, and sign-off's
-  fault check runs it again.
+  passes at three to six engines, and on release 1.3's RTL with this
+  testbench ``regs`` and ``resets`` fail at three, four, five and six
+  engines; sign-off's fault check runs release 1.3's RTL again at four.
 - ``make signoff-functional`` as one target: its own checks and the two
   sign-off runs above were run one by one.
 - The hand-off views of release 1.4 (``make handoff-functional``).
