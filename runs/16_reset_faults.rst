@@ -385,6 +385,15 @@ the ``deadline`` run, and the release RTL the ``regs`` run with
 ``cfg_commit``. The mutant survivors are ``rec_tokens[52]`` stuck at 1 and
 ``age[4]`` inverted, both in engine 0. Release 1.4 is commit bf616b4.
 
+CI rehearsal
+------------
+
+``bash .ci/run`` on a clean clone of cbc2d5b with no ``HOME`` ended with
+``ci: every check passed`` after 61 minutes, alone on the machine, with the
+release 1.1 final database 07a8053d89479ffb, the change's flow check passing
+at setup +1.57 ps, the equivalence proof of the change in 25 s and both
+configurations' planted faults caught.
+
 What was not run
 ----------------
 
@@ -396,4 +405,3 @@ What was not run
 - ``make signoff-functional`` as one target: its own checks and the two
   sign-off runs above were run one by one.
 - The hand-off views of release 1.4 (``make handoff-functional``).
-- The CI's time with the larger change stage.
