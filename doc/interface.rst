@@ -255,6 +255,8 @@ unchecked program, in target order and as at a dump's end, and reports each
 failure with the page of its program. It takes a configuration or a slot only
 after these reads, so a later pointer load cannot change the pages reported.
 This read-back is not a flush, and the lane reports no flush done for it.
+It counts its reads toward POLL.limit afresh, and a status read in progress
+when the lane sees the reset may be read again in it, its result counting once.
 
 The lane streams without a gap while ``(TARGETS - 1)`` page transfers cover
 the program time. A page of ``PAGE_WORDS`` words takes ``4 * PAGE_WORDS + 4``
