@@ -154,23 +154,29 @@ include ci.mk
 
 # every bench run at three to six engines, on copies of the RTL with the engine count's default changed: the release
 # testbench on the release RTL, the patched testbench on the patched RTL, and the patched testbench where it must fail:
-# the regs run with the release RTL, the regs and resets runs with the RTL of release 1.3, and the resets run with
-# release 1.3 and the planted reset race. Each build has a folder of its own under BENCH_BUILD.
+# the regs run with the release RTL, the regs and resets runs with the RTL of release 1.3, the resets run with
+# release 1.3 and the planted reset race, and the resets run with the RTL of release 1.4. Each build has a folder of
+# its own under BENCH_BUILD.
 BENCH_ENGINES := 3 4 5 6
 BENCH_BUILD ?= $(BUILD)/bench
 BENCH_RELEASE_13 := $(BENCH_BUILD)/release_1.3/rtl
 BENCH_RESET_RACE := $(BENCH_BUILD)/reset_race/rtl
+BENCH_RELEASE_14 := $(BENCH_BUILD)/release_1.4/rtl
 
 $(BENCH_RELEASE_13)/vdc.sv: $(wildcard rtl/*.sv) eco/release_1.3/rtl.patch
 	rm -rf $(@D) && mkdir -p $(@D) && cp rtl/*.sv $(@D)/
 	patch -p2 -s -d $(@D) < eco/release_1.3/rtl.patch
+
+$(BENCH_RELEASE_14)/vdc.sv: $(wildcard rtl/*.sv) eco/release_1.4/rtl.patch
+	rm -rf $(@D) && mkdir -p $(@D) && cp rtl/*.sv $(@D)/
+	patch -p2 -s -d $(@D) < eco/release_1.4/rtl.patch
 
 $(BENCH_RESET_RACE)/vdc.sv: $(BENCH_RELEASE_13)/vdc.sv tests/faults/reset_race.patch
 	rm -rf $(@D) && mkdir -p $(@D) && cp $(BENCH_RELEASE_13)/*.sv $(@D)/
 	patch -p2 -s -d $(@D) < tests/faults/reset_race.patch
 
 .PHONY: bench-engines
-bench-engines: functional-src $(BENCH_RELEASE_13)/vdc.sv $(BENCH_RESET_RACE)/vdc.sv
+bench-engines: functional-src $(BENCH_RELEASE_13)/vdc.sv $(BENCH_RESET_RACE)/vdc.sv $(BENCH_RELEASE_14)/vdc.sv
 	@status=0; for engines in $(BENCH_ENGINES); do \
 	  echo "bench-engines: release RTL and testbench, $$engines engines"; \
 	  $(PYTHON) scripts/run_bench.py --engines $$engines --threads $(THREADS) --build $(BENCH_BUILD)/release$$engines \
@@ -188,4 +194,7 @@ bench-engines: functional-src $(BENCH_RELEASE_13)/vdc.sv $(BENCH_RESET_RACE)/vdc
 	  echo "bench-engines: patched testbench on release 1.3 with the reset race, $$engines engines, resets must fail"; \
 	  $(PYTHON) scripts/run_bench.py --design $(FUNCTIONAL_SRC)/design.json --rtl $(BENCH_RESET_RACE) --engines $$engines \
 	    --threads $(THREADS) --build $(BENCH_BUILD)/functional_reset_race$$engines --expect-fail resets || status=1; \
+	  echo "bench-engines: patched testbench on the RTL of release 1.4, $$engines engines, resets must fail"; \
+	  $(PYTHON) scripts/run_bench.py --design $(FUNCTIONAL_SRC)/design.json --rtl $(BENCH_RELEASE_14) --engines $$engines \
+	    --threads $(THREADS) --build $(BENCH_BUILD)/functional_release_1.4_rtl$$engines --expect-fail resets || status=1; \
 	done; exit $$status

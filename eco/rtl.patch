@@ -1,5 +1,5 @@
 diff --git a/rtl/vdc.sv b/rtl/vdc.sv
-index cf7fa02..6407767 100644
+index cf7fa02..2cd8198 100644
 --- a/rtl/vdc.sv
 +++ b/rtl/vdc.sv
 @@ -47,6 +47,10 @@ module vdc #(
@@ -131,7 +131,17 @@ index cf7fa02..6407767 100644
      .rsv_valid         (rsv_valid),
      .rsv_block         (rsv_block),
      .rsv_raw           (rsv_raw),
-@@ -336,10 +388,12 @@ module vdc #(
+@@ -270,7 +322,8 @@ module vdc #(
+     .flush_req         (flush_req),
+     .flush_sent        (flush_sent),
+     .lane_ready        (lanes_ready),
+-    .flush_done        (flush_done)
++    .flush_done        (flush_done),
++    .fch_rst_core_n    (fch_rst_core_n)
+   );
+ 
+   vdc_deadline #(.N_ENGINES(N_ENGINES)) u_deadline (
+@@ -336,10 +389,12 @@ module vdc #(
      .st_wdata       (st_wdata),
      .wr_ptr         (wr_ptr),
      .rd_ptr         (rd_ptr),
@@ -145,7 +155,7 @@ index cf7fa02..6407767 100644
    );
  
    // flash lanes, lane 0 north-most
-@@ -354,6 +408,7 @@ module vdc #(
+@@ -354,6 +409,7 @@ module vdc #(
        .st_wdata          (st_wdata[l]),
        .wr_ptr            (wr_ptr[l]),
        .rd_ptr            (rd_ptr[l]),
@@ -153,7 +163,7 @@ index cf7fa02..6407767 100644
        .lane_ready        (lane_ready[l]),
        .flush_done        (flush_done[l]),
        .dq                (fch_dq[16*l +: 16]),
-@@ -391,6 +446,7 @@ module vdc #(
+@@ -391,6 +447,7 @@ module vdc #(
      .cfg_lane_ack_tgl  (cfg_lane_ack_tgl),
      .start_tgl         (start_tgl),
      .start_ack_tgl     (start_ack_tgl),
@@ -162,7 +172,7 @@ index cf7fa02..6407767 100644
      .stat_core_tgl     (stat_core_tgl),
      .stat_core_ack_tgl (stat_core_ack_tgl),
 diff --git a/rtl/vdc_dist.sv b/rtl/vdc_dist.sv
-index 9fd67bf..a08c1f9 100644
+index 9fd67bf..028971e 100644
 --- a/rtl/vdc_dist.sv
 +++ b/rtl/vdc_dist.sv
 @@ -10,6 +10,7 @@ module vdc_dist #(
@@ -181,7 +191,17 @@ index 9fd67bf..a08c1f9 100644
    output logic [N_ENGINES-1:0]     rsv_valid,
    output logic [31:0]              rsv_block,
    output logic                     rsv_raw,
-@@ -75,6 +77,8 @@ module vdc_dist #(
+@@ -52,7 +54,8 @@ module vdc_dist #(
+   output logic                     flush_req,
+   input  logic                     flush_sent,
+   input  logic [7:0]               lane_ready,
+-  input  logic [7:0]               flush_done
++  input  logic [7:0]               flush_done,
++  input  logic                     fch_rst_core_n
+ );
+ 
+   localparam logic [2:0] ST_IDLE     = 3'd0;
+@@ -75,10 +78,14 @@ module vdc_dist #(
    logic cfg_seen;
    logic start_sync;
    logic start_seen;
@@ -190,7 +210,13 @@ index 9fd67bf..a08c1f9 100644
    logic stat_ack_sync;
    logic [7:0] flush_done_sync;
    logic [7:0] flush_low_seen;
-@@ -101,7 +105,7 @@ module vdc_dist #(
+   logic [7:0] lane_finished;
++  logic       lanes_reset_seen;
++  logic       retired_counts;
+   logic fail;
+ 
+   logic quiet;
+@@ -101,7 +108,7 @@ module vdc_dist #(
  
    logic [N_ENGINES-1:0]   done_q;
    logic [2*N_ENGINES-1:0] kind_q;
@@ -199,7 +225,7 @@ index 9fd67bf..a08c1f9 100644
    logic [2:0]             done_count;
    logic [2:0]             raw_count;
    logic [2:0]             abandon_count;
-@@ -128,6 +132,13 @@ module vdc_dist #(
+@@ -128,6 +135,13 @@ module vdc_dist #(
      .q     (start_sync)
    );
  
@@ -213,7 +239,7 @@ index 9fd67bf..a08c1f9 100644
    vdc_sync #(.WIDTH(1)) u_stat_sync (
      .clk   (clk),
      .rst_n (rst_n),
-@@ -168,10 +179,21 @@ module vdc_dist #(
+@@ -168,10 +182,21 @@ module vdc_dist #(
    // a configuration that arrives during a dump waits, unacknowledged, until the dump is done
    assign quiet       = (state == ST_IDLE) | (state == ST_DONE);
    assign start_event = armed & (start_sync != start_seen);
@@ -236,7 +262,40 @@ index 9fd67bf..a08c1f9 100644
    // the start is registered once before it fans out to every counter of the core
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -357,7 +379,7 @@ module vdc_dist #(
+@@ -339,7 +364,8 @@ module vdc_dist #(
+   assign flush_req = state == ST_FLUSHING;
+ 
+   // a lane that took no record in this dump still shows the flush_done of the last one, so its
+-  // flush counts only once flush_done has been seen low, or when the lane takes no slots at all
++  // flush counts only once flush_done has been seen low, or when the lane takes no slots because
++  // all its targets are retired
+   always_ff @(posedge clk) begin
+     if (!rst_n | !flush_req) begin
+       flush_low_seen <= '0;
+@@ -348,7 +374,21 @@ module vdc_dist #(
+     end
+   end
+ 
+-  assign lane_finished = flush_done_sync & (flush_low_seen | ~lane_ready);
++  // the fch reset's flag clears lane_ready at once, while flush_done, which the lanes clear in reset,
++  // comes through a plain synchronizer a few cycles later. A lane without lane_ready therefore counts
++  // as retired only while the flag is high and has not fallen in this flush; after an fch reset every
++  // lane's flush counts only once its flush_done has been seen low. The flag stays low for longer than
++  // flush_done_sync takes to fall, so the flush never starts with a stale flush_done after a reset.
++  always_ff @(posedge clk) begin
++    if (!rst_n | !flush_req) begin
++      lanes_reset_seen <= 1'b0;
++    end else if (!fch_rst_core_n) begin
++      lanes_reset_seen <= 1'b1;
++    end
++  end
++
++  assign retired_counts = fch_rst_core_n & !lanes_reset_seen;
++  assign lane_finished  = flush_done_sync & (flush_low_seen | (~lane_ready & {8{retired_counts}}));
+ 
+   // dump counters
+   always_ff @(posedge clk) begin
+@@ -357,7 +397,7 @@ module vdc_dist #(
        lost_q <= '0;
      end else begin
        done_q <= done_valid;
@@ -245,7 +304,7 @@ index 9fd67bf..a08c1f9 100644
      end
      kind_q <= done_kind;
    end
-@@ -373,6 +395,7 @@ module vdc_dist #(
+@@ -373,6 +413,7 @@ module vdc_dist #(
        abandon_count = abandon_count + 3'(done_q[e] & (kind_q[2*e +: 2] == 2'd1));
        lost_count    = lost_count + 3'(lost_q[e]);
      end
