@@ -818,14 +818,27 @@ RTL.
        0, or a stop before the first request), after a completed dump, with
        an fch reset at the start of its flush: the core can take a lane's
        stale flush done as this dump's and end the dump during the reset, so
-       no lane writes its flush page.
+       no lane writes its flush page. The fch reset's core_clk flag clears
+       the crossbar's copy of ``lane_ready`` at once, while the lane's flush
+       done, cleared by the lane in reset, comes through a plain synchronizer
+       up to two core_clk cycles later, and a lane without ``lane_ready``
+       counted as one whose targets are all retired.
      - degrades
-     - None yet. The interface states the rule that the lane gets the flush
-       record again.
-     - not run in the testbench; a probe outside it ended the dump during the
-       reset at 49 of 80 reset offsets on release 1.3's RTL, and was not
-       repeated on the mended RTL
-     - open
+     - A lane without ``lane_ready`` counts as finished only while the fch
+       reset's flag is high and has not fallen during the flush; after an fch
+       reset in the flush, a lane's flush counts only once its flush done has
+       been seen low. The other levels that cross from the lanes and are read
+       beside the lanes' reset flag were read in the RTL: the crossbar's
+       copies of ``lane_ready`` are cleared by the flag itself, its read
+       pointers and lost-record toggles are kept through the reset and taken
+       only two core_clk cycles after the flag falls, and the register file's
+       acknowledgements and status snapshots are taken in mgmt_clk, whose
+       first edge after the flag comes long after the lanes have cleared them;
+       none needed a change.
+     - the ``resets`` run: 21 dumps with no data record, each with an fch
+       reset as its START reaches the core; release 1.4's RTL fails it at
+       three to six engines (``make bench-engines``)
+     - closed
    * - 54
      - A status read that starts before the first mgmt_clk edge of a core or
        fch reset is acknowledged with the snapshot from before the reset.
