@@ -835,7 +835,7 @@ RTL.
        acknowledgements and status snapshots are taken in mgmt_clk, whose
        first edge after the flag comes long after the lanes have cleared them;
        none needed a change.
-     - the ``resets`` run: 21 dumps with no data record, each with an fch
+     - the ``resets`` run: 30 dumps with no data record, each with an fch
        reset as its START reaches the core; release 1.4's RTL fails it at
        three to six engines (``make bench-engines``)
      - closed
