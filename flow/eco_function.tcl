@@ -794,63 +794,77 @@ proc read_routed_parasitics {} {
 }
 route_detail
 
-# the last setup misses are mended on the routed database: the new gates are sized against the extracted
-# wires with every start cell and net held, a gate that grows goes to fill again, and the nets of the gates
-# that changed are routed again
+# the last slew, load and setup misses are mended on the routed database, with every start cell and net held:
+# repair_design against the extracted wires, whose buffers go to the fill nearest the place that it gave them,
+# then sizing of the new gates for setup if the slack is short; a gate that grows goes to fill again, and the nets
+# of the gates that changed or were added are routed again
 read_routed_parasitics
 puts [format "eco_function: routed once, setup %.1f ps" [worst_slack -max -corner slow]]
-if {[worst_slack -max -corner slow] < $::env(CHANGE_ROUTED_MARGIN)} {
-  foreach inst $held {
-    $inst setDoNotTouch 1
-  }
-  foreach net $held_nets {
-    $net setDoNotTouch 1
-  }
-  global_route -start_incremental
-  repair_timing -setup -sequence size,vt_swap -skip_placing_again -setup_margin $::env(CHANGE_ROUTED_MARGIN)
-  set routed_sized {}
-  foreach inst $new_cells {
-    lassign [dict get $masters [$inst getName]] master width
-    if {[[$inst getMaster] getName] eq $master} {
-      continue
-    }
-    if {[[$inst getMaster] getWidth] != $width} {
-      leave_fill $inst $width
-      $inst setPlacementStatus NONE
-      place_on_fill $inst
-    }
-    lappend routed_sized $inst
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(CHANGE_ROUTED_SLEW_MARGIN) -cap_margin $::env(CHANGE_ROUTED_SLEW_MARGIN)
+set routed_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]] && ![dict exists $masters [$inst getName]]
+      && ![string match FILLER* [[$inst getMaster] getName]] && ![string match eco_*fill_* [$inst getName]]} {
+    dict set repair_target [$inst getName] [$inst getLocation]
+    $inst setPlacementStatus NONE
+    lappend routed_buffers $inst
     dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
   }
-  foreach inst $held {
-    $inst setDoNotTouch 0
+}
+place_new $routed_buffers
+set new_cells [concat $new_cells $routed_buffers]
+if {[worst_slack -max -corner slow] < $::env(CHANGE_ROUTED_MARGIN)} {
+  repair_timing -setup -sequence size,vt_swap -skip_placing_again -setup_margin $::env(CHANGE_ROUTED_MARGIN)
+}
+set routed_sized {}
+foreach inst $new_cells {
+  lassign [dict get $masters [$inst getName]] master width
+  if {[[$inst getMaster] getName] eq $master} {
+    continue
   }
-  foreach net $held_nets {
-    $net setDoNotTouch 0
+  if {[[$inst getMaster] getWidth] != $width} {
+    leave_fill $inst $width
+    $inst setPlacementStatus NONE
+    place_on_fill $inst
   }
-  global_connect
-  check_placement
-  set touched {}
-  foreach inst $routed_sized {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend touched $net
-      }
+  lappend routed_sized $inst
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+global_connect
+check_placement
+set touched {}
+foreach inst [concat $routed_sized $routed_buffers] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
     }
   }
-  foreach net [lsort -unique $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted [$net getName]
+}
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  set rerouted [lsort -unique $rerouted]
-  global_route -end_incremental
-  puts "eco_function: [llength $routed_sized] new gates sized on the routed database, [llength [lsort -unique $touched]] nets routed again"
-  if {[llength $routed_sized] > 0} {
-    route_detail
-  }
+  lappend rerouted [$net getName]
+}
+set rerouted [lsort -unique $rerouted]
+global_route -end_incremental
+puts "eco_function: [llength $routed_buffers] buffers for slew and load and [llength $routed_sized] new gates sized on the routed database, [llength [lsort -unique $touched]] nets routed again"
+if {[llength $touched] > 0} {
+  route_detail
 }
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 check_placement
