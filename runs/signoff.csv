@@ -17,7 +17,7 @@ vdc,timed_endpoints,80136
 vdc,wire_length_um,822234
 vdc_eco,bench_block_cycles,1280
 vdc_eco,bench_input_bytes_per_kcycle,12800
-vdc_eco,cell_area_um2,14771.7
+vdc_eco,cell_area_um2,14771.8
 vdc_eco,core_area_um2,46790.6
 vdc_eco,die_area_um2,48686.2
 vdc_eco,excepted_endpoints,6712
@@ -30,4 +30,4 @@ vdc_eco,power_mw,124.766
 vdc_eco,setup_slack_ns,0.001789
 vdc_eco,synth_cells,87241
 vdc_eco,timed_endpoints,81504
-vdc_eco,wire_length_um,933971
+vdc_eco,wire_length_um,933975
