@@ -29,5 +29,5 @@ vdc_eco,period_ns,0.6896
 vdc_eco,power_mw,124.766
 vdc_eco,setup_slack_ns,0.001789
 vdc_eco,synth_cells,87241
-vdc_eco,timed_endpoints,81504
+vdc_eco,timed_endpoints,81508
 vdc_eco,wire_length_um,933975
