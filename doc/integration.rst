@@ -13,11 +13,12 @@ cells added, 311 removed, no other cell moved, the six new flops stitched into
 three of the scan chains, and the changed nets routed again). Its pins,
 outline, clock trees, lane skew table, power and drop are release 1.1's, and
 its worst slacks over every mode and corner are +1.8 ps in setup and +5.0 ps
-in hold (release 1.1: +1.8 ps and +4.8 ps). The functional change that mends
-the reset faults of release 1.3 is larger (3090 cells added by its patch, 832
-removed, no start cell moved and 342 new flops on the chains): its slacks are
-+1.7 ps and +5.1 ps in sign-off's slack check, and its sign-off state is given
-in the README.
+in hold (release 1.1: +1.8 ps and +4.8 ps). The functional change of
+releases 1.4 and 1.5, which mends the reset faults of release 1.3 and the
+flush of a dump with no data record, is larger (3168 cells added by its patch
+at release 1.5, 849 removed, no start cell moved and 343 new flops on the
+chains): its slacks at release 1.5 are +1.8 ps and +4.8 ps in sign-off's slack
+check, and its sign-off state is given in the README.
 
 Pins
 ----
@@ -284,10 +285,11 @@ to 13 (fch_clk) 1000 each and chains 14 and 15 (mgmt_clk) 676 each. Release
 1.3 puts its six new flops on the chains of their clocks, so chain 4 holds
 1305 flops, chain 14 holds 678 and chain 15 holds 677, and the test program
 of release 1.3 must take its chain order from release 1.3's netlist. The
-functional change that mends the reset faults puts its 342 new flops on the
-chains of their clocks: chains 0 to 10 then hold 1301 to 1400 flops, chains 11
-to 13 hold 1075, 1063 and 1080, and chains 14 and 15 hold 682 and 676. Its test
-program takes the chain order from its own netlist. The 16 flops of the eight
+functional change of release 1.5 puts its 343 new flops on the chains of their
+clocks: chains 0 to 10 then hold 1301 to 1395 flops, chains 11 to 13 hold
+1073, 1066 and 1079, and chains 14 and 15 hold 682 and 676. Its test program
+takes the chain order from its own netlist, since the chain order differs from
+release 1.4's. The 16 flops of the eight
 reset synchronizers, which have an asynchronous set and reset, are on no chain
 in any release.
 
@@ -323,9 +325,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the final layout and checks it, and
-``make handoff-functional`` builds the same views of release 1.3 from its
-changed layout into ``build/flow/functional/handoff``, with the comparison of
-its timing models against the flat layout:
+``make handoff-functional`` builds the same views of the functional change
+(release 1.5 at its commit, release 1.3 at its own) from the changed layout
+into ``build/flow/functional/handoff``, with the comparison of its timing
+models against the flat layout:
 the GDS merged with the kit's cells, the LEF abstract, the netlists with and
 without physical cells, the SPEF, the timing models at SS and FF, the
 stand-alone SDCs for func and shift, and the lane skew table. The views, the

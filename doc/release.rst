@@ -4,10 +4,50 @@ Sustenance-VDC releases
 Each release of Sustenance-VDC is the four-engine block with 32 SRAM macros,
 routed to GDS on a die of 201.474 by 241.650 um at 1.45 GHz. A release is
 built from the committed files of its commit by ``make final`` and ``make
-handoff``, and judged by ``make signoff``. Release 1.3 and the change that
-follows it are functional changes on release 1.1's layout, built by ``make
+handoff``, and judged by ``make signoff``. Releases 1.3, 1.4 and 1.5 are
+functional changes on release 1.1's layout, built by ``make
 functional-eco`` and ``make handoff-functional`` and judged by ``make
 signoff-functional``, each from its own commit.
+
+Release 1.5
+-----------
+
+Release 1.5 mends the flush of a dump in which no lane takes a data record,
+with ``ENGINES`` 0, ``DUMP_BLOCKS`` 0, or a stop before the first request
+(*Sustenance-VDC design review*, row 53). After a finished dump every lane
+still shows that dump's flush done, and an fch reset at the start of such a
+dump's flush could let the core take it as this dump's: the dump was done
+during the reset, and no lane wrote its flush page. The distributor now
+counts a lane without ``lane_ready`` as finished only while the fch reset's
+flag is high and has not fallen during the flush, so after an fch reset every
+lane gets the flush record again, writes, pads and confirms its flush page
+and reads its targets before the dump is done, as *Sustenance-VDC interface*,
+section *Dump end*, states. The interface now also states, under *Flash
+lanes*, that the read-back after a core reset counts its reads toward
+``POLL.limit`` afresh and may read again a status read that the reset met.
+
+The mend is in ``eco/rtl.patch`` with those of release 1.4, and its test in
+``eco/bench.patch``: 30 dumps with no data record in the ``resets`` run, each
+with an fch reset as its START reaches the core, which fail on release 1.4's
+RTL (``eco/release_1.4/rtl.patch``) and pass on the mended RTL at three to six
+engines. ``make functional-eco`` builds the change on the release 1.1
+database with no start cell moved or resized: 3168 cells of the patch, 849
+gates of the old cones removed and 343 new flops stitched into the chains of
+their clocks (run record *Flush of a dump with no data record under an fch
+reset, release 1.5*).
+
+Release 1.5 is commit f303560. From clean clones at 4894f24 whose build folder
+holds the layout of ef06352 (the release 1.1 database 07a8053d89479ffb and the
+change's final database d10ffb6a0c1ebda4, the same from CI's clean build), the
+whole sign-off run of ``signoff/vdc_eco.toml`` with ``--record`` gives SIGNOFF
+PASS with 30 checks, and the release run beside it SIGNOFF PASS with 31, its
+record check finding all 18 figures within 2% of the figures that sign-off had
+recorded on the same layout at 4894f24. Setup and hold are +1.8 ps and +4.8 ps
+over every mode and corner, power is 124.8 mW, the frozen table excepts only
+the 849 removed gates and 343 new flops, and every goal is met. Every own
+check of the project passes on that layout. Its hand-off views are built and
+compared with the flat layout (``make handoff-functional``, *Hand-off* in
+``doc/handoff``).
 
 Reset mends after release 1.3
 -----------------------------

@@ -59,3 +59,12 @@ sign-off,1.7,,5.1,,,14761.6,86709,ee5dc4c,"signoff run signoff/vdc_eco.toml --on
 sign-off,,,,,,,,10abf71,"whole run on that layout, stopped after gatesim failed regs with cfg_commit at seed 3 with a random start on both netlists (the channel model's core reset window), with lock to drc otherwise passing (16_reset_faults)"
 sign-off,1.7,,5.1,,0,14761.6,86709,e52777c,"signoff run signoff/vdc_eco.toml --record -j 7 in a clean clone with the layout of ee5dc4c: SIGNOFF PASS with 30 checks, recorded at bf616b4 (16_reset_faults)"
 release,1.7,,5.1,,0,14761.6,86709,e52777c,"signoff run signoff/vdc_eco.toml --release -j 6 beside it in another clean clone: SIGNOFF PASS with 31 checks, record 18 of 18 against the figures of 0b294fc; release 1.4 is bf616b4 (16_reset_faults)"
+change,1.3,0.0,6.2,,0,,,aef526b,"make functional-eco THREADS=6 in the working tree (final a41fe125e01cc42d, release final 07a8053d89479ffb): 3168 cells added by the patch, 849 removed, 343 flops stitched, 311 buffers for far new loads, 107 for slew, 6563 nets routed again; the stage's slew report lists 3 pins over 320 ps on one net (17_empty_flush)"
+sign-off,1.8,,4.8,,,14771.7,87241,cec1510,"signoff run signoff/vdc_eco.toml --only size,placement,routing,power,slack,exceptions --record on that layout in a clean clone: all six pass (124.77 mW), recorded at 6f093eb (17_empty_flush)"
+release,,,,,,,,0ae2ee6,"signoff run --release on that layout, stopped after electrical failed (eco__125932_/A 327.1 ps against 320 ps at SS); the whole run beside it was ended by the out-of-memory killer (17_empty_flush)"
+change,0.8,0.0,6.2,,0,,,ef06352,"make functional-eco THREADS=8 with slew and load repaired on the routed database (change 95597100811e3806, final d10ffb6a0c1ebda4): 1 more buffer, 1 gate sized, 5 nets routed again, the stage's slew report empty (17_empty_flush)"
+sign-off,1.8,,4.8,,,14771.8,87241,ef06352,"signoff run signoff/vdc_eco.toml --only size,placement,routing,power,slack,electrical --record on that layout in a clean clone: all six pass, recorded at 4894f24 (17_empty_flush)"
+handoff,,,,,,,,4894f24,"make handoff-functional THREADS=2 on the layout of ef06352: 15 views written and checked, timing models within 26.38 ps of the flat layout (17_empty_flush)"
+ci,,,,,,,,ef06352,"env -u HOME bash .ci/run on a clean clone: ci: every check passed after 3792 s beside the sign-off runs; the change rebuilt to the same digests (17_empty_flush)"
+sign-off,1.8,,4.8,,0,14771.8,87241,4894f24,"signoff run signoff/vdc_eco.toml --record -j 6 in a clean clone with the layout of ef06352: SIGNOFF PASS with 30 checks, recorded at f303560 (17_empty_flush)"
+release,1.8,,4.8,,0,14771.8,87241,4894f24,"signoff run signoff/vdc_eco.toml --release -j 5 beside it in another clean clone: SIGNOFF PASS with 31 checks, record 18 of 18 against the figures of 4894f24; release 1.5 is f303560 (17_empty_flush)"

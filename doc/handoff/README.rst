@@ -15,6 +15,19 @@ folder and from the commit at which ``make handoff`` is run. The target writes
 folder, the digest of the final database, and the size and digest of every
 view.
 
+The views of release 1.5 were built by ``make handoff-functional THREADS=4``
+(``make handoff handoff-compare`` on ``build/flow/functional/final``) at
+commit 4894f24, with only documents uncommitted, from the changed layout of
+ef06352, whose final database has the sha256 digest d10ffb6a0c1ebda4 (the
+same in the clean clones of its sign-off runs). The
+lane skew table in this folder is that layout's (``make
+handoff-lanes-functional``), which the target requires; every pin is within
+40 ps of its forwarded clock, and the table is within 0.2 ps of release
+1.1's. All 15 views were written and checked, each hand-off SDC read cleanly
+and was written back unchanged, and the timing models differ from the flat
+layout by at most 26.38 ps, on a lane output (``fch_dq[36]``, setup at SS), as
+in releases 1.1 and 1.3. The views of release 1.4 were not built.
+
 The views of release 1.3 were built by ``make handoff-functional THREADS=4``
 (``make handoff handoff-compare`` on ``build/flow/functional/final``) at
 commit 3476d4b, with only documents uncommitted, from the changed layout of
