@@ -723,10 +723,11 @@ a commit is held, and the host's reads of ``COMMIT``.
        reported, and with as many the failure took its page from round
        pointers that the held commit's pointer load had replaced.
      - degrades
-     - After a core reset each lane reads back every target below
-       ``TARGETS`` that has an unchecked program at once, while its round
-       pointers still give the pages, and takes no configuration or slot
-       before (the functional change after release 1.3).
+     - After a core reset each lane that has an unchecked program confirmed
+       since its last fch reset reads back every target below ``TARGETS``
+       that has an unchecked program at once, while its round pointers still
+       give the pages, and takes no configuration or slot before (the
+       functional change after release 1.3).
      - the ``cfg_commit`` part: a core reset with a commit of 2 and of 7
        targets held, in a dump whose every program fails; release 1.3's RTL
        fails both

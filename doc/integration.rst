@@ -164,10 +164,10 @@ each lane sends the core one toggle every 8 fch_clk cycles for each record of
 the page that it abandoned, and takes no slot until it has, so ``CHUNKS_LOST``
 reaches its final count and the lane its full rate within about 8 fch_clk
 cycles a record (a few microseconds for the pages of the testbench). After a
-core reset each lane reads back the programs that it had not checked before it
-takes a configuration, which can hold a commit back from the lanes for a
-status read of each target, or for the rest of a program that is still
-running.
+core reset a lane that has an unchecked program confirmed since its last fch
+reset reads back its unchecked programs before it takes a configuration
+(*Sustenance-VDC interface*, section *Flash lanes*), which can hold a commit
+back from the lanes for up to ``POLL.limit`` status reads of each target.
 
 Memory controller and core reset
 --------------------------------
@@ -267,7 +267,8 @@ dump is done, which can be before the hold-up ends, so it must clear ARM or
 move ``PAGE_BASE`` past the dump's pages. From release 1.3 on the host may commit at any time: a
 commit takes effect in the core and then the lanes only once no dump runs, and
 the next dump starts once ``COMMIT`` reads 7, within 16 mgmt_clk cycles of the
-commit when no dump runs.
+commit when no dump runs, no lane is reading back after a core reset, and no
+reset comes.
 
 Test mode
 ---------

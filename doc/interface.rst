@@ -250,9 +250,10 @@ without a report. A failure whose check an fch reset cut off is therefore
 found only by recovery, which sees the page's chunks missing or broken.
 
 A core reset leaves the lane's targets as they are. As soon as the lane sees
-the reset, it reads the status of every target below ``TARGETS`` that has an
-unchecked program, in target order and as at a dump's end, and reports each
-failure with the page of its program. It takes a configuration or a slot only
+the reset, if it has an unchecked program confirmed since its last fch reset,
+it reads the status of every target below ``TARGETS`` that has an unchecked
+program, in target order and as at a dump's end, and reports each failure
+with the page of its program. It takes a configuration or a slot only
 after these reads, so a later pointer load cannot change the pages reported.
 This read-back is not a flush, and the lane reports no flush done for it.
 It counts its reads toward POLL.limit afresh, and a status read in progress
@@ -907,8 +908,8 @@ it received one, and the lanes hold its lane part. A dump is thus run once for
 each configuration. A START that arrives while the core has such a
 configuration but the lanes do not hold its lane part yet waits for them, and
 a START at any other time is ignored. The lanes hold the lane part of a commit
-within 16 mgmt_clk cycles of the COMMIT write's acknowledge when no dump runs
-and no reset comes. The
+within 16 mgmt_clk cycles of the COMMIT write's acknowledge when no dump runs,
+no lane is reading back after a core reset, and no reset comes. The
 power-fail input is synchronized and filtered: it counts as low after 8
 consecutive low samples on core_clk, and high again after 8 high ones.
 
@@ -937,7 +938,8 @@ every register.
        held reservations, input buffer, crossbar, distributor and monitor
        cleared, configuration lost.
      - Lanes abandon the pages that they were loading without a confirm and
-       discard their staging slots, then read back their unchecked programs
+       discard their staging slots, then a lane with an unchecked program
+       confirmed since its last fch reset reads back its unchecked programs
        (section *Flash lanes*). The register file withholds ``reg_ack`` for
        START, COMMIT and the core status registers until the core is out of
        reset, then sends the held configuration again if it has one. The

@@ -63,9 +63,10 @@ that the four-state reset check found in the mend (row 56):
   lane, the closed ones in the slots that the crossbar discards, and the
   records of the page that the lane abandons, which the lane sends to the core
   after the reset before it takes a slot again;
-- after a core reset each lane reads back every program that it has not
-  checked at once, before it takes a configuration, and reports each failure
-  with the page of its program;
+- after a core reset a lane that has an unchecked program confirmed since its
+  last fch reset reads back every program that it has not checked at once,
+  before it takes a configuration, and reports each failure with the page of
+  its program (*Sustenance-VDC interface*, section *Flash lanes*);
 - another domain's reset reaches the logic of a running domain only through a
   flag on that domain's clock, so every register acts on it in the same cycle,
   from the second or third edge after the reset begins;

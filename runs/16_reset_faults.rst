@@ -1,5 +1,5 @@
 Reset faults of release 1.3, a functional change on the release 1.1 layout
-=========================================================================
+==========================================================================
 
 Four faults of release 1.3 broke rules of the interface on legal input
 (*Sustenance-VDC design review*, rows 48 to 51). Each is mended in the RTL
@@ -34,9 +34,10 @@ slots until its kept read pointer meets the crossbar's cleared write pointer.
 After a core reset the lanes read back their unchecked programs only at the
 end of the next dump, on the targets of the configuration that they then held,
 and took the page of a checked program from round pointers that a held
-commit's pointer load could have replaced. A lane now reads back every target
-below ``TARGETS`` with an unchecked program as soon as it sees the core reset,
-and takes no configuration or slot before, so the pages are those of the round
+commit's pointer load could have replaced. A lane that has an unchecked
+program confirmed since its last fch reset now reads back every target below
+``TARGETS`` with an unchecked program as soon as it sees the core reset, and
+takes no configuration or slot before, so the pages are those of the round
 pointers that wrote them.
 
 Another domain's reset, the output of an asynchronously cleared reset
